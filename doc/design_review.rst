@@ -1,0 +1,109 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone. Each finding below is a case that failed
+on the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
+get the same treatment, and DR-13 is one. The last column names the test or run that covers each row. A run that
+does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A clipped highlight (``y = 4095``) beside dark pixels keeps the estimate at 16383 through every stage, and
+       ``(16383 + 2) >> 2 = 4096`` wraps to 0 in 12 bits, so the brightest pixel comes out black. A model built from
+       the same table wraps alike.
+     - high
+     - The output is rounded and then saturated at 4095.
+     - ``+test=frames``: a point light at full scale on a dark field, with 4095 typed in from the specification.
+   * - DR-2
+     - A stage with gain 0 was gated whole, so stage 3 got no lines. BIST with no frame active gated the line RAMs'
+       clocks and March C- failed on eight RAMs. Gates closed in reset kept ``pix_out_valid`` unknown.
+     - high
+     - A stage's frame gate stays open from its first SOL until its virtual line has drained, and during BIST.
+       A gain of 0 closes only the interpolator and the product, sum and gain registers. Every gate is forced on in
+       reset.
+     - ``+test=frames`` with gains (64, 0, 64); ``+test=bist`` with the pixel input idle; the four-state reset check.
+   * - DR-3
+     - With frames back to back and a commit that changes ``W`` and stage 3's gain, stage 3 computes the previous
+       frame's last lines during the new frame's first lines with the new settings.
+     - high
+     - The settings set travels with the frame, and each stage loads its own copy at its own frame start.
+     - ``+test=frames``: back-to-back frames whose settings differ in every field, each checked with its own set.
+   * - DR-4
+     - ``W = 1024`` (``L = 512``) then ``W = 64`` (``L' = 32``) with the next SOL ``L`` after the last. The old
+       frame's last line is due on the output from ``T + 1536`` to ``T + 2048`` and the new frame's line 0 at
+       ``T + 608``, so two lines meet on a port that cannot stall.
+     - high
+     - When ``L`` changes, the next frame's first SOL comes at least a minimum gap after the last SOL, and an earlier
+       one sets the error bit. DR-13 tightens the gap.
+     - ``+test=errors``: a change of ``L`` at the shortest legal gap, and one that breaks the rule.
+   * - DR-5
+     - After one commit with a toggle handshake, a ring reset alone clears req, and the core reads the change as a
+       new commit of a reset shadow. A core reset alone with req at 1 makes a request appear after the reset.
+     - high
+     - Four-phase req and ack handshakes with held data. Both sides reset to idle, and the requester waits for ack
+       low after its own reset.
+     - ``+test=resets``: each reset alone in mid-traffic with a commit and a grid write in flight, and an access in
+       the first cycle after each reset.
+   * - DR-6
+     - ``W = 960``, ``sx = 6``, two lanes, no blanking. With one column of lookahead, the next line's column 1 gets a
+       slot only after the last pair, yet pixel 1 needs it on the next cycle.
+     - high
+     - Four column slots per interpolator, two ahead, and the fetch bound holds over every interval and every line.
+     - ``+test=fetch`` at ``W = 960, sx = 6``, ``W = 480, sx = 5`` and ``W = 256, sx = 4``, zero blanking,
+       ``fetch_error`` read back clear.
+   * - DR-7
+     - A commit during frame ``n``, then a write of the next settings before frame ``n + 1`` starts. Frame ``n + 1``
+       gets a set that was never committed, or a mix (``W = 128`` with ``sx = 4``) that breaks the fetch bound.
+     - medium
+     - A commit copies the shadow into a held committed set with a ``commit_pending`` bit. A second commit while one
+       is pending is refused.
+     - ``+test=ring``: shadow writes and a second commit while a commit is pending.
+   * - DR-8
+     - Frame ``N`` loses its EOF and frame ``N + 1`` follows ``L`` later. The block sees one legal frame of twice the
+       height, so the promise that the next good frame is exact cannot be kept.
+     - medium
+     - Exactness is promised from the first frame that starts after an EOF, a reset or a BIST run. The specification
+       states the merge, and with blanking a missing SOL at ``L`` closes the frame.
+     - ``+test=errors``: a lost EOF with and without blanking.
+   * - DR-9
+     - In a 121 um core the grid RAM covers ``y = 37`` to 121 and a south RAM ``y = 0`` to 42, so stage 1's pair
+       cannot start inside the grid RAM's x-span.
+     - medium
+     - No south macro shares the grid RAM's x-span, and the stage boundaries follow the pairs.
+     - The floorplan check in CI, and the placed picture.
+   * - DR-10
+     - ``(7,500 + 8,410) / 0.54 = 29,460 um2``, but cell area grows 8 to 24% from the scan netlist to routing, giving
+       56 to 61% on the final database.
+     - medium
+     - The first core is sized for about 15% growth plus taps, and the outline is fixed from routed figures.
+     - The utilization figure on the first routed database, in ``runs/``.
+   * - DR-11
+     - With SDFHx1 clock-to-output of 103 to 125 ps and setup of 25 to 44 ps at SS, 28 ps of uncertainty and 5% OCV,
+       a cycle holds about 715 ps of logic, and about 595 ps after a RAM read, not 780 ps.
+     - medium
+     - The budget comes from the Liberty, and the specification allocates each stage's ten cycles with each multiply
+       over two cycles.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty, within 5% of the period.
+   * - DR-12
+     - With about 530 flops in the ring domain and 100 in the tck domain, six core chains carry about 1,395 flops
+       each, 27% more shift time than planned.
+     - medium
+     - Eight core chains of about 1,050 flops, one ring chain and one tck chain.
+     - The scan shift simulation through every chain on the final netlist, with each chain's length.
+   * - DR-13
+     - ``L = 100`` then ``L' = 76`` (``W' = 152``, zero blanking). The plan's gap of ``max(2L, 4L - 3L') + 16`` is
+       216 cycles. Stage 2's virtual line for the old frame runs from ``T + 200`` to ``T + 300``, but stage 1 emits
+       the new frame's line 0 into stage 2 from ``T + 216 + 76 = T + 292``, so stage 2 must take a new line while it
+       still emits its virtual line. Stage 3 needs ``4L - 2L'`` for the same reason.
+     - medium
+     - The gap is ``max(2L, 3L - L', 4L - 2L') + 16``, one term for each stage. It equals the plan's rule whenever
+       ``L' = L``.
+     - ``+test=errors``: a change of ``L`` at the shortest legal gap.

@@ -1,0 +1,341 @@
+Ophiuroid-XTC interface
+=======================
+
+This document gives everything that is seen at the ports and registers of ``xtc_top``, in enough detail to verify
+the block from outside. Numbers and rounding are in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 8 10 58
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 943 ps
+   * - ``rst_n``
+     - in
+     - clk
+     - core reset, active low, held 4 cycles or more
+   * - ``pix_in_valid``
+     - in
+     - clk
+     - beat valid
+   * - ``pix_in_sol``
+     - in
+     - clk
+     - first beat of a line
+   * - ``pix_in_eof``
+     - in
+     - clk
+     - last beat of a frame
+   * - ``pix_in_data[23:0]``
+     - in
+     - clk
+     - lane 0 (even column) in bits 11:0, lane 1 in bits 23:12
+   * - ``pix_out_valid``, ``pix_out_sol``, ``pix_out_eof``, ``pix_out_data[23:0]``
+     - out
+     - clk
+     - corrected stream, same format
+   * - ``ring_clk``
+     - in
+     -
+     - register ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - ring_clk
+     - ring reset, active low
+   * - ``ring_in_valid``, ``ring_in_sop``, ``ring_in_data[31:0]``
+     - in
+     - ring_clk
+     - flits from the previous ring node
+   * - ``ring_out_valid``, ``ring_out_sop``, ``ring_out_data[31:0]``
+     - out
+     - ring_clk
+     - flits to the next ring node
+   * - ``ring_node_id[3:0]``
+     - in
+     - static
+     - this engine's node number, a strap
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - both 0 in function mode, both 1 in scan shift
+   * - ``scan_in[9:0]``, ``scan_out[9:0]``
+     - in, out
+     -
+     - scan chains 0 to 9; outputs low outside test mode
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, out
+     - tck
+     - IEEE 1149.1 test access port
+
+With ``LANES = 1`` only bits 11:0 of the pixel data carry a sample and bits 23:12 are ignored on the input and zero
+on the output.
+
+Pixel stream
+------------
+
+A beat is taken on a rising ``clk`` edge with ``pix_in_valid`` high. ``pix_in_sol`` and ``pix_in_eof`` are read only
+on valid beats. The stream rules (beats per line, line period, spacing between frames) and the error that a broken
+rule sets are in the specification. The output follows the same rules, with every output line starting exactly
+``3L + D`` cycles after the input line of the same number.
+
+The input is not taken while the core is in reset or BIST runs. After either, beats are dropped until a SOL, which
+starts a frame.
+
+Register ring
+-------------
+
+The ring is a chain of nodes on ``ring_clk`` with no back-pressure. Every flit that enters a node leaves it exactly
+two cycles later, changed only as below. A flit that is not valid leaves with ``sop`` and data at zero.
+
+A packet is two flits on consecutive cycles, a header with ``sop`` high and a data flit with ``sop`` low.
+
+.. list-table:: Header flit
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:28
+     - destination node
+   * - 27:24
+     - operation: 1 write, 2 read request, 3 read response (others are forwarded unchanged)
+   * - 23:8
+     - zero
+   * - 7:0
+     - register index
+
+A node whose ``ring_node_id`` equals the destination acts on the packet:
+
+- A write is consumed. The register is written with the data flit, and both flits leave as idle flits.
+- A read request leaves as a read response. The header's operation field becomes 3, and the data flit carries the
+  register's value at the cycle the data flit arrives.
+
+Read responses, packets for other nodes and stray data flits leave unchanged. A write takes effect when its data flit
+arrives, so a read in the next packet returns the written value. While ``ring_rst_n`` is asserted, arriving flits
+are dropped and ``ring_out`` is idle. The first flit after the reset ends is taken normally.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 16 8 14 54
+
+   * - Index
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0x58544301
+     - block identifier
+   * - 0x01
+     - ``STRIPE``
+     - RW
+     - 0x00096400
+     - ``width`` in 10:0, ``sx`` in 14:12, ``sy`` in 19:16 (shadow)
+   * - 0x02
+     - ``GAIN``
+     - RW
+     - 0x00404040
+     - ``gain1`` in 7:0, ``gain2`` in 15:8, ``gain3`` in 23:16 (shadow)
+   * - 0x03
+     - ``COMMIT``
+     - W
+     - 
+     - any write commits the shadow; reads return ``STATUS``
+   * - 0x04
+     - ``STATUS``
+     - R
+     - 0
+     - see below
+   * - 0x05
+     - ``ERROR_CLEAR``
+     - W
+     -
+     - any write clears ``stream_error`` and ``fetch_error``; reads return 0
+   * - 0x08 to 0x0F
+     - ``GRID_DATA0`` to ``GRID_DATA7``
+     - RW
+     - undefined
+     - grid staging, word ``n`` holds node bits ``32n + 31`` to ``32n``
+   * - 0x10
+     - ``GRID_CMD``
+     - RW
+     - 0
+     - address in 7:0, 1 in bit 8 for a write and 0 for a read; reads give bit 31 ``grid_busy``
+       and the last command in 8:0
+
+Other indices read as 0 and ignore writes. Unused bits read as 0.
+
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ``commit_pending``
+     - a committed set waits for the core, or its handshake has not yet returned to idle
+   * - 1
+     - ``commit_refused``
+     - the last commit was refused (illegal settings, or a commit already pending); a commit that is taken clears it
+   * - 2
+     - ``grid_busy``
+     - a grid command is in progress
+   * - 3
+     - ``grid_refused``
+     - the last write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored; the next accepted
+       command clears it
+   * - 4
+     - ``clear_busy``
+     - an error clear is in progress
+   * - 8
+     - ``grid_valid``
+     - a grid write has completed since the last core reset or BIST run
+   * - 9
+     - ``bist_active``
+     - a BIST run holds the RAMs
+   * - 10
+     - ``stream_error``
+     - sticky: the pixel stream broke a rule
+   * - 11
+     - ``fetch_error``
+     - sticky: a node read was late
+
+Bits 8 to 11 come from the core through synchronizers, so they lag the core by two or three ``ring_clk`` cycles.
+
+Settings and commit
+~~~~~~~~~~~~~~~~~~~
+
+``STRIPE`` and ``GAIN`` write the shadow, which the core never reads. A write to ``COMMIT`` checks the shadow and,
+if it is legal and no commit is pending, copies it into the committed set and sets ``commit_pending``. The core takes
+the committed set at its next frame start (the first SOL of a frame), and ``commit_pending`` clears a few cycles
+later. The frame that starts on that SOL is the first to use it.
+
+These cases can meet on the committed set:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Shadow writes while a commit is pending
+     - They change the shadow only. The committed set keeps what was committed.
+   * - A second commit while one is pending
+     - Refused: the committed set is unchanged and ``commit_refused`` is set.
+   * - A commit of illegal settings
+     - Refused: nothing else changes and ``commit_refused`` is set.
+   * - A commit in the same core cycle as a frame start
+     - The order is free. The set is taken at that frame start or at the next one.
+   * - A ring reset while a commit is pending
+     - The request is withdrawn if the core has not taken it. If it has, the frame uses it. Either way the shadow
+       returns to its reset value and ``commit_pending`` shows the handshake until it is idle.
+   * - A core reset while a commit is pending
+     - The commit stays pending and is taken at the first frame start after the reset.
+
+Grid access
+~~~~~~~~~~~
+
+The staging registers ``GRID_DATA0`` to ``GRID_DATA7`` hold one node word. A write to ``GRID_CMD`` with bit 8 set
+writes the staging word to the grid address, and one with bit 8 clear reads the grid word into the staging registers.
+``grid_busy`` is set from the command until the handshake with the core is idle again, a few hundred nanoseconds.
+While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``grid_refused``, and reads of
+``GRID_DATA`` return the staging word as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Grid access against node reads of the stages
+     - The RAM port is shared in turn. The access completes within a few core cycles and no node read is late within
+       the fetch bound.
+   * - Grid write during a frame
+     - The new word reaches the stages at an unspecified pixel.
+   * - Grid access during BIST
+     - It waits and completes after the run ends. BIST leaves the grid undefined and clears ``grid_valid``.
+   * - Ring reset during a grid access
+     - The core completes the access with the address and data that it took at the request. A read's data is lost.
+   * - Core reset during a grid access
+     - The access repeats after the reset with the same held address and data.
+
+Error clear
+~~~~~~~~~~~
+
+A write to ``ERROR_CLEAR`` starts a handshake that clears the core's sticky bits. ``clear_busy`` is set until it
+completes, and further writes to ``ERROR_CLEAR`` meanwhile are ignored. An error that occurs during the clear may or
+may not remain set.
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Data shift LSB first, from ``tdi`` toward ``tdo``.
+``tdo`` comes from a register that changes on the rising edge of ``tck``, so it is sampled on the next rising edge.
+It is low outside Shift-IR and Shift-DR. This differs from a chip-level TAP, which retimes ``tdo`` to the falling edge
+in its own controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - ``IDCODE``
+     - 0001
+     - 32 bits, 0x1A7C0001; selected in Test-Logic-Reset
+   * - ``MBIST``
+     - 1000
+     - 10 bits, below
+   * - ``BYPASS``
+     - 1111, and every other code
+     - 1 bit
+
+The instruction register captures 0001.
+
+.. list-table:: MBIST data register
+   :header-rows: 1
+
+   * - Bits
+     - Update-DR writes
+     - Capture-DR reads
+   * - 0
+     - ``run``
+     - ``done``
+   * - 9:1
+     - ``mask``, one bit a RAM, 1 to test it
+     - ``fail``, one bit a RAM
+
+RAM numbers: 0 and 1 are stage 1's estimate lines 0 and 1, 2 and 3 stage 2's, 4 and 5 stage 3's, 6 and 7 the raw
+lines of stages 2 and 3, and 8 the grid RAM.
+
+A run starts when ``run`` rises, with the mask held. The core drops the pixel pipeline, takes every RAM, runs March
+C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0.
+Writing ``run`` as 0 ends the handshake, and ``done`` falls. ``run`` falling during a run, from an update or a TAP
+reset, stops the run and gives the RAMs back without ``done``. The fail bits hold until the next run starts or a core
+reset.
+
+Contention on the pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - BIST starts during a frame
+     - The frame in flight ends on the output without EOF. Pixels are dropped until the run ends and a SOL arrives.
+   * - Ring access during BIST
+     - Register accesses proceed. Grid accesses wait for the end of the run.
+   * - Core reset during BIST
+     - The run stops. ``run`` is still high, so a new run starts after the reset.

@@ -1,0 +1,453 @@
+Ophiuroid-XTC specification
+===========================
+
+Ophiuroid-XTC removes optical and electrical crosstalk from raw Bayer stripes before demosaic. Small pixels leak
+light and charge into their neighbours through a 3x3 kernel ``K`` that varies slowly across the frame, so the
+observed raw ``y`` is ``K x`` for the true image ``x``. The block solves for ``x`` with three cascaded Jacobi
+residual-correction stages, each one line behind the last. It is one flat level, ``xtc``, with top module
+``xtc_top``, in ASAP7 at 1.06 GHz at the SS corner (0.63 V, 100 C). The ISP instantiates two copies, one per
+concurrent camera.
+
+Every division is a shift, which follows the numeric practice of the streaming fixed-point Jacobi solvers in
+*Real-time Optical-flow Computation for Motion Estimation under Varying Illumination Conditions*, section 4.
+This document fixes every result bit-exactly. The ports, the register ring and the TAP are specified in the
+interface document (``doc/interface.rst``), and the reference model follows both.
+
+Data formats
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Definition
+   * - Raw sample ``y``
+     - 12 bits unsigned
+   * - Estimate ``x``
+     - 14 bits unsigned, in quarter counts (U12.2); stage 1 starts from ``x = 4*y``
+   * - Clamp
+     - 0 to 16383 quarter counts after every stage
+   * - Output
+     - ``min((x3 + 2) >> 2, 4095)``: rounded half up to whole counts, then saturated, 12 bits
+   * - Stripe width ``W``
+     - 64 to 1,024 pixels, a multiple of 4
+   * - Frame height ``H``
+     - 2 lines or more, ended by EOF
+   * - Lanes
+     - ``LANES`` in ``xtc_pkg``, 2 in this build (1 is allowed); lane 0 carries the even column
+   * - Gain ``g``
+     - 8 bits unsigned per stage, 64 is 1.0
+   * - Node code
+     - 7 bits unsigned, units of 1/512
+   * - Interpolated coefficient ``k``
+     - 9 bits unsigned, units of 1/2048
+
+Note that the output saturation matters. A clipped highlight keeps the estimate at 16383 through every stage, and
+``(16383 + 2) >> 2`` is 4096, which would wrap to 0 in 12 bits.
+
+Calibration grid
+----------------
+
+The grid has 16 columns by 12 rows of nodes. Node ``(i, j)`` (row ``i``, column ``j``) is stored in grid RAM word
+``16*i + j`` and sits at pixel column ``j << sx`` and line ``i << sy``. The spacings are ``sx`` (4 to 6) and ``sy``
+(4 to 9). Words 192 to 255 are spare, and can be written and read.
+
+A node word holds nine taps for each of the four Bayer phases. Tap ``t`` of phase ``p`` is bits
+``63*p + 7*t + 6`` down to ``63*p + 7*t``. Bits 255 to 252 are zero. The phase of the pixel at line ``r`` and column
+``c`` is ``p = 2*(r & 1) + (c & 1)``. Taps are numbered in raster order over the neighbourhood,
+``t = 3*(dy + 1) + (dx + 1)`` for ``dy, dx`` in -1, 0, 1, so the centre is ``t = 4``.
+
+Coefficient interpolation
+-------------------------
+
+Each pixel gets its own nine coefficients, blended bilinearly from the four surrounding nodes of its phase. For the
+pixel at line ``r`` and column ``c``:
+
+.. code-block:: text
+
+   i0 = min(r >> sy, 11)     i1 = min(i0 + 1, 11)     dy = (r >> sy) >= 11 ? 0 : r & (2^sy - 1)
+   j0 = min(c >> sx, 15)     j1 = min(j0 + 1, 15)     dx = (c >> sx) >= 15 ? 0 : c & (2^sx - 1)
+
+   vL = a(i0, j0) * (2^sy - dy) + a(i1, j0) * dy          (vertical blend, exact, 16 bits)
+   vR = a(i0, j1) * (2^sy - dy) + a(i1, j1) * dy
+   h  = vL * (2^sx - dx) + vR * dx                        (horizontal blend, exact, 22 bits)
+   k  = (h + 2^(sx + sy - 3)) >> (sx + sy - 2)             (round half up, 9 bits, at most 508)
+
+where ``a(i, j)`` is the 7-bit code of tap ``t``, phase ``p`` in node ``(i, j)``. Pixels past the last node column
+or row take that node alone. The coefficient is exactly four times the bilinear code value, rounded once.
+
+Correction stage
+----------------
+
+Stage ``s`` (1 to 3) turns estimate ``x`` into ``x'`` with the kernel of every pixel:
+
+.. code-block:: text
+
+   acc  = sum over t != 4 of k_t * x(r + dy_t, c + dx_t)  +  (2048 - k_4) * x(r, c)      (27 bits)
+   conv = (acc + 1024) >> 11                                                               (17 bits)
+   res  = 4 * y(r, c) - conv                                                               (signed, 17 bits)
+   corr = (g_s * res) >>> 6                                 (arithmetic shift, so rounded toward minus infinity)
+   x'   = clamp(x(r, c) + corr, 0, 16383)
+
+A neighbour tap weighs ``k_t / 2048`` and the centre weighs ``1 - k_4 / 2048``. A gain of 0 passes the estimate
+through unchanged, with the same latency. Every stage uses the raw ``y`` of the frame, not the previous stage's
+output.
+
+Image edges are reflected about the edge pixel (reflect-101), in both directions: column -1 reads column 1,
+column ``W`` reads column ``W - 2``, line -1 reads line 1 and line ``H`` reads line ``H - 2``. The reflection keeps
+the Bayer phase of every neighbour.
+
+Stream timing
+-------------
+
+Pixels stream in raster order, ``LANES`` pixels a beat. A line of ``W`` pixels is ``N = W / LANES`` beats on
+consecutive clock cycles, the first flagged SOL. EOF flags the last beat of the frame's last line. The line period
+``L`` is the time from one SOL to the next, measured between lines 0 and 1 of every frame, and it must stay constant
+within the frame. ``L`` lies between ``N`` and 4,095 cycles, so horizontal blanking can be zero.
+
+Between two frames the first SOL of the next frame comes either exactly ``L`` after the last SOL of the previous
+frame (no vertical blanking, and then the new frame must keep the same ``L``), or at least
+``G_min = max(2L, 3L - L', 4L - 2L') + 16`` cycles after it, where ``L'`` is the new frame's line period.
+The three terms keep each stage's last line of the old frame clear of its first line of the new one. Any other
+spacing is a stream error.
+
+The output carries the same frames, lines and beats. Output line ``r`` of a frame starts exactly ``3L + D`` cycles
+after input line ``r`` started, where ``D`` is a constant of the design of at most 34 cycles (this build: see the
+latency table below). Beats of an output line follow on consecutive cycles, the first with SOL, and the last beat of
+the last line with EOF. The output never stalls, since the sensor cannot be stalled.
+
+Each stage emits line ``r - 1`` while line ``r`` arrives, because the window needs line ``r`` and the pair to the
+right. After a frame's last line, a stage emits that line (with the bottom reflected) during the next frame's first
+line when frames follow back to back, and otherwise during a virtual line of its own that starts ``L`` after the
+last SOL it received. The virtual line has the timing of a real line of the frame.
+
+Errors and recovery
+-------------------
+
+A stream that breaks one of the rules above sets the sticky ``stream_error`` bit. The rules are a line whose beat
+count is not ``N`` or whose beats are not consecutive, a SOL within a frame at other than ``L``, an EOF on a beat that
+does not end a line, a frame of one line, ``L`` beyond 4,095, and a frame spacing other than ``L`` or ``G_min`` and
+more. The output never stalls and never gains lines, but frames in error may carry wrong values.
+
+Exact results are promised from the first frame that starts after an EOF, a reset or a BIST run and keeps the rules.
+Note the two cases that the ports cannot show:
+
+- A lost EOF before a frame that follows with no vertical blanking merges the two frames into one taller frame, with
+  no error, because the merged stream keeps every rule.
+- With vertical blanking, a lost EOF shows as a missing SOL at ``L``. That closes the frame as if its last line had
+  carried EOF, and sets ``stream_error``. The next frame then starts normally.
+
+Settings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Setting
+     - Bits
+     - Legal values
+   * - ``width``
+     - 11
+     - ``W``: a multiple of 4 from 64 to 1,024
+   * - ``sx``
+     - 3
+     - 4 to 6
+   * - ``sy``
+     - 4
+     - 4 to 9
+   * - ``gain1`` to ``gain3``
+     - 8 each
+     - 0 to 255, 64 is 1.0
+
+A commit with ``sx = 4`` needs ``W`` of 256 or more. That bound keeps the three stages' node reads within 75% of
+the grid RAM's cycles over every line and every node interval (see the kernel fetch below), and a commit that breaks
+any of these rules is refused.
+
+Settings are written to a shadow in the ring domain. A commit copies the shadow into a committed set that is held
+until the core takes it, and is shown as ``commit_pending`` meanwhile. The core takes the committed set at the next
+frame start. The set then travels with the frame, so each stage and the output port load their own copy from the
+stage before at their own frame start, and no stage ever mixes two frames' settings. The interface document defines
+a second commit while one is pending. The core keeps the taken set through a core reset. It is undefined from power
+up until the first commit has been taken.
+
+Kernel fetch
+------------
+
+The grid RAM has one port, shared by the node reads of the three stages, the ring's grid accesses and BIST. Each
+stage's coefficient interpolator holds four node columns, two ahead of the pair in use, so that a line end runs
+straight into the next line's columns 0 and 1. A column is two words (node rows ``i0`` and ``i1``). At zero blanking a
+stage reads ``2 * min(((W - 1) >> sx) + 2, 16)`` words in a line of ``W / LANES`` cycles, and at most one column in
+each node interval of ``2^sx / LANES`` cycles.
+
+.. list-table:: Grid RAM load of three stages at zero blanking, two lanes
+   :header-rows: 1
+
+   * - Case
+     - Words a line
+     - Cycles a line
+     - Load over the line
+     - Load over an interval
+   * - ``sx = 4``, ``W = 256``
+     - 96
+     - 128
+     - 75%
+     - 6 in 8 cycles, 75%
+   * - ``sx = 4``, ``W = 240`` (refused)
+     - 96
+     - 120
+     - 80%
+     - 75%
+   * - ``sx = 5``, ``W = 480``
+     - 96
+     - 240
+     - 40%
+     - 6 in 16 cycles, 38%
+   * - ``sx = 6``, ``W = 960``
+     - 96
+     - 480
+     - 20%
+     - 6 in 32 cycles, 19%
+   * - ``sx = 5``, ``W = 64``
+     - 18
+     - 32
+     - 56%
+     - 38%
+
+The fetch grants the requests of stage 1, stage 2, stage 3 and the ring in turn (round robin), one word a cycle. A
+node read that is not back when the interpolator needs it sets the sticky ``fetch_error`` bit and is never hidden.
+It cannot happen within the bound. A grid write from the ring during a frame reaches the stages at an unspecified
+pixel.
+
+Pipeline and latency
+--------------------
+
+Each stage adds exactly one line time plus its own pipeline. The block adds one input register and one output
+register.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - Part
+     - Cycles beyond the line times
+   * - Input port register
+     - 1
+   * - Each stage (three), the right-hand pair included
+     - at most 10
+   * - Output port register
+     - 1
+   * - Total ``D``
+     - at most 32, against the limit of 34
+
+The cycle budget comes from the SS Liberty. At 943 ps, after 28 ps of uncertainty, 5% OCV, the SDFHx1 clock-to-output
+of 103 to 125 ps and its setup of 25 to 44 ps, a cycle holds about 715 ps of logic. After a line RAM read (218 ps
+clock-to-output with its 10% derate) it holds about 595 ps. A stage's ten cycles are allocated as follows, counted
+from the cycle in which the pair to the right of the output pair enters the stage.
+
+.. list-table:: Stage cycle allocation
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Work
+   * - 0
+     - The right-hand pair of line ``r`` is in the stage's input register. Lines ``r - 1`` and ``r - 2`` of the same
+       columns were read from the line RAMs one word (two pairs) ahead and are registered.
+   * - 1
+     - Window select with reflect-101, operands registered for the nine multipliers of each lane
+   * - 2, 3
+     - Nine products ``k_t * x_t`` per lane, each multiply split over the two cycles
+   * - 4, 5
+     - Tap sum, rounding shift and residual ``4*y - conv``
+   * - 6, 7
+     - Gain product ``g * res``, split over the two cycles
+   * - 8
+     - Shift, add to the centre estimate and clamp, into the stage's output register
+
+The coefficients depend only on position, so the interpolator runs ahead of the data and its depth does not count.
+A gain of 0 closes only the interpolator's and the tap array's product, sum and gain registers, while the window,
+line RAMs, raw delay, centre-estimate delay and output register keep running, which keeps the pass-through latency.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_stage{1,2,3}.u_window.u_line{0,1}``
+     - fakeram_256x64
+     - estimate lines ``r - 1`` and ``r - 2``, four 14-bit estimates a word
+   * - ``u_stage{2,3}.u_raw.u_line``
+     - fakeram_256x64
+     - raw delayed one line, four 12-bit samples a word
+   * - ``u_fetch.u_grid``
+     - fakeram7_256x256
+     - calibration grid
+
+A 64-bit word holds two pixel pairs, so each single-port line RAM needs at most one read and one write every two
+cycles at two lanes. The oldest line's RAM is read and then written with the new line. A stage's raw delay lines the
+raw samples up with its window centre, because stage 1 passes the raw along with its estimates and each later stage
+works one line behind the one before.
+
+The kit's RAM views are typical-only, so timing through them carries a 10% derate, and power and IR figures that
+rest on them are estimates. The RAMs' inputs need 50 ps of hold at every corner.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Function mode
+     - Scan shift mode
+     - Domain
+   * - core
+     - ``clk``
+     - 943 ps (1.06 GHz)
+     - 10 ns
+     - stages, kernel fetch, BIST engine, all RAMs
+   * - register ring
+     - ``ring_clk``
+     - 10 ns, asynchronous
+     - 10 ns
+     - ring client
+   * - test access
+     - ``tck``
+     - 10 ns, asynchronous
+     - 10 ns
+     - TAP
+
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock in both modes. Each domain has an active-low reset
+pin (``rst_n``, ``ring_rst_n``, ``trst_n``) that goes through its own two-flop synchronizer and then resets its
+domain synchronously, because ASAP7's scan flops have no asynchronous reset. A reset must be held for 4 cycles of its
+clock, with the clock running. Datapath registers have no reset.
+
+A reset of one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Reset
+     - Effect
+   * - ``rst_n``
+     - Pixels that arrive during the reset are dropped and the output is idle. A frame in flight ends on the output
+       without EOF. After the reset the input waits for a SOL, and the first SOL starts a frame. Sticky core errors,
+       ``grid_valid`` and a BIST result are cleared. The taken settings are kept. A commit or grid access pending
+       from the ring repeats with the same held data, which does no harm.
+   * - ``ring_rst_n``
+     - Flits that arrive during the reset are dropped, ``ring_out`` is idle, and the shadow settings and the grid
+       staging address return to their reset values. The core's settings and the grid are untouched. A grid access
+       that the core has already seen completes. The ring side waits for the core's acknowledge to fall before it
+       makes a new request.
+   * - ``trst_n``
+     - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST run stops and gives the RAMs back.
+
+Crossings
+---------
+
+Every request between domains is a four-phase (return-to-zero) req and ack handshake with held data. A toggle is
+never used, because a toggle reset on one side alone reads as a new request on the other. Both sides reset to idle,
+the receiving side acts only on a rising synchronized req while its own ack is low, and after its own reset the
+requesting side waits for ack low before a new request.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signals
+   * - ring_clk
+     - clk
+     - commit request with the committed set, grid request with address, write flag and data, error-clear request
+   * - clk
+     - ring_clk
+     - their acknowledges, grid read data (held while the acknowledge is high), status levels
+   * - tck
+     - clk
+     - BIST run level with its mask held
+   * - clk
+     - tck
+     - BIST done level with the fail bits held
+
+Test
+----
+
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (about
+1,050 flops each), chain 8 the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The
+modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
+outputs are held low outside test mode.
+
+Clock gates are ICGx1 cells behind ``xtc_clock_gate``, with their test enable on ``scan_en``. Every gate's enable is
+forced on while its domain's synchronized reset is asserted, so that the reset reaches every flop. A stage's frame
+gate is open from that stage's own first SOL until its own virtual line and pipeline have drained, and whenever BIST
+runs, because the line RAMs' clocks hang below it. Other gates cover the BIST engine outside BIST, the gain-0 case
+above and the ring client's register banks.
+
+BIST runs March C- (``{w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0}``, all-zero and all-one words) on
+the selected RAMs in parallel at the core clock, with a comparator in each RAM wrapper. It reports done and one fail
+bit a RAM through the TAP. It destroys the grid, so ``grid_valid`` clears and the grid must be reloaded. While BIST
+runs, the pixel input is dropped and the output is idle, and grid accesses from the ring wait until it ends.
+
+Floorplan
+---------
+
+The estimate at planning was about 50,000 cells, 9,000 of them scan flops, for about 7,500 um2 of cells at synthesis,
+and 8,410 um2 of macros. Cell area grows 8 to 24% from the scan netlist to routing, so the first core was sized on
+about 15% of growth plus taps, about 31,800 um2, or about 252 by 126 um with the pixels flowing west to east.
+Utilization of 54% is a target on the final database. The outline is fixed at RTL freeze from routed figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place
+     - Orientation
+   * - grid RAM
+     - north-west corner, flush with the north and west core edges
+     - pins face east
+   * - estimate RAM pairs
+     - south edge, one pair per stage under that stage's window, the two facing each other across a 20 um channel,
+       at about x = 38 to 92, 112 to 166 and 190 to 244 um
+     - pins face the channel
+   * - raw RAMs of stages 2 and 3
+     - north edge, above their stage
+     - pins face the stage's residual logic
+   * - kernel fetch and ring client
+     - east of the grid RAM, under the ring pins
+     -
+   * - stages
+     - three slices from west to east, each multiply array in the middle band away from the RAM pin channels
+     -
+   * - BIST and TAP
+     - south, between the RAM pairs, near the test pins
+     -
+
+Macros sit on the core edges, because rows under 14 um beside a macro get no taps. No south macro may share the grid
+RAM's x-span, since 84 + 42 um is the whole core height, and the stage boundaries follow the RAM pairs.
+
+Power grid
+----------
+
+The grid uses M1 and M2 followpins, M5 and M6 straps as in the kit's stock grid, and M7, M8 and M9 up to the bumps.
+Bumps are 50 um apart with VDD and VSS alternating in both directions, and the IR sources are the M9 strap points
+under each bump. The RAMs' M4 supply pins join M5 straps over them. Signals use M1 to M7, so M7 straps are kept sparse
+over the multiply arrays.
+
+The static drop limit is 3% of the supply at 1.25 times the power-virus power. Static drop is linear in current, so
+this is 2.4% at the power-virus power. For IR analysis each 256x64 RAM counts 2.0 mW and the 256x256 RAM 3.0 mW at
+full rate. Hot spots are cleared with added straps and vias and by spreading clock buffers, without giving up timing.
+
+Clock tree
+----------
+
+The clock enters near the middle of the north edge and runs as a trunk on M6 and M7 to the block centre, with LVT or
+SLVT clock buffers, so that insertion stays within 350 ps at SS. Skew is measured over the core clock's registers and
+must stay within 80 ps at each corner, which matches the neighbours' port flops without retiming. The RAMs' clock
+pins hang on the register tree, not on a separate macro tree.
