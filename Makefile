@@ -1,0 +1,94 @@
+# Ophiuroid-XTC build
+
+SHELL := /bin/bash
+include tools/tools.mk
+
+BUILD := build/xtc
+STAMPS := $(BUILD)/stamps
+RTL_LIST := rtl/files.f
+RTL := $(shell grep -vE '^\s*(\#|//|$$)' $(RTL_LIST) 2>/dev/null)
+SDC_FUNC := constraints/xtc_func.sdc
+SDC_SHIFT := constraints/xtc_shift.sdc
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl
+KIT_LIB_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+        OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
+    $(KIT_LIB_DIR)/fakeram_256x64.lib $(KIT_LIB_DIR)/fakeram7_256x256.lib
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_THREADS := $(THREADS)
+export FLOW_NETLIST := $(BUILD)/synth.v
+
+.PHONY: all synth floorplan place ci-flow equivalence early picture cts check-floorplan clean FORCE
+all: place
+
+# A stage runs again when the content of its inputs changes. Each stamp holds the hash of its inputs and is
+# rewritten only when that hash changes, so dates alone never trigger a stage.
+$(STAMPS)/%.hash: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
+
+# Synthesis
+$(STAMPS)/synth.hash: $(RTL_LIST) $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
+$(BUILD)/synth.v: $(STAMPS)/synth.hash
+	@mkdir -p $(BUILD)
+	$(call synth_run,$(RTL_LIST),$(SDC_FUNC),$(BUILD)) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
+synth: $(BUILD)/synth.v
+
+# Layout stages: name, script, input
+define stage
+$(STAMPS)/$(1).hash: $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FUNC) $(4)
+$(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
+	$$(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1).log)
+endef
+$(eval $(call stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,flow/macros.tsv))
+$(eval $(call stage,2_2_scan_swap,scan_swap,$(BUILD)/2_1_floorplan.odb))
+$(eval $(call stage,2_3_power_grid,power_grid,$(BUILD)/2_2_scan_swap.odb))
+$(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_3_power_grid.odb))
+$(eval $(call stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb))
+$(eval $(call stage,3_3_detail_place,detail_place,$(BUILD)/3_2_scan_stitch.odb))
+
+$(eval $(call stage,4_1_clock_tree,clock_tree,$(BUILD)/3_3_detail_place.odb))
+
+floorplan: $(BUILD)/2_3_power_grid.odb
+place: $(BUILD)/3_3_detail_place.odb
+cts: $(BUILD)/4_1_clock_tree.odb
+
+# CI: through global placement and the scan chains, then the layout and floorplan checks
+$(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb scripts/check_layout.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) flow/macros.tsv
+$(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
+	rm -f $@
+	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_FUNC) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_func.log)
+	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_SHIFT) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_shift.log)
+	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	touch $@
+ci-flow: $(BUILD)/ci_checks.ok
+
+check-floorplan: $(BUILD)/3_3_detail_place.odb
+	FLOW_STAGE=3_3_detail_place $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_placed.log)
+
+# Equivalence of the CI flow's last netlist with the RTL
+$(STAMPS)/equivalence.hash: $(BUILD)/3_2_scan_stitch.odb $(RTL_LIST) $(RTL) $(EQUIV_FILES)
+$(BUILD)/equivalence.ok: $(STAMPS)/equivalence.hash
+	rm -f $@
+	FLOW_STAGE=3_2_scan_stitch FLOW_OUTPUT=$(BUILD)/3_2_scan_stitch.v $(call pnr_run,flow/netlist.tcl,$(BUILD)/netlist.log)
+	$(call equiv_reference,$(RTL_LIST),$(BUILD)/reference.v,$(SLOW_LIBS))
+	$(EQUIV_PREPARE) $(realpath $(BUILD))/equivalence $(BUILD)/reference.v $(BUILD)/3_2_scan_stitch.v \
+	    $(BUILD)/stages $(THREADS) $(EQCHECK_WALL) $(SLOW_LIBS)
+	$(call equiv_run,$(realpath $(BUILD))/equivalence)
+	touch $@
+equivalence: $(BUILD)/equivalence.ok
+
+# Constraints and taps of the placed design against the limits
+early: $(BUILD)/3_3_detail_place.odb
+	signoff run signoff/xtc.toml --early $(BUILD)/3_3_detail_place.def --out build/signoff/early
+
+# Layout picture for the documents
+picture: $(BUILD)/3_3_detail_place.odb
+	FLOW_PICTURE_DEF=$(BUILD)/3_3_detail_place.def FLOW_PICTURE=doc/placed.png $(PICTURE) flow/picture.tcl
+
+# Targets owned by the integration: test, bench, signoff, model
+
+clean:
+	rm -rf $(BUILD)
