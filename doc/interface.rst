@@ -90,6 +90,10 @@ rule sets are in the specification. The output follows the same rules, with ever
 The input is not taken while the core is in reset or BIST runs. After either, beats are dropped until a SOL, which
 starts a frame.
 
+Every reset pin goes through a two-flop synchronizer, so a reset acts two rising edges of its clock after the pin
+falls and ends two rising edges after the pin rises. A beat, flit or TMS bit in those two edges after the release is
+still dropped. The first one after them is taken normally.
+
 Register ring
 -------------
 
@@ -189,7 +193,8 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
      - a committed set waits for the core, or its handshake has not yet returned to idle
    * - 1
      - ``commit_refused``
-     - the last commit was refused (illegal settings, or a commit already pending); a commit that is taken clears it
+     - the last commit was refused (illegal settings, or a commit already pending); the next accepted commit clears
+       it
    * - 2
      - ``grid_busy``
      - a grid command is in progress

@@ -368,13 +368,18 @@ requesting side waits for ack low before a new request.
      - commit request with the committed set, grid request with address, write flag and data, error-clear request
    * - clk
      - ring_clk
-     - their acknowledges, grid read data (held while the acknowledge is high), status levels
+     - their acknowledges, a grid-busy level, grid read data (held while the acknowledge is high), status levels
    * - tck
      - clk
      - BIST run level with its mask held
    * - clk
      - tck
      - BIST done level with the fail bits held
+
+The grid access acknowledges only once the RAM access is complete, which can take a whole BIST run. The core
+therefore also sends a busy level that is high from the moment it takes a grid request until the access is done, and
+the ring side counts it into ``grid_busy``. Without it, a ring reset during a held access would let a new command
+start, and the old acknowledge would then complete a command that never ran.
 
 Test
 ----
