@@ -1,0 +1,434 @@
+// Coefficient interpolator
+
+module xtc_coeff_interp
+  import xtc_pkg::*;
+(
+  input  logic                             clk,
+  input  logic                             data_clk,
+  input  logic                             reset,
+  input  settings_t                        input_set,
+  input  logic                             input_toggle,
+  input  logic [11:0]                      input_line,
+  input  settings_t                        emit_set,
+  input  logic                             emit_toggle,
+  input  logic [11:0]                      emit_line,
+  input  logic [9:0]                       read_beat,
+  input  logic                             read_end,
+  output logic                             node_req,
+  output logic [7:0]                       node_addr,
+  input  logic                             node_gnt,
+  input  logic                             node_valid,
+  input  logic [NODE_BITS-1:0]             node_data,
+  output logic [LANES*9*COEFF_BITS-1:0]    coeff,
+  output logic                             fetch_error,
+  output logic                             busy
+);
+
+  localparam int SLOTS = 4;
+  localparam int TAPS = 9;
+
+  typedef struct packed {
+    logic [1:0] slot;
+    logic       half;
+    logic       epoch;
+    logic       odd_line;
+    logic [9:0] upper_weight;
+    logic [8:0] lower_weight;
+  } tag_t;
+
+  typedef logic [CODE_BITS-1:0] code_t;
+
+  // Fetch sequence
+  logic        fetch_active;
+  logic [11:0] fetch_line;
+  logic        fetch_toggle;
+  logic [3:0]  fetch_column;
+  logic        fetch_half;
+  logic [1:0]  fetch_slot;
+  logic [10:0] fetch_width;
+  logic [2:0]  fetch_sx;
+  logic [3:0]  fetch_sy;
+  logic [11:0] line_row;
+  logic [3:0]  row0;
+  logic [3:0]  row1;
+  logic [8:0]  row_offset;
+  logic [9:0]  last_interval;
+  logic [3:0]  last_column;
+  logic        issue_ready;
+  logic        issue;
+  tag_t        request_tag;
+
+  // Slot ring
+  logic [1:0]  head;
+  logic [1:0]  tail;
+  logic [2:0]  occupied;
+  logic [3:0]  filled;
+  logic [3:0]  slot_first;
+  logic [3:0]  slot_line [SLOTS];
+  logic        epoch;
+  logic        resync;
+  logic [1:0]  free_count;
+  logic [3:0]  freed;
+  logic [3:0]  stored;
+
+  // Returning words
+  tag_t                  tag_pipe [FETCH_LATENCY];
+  logic [FETCH_LATENCY-1:0] tag_valid;
+  tag_t                  arrival_tag;
+  logic                  arrival;
+  code_t                 arrival_code [LANES][TAPS];
+  code_t                 upper_code [LANES][TAPS];
+  code_t                 lower_code [LANES][TAPS];
+  logic                  blend_first;
+  logic                  blend_second;
+  logic [1:0]            blend_slot;
+  logic                  blend_epoch;
+  logic [9:0]            upper_weight;
+  logic [8:0]            lower_weight;
+  logic                  column_gap;
+  logic [15:0]           vertical [TAPS];
+  logic [15:0]           slot_value [SLOTS][LANES][TAPS];
+
+  // Consumer
+  logic        line_begin;
+  logic        consume;
+  logic [10:0] column;
+  logic [10:0] next_column;
+  logic        next_reinit;
+  logic        next_advance;
+  logic [1:0]  next_head;
+  logic [1:0]  next_left;
+  logic        advance;
+  logic        reinit;
+  logic [3:0]  node_column;
+  logic [3:0]  next_node_column;
+  logic        single;
+  logic [1:0]  left_slot;
+  logic [1:0]  right_slot;
+  logic        aligned;
+  logic        consumer_on;
+  logic        late;
+  logic        underflow;
+  logic [10:0] sx_mask;
+  logic signed [16:0] slope_next [LANES][TAPS];
+  logic signed [16:0] slope [LANES][TAPS];
+  logic [21:0] exact [LANES][TAPS];
+  logic [21:0] blend [LANES][TAPS];
+  logic [3:0]  shift;
+  logic [10:0] rounded [LANES][TAPS];
+
+  // Node rows and last column of the line being fetched
+  assign line_row = fetch_line >> fetch_sy;
+  assign row0 = line_row >= 12'd11 ? 4'd11 : line_row[3:0];
+  assign row1 = line_row >= 12'd10 ? 4'd11 : line_row[3:0] + 4'd1;
+  assign row_offset = line_row >= 12'd11 ? 9'd0 : fetch_line[8:0] & ~(9'h1FF << fetch_sy);
+  assign last_interval = (fetch_width[9:0] - 10'd1) >> fetch_sx;
+  assign last_column = last_interval >= 10'd14 ? 4'd15 : last_interval[3:0] + 4'd1;
+
+  assign issue_ready = !node_req || node_gnt;
+  // A column's lanes blend on the two cycles after its second word, so the next column's first word waits a cycle
+  assign column_gap = node_req && node_gnt && request_tag.half;
+  assign issue = issue_ready && fetch_active && !resync && (fetch_half || occupied != 3'd4 && !column_gap);
+
+  // Request words in order: row i0 then row i1 of each column
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      node_req <= 1'b0;
+    end else if (issue) begin
+      node_req <= 1'b1;
+    end else if (issue_ready) begin
+      node_req <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      node_addr <= {fetch_half ? row1 : row0, fetch_column};
+      request_tag.slot <= fetch_half ? fetch_slot : tail;
+      request_tag.half <= fetch_half;
+      request_tag.epoch <= epoch;
+      request_tag.odd_line <= fetch_line[0];
+      request_tag.upper_weight <= (10'd1 << fetch_sy) - {1'b0, row_offset};
+      request_tag.lower_weight <= row_offset;
+    end
+  end
+
+  // Walk the columns of every line that is known to be emitted
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fetch_active <= 1'b0;
+      fetch_line <= 12'd0;
+      fetch_toggle <= 1'b0;
+      fetch_half <= 1'b0;
+      fetch_column <= 4'd0;
+    end else if (resync) begin
+      fetch_active <= 1'b0;
+      fetch_line <= emit_line;
+      fetch_toggle <= emit_toggle;
+      fetch_half <= 1'b0;
+    end else if (fetch_active) begin
+      if (issue) begin
+        fetch_half <= !fetch_half;
+        if (fetch_half) begin
+          if (fetch_column == last_column) begin
+            fetch_active <= 1'b0;
+          end else begin
+            fetch_column <= fetch_column + 4'd1;
+          end
+        end
+      end
+    end else if (fetch_toggle != input_toggle) begin
+      fetch_active <= 1'b1;
+      fetch_line <= 12'd0;
+      fetch_toggle <= input_toggle;
+      fetch_column <= 4'd0;
+    end else if (fetch_line != input_line) begin
+      fetch_active <= 1'b1;
+      fetch_line <= fetch_line + 12'd1;
+      fetch_column <= 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (resync) begin
+      fetch_width <= emit_set.width;
+      fetch_sx <= emit_set.sx;
+      fetch_sy <= emit_set.sy;
+    end else if (!fetch_active && fetch_toggle != input_toggle) begin
+      fetch_width <= input_set.width;
+      fetch_sx <= input_set.sx;
+      fetch_sy <= input_set.sy;
+    end
+    if (issue && !fetch_half) begin
+      fetch_slot <= tail;
+      slot_first[tail] <= fetch_column == 4'd0;
+      slot_line[tail] <= fetch_line[3:0];
+    end
+  end
+
+  // Match returning words with their requests
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tag_valid <= '0;
+    end else begin
+      tag_valid <= {tag_valid[FETCH_LATENCY-2:0], node_req && node_gnt};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_pipe[0] <= request_tag;
+    for (int i = 1; i < FETCH_LATENCY; i++) begin
+      tag_pipe[i] <= tag_pipe[i-1];
+    end
+  end
+
+  assign arrival_tag = tag_pipe[FETCH_LATENCY-1];
+  assign arrival = node_valid && tag_valid[FETCH_LATENCY-1] && arrival_tag.epoch == epoch;
+
+  // Keep the two phases of the fetched line's parity
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        arrival_code[lane][t] = node_data[(63*(lane + (arrival_tag.odd_line ? 2 : 0)) + 7*t) +: CODE_BITS];
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (arrival && !arrival_tag.half) begin
+      upper_code <= arrival_code;
+    end
+    if (arrival && arrival_tag.half) begin
+      lower_code <= arrival_code;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      blend_first <= 1'b0;
+      blend_second <= 1'b0;
+    end else begin
+      blend_first <= arrival && arrival_tag.half;
+      blend_second <= blend_first;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival && arrival_tag.half) begin
+      blend_slot <= arrival_tag.slot;
+      blend_epoch <= arrival_tag.epoch;
+      upper_weight <= arrival_tag.upper_weight;
+      lower_weight <= arrival_tag.lower_weight;
+    end
+  end
+
+  // Vertical blend a0 * (2^sy - dy) + a1 * dy, lane 0 then lane 1
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      if (blend_second) begin
+        vertical[t] = upper_code[1][t] * upper_weight + lower_code[1][t] * lower_weight;
+      end else begin
+        vertical[t] = upper_code[0][t] * upper_weight + lower_code[0][t] * lower_weight;
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      if (blend_first) begin
+        slot_value[blend_slot][0][t] <= vertical[t];
+      end
+      if (blend_second) begin
+        slot_value[blend_slot][1][t] <= vertical[t];
+      end
+    end
+  end
+
+  assign stored = blend_second && blend_epoch == epoch ? 4'b0001 << blend_slot : 4'b0000;
+
+  // Register the next beat's column, interval start and slots
+  assign consume = read_beat != 10'd0;
+  assign line_begin = read_beat == 10'd1;
+  assign sx_mask = ~(11'h7FF << emit_set.sx);
+  assign next_column = consume && !read_end ? column + 11'd2 : 11'd0;
+  assign next_reinit = next_column == 11'd0 || (next_column & sx_mask) == 11'd0 && (next_column >> emit_set.sx) <= 11'd15;
+  assign next_advance = next_reinit && next_column != 11'd0;
+  assign next_node_column = next_column == 11'd0 ? 4'd0 : (next_advance ? node_column + 4'd1 : node_column);
+  assign next_head = resync ? 2'd0 : head + free_count;
+  assign next_left = next_advance ? next_head + 2'd1 : next_head;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      column <= 11'd0;
+      node_column <= 4'd0;
+      reinit <= 1'b0;
+      advance <= 1'b0;
+      single <= 1'b0;
+      left_slot <= 2'd0;
+      right_slot <= 2'd1;
+    end else begin
+      column <= next_column;
+      node_column <= next_node_column;
+      reinit <= next_reinit;
+      advance <= next_advance;
+      single <= next_node_column == 4'd15;
+      left_slot <= next_left;
+      right_slot <= next_left + 2'd1;
+    end
+  end
+
+  assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0];
+
+  // Free the node columns that the line has passed
+  always_comb begin
+    free_count = 2'd0;
+    if (consume && consumer_on && advance) begin
+      free_count = 2'd1;
+    end
+    if (consume && read_end && (consumer_on || line_begin && aligned)) begin
+      free_count = single ? 2'd1 : 2'd2;
+    end
+  end
+
+  assign underflow = {1'b0, free_count} > occupied;
+  assign resync = line_begin && !aligned || underflow;
+  assign late = consume && reinit && (consumer_on || line_begin && aligned)
+                && (!filled[left_slot] || !single && !filled[right_slot]);
+
+  always_comb begin
+    freed = 4'b0000;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (2'(i) - head < 2'(free_count) && free_count != 2'd0) begin
+        freed[i] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      occupied <= 3'd0;
+      filled <= 4'b0000;
+      epoch <= 1'b0;
+      consumer_on <= 1'b0;
+      fetch_error <= 1'b0;
+    end else begin
+      fetch_error <= resync || late;
+      head <= next_head;
+      if (resync) begin
+        tail <= 2'd0;
+        occupied <= 3'd0;
+        filled <= 4'b0000;
+        epoch <= !epoch;
+        consumer_on <= 1'b0;
+      end else begin
+        if (issue && !fetch_half) begin
+          tail <= tail + 2'd1;
+        end
+        occupied <= occupied + {2'd0, issue && !fetch_half} - {1'b0, free_count};
+        filled <= (filled & ~freed) | stored;
+        if (line_begin) begin
+          consumer_on <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Step the horizontal blend h = vL * 2^sx + (vR - vL) * dx by two columns a beat. The blend register of
+  // lane 1 runs one slope behind its h, and the rounding adds the slope back, to keep the slot reads and the
+  // adders in separate cycles.
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        if (single) begin
+          slope_next[lane][t] = 17'sd0;
+        end else begin
+          slope_next[lane][t] = $signed({1'b0, slot_value[right_slot][lane][t]})
+                              - $signed({1'b0, slot_value[left_slot][lane][t]});
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (consume) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int t = 0; t < TAPS; t++) begin
+          if (reinit) begin
+            blend[lane][t] <= {6'd0, slot_value[left_slot][lane][t]} << emit_set.sx;
+            slope[lane][t] <= slope_next[lane][t];
+          end else begin
+            blend[lane][t] <= blend[lane][t] + 22'(slope[lane][t] <<< 1);
+          end
+        end
+      end
+      shift <= 4'({1'b0, emit_set.sx} + emit_set.sy - 4'd3);
+    end
+  end
+
+  // Round half up to units of 1/2048 by shifting all but one bit, adding the half and dropping it
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        if (lane == 0) begin
+          exact[lane][t] = blend[lane][t];
+        end else begin
+          exact[lane][t] = blend[lane][t] + 22'(slope[lane][t]);
+        end
+        rounded[lane][t] = 11'(exact[lane][t] >> shift) + 11'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int t = 0; t < TAPS; t++) begin
+        coeff[(lane*TAPS + t)*COEFF_BITS +: COEFF_BITS] <= rounded[lane][t][COEFF_BITS:1];
+      end
+    end
+  end
+
+  assign busy = node_req || tag_valid != '0 || blend_first || blend_second || fetch_error;
+
+endmodule

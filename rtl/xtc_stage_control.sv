@@ -1,0 +1,319 @@
+// Stage line control
+
+module xtc_stage_control
+  import xtc_pkg::*;
+#(
+  parameter int STAGE = 1
+) (
+  input  logic        clk,
+  input  logic        frame_clk,
+  input  logic        reset,
+  input  logic        in_valid,
+  input  logic        in_sol,
+  input  logic        in_eof,
+  input  settings_t   in_settings,
+  output logic        frame_start,
+  output settings_t   input_set,
+  output logic        input_toggle,
+  output logic [11:0] input_line,
+  output logic        input_gain_zero,
+  output settings_t   emit_set,
+  output logic        emit_toggle,
+  output logic [11:0] emit_line,
+  output logic        emit_gain_zero,
+  output logic [9:0]  write_beat,
+  output logic        write_end,
+  output logic [9:0]  read_beat,
+  output logic        read_end,
+  output logic        read_first,
+  output logic        read_last,
+  output logic        busy,
+  output logic        stream_error
+);
+
+  logic [13:0] since_sol;
+  logic        in_frame;
+  logic        period_known;
+  logic        eof_seen;
+  logic [11:0] line_period;
+  logic [11:0] last_period;
+  logic [13:0] frame_gap;
+  logic        spacing_armed;
+  logic        started;
+  logic        gap_check;
+  logic        follow_check;
+
+  logic [9:0]  input_beats;
+  logic [9:0]  emit_beats;
+  logic [11:0] close_period;
+  logic        sol;
+  logic        at_period;
+  logic        accept_line;
+  logic        back_to_back;
+  logic        close;
+  logic        line_start;
+  logic        early_sol;
+  logic        trigger;
+  logic        read_busy;
+  logic        in_line_body;
+  logic        eof_ok;
+  logic        error_now;
+  logic        spacing_error;
+  logic [15:0] gap_needed;
+  logic [15:0] gap_term2;
+  logic [15:0] gap_term3;
+  logic [15:0] gap_term4;
+  logic [7:0]  in_gain;
+
+  assign input_beats = input_set.width[10:1];
+  assign emit_beats = emit_set.width[10:1];
+  assign sol = in_valid && in_sol;
+
+  // Choose this stage's gain
+  always_comb begin
+    case (STAGE)
+      1: in_gain = in_settings.gain1;
+      2: in_gain = in_settings.gain2;
+      default: in_gain = in_settings.gain3;
+    endcase
+  end
+
+  // Find where the current frame expects its next line
+  always_comb begin
+    if (period_known) begin
+      close_period = line_period;
+    end else if (eof_seen) begin
+      close_period = {2'b00, input_beats};
+    end else begin
+      close_period = 12'd4095;
+    end
+  end
+
+  assign at_period = in_frame && since_sol == {2'b00, close_period};
+
+  // Classify the input SOL
+  always_comb begin
+    if (!in_frame || eof_seen) begin
+      accept_line = 1'b0;
+    end else if (period_known) begin
+      accept_line = sol && since_sol == {2'b00, line_period};
+    end else begin
+      accept_line = sol && since_sol >= {4'b0000, input_beats};
+    end
+  end
+
+  assign back_to_back = sol && at_period && eof_seen;
+  assign close = at_period && !accept_line;
+  assign frame_start = sol && (!in_frame || back_to_back);
+  assign early_sol = sol && in_frame && !accept_line && !back_to_back;
+  assign line_start = frame_start || accept_line;
+
+  // Emit a line for every accepted line after the first, and the frame's last line at its period
+  assign read_busy = read_beat != 10'd0 && !read_end;
+  assign trigger = (accept_line || close) && !read_busy;
+
+  // Input frame state
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      in_frame <= 1'b0;
+      period_known <= 1'b0;
+      eof_seen <= 1'b0;
+      input_line <= 12'd0;
+      input_toggle <= 1'b0;
+      input_gain_zero <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        in_frame <= 1'b1;
+        period_known <= 1'b0;
+        input_line <= 12'd0;
+        input_toggle <= !input_toggle;
+        input_gain_zero <= in_gain == 8'd0;
+      end else if (close) begin
+        in_frame <= 1'b0;
+      end else if (accept_line) begin
+        period_known <= 1'b1;
+        if (input_line != 12'd4095) begin
+          input_line <= input_line + 12'd1;
+        end
+      end
+
+      if (line_start) begin
+        eof_seen <= 1'b0;
+      end else if (eof_ok) begin
+        eof_seen <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (frame_start) begin
+      input_set <= in_settings;
+    end
+    if (accept_line && !period_known) begin
+      line_period <= since_sol[11:0];
+    end
+    if (close) begin
+      last_period <= close_period;
+    end
+  end
+
+  // Count cycles since the last accepted SOL, across blanking while the frame clock is stopped
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      since_sol <= 14'd16383;
+    end else if (line_start) begin
+      since_sol <= 14'd1;
+    end else if (since_sol != 14'd16383) begin
+      since_sol <= since_sol + 14'd1;
+    end
+  end
+
+  // Write side beat counter
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      write_beat <= 10'd0;
+    end else if (line_start) begin
+      write_beat <= 10'd1;
+    end else if (write_beat == 10'd0 || write_end) begin
+      write_beat <= 10'd0;
+    end else begin
+      write_beat <= write_beat + 10'd1;
+    end
+  end
+
+  assign write_end = write_beat != 10'd0 && write_beat == input_beats;
+
+  // Read side beat counter and line flags
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      read_beat <= 10'd0;
+      emit_gain_zero <= 1'b0;
+    end else if (trigger) begin
+      read_beat <= 10'd1;
+      if (input_line == 12'd0) begin
+        emit_gain_zero <= input_gain_zero;
+      end
+    end else if (read_beat == 10'd0 || read_end) begin
+      read_beat <= 10'd0;
+    end else begin
+      read_beat <= read_beat + 10'd1;
+    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (trigger) begin
+      read_first <= input_line == 12'd0;
+      read_last <= close;
+      emit_line <= input_line;
+      emit_toggle <= input_toggle;
+      if (input_line == 12'd0) begin
+        emit_set <= input_set;
+      end
+    end
+  end
+
+  assign read_end = read_beat != 10'd0 && read_beat == emit_beats;
+
+  // Check the gap between frames once the next frame's line period is known
+  assign gap_term2 = {3'b000, last_period, 1'b0};
+  assign gap_term3 = {2'b00, last_period, 2'b00} - {4'b0000, last_period} - {4'b0000, since_sol[11:0]};
+  assign gap_term4 = {2'b00, last_period, 2'b00} - {3'b000, since_sol[11:0], 1'b0};
+
+  always_comb begin
+    gap_needed = gap_term2;
+    if ($signed(gap_term3) > $signed(gap_needed)) begin
+      gap_needed = gap_term3;
+    end
+    if ($signed(gap_term4) > $signed(gap_needed)) begin
+      gap_needed = gap_term4;
+    end
+    gap_needed = gap_needed + 16'd16;
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (reset) begin
+      spacing_armed <= 1'b0;
+      started <= 1'b0;
+      gap_check <= 1'b0;
+      follow_check <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        started <= 1'b1;
+      end
+      if (close) begin
+        spacing_armed <= 1'b1;
+      end
+      if (frame_start) begin
+        gap_check <= spacing_armed && !back_to_back;
+        follow_check <= back_to_back;
+      end else if (accept_line || close) begin
+        gap_check <= 1'b0;
+        follow_check <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge frame_clk) begin
+    if (frame_start) begin
+      frame_gap <= since_sol;
+    end
+  end
+
+  always_comb begin
+    spacing_error = 1'b0;
+    if (accept_line && !period_known) begin
+      if (gap_check && {2'b00, frame_gap} < gap_needed) begin
+        spacing_error = 1'b1;
+      end
+      if (follow_check && since_sol[11:0] != last_period) begin
+        spacing_error = 1'b1;
+      end
+    end
+  end
+
+  // Stream rules
+  assign in_line_body = write_beat != 10'd0 && write_beat < input_beats;
+  assign eof_ok = in_valid && in_eof && !sol && write_beat != 10'd0 && write_beat == input_beats - 10'd1;
+
+  always_comb begin
+    error_now = 1'b0;
+    if (early_sol || spacing_error) begin
+      error_now = 1'b1;
+    end
+    if ((accept_line || close) && read_busy) begin
+      error_now = 1'b1;
+    end
+    if (close && !eof_seen) begin
+      error_now = 1'b1;
+    end
+    if (eof_ok && input_line == 12'd0) begin
+      error_now = 1'b1;
+    end
+    if (in_valid && in_eof && !eof_ok && started) begin
+      error_now = 1'b1;
+    end
+    if (in_line_body && !in_valid) begin
+      error_now = 1'b1;
+    end
+    if (in_valid && !in_sol && !in_line_body && started) begin
+      error_now = 1'b1;
+    end
+  end
+
+  generate
+    if (STAGE == 1) begin : g_check
+      always_ff @(posedge frame_clk) begin
+        if (reset) begin
+          stream_error <= 1'b0;
+        end else begin
+          stream_error <= error_now;
+        end
+      end
+    end else begin : g_follow
+      assign stream_error = 1'b0;
+    end
+  endgenerate
+
+  assign busy = in_frame || write_beat != 10'd0 || read_beat != 10'd0 || stream_error;
+
+endmodule
