@@ -107,3 +107,14 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
      - The gap is ``max(2L, 3L - L', 4L - 2L') + 16``, one term for each stage. It equals the plan's rule whenever
        ``L' = L``.
      - ``+test=errors``: a change of ``L`` at the shortest legal gap.
+   * - DR-14
+     - ``W = 324`` with ``sx = 5`` at zero blanking: the last node interval of each line is two beats, too short to
+       fetch the next line's column 1 when columns are freed only after the consumer has passed them. Back to back
+       into a frame with ``sx = 4`` (``324, sx = 5`` then ``320, sx = 4`` at ``L = 162``), column 2 is needed eight
+       beats after it was freed. Found by the stage's own bench after the plan was fixed.
+     - medium
+     - Columns are freed at the reinit that reads them and both at the line's last interval, which clears the case
+       within a frame. The remaining case, back to back into ``sx = 4`` after a short last interval, is a stream
+       rule in the specification's kernel fetch section, and breaking it sets ``fetch_error``.
+     - The stage's unit bench (short intervals, 100 random boundary seeds); ``+test=fetch`` covers the whole-interval
+       bound. No top-level run covers the short interval yet.

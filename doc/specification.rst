@@ -217,7 +217,13 @@ each node interval of ``2^sx / LANES`` cycles.
 
 The fetch grants the requests of stage 1, stage 2, stage 3 and the ring in turn (round robin), one word a cycle. A
 node read that is not back when the interpolator needs it sets the sticky ``fetch_error`` bit and is never hidden.
-It cannot happen within the bound. A grid write from the ring during a frame reaches the stages at an unspecified
+
+The bound above counts whole node intervals. A line whose width is not a multiple of ``2^sx`` ends on a short
+interval, and the next line's first columns are then fetched during the short interval and the columns freed at the
+line end. That holds within a frame and into a following frame with ``sx`` of 5 or 6. A frame with ``sx = 4`` that
+follows back to back needs two columns within its first eight beats, so the frame before it must end its lines on a
+whole node interval (its ``W`` a multiple of its own ``2^sx``), or leave at least 16 cycles of horizontal blanking
+on its last line's period. Otherwise ``fetch_error`` is set and the first pixels of the new frame may be wrong. A grid write from the ring during a frame reaches the stages at an unspecified
 pixel.
 
 Pipeline and latency

@@ -12,6 +12,7 @@ module xtc_coeff_interp
   input  settings_t                        emit_set,
   input  logic                             emit_toggle,
   input  logic [11:0]                      emit_line,
+  input  logic [3:0]                       emit_last_interval,
   input  logic [9:0]                       read_beat,
   input  logic                             read_end,
   output logic                             node_req,
@@ -98,7 +99,6 @@ module xtc_coeff_interp
   logic        next_advance;
   logic [1:0]  next_head;
   logic [1:0]  next_left;
-  logic        advance;
   logic        reinit;
   logic [3:0]  node_column;
   logic [3:0]  next_node_column;
@@ -295,14 +295,13 @@ module xtc_coeff_interp
   assign next_advance = next_reinit && next_column != 11'd0;
   assign next_node_column = next_column == 11'd0 ? 4'd0 : (next_advance ? node_column + 4'd1 : node_column);
   assign next_head = resync ? 2'd0 : head + free_count;
-  assign next_left = next_advance ? next_head + 2'd1 : next_head;
+  assign next_left = next_head;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       column <= 11'd0;
       node_column <= 4'd0;
       reinit <= 1'b0;
-      advance <= 1'b0;
       single <= 1'b0;
       left_slot <= 2'd0;
       right_slot <= 2'd1;
@@ -310,7 +309,6 @@ module xtc_coeff_interp
       column <= next_column;
       node_column <= next_node_column;
       reinit <= next_reinit;
-      advance <= next_advance;
       single <= next_node_column == 4'd15;
       left_slot <= next_left;
       right_slot <= next_left + 2'd1;
@@ -319,14 +317,12 @@ module xtc_coeff_interp
 
   assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0];
 
-  // Free the node columns that the line has passed
+  // Free a column as soon as its interval has started, and both columns of the line's last interval. A short last
+  // interval, or an sx = 4 line after it, leaves too few cycles to fetch the next line's columns after the line end.
   always_comb begin
     free_count = 2'd0;
-    if (consume && consumer_on && advance) begin
-      free_count = 2'd1;
-    end
-    if (consume && read_end && (consumer_on || line_begin && aligned)) begin
-      free_count = single ? 2'd1 : 2'd2;
+    if (consume && reinit && (consumer_on || line_begin && aligned)) begin
+      free_count = node_column == emit_last_interval && !single ? 2'd2 : 2'd1;
     end
   end
 

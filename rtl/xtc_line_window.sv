@@ -35,6 +35,7 @@ module xtc_line_window
   logic [WORD_BITS-1:0]      read_old;
   logic [63:0]               read_data [2];
   logic                      last_written;
+  logic                      read_newer;
   logic                      read_valid;
   logic                      write_enable;
   logic                      read_enable;
@@ -89,6 +90,16 @@ module xtc_line_window
     end
   end
 
+  // Hold the RAM choice for the whole output line, because a narrower next frame's first line swaps the write side
+  // while the frame before still reads its last line. Beat 1 is the first cycle after the write swap at zero blanking.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_newer <= 1'b0;
+    end else if (read_beat == 10'd1) begin
+      read_newer <= last_written;
+    end
+  end
+
   // Read the oldest line before its word is overwritten. A write wins a clash.
   always_comb begin
     for (int i = 0; i < 2; i++) begin
@@ -122,8 +133,8 @@ module xtc_line_window
     .bist_fail  (bist_fail[1])
   );
 
-  assign read_new = last_written ? read_data[1][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
-  assign read_old = last_written ? read_data[0][WORD_BITS-1:0] : read_data[1][WORD_BITS-1:0];
+  assign read_new = read_newer ? read_data[1][WORD_BITS-1:0] : read_data[0][WORD_BITS-1:0];
+  assign read_old = read_newer ? read_data[0][WORD_BITS-1:0] : read_data[1][WORD_BITS-1:0];
 
   // Hold the word in use, and follow the cached word 0 between lines
   assign reload = read_beat == 10'd0 || read_beat + 10'd1 == read_beats;

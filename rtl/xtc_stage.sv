@@ -51,6 +51,7 @@ module xtc_stage
   logic                              emit_toggle;
   logic [11:0]                       input_line;
   logic [11:0]                       emit_line;
+  logic [3:0]                        emit_last_interval;
   logic                              input_gain_zero;
   logic                              emit_gain_zero;
   logic                              tap_gain_zero;
@@ -120,6 +121,7 @@ module xtc_stage
     .emit_set        (emit_set),
     .emit_toggle        (emit_toggle),
     .emit_line       (emit_line),
+    .emit_last_interval (emit_last_interval),
     .emit_gain_zero  (emit_gain_zero),
     .write_beat      (write_beat),
     .write_end       (write_end),
@@ -176,6 +178,7 @@ module xtc_stage
     .emit_set    (emit_set),
     .emit_toggle    (emit_toggle),
     .emit_line   (emit_line),
+    .emit_last_interval (emit_last_interval),
     .read_beat   (read_beat),
     .read_end    (read_end),
     .node_req    (node_req),

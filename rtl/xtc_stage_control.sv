@@ -20,6 +20,7 @@ module xtc_stage_control
   output settings_t   emit_set,
   output logic        emit_toggle,
   output logic [11:0] emit_line,
+  output logic [3:0]  emit_last_interval,
   output logic        emit_gain_zero,
   output logic [9:0]  write_beat,
   output logic        write_end,
@@ -64,10 +65,16 @@ module xtc_stage_control
   logic [15:0] gap_term3;
   logic [15:0] gap_term4;
   logic [7:0]  in_gain;
+  logic [9:0]  input_interval;
+  logic [3:0]  input_last_interval;
 
   assign input_beats = input_set.width[10:1];
   assign emit_beats = emit_set.width[10:1];
   assign sol = in_valid && in_sol;
+
+  // Find the node interval of the frame's last pixel, 15 where one column serves past the grid
+  assign input_interval = (input_set.width[9:0] - 10'd1) >> input_set.sx;
+  assign input_last_interval = input_interval >= 10'd15 ? 4'd15 : input_interval[3:0];
 
   // Choose this stage's gain
   always_comb begin
@@ -208,6 +215,7 @@ module xtc_stage_control
       emit_toggle <= input_toggle;
       if (input_line == 12'd0) begin
         emit_set <= input_set;
+        emit_last_interval <= input_last_interval;
       end
     end
   end
