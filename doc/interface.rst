@@ -327,7 +327,8 @@ lines of stages 2 and 3, and 8 the grid RAM.
 A run starts when ``run`` rises, with the mask held. The core drops the pixel pipeline, takes every RAM, runs March
 C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0.
 Writing ``run`` as 0 ends the handshake, and ``done`` falls. ``run`` falling during a run, from an update or a TAP
-reset, stops the run and gives the RAMs back without ``done``. The fail bits hold until the next run starts or a core
+reset, stops the run and gives the RAMs back without ``done``. ``grid_valid`` stays clear after a stopped run, since
+the grid may already be overwritten. The fail bits hold until the next run starts or a core
 reset.
 
 Contention on the pipeline

@@ -113,8 +113,7 @@ The three terms keep each stage's last line of the old frame clear of its first 
 spacing is a stream error.
 
 The output carries the same frames, lines and beats. Output line ``r`` of a frame starts exactly ``3L + D`` cycles
-after input line ``r`` started, where ``D`` is a constant of the design of at most 34 cycles (this build: see the
-latency table below). Beats of an output line follow on consecutive cycles, the first with SOL, and the last beat of
+after input line ``r`` started, where ``D`` is a constant of the design of at most 34 cycles. In this build ``D`` is 32. Beats of an output line follow on consecutive cycles, the first with SOL, and the last beat of
 the last line with EOF. The output never stalls, since the sensor cannot be stalled.
 
 Each stage emits line ``r - 1`` while line ``r`` arrives, because the window needs line ``r`` and the pair to the
@@ -136,7 +135,8 @@ Note the two cases that the ports cannot show:
 - A lost EOF before a frame that follows with no vertical blanking merges the two frames into one taller frame, with
   no error, because the merged stream keeps every rule.
 - With vertical blanking, a lost EOF shows as a missing SOL at ``L``. That closes the frame as if its last line had
-  carried EOF, and sets ``stream_error``. The next frame then starts normally.
+  carried EOF, so its last output line carries EOF, and ``stream_error`` is set. The next frame then starts
+  normally.
 
 Settings
 --------
