@@ -325,7 +325,8 @@ RAM numbers: 0 and 1 are stage 1's estimate lines 0 and 1, 2 and 3 stage 2's, 4 
 lines of stages 2 and 3, and 8 the grid RAM.
 
 A run starts when ``run`` rises, with the mask held. The core drops the pixel pipeline, takes every RAM, runs March
-C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0.
+C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0, and every fail bit reads 0 while ``done`` is 0, because the bits are
+taken across the clock crossing only once the synchronized ``done`` shows them settled.
 Writing ``run`` as 0 ends the handshake, and ``done`` falls. ``run`` falling during a run, from an update or a TAP
 reset, stops the run and gives the RAMs back without ``done``. ``grid_valid`` stays clear after a stopped run, since
 the grid may already be overwritten. The fail bits hold until the next run starts or a core

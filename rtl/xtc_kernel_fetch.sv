@@ -31,10 +31,11 @@ module xtc_kernel_fetch
   localparam int REQUESTERS = 4;
   localparam int RING = 3;
 
+  // Busy and done are state bits of their own, since each feeds a synchronizer in the ring domain
   typedef enum logic [1:0] {
-    GRID_IDLE   = 2'd0,
-    GRID_ACCESS = 2'd1,
-    GRID_DONE   = 2'd2
+    GRID_IDLE   = 2'b00,
+    GRID_ACCESS = 2'b01,
+    GRID_DONE   = 2'b11
   } grid_state_t;
 
   logic                                     grid_req_sync;
@@ -86,8 +87,8 @@ module xtc_kernel_fetch
     end
   end
 
-  assign grid_ack = grid_state == GRID_DONE;
-  assign grid_busy = grid_state != GRID_IDLE;
+  assign grid_ack = grid_state[1];
+  assign grid_busy = grid_state[0];
 
   // Copy the held request so that a ring reset cannot change it
   always_ff @(posedge clk) begin

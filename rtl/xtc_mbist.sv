@@ -22,11 +22,12 @@ module xtc_mbist
   // Cycles from the last read until every wrapper's fail flag has settled
   localparam logic [7:0] DRAIN_CYCLES = 8'd7;
 
-  typedef enum logic [1:0] {
-    BIST_IDLE  = 2'd0,
-    BIST_MARCH = 2'd1,
-    BIST_DRAIN = 2'd2,
-    BIST_DONE  = 2'd3
+  // Active and done are state bits of their own, since each feeds a synchronizer in another domain
+  typedef enum logic [2:0] {
+    BIST_IDLE  = 3'b000,
+    BIST_MARCH = 3'b001,
+    BIST_DRAIN = 3'b011,
+    BIST_DONE  = 3'b100
   } bist_state_t;
 
   logic                 run_sync;
@@ -90,8 +91,8 @@ module xtc_mbist
     end
   end
 
-  assign active = state == BIST_MARCH || state == BIST_DRAIN;
-  assign done = state == BIST_DONE;
+  assign active = state[0];
+  assign done = state[2];
 
   // Fail bits held from the end of a run until the next start
   always_ff @(posedge clk) begin

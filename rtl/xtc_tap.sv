@@ -110,7 +110,7 @@ module xtc_tap
     if (state == CAPTURE_DR) begin
       case (instruction)
         IR_IDCODE: dr_next = IDCODE_VALUE;
-        IR_MBIST:  dr_next = {{(32 - MBIST_BITS){1'b0}}, bist_fail, bist_done_sync};
+        IR_MBIST:  dr_next = {{(32 - MBIST_BITS){1'b0}}, bist_done_sync ? bist_fail : {RAM_COUNT{1'b0}}, bist_done_sync};
         default:   dr_next = '0;
       endcase
     end
