@@ -1,4 +1,4 @@
-include = "signoff/xtc.limits.toml"
+include = ["signoff/xtc.limits.toml", "signoff/xtc.power.toml"]
 design = "design.json"
 
 # The layout to judge; a run can point at a frozen copy with -D layout=FOLDER

@@ -1,0 +1,146 @@
+# Project checks of xtc beside the sign-off command
+
+include tools/sim.mk
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS := 4
+
+# Netlist of the scan, reset and BIST simulations, written from its stage's database: the stitched placement
+# until the final database exists (make checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final
+# CHECK_SPEF=build/xtc/6_final.spef)
+CHECK_STAGE ?= 3_2_scan_stitch
+CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
+CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
+
+# Database of the clock, cell, power and IR checks, with its parasitics if it has them (else estimated from the
+# placement), and its netlist for the power workloads
+CHECK_LAYOUT_STAGE ?= 4_1_clock_tree
+CHECK_DB ?= $(BUILD)/$(CHECK_LAYOUT_STAGE).odb
+CHECK_SPEF ?=
+POWER_NETLIST ?= $(BUILD)/$(CHECK_LAYOUT_STAGE).v
+
+# IR maps: the ones before the hot-spot work are kept in the documents
+IR_MAP_PREFIX ?= doc/ir_before_
+
+CELL_MODEL_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
+RAM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
+RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_75t_R.sv
+NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
+NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
+
+.PHONY: checks check-scan check-scan-broken check-reset check-bist check-clock check-cells \
+    check-power check-power-swapped check-ir power-sources
+
+# Every check, each to its verdict, then the count
+CHECK_TARGETS := check-scan check-reset check-bist check-clock check-cells check-power check-ir
+checks:
+	@passed=0; failed=0; \
+	for check in $(CHECK_TARGETS); do \
+	    if $(MAKE) --no-print-directory $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Netlist of a stage, from its database
+$(BUILD)/%.v: $(BUILD)/%.odb
+	@mkdir -p $(CHECKS)
+	FLOW_THREADS=$(CHECK_THREADS) FLOW_STAGE=$* FLOW_OUTPUT=$@ $(call pnr_run,flow/netlist.tcl,$(CHECKS)/netlist_$*.log)
+
+# A layout check: script, log, then the variables it reads. A run that stops before its verdict still ends on
+# a FAIL line.
+check_layout = FLOW_THREADS=$(CHECK_THREADS) $(3) $(call pnr_run,$(1),$(2)) || \
+    { tail -n 1 $(2) | grep -qE '^(PASS|FAIL) ' || echo "FAIL $(basename $(notdir $(1))): stopped before its verdict, see $(2)"; exit 1; }
+
+# LVT and SLVT twins of the kit's RVT cell models
+$(CHECKS)/cell_flavours.v: scripts/cell_flavours.tcl $(CELL_MODELS)
+	@mkdir -p $(@D)
+	tclsh scripts/cell_flavours.tcl $@ $(filter-out %/empty.v,$(CELL_MODELS))
+
+# A simulation whose log ends with the simulator's exit status, showing the bench's own lines as it runs: log
+# file, prefix of the bench's lines, command
+define sim_logged
+	@mkdir -p $(dir $(1))
+	@$(3) 2>&1 | tee $(1) | grep --line-buffered '^$(2):'; echo "simulator exit $${PIPESTATUS[0]}" >> $(1)
+endef
+
+# Scan shift through every chain of the netlist
+check-scan: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	$(call sim_logged,$(CHECKS)/scan/shift.log,scan,$(call sim_run,scan_shift_tb,scripts/scan_shift_tb.sv $(NETLIST_SOURCES) +max_length=4096))
+	tclsh scripts/scan_shift.tcl $(CHECKS)/scan/shift.log $(CHECK_CHAINS) $(CHECK_NETLIST)
+
+# The same check on a copy of the netlist with chains 2 and 3 crossed at their inputs and scan_out[5] gated by
+# scan_en instead of test_mode. It must fail.
+check-scan-broken: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	@mkdir -p $(CHECKS)/scan
+	sed -e 's/(scan_in\[2\])/(SWAPPED)/g; s/(scan_in\[3\])/(scan_in[2])/g; s/(SWAPPED)/(scan_in[3])/g' \
+	    -e '/scan_out_gate_5 /,+1 s/\.B([^)]*)/.B(scan_en)/' $(CHECK_NETLIST) > $(CHECKS)/scan/broken.v
+	@grep -A1 'scan_out_gate_5 ' $(CHECKS)/scan/broken.v | grep -q 'B(scan_en)' && grep -q '(scan_in\[3\])' $(CHECKS)/scan/broken.v \
+	    || { echo "scan: the copy of the netlist could not be broken"; exit 1; }
+	$(call sim_logged,$(CHECKS)/scan/broken.log,scan,$(call sim_run,scan_shift_tb,scripts/scan_shift_tb.sv $(CHECKS)/scan/broken.v $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS)) +max_length=4096))
+	tclsh scripts/scan_shift.tcl $(CHECKS)/scan/broken.log $(CHECK_CHAINS) $(CHECKS)/scan/broken.v
+
+# Four-state reset check of the RTL and the netlist, resets released each on its own and all together
+RESET_RUNS := rtl_own rtl_together netlist_own netlist_together
+check-reset: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	$(call sim_logged,$(CHECKS)/reset/rtl_own.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(RTL_SOURCES)))
+	$(call sim_logged,$(CHECKS)/reset/rtl_together.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(RTL_SOURCES) +together))
+	$(call sim_logged,$(CHECKS)/reset/netlist_own.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES)))
+	$(call sim_logged,$(CHECKS)/reset/netlist_together.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +together))
+	tclsh scripts/reset_check.tcl $(foreach run,$(RESET_RUNS),$(CHECKS)/reset/$(run).log)
+
+# March C- through the TAP on the netlist, then with a stuck bit in the raw line RAM of stage 2 (RAM 6)
+check-bist: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	$(call sim_logged,$(CHECKS)/bist/clean.log,bist,$(call sim_run,bist_tb,scripts/bist_tb.sv $(NETLIST_SOURCES)))
+	$(call sim_logged,$(CHECKS)/bist/stuck_ram6.log,bist,$(call sim_run,bist_tb,scripts/bist_tb.sv $(CHECK_NETLIST) \
+	    scripts/fakeram_256x64_stuck.sv sim/fakeram7_256x256.sv $(call sim_library,$(NETLIST_CELLS)) +stuck_ram=u_stage2.g_raw.u_raw.u_line))
+	tclsh scripts/bist_check.tcl $(CHECKS)/bist/clean.log 000000000 $(CHECKS)/bist/stuck_ram6.log 001000000
+
+# Insertion and skew of clk at SS, TT and FF
+check-clock: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	$(call check_layout,scripts/clock_check.tcl,$(CHECKS)/clock.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF))
+
+# SLVT share, utilization and aspect
+check-cells: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	$(call check_layout,scripts/cell_share.tcl,$(CHECKS)/cells.log,CHECK_DB=$(CHECK_DB))
+
+# Activity of the sustained workload and the power virus from the testbench on the netlist. A run that fails
+# still leaves its activity, and the power check then fails on its log.
+POWER := $(CHECKS)/power/$(CHECK_LAYOUT_STAGE)
+BENCH_SOURCES := $(shell grep -vE '^\s*(\#|//|$$)' tb/files.f 2>/dev/null)
+ACTIVITY_SCOPE := xtc_tb/dut
+
+$(POWER)/obj/xtc_power: $(POWER_NETLIST) $(BENCH_SOURCES) scripts/power_trace.sv $(RAM_MODELS) $(NETLIST_CELLS)
+	@rm -rf $(POWER)/obj
+	@mkdir -p $(POWER)
+	$(call sim_verilate,$(POWER)/obj,xtc_power,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) scripts/power_trace.sv \
+	    $(POWER_NETLIST) $(RAM_MODELS),$(NETLIST_CELLS)) > $(POWER)/build.log 2>&1
+
+$(POWER)/%.saif: $(POWER)/obj/xtc_power
+	@rm -f $@
+	@stdbuf -oL $< +test=$* +activity=$@ $(SIM_RUN_OPTIONS) 2>&1 | tee $(POWER)/$*.log; \
+	    echo "simulator exit $${PIPESTATUS[0]}" >> $(POWER)/$*.log
+	@test -f $@ || { echo "power: $* left no activity"; exit 1; }
+
+# Standard-cell power of the two workloads at TT
+check-power: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_DB)
+	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/sustained.saif CHECK_VIRUS=$(POWER)/power_virus.saif)
+
+# The same comparison with the two runs' activities swapped. It must fail.
+check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_DB)
+	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power_swapped.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif)
+
+# Static IR per rail at 1.25 times the power virus, with a map of each
+check-ir: $(POWER)/power_virus.saif $(CHECK_DB)
+	@mkdir -p $(CHECKS)/ir
+	$(call check_layout,scripts/ir_drop.tcl,$(CHECKS)/ir.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
+	    CHECK_ACTIVITY=$(POWER)/power_virus.saif CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_OUT=$(CHECKS)/ir \
+	    CHECK_MAP=$(IR_MAP_PREFIX))
+
+# Bump feed points for the sign-off configuration
+power-sources: $(CHECK_DB)
+	$(call check_layout,scripts/power_sources.tcl,$(CHECKS)/power_sources.log,CHECK_DB=$(CHECK_DB) CHECK_OUTPUT=signoff/xtc.power.toml)
