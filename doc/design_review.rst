@@ -118,3 +118,13 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        rule in the specification's kernel fetch section, and breaking it sets ``fetch_error``.
      - The stage's unit bench (short intervals, 100 random boundary seeds); ``+test=fetch`` covers the whole-interval
        bound. No top-level run covers the short interval yet.
+   * - DR-15
+     - At power up, with each reset released after four cycles of its own clock, ``rst_n`` ends about 20 ns before
+       the TAP's synchronized reset acts. The core then samples an unknown BIST run level, the BIST state and the
+       stages' clock-gate enables become unknown, and ``pix_out_valid`` is unknown once a frame arrives. In silicon
+       a random run level can start a short BIST run. Found by the four-state reset check on the netlist.
+     - low
+     - A power-up rule: ``rst_n`` is released last. The run stops by itself once the TAP reset acts, and a spurious
+       run at power up touches only RAM contents that are undefined then anyway.
+     - The four-state reset check releases the resets in the documented order, and ``check-reset-early`` shows it
+       failing with ``rst_n`` released first.

@@ -10,7 +10,8 @@ Bring-up sequence
 -----------------
 
 1. Run ``clk``, ``ring_clk`` and ``tck``, and hold ``rst_n``, ``ring_rst_n`` and ``trst_n`` low for at least four
-   cycles of their own clocks. Keep ``scan_en`` and ``test_mode`` low.
+   cycles of their own clocks. Release ``rst_n`` last, once the other two have been low for four cycles of their
+   clocks. Keep ``scan_en`` and ``test_mode`` low.
 2. Optionally run BIST through the TAP (instruction ``MBIST``, ``run`` with the mask ``0x1FF``), wait for ``done``,
    check that every fail bit is 0, and write ``run`` back to 0.
 3. Load the calibration grid, one node word at a time: write ``GRID_DATA0`` to ``GRID_DATA7`` and then ``GRID_CMD``

@@ -269,7 +269,8 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
    * - Grid write during a frame
      - The new word reaches the stages at an unspecified pixel.
    * - Grid access during BIST
-     - It waits and completes after the run ends. BIST leaves the grid undefined and clears ``grid_valid``.
+     - It waits and completes once the run gives the RAMs back (``bist_active`` falls, when ``done`` rises or the run
+       is stopped). BIST leaves the grid undefined and clears ``grid_valid``.
    * - Ring reset during a grid access
      - The core completes the access with the address and data that it took at the request. A read's data is lost.
    * - Core reset during a grid access

@@ -334,6 +334,11 @@ pin (``rst_n``, ``ring_rst_n``, ``trst_n``) that goes through its own two-flop s
 domain synchronously, because ASAP7's scan flops have no asynchronous reset. A reset must be held for 4 cycles of its
 clock, with the clock running. Datapath registers have no reset.
 
+At power up ``rst_n`` must be released last, after ``ring_rst_n`` and ``trst_n`` have been held for four cycles of
+their own clocks. The core samples the TAP's BIST run level and the ring's request levels, which are unknown until
+those domains have been reset, and a core that leaves reset first can start a short BIST run on a random run level.
+Once all three domains have been reset, each reset can be applied alone at any time.
+
 A reset of one domain alone does the following.
 
 .. list-table::

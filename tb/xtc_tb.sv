@@ -598,7 +598,13 @@ module xtc_tb;
     xtc_tb_grid grid = plausible_grid(2);
     xtc_tb_frame frame;
     xtc_frame_t dark;
+    xtc_settings_t gain_steps [5];
 
+    gain_steps[0] = make_settings(256, 4, 4, 96, 0, 40);
+    gain_steps[1] = make_settings(256, 4, 4, 0, 72, 0);
+    gain_steps[2] = make_settings(256, 4, 4, 50, 0, 88);
+    gain_steps[3] = make_settings(256, 4, 4, 0, 0, 0);
+    gain_steps[4] = make_settings(256, 4, 4, 120, 90, 30);
 
     // Blanked frames, the second at the shortest legal spacing
     note("blanked frames with virtual lines");
@@ -622,6 +628,15 @@ module xtc_tb;
     commit(make_settings(384, 6, 6, 40, 100, 64));
     frame = natural_frame("settings C", 384, 8, 256, 256, 17);
     send_frame(frame);
+
+    // Gains to 0 and back in every stage, back to back at zero blanking
+    note("gain 0 entered and left between back-to-back frames");
+    foreach (gain_steps[n]) begin
+      commit(gain_steps[n]);
+      frame = natural_frame($sformatf("gain step %0d", n), 256, 6, 128, n == 0 ? 0 : 128, 24 + n);
+      if (n < $size(gain_steps) - 1) queue_frame(frame);
+      else send_frame(frame);
+    end
 
     // Narrowest and widest stripes
     note("stripe edges");
@@ -660,22 +675,76 @@ module xtc_tb;
     expect_no_errors("frames");
   endtask
 
-  // Tightest fetch cases at zero blanking, including lines that end inside the grid
+  // Write and read back spare grid words until the given cycle, against the stages' node reads
+  task automatic grid_traffic(longint last_cycle);
+    logic [255:0] word;
+    logic [255:0] readback;
+    int accesses = 0;
+    while (cycle < last_cycle) begin
+      int address = 192 + accesses % 64;
+      for (int k = 0; k < 8; k++) word[32 * k +: 32] = 32'h61C8_8647 * (accesses + 7 * k + 1);
+      write_grid_word(address, word);
+      read_grid_word(address, readback);
+      if (readback !== word) fail($sformatf("spare grid word %0d reads %h, written %h", address, readback, word));
+      accesses++;
+    end
+    note($sformatf("%0d spare grid words written and read back against node reads", accesses));
+  endtask
+
+  // Tightest fetch cases at zero blanking with grid traffic, short node intervals and lines past the last node row
   task automatic test_fetch();
     xtc_settings_t cases [3];
     int heights [3] = '{6, 6, 18};
+    xtc_settings_t short_cases [8];
+    xtc_tb_grid grid = plausible_grid(4);
+    xtc_grid_t spare = constant_words(99);
+    xtc_tb_frame frame;
     cases[0] = make_settings(256, 4, 4, 64, 64, 64);
     cases[1] = make_settings(480, 5, 4, 96, 72, 48);
     cases[2] = make_settings(960, 6, 4, 40, 80, 120);
+    short_cases[0] = make_settings(356, 6, 4, 88, 64, 104);
+    short_cases[1] = make_settings(324, 5, 5, 72, 120, 56);
+    short_cases[2] = make_settings(260, 4, 4, 60, 110, 80);
+    short_cases[3] = make_settings(356, 5, 6, 100, 40, 64);
+    short_cases[4] = make_settings(356, 6, 7, 64, 96, 48);
+    short_cases[5] = make_settings(260, 4, 4, 76, 52, 90);
+    short_cases[6] = make_settings(260, 5, 4, 90, 70, 100);
+    short_cases[7] = make_settings(260, 6, 5, 48, 88, 112);
     for (int n = 0; n < 3; n++) begin
       int width = cases[n].width;
       if (n > 0) commit(cases[n]);
       note($sformatf("fetch case %s", settings_text(cases[n])));
       queue_frame(natural_frame($sformatf("fetch W=%0d a", width), width, heights[n], width / LANES, 0, 30 + n));
-      send_frame(natural_frame($sformatf("fetch W=%0d b", width), width, heights[n], width / LANES, width / LANES, 40 + n));
+      frame = natural_frame($sformatf("fetch W=%0d b", width), width, heights[n], width / LANES, width / LANES, 40 + n);
+      queue_frame(frame);
+      grid_traffic(frame.sol_cycle[heights[n] - 1] + 4 * frame.line_period);
       wait_drain();
       expect_no_errors($sformatf("fetch at W=%0d", width));
     end
+
+    // Lines that end on a short node interval, within a frame and into the next. An sx of 4 follows only a frame
+    // with 16 cycles of blanking, and every frame after the first of a group follows back to back.
+    note("widths off the node interval");
+    foreach (short_cases[n]) begin
+      int width = short_cases[n].width;
+      int period = n < 5 ? 178 : 130;
+      bit follows = n != 0 && n != 5;
+      commit(short_cases[n]);
+      frame = natural_frame($sformatf("short interval %0d", n), width, 6, period, follows ? period : 0, 100 + n);
+      if (n == 4 || n == 7) send_frame(frame);
+      else queue_frame(frame);
+    end
+    wait_drain();
+    expect_no_errors("widths off the node interval");
+
+    // Lines past the last node row, with the spare row beyond it filled
+    note("lines past the last node row");
+    load_grid(grid, GRID_ROWS - 1);
+    for (int j = 0; j < GRID_COLUMNS; j++) write_grid_word(GRID_ROWS * GRID_COLUMNS + j, spare[j]);
+    commit(make_settings(64, 5, 4, 80, 96, 72));
+    send_frame(make_frame("tall W=64", 64, 200, 32, 0, noise_image(64, 200, 110)));
+    wait_drain();
+    expect_no_errors("lines past the last node row");
   endtask
 
   // Each reset alone in mid-traffic, with an access in the first cycle after it
@@ -962,6 +1031,12 @@ module xtc_tb;
     bit [31:0] value;
     xtc_tb_frame frame;
     longint started;
+    localparam int HELD_WORD = 40;
+    logic [255:0] held;
+    logic [255:0] refused;
+    logic [255:0] readback;
+    int ticket;
+    int polls;
 
     send_frame(natural_frame("before BIST", 256, 8, 128, 0, 70));
 
@@ -1031,6 +1106,69 @@ module xtc_tb;
     output_quiet = 0;
     load_grid(grid, 2);
     send_frame(natural_frame("after BIST under traffic", 256, 8, 128, 0, 73));
+    wait_drain();
+
+    // Reset the ring while a grid write waits for BIST. The core's busy level must hold grid_busy high, so a new
+    // command is refused until the held write has completed.
+    note("ring reset during a grid write held by BIST");
+    for (int k = 0; k < 8; k++) held[32 * k +: 32] = 32'h2468_ACE1 * (k + 5);
+    held[255:252] = 0;
+    refused = ~held;
+    refused[255:252] = 0;
+    output_quiet = 1;
+    u_tap.scan_ir(IR_MBIST, instruction);
+    u_tap.scan_dr(32'h3FF, 10, captured);
+    forget_grid();
+    wait_status(BIST_ACTIVE, 1, "BIST before the held grid write");
+    start_grid_write(HELD_WORD, held);
+    expect_status(GRID_BUSY, 1, "grid write waiting for BIST");
+
+    @(negedge ring_clk);
+    ring_rst_n <= 0;
+    repeat (6) @(negedge ring_clk);
+    ring_rst_n <= 1;
+    @(posedge ring_clk);
+    u_ring.queue.delete();
+    repeat (RESET_SYNC - 1) u_ring.send_flit(0, 0, 0);
+    read_status(value);
+    if (!value[BIST_ACTIVE]) fail("bench: BIST ended before the ring reset was over");
+    if (!value[GRID_BUSY]) fail($sformatf("grid_busy clear after a ring reset with a grid write held (STATUS %h)", value));
+    u_ring.expect_read(REG_GRID_CMD, 32'h8000_0000, '1, "GRID_CMD after a ring reset during a held write");
+
+    // Try a new command on the same word while the old one is held
+    for (int k = 0; k < 8; k++) u_ring.send_packet(node_id, OP_WRITE, REG_GRID_DATA0 + k, refused[32 * k +: 32], ticket);
+    u_ring.send_packet(node_id, OP_WRITE, REG_GRID_CMD, 32'h100 | HELD_WORD, ticket);
+    u_ring.drain();
+    read_status(value);
+    if (!value[GRID_REFUSED]) fail($sformatf("grid command during a held write not refused (STATUS %h)", value));
+    u_ring.expect_read(REG_GRID_CMD, 32'h8000_0000, '1, "GRID_CMD after a refused command");
+
+    // Poll the run, with grid_busy high as long as BIST shows
+    polls = 0;
+    do begin
+      read_status(value);
+      if (value[BIST_ACTIVE] && !value[GRID_BUSY])
+        fail($sformatf("grid_busy fell during BIST with a grid write held (STATUS %h)", value));
+      u_tap.scan_dr(32'h3FF, 10, captured);
+      polls++;
+    end while (!captured[0] && polls < 200);
+    if (!captured[0]) fail("BIST with a held grid write did not finish");
+    if (captured[9:1] != 0) fail($sformatf("BIST with a held grid write fail bits %b", captured[9:1]));
+    u_tap.scan_dr(32'h0, 10, captured);
+
+    // The held write lands after the run, and the refused one never does
+    wait_grid_idle("grid write held over BIST and a ring reset");
+    read_status(value);
+    if (!value[GRID_REFUSED]) fail($sformatf("grid_refused lost before the next command (STATUS %h)", value));
+    if (!value[GRID_VALID]) fail($sformatf("grid_valid clear after the held write completed (STATUS %h)", value));
+    read_grid_word(HELD_WORD, readback);
+    if (readback !== held) fail($sformatf("grid word %0d after the held write is %h, expected %h", HELD_WORD, readback, held));
+    expect_status(GRID_REFUSED, 0, "grid_refused cleared by the read");
+    grid_model.word[HELD_WORD] = held;
+    grid_model.known[HELD_WORD] = 1;
+    output_quiet = 0;
+    load_grid(grid, 2);
+    send_frame(natural_frame("after the held grid write", 256, 8, 128, 0, 74));
     wait_drain();
     expect_no_errors("bist");
   endtask
