@@ -29,7 +29,7 @@ RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_7
 NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
-.PHONY: checks check-scan check-scan-broken check-reset check-bist check-clock check-cells \
+.PHONY: checks check-scan check-scan-broken check-reset check-reset-early check-bist check-clock check-cells \
     check-power check-power-swapped check-ir power-sources
 
 # Every check, each to its verdict, then the count
@@ -88,6 +88,11 @@ check-reset: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 	$(call sim_logged,$(CHECKS)/reset/netlist_own.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES)))
 	$(call sim_logged,$(CHECKS)/reset/netlist_together.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +together))
 	tclsh scripts/reset_check.tcl $(foreach run,$(RESET_RUNS),$(CHECKS)/reset/$(run).log)
+
+# The same check on a netlist with rst_n released before the other two, against the power-up rule: must fail
+check-reset-early: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	$(call sim_logged,$(CHECKS)/reset/netlist_core_early.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +core_early))
+	tclsh scripts/reset_check.tcl $(CHECKS)/reset/netlist_core_early.log
 
 # March C- through the TAP on the netlist, then with a stuck bit in the raw line RAM of stage 2 (RAM 6)
 check-bist: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v

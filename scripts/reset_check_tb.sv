@@ -171,12 +171,17 @@ module reset_check_tb;
   initial begin
     int total;
     bit release_together;
+    bit core_early;
 
     // Hold every reset for four cycles of its own clock, each released on its own or all at the end of the
-    // slowest one's four cycles
+    // slowest one's four cycles. At power up rst_n must outlast the other two, because the core samples the
+    // TAP's run level and the ring's requests, which are unknown until those domains have been reset;
+    // +core_early releases it first, against that rule.
     release_together = $test$plusargs("together");
+    core_early = $test$plusargs("core_early");
     $display("reset: holding rst_n, ring_rst_n and trst_n for %0d cycles of their clocks, released %s",
-             RESET_CYCLES, release_together ? "together" : "each on its own");
+             RESET_CYCLES, release_together ? "together" : core_early ? "each on its own, rst_n first" :
+             "each on its own, rst_n last");
     fork
       begin repeat (RESET_CYCLES) @(posedge clk); end
       begin repeat (RESET_CYCLES) @(posedge ring_clk); end
@@ -184,7 +189,12 @@ module reset_check_tb;
       begin
         if (!release_together) begin
           fork
-            begin repeat (RESET_CYCLES) @(posedge clk); @(negedge clk); rst_n = 1; end
+            begin
+              if (!core_early) wait (ring_rst_n && trst_n);
+              repeat (RESET_CYCLES) @(posedge clk);
+              @(negedge clk);
+              rst_n = 1;
+            end
             begin repeat (RESET_CYCLES) @(posedge ring_clk); @(negedge ring_clk); ring_rst_n = 1; end
             begin repeat (RESET_CYCLES) @(posedge tck); @(negedge tck); trst_n = 1; end
           join
