@@ -19,7 +19,8 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: all synth floorplan place ci-flow equivalence early picture cts check-floorplan clean FORCE
+.PHONY: all synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew layout \
+    check-floorplan clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Each stamp holds the hash of its inputs and is
@@ -49,11 +50,62 @@ $(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_3_power_grid.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,detail_place,$(BUILD)/3_2_scan_stitch.odb))
 
-$(eval $(call stage,4_1_clock_tree,clock_tree,$(BUILD)/3_3_detail_place.odb))
+# From the clock tree on, stages time both modes
+$(eval $(call stage,4_1_clock_tree,clock_tree,$(BUILD)/3_3_detail_place.odb,$(SDC_SHIFT)))
+$(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_1_clock_tree.odb,$(SDC_SHIFT)))
+$(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.odb,$(SDC_SHIFT)))
+$(eval $(call stage,6_1_finish,finish,$(BUILD)/5_2_detail_route.odb,$(SDC_SHIFT)))
+
+# ECO on the routed database; with nothing failing it passes the database on as the final one
+$(eval $(call stage,6_final,eco,$(BUILD)/6_1_finish.odb,$(SDC_SHIFT)))
 
 floorplan: $(BUILD)/2_3_power_grid.odb
 place: $(BUILD)/3_3_detail_place.odb
 cts: $(BUILD)/4_1_clock_tree.odb
+route: $(BUILD)/6_1_finish.odb
+eco: $(BUILD)/6_final.odb
+
+# GDS: the final DEF with the kit's cells merged in as instances; the RAMs have no layout and stay black boxes
+KIT_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_256x256.lef
+KIT_GDS := $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+STREAM := klayout -zz -r
+$(STAMPS)/gds.hash: $(BUILD)/6_final.odb flow/merge_gds.py
+$(BUILD)/xtc.gds: $(STAMPS)/gds.hash
+	FLOW_DEF=$(BUILD)/6_final.def FLOW_GDS=$@ FLOW_LEFS="$(KIT_LEFS)" FLOW_CELL_GDS="$(KIT_GDS)" \
+	    FLOW_LAYER_MAP=$(KIT_DIR)/KLayout/asap7.lyt FLOW_BLACK_BOXES='^fakeram' $(STREAM) flow/merge_gds.py 2>&1 | tee $(BUILD)/gds.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+gds: $(BUILD)/xtc.gds
+
+# Hand-off views: GDS, netlist, abstract, Liberty at each corner (a session each), parasitics and constraints
+VIEWS := $(BUILD)/views
+$(STAMPS)/views.hash: $(BUILD)/6_final.odb $(BUILD)/xtc.gds flow/views.tcl flow/timing_model.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+$(VIEWS)/views.ok: $(STAMPS)/views.hash
+	rm -rf $(VIEWS)
+	$(call pnr_run,flow/views.tcl,$(BUILD)/views.log)
+	FLOW_CORNER=SS $(call pnr_run,flow/timing_model.tcl,$(BUILD)/views_SS.log)
+	FLOW_CORNER=TT $(call pnr_run,flow/timing_model.tcl,$(BUILD)/views_TT.log)
+	FLOW_CORNER=FF $(call pnr_run,flow/timing_model.tcl,$(BUILD)/views_FF.log)
+	cp $(BUILD)/xtc.gds $(VIEWS)/xtc.gds
+	cp $(BUILD)/6_final.v $(VIEWS)/xtc.v
+	cp $(BUILD)/6_final.spef $(VIEWS)/xtc.spef
+	touch $@
+views: $(VIEWS)/views.ok
+
+# Insertion and skew of the core clock after the tree and on the final wires
+clock-skew: $(BUILD)/6_final.odb
+	FLOW_STAGE=4_1_clock_tree $(call pnr_run,scripts/clock_skew.tcl,$(BUILD)/4_1_clock_tree.clock.log)
+	FLOW_STAGE=6_final FLOW_SPEF=$(BUILD)/6_final.spef $(call pnr_run,scripts/clock_skew.tcl,$(BUILD)/6_final.clock.log)
+
+# Routed layout picture for the README
+$(STAMPS)/layout_picture.hash: $(BUILD)/6_final.odb flow/picture.tcl
+doc/layout.png: $(STAMPS)/layout_picture.hash
+	FLOW_PICTURE_DEF=$(BUILD)/6_final.def FLOW_PICTURE=$@ FLOW_PICTURE_ROUTES=1 FLOW_PICTURE_RESOLUTION=0.4 \
+	    $(PICTURE) flow/picture.tcl
+
+# The layout from synthesis through the GDS, with its views and picture
+layout: gds views doc/layout.png
 
 # CI: through global placement and the scan chains, then the layout and floorplan checks
 $(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb scripts/check_layout.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) flow/macros.tsv
@@ -88,7 +140,9 @@ early: $(BUILD)/3_3_detail_place.odb
 picture: $(BUILD)/3_3_detail_place.odb
 	FLOW_PICTURE_DEF=$(BUILD)/3_3_detail_place.def FLOW_PICTURE=doc/placed.png $(PICTURE) flow/picture.tcl
 
-# Targets owned by the integration: test, bench, signoff, model
+# Verification, continuous integration and sign-off
+include verify.mk
+include scripts/checks.mk
 
 clean:
 	rm -rf $(BUILD)

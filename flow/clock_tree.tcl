@@ -16,19 +16,20 @@ foreach inst [ram_instances] {
     $iterm disconnect
 }
 
-# Trees of the three clocks, gated branches balanced against the rest. The core clock's root buffer lands
-# near the centre of its registers, so the port wire from the north edge is the trunk.
+# Build the trees of the three clocks, gated branches balanced against the rest. The core clock's root buffer
+# lands near the centre of its registers, so the wire from the clk pin on the north edge is the trunk, and it
+# routes on M6 and M7 with the other nets above the leaves.
 step "building the trees"
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
-
-# Route the trunk from the clk pin to the root of its tree on M6 and M7
 set trunk_net [[$block findBTerm clk] getNet]
-set_net_routing -layers $clock_trunk_layers [get_nets [$trunk_net getName]]
 foreach iterm [$trunk_net getITerms] {
     step "trunk: clk pin to [[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"
 }
 
-# Hang each RAM on the leaf net of the nearest register that shared its clock net
+# Hang each RAM on the register tree. The leaf net of the nearest register that shared its clock net is found,
+# and the RAM gets a buffer of its own, of the leaf buffer's size, from the net that feeds that leaf: on the leaf
+# itself the RAM's pin load and wire would slow the registers' edges, and its clock would come late. A leaf that
+# a clock gate drives is not climbed, so that the RAM stays behind its gate.
 step "RAMs onto the register tree"
 dict for {name old_net} $ram_clocks {
     set ram [$block findInst $name]
@@ -55,22 +56,56 @@ dict for {name old_net} $ram_clocks {
         }
     }
     if {$best eq ""} { error "clock tree: no register shares the clock of $name" }
-    [$ram findITerm clk] connect $best
-    puts [format "  %-40s on %s, %.1f um from its register" $name [$best getName] [ord::dbu_to_microns $best_distance]]
+    set leaf_buffer ""
+    foreach iterm [$best getITerms] { if {[$iterm isOutputSignal]} { set leaf_buffer [$iterm getInst] } }
+    if {$leaf_buffer eq ""} { error "clock tree: leaf net [$best getName] has no driver" }
+    set feed $best
+    if {[string match BUF* [[$leaf_buffer getMaster] getName]]} { set feed [[$leaf_buffer findITerm A] getNet] }
+    set clock_pin [$ram findITerm clk]
+    $clock_pin connect $feed
+    set box [$clock_pin getBBox]
+    set pin_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set buffer [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $name/clk] \
+                    -location [list $pin_x $pin_y] -buffer_name ram_clock -net_name ram_clock]
+    puts [format "  %-40s from %s through %s, %.1f um from its register" $name [$feed getName] [get_full_name $buffer] \
+              [ord::dbu_to_microns $best_distance]]
 }
 
-# Time against the built tree: the constraints again, with port budgets from the mean register arrival
+# Time against the built tree: both modes again, with port budgets from the mean register arrival
 step "constraints after the tree"
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_modes
 estimate_parasitics -placement
 
-# Insertion and skew of the core clock at SS
+# Insertion at both corners
 step "insertion and skew"
-report_clock_skew -setup
-report_clock_min_period
+foreach corner {slow fast} { report_clock_latency -clock clk -corner $corner }
 
-# Repair setup at the slow corner and hold at both, with the margin kept for routing
+# Hold at the RAM data, address and control pins before repair. The RAM views hold each of these pins 50 ps
+# after the clock, so a positive slack here already includes the RAM's hold time.
+set ram_inputs {}
+foreach inst [ram_instances] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+            lappend ram_inputs [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+}
+proc ram_hold_summary {pins} {
+    set worst ""
+    set failing 0
+    foreach pin $pins {
+        set slack [get_property $pin slack_min]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} { incr failing }
+    }
+    return [list $worst $failing]
+}
+lassign [ram_hold_summary $ram_inputs] worst failing
+step [format "RAM inputs before hold repair: %d pins, worst hold slack %.1f ps, %d failing" [llength $ram_inputs] $worst $failing]
+
+# Repair setup, then hold in both modes at both corners with a margin kept for routing
 step "repairing setup"
 repair_timing -setup
 step "repairing hold"
@@ -79,6 +114,25 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+# Hold buffers that feed RAM pins, and what they cost
 estimate_parasitics -placement
+lassign [ram_hold_summary $ram_inputs] worst failing
+set ram_buffers {}
+foreach pin $ram_inputs {
+    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![string match hold* [$driver getName]]} break
+        set master [$driver getMaster]
+        dict set ram_buffers [$driver getName] [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set net [[lindex [lmap iterm [$driver getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] getNet]
+    }
+}
+set ram_buffer_area [tcl::mathop::+ 0.0 {*}[dict values $ram_buffers]]
+set hold_buffers [llength [lmap inst [$block getInsts] { expr {[string match hold* [$inst getName]] ? 1 : [continue]} }]]
+step [format "RAM inputs after hold repair: worst hold slack %.1f ps, %d failing, %d of %d hold buffers on RAM pins (%.1f um2)" \
+          $worst $failing [dict size $ram_buffers] $hold_buffers $ram_buffer_area]
+
 report_stage 4_1_clock_tree
 save_stage 4_1_clock_tree

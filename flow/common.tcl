@@ -5,6 +5,7 @@ source flow/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set sdc_func constraints/xtc_func.sdc
+set sdc_shift constraints/xtc_shift.sdc
 set_thread_count $::env(FLOW_THREADS)
 
 proc step {text} {
@@ -30,13 +31,32 @@ proc read_kit_corners {} {
     foreach lib [concat [kit_cell_libs FF] $kit_ram_libs] { read_liberty -corner fast $lib }
 }
 
-# Open the database of an earlier stage with the functional constraints, at the slow corner or at both
+# Read both modes, functional first. The functional mode takes the corners of define_corners, and scan shift
+# gets a slow and a fast scene of its own, so that repair sees the shift paths' hold too. Read again after the
+# clock tree, the files replace the port budgets with ones at the tree's mean arrival.
+proc read_modes {} {
+    global sdc_func sdc_shift kit_ram_libs
+    read_sdc -mode func $sdc_func
+    read_sdc -mode shift $sdc_shift
+    if {"shift_slow" ni [lmap scene [get_scenes] { get_name $scene }]} {
+        define_scene shift_slow -mode shift -liberty [concat [kit_cell_libs SS] $kit_ram_libs]
+        define_scene shift_fast -mode shift -liberty [concat [kit_cell_libs FF] $kit_ram_libs]
+    }
+}
+
+# Open the database of an earlier stage: the functional mode at the slow corner, or both modes at both corners
 proc open_stage {name {corners slow}} {
     global build_dir sdc_func kit_rc
     step "reading $name"
-    if {$corners eq "both"} { read_kit_corners } else { read_kit }
-    read_db $build_dir/$name.odb
-    read_sdc $sdc_func
+    if {$corners eq "both"} {
+        read_kit_corners
+        read_db $build_dir/$name.odb
+        read_modes
+    } else {
+        read_kit
+        read_db $build_dir/$name.odb
+        read_sdc $sdc_func
+    }
     source $kit_rc
 }
 
@@ -48,12 +68,21 @@ proc save_stage {name} {
     write_def $build_dir/$name.def
 }
 
-# Report setup and hold at the slow corner, and write the worst paths
+# Report setup and hold in each scene, and write the worst paths
 proc report_stage {name} {
     global build_dir
     set figures [list setup_wns_ps [worst_slack -max] setup_tns_ps [total_negative_slack -max] \
                      hold_wns_ps [worst_slack -min]]
     step [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $name {*}[dict values $figures]]
+    set scenes [lmap scene [get_scenes] { get_name $scene }]
+    if {[llength $scenes] > 1} {
+        foreach scene $scenes {
+            set setup [worst_slack -max -scene $scene]
+            set hold [worst_slack -min -scene $scene]
+            step [format "  %-11s setup WNS %7.1f ps, hold WNS %7.1f ps" $scene $setup $hold]
+            lappend figures setup_wns_ps_$scene $setup hold_wns_ps_$scene $hold
+        }
+    }
     report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > $build_dir/$name.setup.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $build_dir/$name.hold.rpt
     report_design_area

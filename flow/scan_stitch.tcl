@@ -204,9 +204,11 @@ while {[llength $loads] > $scan_enable_fanout} {
     set drivers {}
     for {set start 0} {$start < [llength $ordered]} {incr start $scan_enable_fanout} {
         set group [lrange $ordered $start [expr {$start + $scan_enable_fanout - 1}]]
+        # The net needs a name apart from its buffer's: SPEF reads "name:pin" of a net and an instance that share a
+        # name as a node inside the net, and the driver is then left without parasitics.
         set name "scan_en_tree_${level}_[llength $drivers]"
         set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] $name]
-        set branch [odb::dbNet_create $block $name]
+        set branch [odb::dbNet_create $block ${name}_net]
         set xs 0; set ys 0
         foreach iterm $group {
             $iterm disconnect

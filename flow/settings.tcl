@@ -21,9 +21,17 @@ set pin_regions {
     {{scan_* test_mode tck trst_n tms tdi tdo} bottom 105 132}
 }
 
-# Routing
+# Routing: signals on M2 to M7. Clock nets above the leaves, among them the trunk from the clk pin, take M6 and
+# M7, and the leaf nets take the signal layers.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
+set routing_adjustment 0.25
+
+# Fill: plain fillers in every flavour, because a gap takes the threshold implant of the cells beside it, and
+# no decaps, since they put M1 beside routed wires. Fill and taps have no function and stay out of the netlist.
+set filler_cells {}
+foreach suffix [dict values $kit_vt_suffix] { lappend filler_cells FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix }
+set physical_cells [concat $filler_cells TAPCELL_ASAP7_75t_R]
 
 # Scan
 set scan_chains_core 8
@@ -52,10 +60,12 @@ set chain_balance 0.05
 set top_signal_layer M7
 set top_supply_layer M9
 
-# Clock tree: SLVT buffers, the trunk from the clk pin to the root buffer on M6 and M7, the skew the tree
-# builder aims at, and the hold margin that repair keeps
+# Clock tree: SLVT buffers, the skew the tree builder aims at, and the hold margin that repair keeps
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
-set clock_trunk_layers M6-M7
 set clock_max_skew 60
 set hold_margin 10
+
+# Limits of the clock report: insertion at each corner and skew over the core clock's registers
+set clock_insertion_limit 350
+set clock_skew_limit 80

@@ -5,3 +5,11 @@ sized-outline-2,detail_place,17.0,0.0,-8.8,,,,48.1
 sized-outline-3,detail_place,15.4,0.0,-6.4,,,14564,48.5
 sized-outline-4,detail_place,13.4,0.0,-6.4,,,14532,48.5
 first-tree,clock_tree,16.3,0.0,10.1,,,14790,49.0
+clock-tree-modes,clock_tree,20.4,0.0,10.0,,,14814,49.0
+first-route,route,17.6,0.0,8.1,0,0,14854,49.0
+port-buffers,route,22.7,0.0,5.2,1,0,14833,49.0
+signoff-timing-1,signoff,27.7,0.0,6.0,,,14833,49.0
+signoff-layout-1,signoff,,,,,0,14657,49.0
+ram-clock-buffers,route,14.4,0.0,10.4,8,0,14811,49.0
+signoff-timing-2,signoff,17.7,0.0,10.2,,,14811,49.0
+rtl-update,route,22.0,0.0,11.1,0,0,14779,49.0
