@@ -1,0 +1,25 @@
+# Verification and sign-off targets of Ophiuroid-XTC
+
+SIGNOFF_CONFIG := signoff/xtc.toml
+CI_CHECKS := lock,design,bench,mutants
+
+.PHONY: test bench signoff signoff-timing signoff-layout
+
+# Function checks of the sources, with their own output folder
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+
+# Continuous integration: sources, the flow through placement, equivalence, early sign-off and the floorplan check
+test:
+	@passed=0; failed=0; \
+	for step in bench ci-flow equivalence early; do \
+	    echo "test: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "test: $$step passed"; \
+	    else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
+signoff: layout
+	signoff run $(SIGNOFF_CONFIG)
