@@ -13,3 +13,4 @@ signoff-layout-1,signoff,,,,,0,14657,49.0
 ram-clock-buffers,route,14.4,0.0,10.4,8,0,14811,49.0
 signoff-timing-2,signoff,17.7,0.0,10.2,,,14811,49.0
 rtl-update,route,22.0,0.0,11.1,0,0,14779,49.0
+signoff-layout-2,signoff,,,,,0,14635,49.0
