@@ -20,6 +20,11 @@ test:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout to GDS, then the whole sign-off and the project's own checks
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG)
+# Every level from a clean checkout to GDS and views, then the whole sign-off and the project's own checks on the
+# final database. Both parts run, and the target fails if either does.
+signoff: layout views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final \
+	    CHECK_SPEF=$(BUILD)/6_final.spef || status=1; \
+	exit $$status
