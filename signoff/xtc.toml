@@ -66,12 +66,6 @@ to = ["u_reset_tap.u_sync.sync_q"]
 modes = ["func"]
 reason = "the TAP reset pin is asynchronous and enters through its own two-flop synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n", "trst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are chain flops fed through the scan mux, and the resets are held inactive"
-
 # Held data, taken only while the synchronized request or acknowledge shows it stable
 [[crossing]]
 scheme = "qualified"
