@@ -1,12 +1,13 @@
 # Layout settings of xtc, by stage
 
-# Floorplan: the synthesized netlist holds 13,624 um2 of cells and 16,336 flops. The scan swap adds 0.073 um2 a
-# flop, layout adds about 15% and the taps 160 um2, which with 8,411 um2 of RAMs gives 25,600 um2 on the final
-# database, so 54% needs 47,400 um2: 5727 sites by 568 rows, with both RAM heights on the 2.16 um grid that the
-# rows and the RAMs' M4 pin tracks share
+# Floorplan: the outline is fixed from the routed database of the first full layout, which held 14,635 um2 of
+# cells with the clock tree, repair and hold buffers, 176 um2 of taps and 8,411 um2 of RAMs, 23,222 um2 in all.
+# At 54% that needs 43,000 um2. A core of 146.88 um (544 rows, on the 2.16 um grid that the rows and the RAMs'
+# M4 pin tracks share) by 292.788 um (5,422 sites) gives 43,005 um2 and an aspect of 1.99:1. The taps shrink with
+# the rows to about 160 um2, which leaves utilization at 54.0%.
 set core_margin 2.16
-set core_width 309.258
-set core_height 153.36
+set core_width 292.788
+set core_height 146.88
 set macro_halo 2.0
 set tap_distance 25
 set pin_layer_horizontal M4
@@ -14,11 +15,11 @@ set pin_layer_vertical M5
 
 # Pin sides, in um along the core edge from its west or south end
 set pin_regions {
-    {pix_in_*                 left    4  64}
-    {pix_out_*                right  50 100}
-    {{ring_* ring_node_id*}   top    38 130}
-    {{clk rst_n}              top   148 160}
-    {{scan_* test_mode tck trst_n tms tdi tdo} bottom 105 132}
+    {pix_in_*                 left    4  60}
+    {pix_out_*                right  47  95}
+    {{ring_* ring_node_id*}   top    36 123}
+    {{clk rst_n}              top   140 152}
+    {{scan_* test_mode tck trst_n tms tdi tdo} bottom 100 125}
 }
 
 # Routing: signals on M2 to M7. Clock nets above the leaves, among them the trunk from the clk pin, take M6 and
@@ -44,12 +45,13 @@ set scan_enable_fanout 32
 set place_density_margin 0.15
 
 # Power grid: bumps at 50 um pitch from 25 um in from the core corner, VDD and VSS alternating in both
-# directions, each row and column carried by a VDD and VSS pair of M8 and M9 straps
+# directions. M8 and M9 carry a VDD and VSS pair every sixth of the bump pitch, so that two straps of each net
+# cross under every bump's pad in both directions.
 set bump_pitch 50.0
 set bump_offset 25.0
 set top_strap_width 1.6
 set top_strap_spacing 1.0
-set top_strap_pitch [expr {$bump_pitch / 2.0}]
+set top_strap_pitch [expr {$bump_pitch / 6.0}]
 set m7_strap_pitch 16.2
 set ram_strap_pitch 2.7
 

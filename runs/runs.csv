@@ -13,3 +13,6 @@ signoff-layout-1,signoff,,,,,0,14657,49.0
 ram-clock-buffers,route,14.4,0.0,10.4,8,0,14811,49.0
 signoff-timing-2,signoff,17.7,0.0,10.2,,,14811,49.0
 rtl-update,route,22.0,0.0,11.1,0,0,14779,49.0
+ir-layers,ir,,,,,,14779,49.0
+outline-54,route,19.7,0.0,10.1,0,0,14774,53.9
+signoff-outline,signoff,28.0,0.0,9.6,,0,14774,53.9

@@ -1,10 +1,30 @@
 # Bump feed points of xtc
 
 # Bumps sit at 50 um pitch from (27.16, 27.16) um in die coordinates, VDD where i + j is even and VSS where it is
-# odd. Each bump feeds its net's M9 straps at the points under its centre, on the straps that cross its pad.
+# odd. A bump's pad is taken as a 16 um square, smaller than the pads usually made at this pitch. It feeds its net
+# at every crossing of that net's M9 and M8 straps under the pad, where the V8 arrays join the two layers.
 set bump_origin 27.16
 set bump_pitch_um 50.0
 set bump_pad_um 16.0
+
+# Strap boxes of each supply net on one layer, in microns, as a dict from net to boxes
+proc supply_straps {block layer_name} {
+    set straps {}
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        if {$net eq "NULL"} { error "bumps: no net $net_name" }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer_name} continue
+                dict lappend straps $net_name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+                    ord::dbu_to_microns $value
+                }]
+            }
+        }
+        if {![dict exists $straps $net_name]} { error "bumps: $net_name has no $layer_name strap" }
+    }
+    return $straps
+}
 
 # Feed points of every bump on the open database, as a dict from net to a list of {x y} in microns
 proc bump_points {} {
@@ -13,24 +33,10 @@ proc bump_points {} {
     set die [$block getDieArea]
     set die_width [ord::dbu_to_microns [$die xMax]]
     set die_height [ord::dbu_to_microns [$die yMax]]
+    set columns [supply_straps $block M9]
+    set rows [supply_straps $block M8]
 
-    # M9 strap boxes of each supply net, in microns
-    set straps {}
-    foreach net_name {VDD VSS} {
-        set net [$block findNet $net_name]
-        if {$net eq "NULL"} { error "bumps: no net $net_name" }
-        foreach swire [$net getSWires] {
-            foreach box [$swire getWires] {
-                if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-                dict lappend straps $net_name [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
-                    ord::dbu_to_microns $value
-                }]
-            }
-        }
-        if {![dict exists $straps $net_name]} { error "bumps: $net_name has no M9 strap" }
-    }
-
-    # Each bump's points on the straps of its net under its pad
+    # Each bump's points where its net's vertical M9 and horizontal M8 straps cross under its pad
     set points {}
     set half [expr {$bump_pad_um / 2.0}]
     for {set i 0} {$bump_origin + $i * $bump_pitch_um < $die_width} {incr i} {
@@ -39,13 +45,19 @@ proc bump_points {} {
             set y [expr {$bump_origin + $j * $bump_pitch_um}]
             set net_name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
             set found 0
-            foreach box [dict get $straps $net_name] {
-                lassign $box x0 y0 x1 y1
-                if {$x1 < $x - $half || $x0 > $x + $half || $y < $y0 || $y > $y1} continue
-                dict lappend points $net_name [list [expr {($x0 + $x1) / 2.0}] $y]
-                incr found
+            foreach column [dict get $columns $net_name] {
+                lassign $column cx0 cy0 cx1 cy1
+                if {$cx1 < $x - $half || $cx0 > $x + $half || $cy1 < $y - $half || $cy0 > $y + $half} continue
+                foreach row [dict get $rows $net_name] {
+                    lassign $row rx0 ry0 rx1 ry1
+                    if {$ry1 < $y - $half || $ry0 > $y + $half || $rx1 < $cx0 || $rx0 > $cx1} continue
+                    dict lappend points $net_name [list [expr {($cx0 + $cx1) / 2.0}] [expr {($ry0 + $ry1) / 2.0}]]
+                    incr found
+                }
             }
-            if {!$found} { error [format "bumps: the %s bump at (%.2f, %.2f) has no M9 strap of its net under it" $net_name $x $y] }
+            if {!$found} {
+                error [format "bumps: no %s straps cross under the bump at (%.2f, %.2f)" $net_name $x $y]
+            }
         }
     }
     return $points

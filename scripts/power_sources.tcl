@@ -1,7 +1,8 @@
 # Power sources of xtc for the sign-off configuration
 
-# Writes the [power] sources that the sign-off configuration includes: for each supply net, the M9 strap points
-# under its bumps, read from a database. The file is written again, not edited, when the grid or outline changes.
+# Writes the [power] sources that the sign-off configuration includes: for each supply net, the points under its
+# bumps' pads where its M9 and M8 straps cross, read from a database. The file is written again, not edited, when
+# the grid or outline changes.
 source flow/kit.tcl
 set_thread_count $::env(FLOW_THREADS)
 source scripts/bump_points.tcl
@@ -15,8 +16,8 @@ read_db $database
 
 set points [bump_points]
 set file [open $output w]
-puts $file "# Written by scripts/power_sources.tcl from [file tail $database]: the M9 strap points under each bump,"
-puts $file "# per supply net. Do not edit, run 'make power-sources' again."
+puts $file "# Written by scripts/power_sources.tcl from [file tail $database]: the M9 points under each bump's pad"
+puts $file "# where its net's M9 and M8 straps cross, per supply net. Do not edit, run 'make power-sources' again."
 puts $file ""
 puts $file "\[power\]"
 dict for {net_name list} $points {
