@@ -415,9 +415,14 @@ Floorplan
 ---------
 
 The estimate at planning was about 50,000 cells, 9,000 of them scan flops, for about 7,500 um2 of cells at synthesis,
-and 8,410 um2 of macros. Cell area grows 8 to 24% from the scan netlist to routing, so the first core was sized on
-about 15% of growth plus taps, about 31,800 um2, or about 252 by 126 um with the pixels flowing west to east.
-Utilization of 54% is a target on the final database. The outline is fixed at RTL freeze from routed figures.
+and 8,410 um2 of macros. The RTL came out at about 89,000 cells and 15,300 flops at synthesis, most of the excess in
+the interpolators' node column slots and in the enable multiplexers of a library without enable flops, so the core
+was sized again before routing.
+
+The outline was then fixed from the routed figures of the first full layout: 14,635 um2 of cells with the clock
+tree, repair and hold buffers, 176 um2 of taps and 8,411 um2 of macros, 23,222 um2 in all. At 54% utilization that
+needs 43,000 um2, so the core is 292.8 by 146.9 um (5,422 sites by 544 rows, 1.99:1) with the pixels flowing west to
+east. Its height is a multiple of the 2.16 um grid that the rows and the RAMs' M4 pin tracks share.
 
 .. list-table::
    :header-rows: 1
@@ -430,10 +435,10 @@ Utilization of 54% is a target on the final database. The outline is fixed at RT
      - pins face east
    * - estimate RAM pairs
      - south edge, one pair per stage under that stage's window, the two facing each other across a 20 um channel,
-       at about x = 38 to 92, 112 to 166 and 190 to 244 um
+       at about x = 44 to 98, 130 to 184 and 221 to 274 um
      - pins face the channel
    * - raw RAMs of stages 2 and 3
-     - north edge, above their stage
+     - north edge, above their stage, stage 3's flush with the east edge
      - pins face the stage's residual logic
    * - kernel fetch and ring client
      - east of the grid RAM, under the ring pins
@@ -446,15 +451,24 @@ Utilization of 54% is a target on the final database. The outline is fixed at RT
      -
 
 Macros sit on the core edges, because rows under 14 um beside a macro get no taps. No south macro may share the grid
-RAM's x-span, since 84 + 42 um is the whole core height, and the stage boundaries follow the RAM pairs.
+RAM's x-span, since 84 + 42 um of RAM would leave only 21 um of rows between them, and the stage boundaries follow
+the RAM pairs. Stage 3's raw RAM sits flush with the east edge, because the strip of rows left beside it otherwise
+would be under 14 um wide.
 
 Power grid
 ----------
 
 The grid uses M1 and M2 followpins, M5 and M6 straps as in the kit's stock grid, and M7, M8 and M9 up to the bumps.
-Bumps are 50 um apart with VDD and VSS alternating in both directions, and the IR sources are the M9 strap points
-under each bump. The RAMs' M4 supply pins join M5 straps over them. Signals use M1 to M7, so M7 straps are kept sparse
-over the multiply arrays.
+Bumps are 50 um apart with VDD and VSS alternating in both directions. The RAMs' M4 supply pins join M5 straps over
+them. Signals use M1 to M7, so M7 straps are kept sparse over the multiply arrays.
+
+M8 and M9 each carry a VDD and VSS pair of 1.6 um straps every 8.33 um, a sixth of the bump pitch, with one pair
+centred under each bump row and column, so that two straps of each net run under every bump in both directions.
+For IR analysis each bump is taken as a 16 um square pad on its bump position, feeding its net at every crossing of
+that net's M8 and M9 straps under the pad, four points a bump. 16 um is a third of the pitch and smaller than the
+pads usually made at a 50 um pitch, and the current is taken only at those crossings rather than over the whole
+pad, so the figures hold for any larger pad. You must keep the bumps on these positions: a pad that does not cover
+four such crossings, or a bump array shifted against the block, must be analysed again.
 
 The static drop limit is 3% of the supply at 1.25 times the power-virus power. Static drop is linear in current, so
 this is 2.4% at the power-virus power. For IR analysis each 256x64 RAM counts 2.0 mW and the 256x256 RAM 3.0 mW at
