@@ -1,7 +1,7 @@
 # Verification and sign-off targets of Ophiuroid-XTC
 
 SIGNOFF_CONFIG := signoff/xtc.toml
-CI_CHECKS := lock,design,bench,mutants
+CI_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: test bench signoff signoff-timing signoff-layout
 

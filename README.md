@@ -75,7 +75,7 @@ The test command, which continuous integration runs, is
 
     make test
 
-It runs the sign-off command's lock, design, bench and mutant checks, synthesis and the layout through global
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout through global
 placement and scan stitching with the floorplan and layout checks, equivalence of that netlist with the RTL, and
 the early sign-off of the placed design. It takes about 21 minutes on 15 cores.
 
