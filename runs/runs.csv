@@ -17,3 +17,4 @@ signoff-layout-2,signoff,,,,,0,14635,49.0
 ir-layers,ir,,,,,,14779,49.0
 outline-54,route,19.7,0.0,10.1,0,0,14774,53.9
 signoff-outline,signoff,28.0,0.0,9.6,,0,14774,53.9
+signoff-whole,signoff,28.0,0.0,9.6,0,0,14616,53.9

@@ -8,7 +8,11 @@ gating, memory BIST behind an IEEE 1149.1 TAP, and a register-ring client.
 
 ![Routed layout](doc/layout.png)
 
-STATUS_LINE
+**Sign-off.** The whole sign-off run on the final layout gave SIGNOFF PASS (run `signoff-whole`, 28 checks passed,
+6 not applicable), and the project's own checks pass on the same database. That run judged a frozen copy of the
+layout `outline-54`, built from the same sources as this commit; `make signoff` from a clean checkout, which
+rebuilds the layout and runs both, was not run end to end. Figures that rest on the RAMs' typical-only views and
+fixed powers are estimates.
 
 ## What is closed and what is open
 
@@ -59,14 +63,14 @@ named in the last column, and the bench. Records of each run are in `runs/`.
 | Signal layers | M1 to M7, supply to M9 | held | signoff-outline (routing) |
 | SLVT share | at most 25% of cells | 6.6% | outline-54, `make check-cells` |
 | Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.61%, VSS 1.70% (4.52% and 3.68% before the hot-spot work) | ir-layers, outline-54, `make check-ir` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.24% | final-logic |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.24% | signoff-whole |
 | Power virus against sustained workload | more standard-cell power | 50.0 mW against 39.6 mW at TT | outline-54, `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 32, in every run and every line | bench |
 | Sustained throughput | at least 1.99 pixels a cycle | 2.00 | bench, `+test=sustained` |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | outline-54, `make check-bist` |
 | Scan | ten chains, no mixed clocks | 8 x 1,845 (one 1,846) on clk, 451 on ring_clk, 59 on tck | outline-54, `make check-scan` |
 | Placed cells | about 50,000 | 96,025 (89,200 at synthesis), within the limit of 100,000 | outline-54 |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-outline |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-whole |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | CI |
 
 ## Using the repository
