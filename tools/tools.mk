@@ -27,6 +27,7 @@ SIM := poppy
 # Equivalence: the netlist of a stage against the RTL, in the real build folder, inputs one folder below
 EQCHECK := eqcheck
 EQCHECK_WALL := 1800
+EQUIV_WALL := $(EQCHECK_WALL)
 EQUIV_FILES := tools/eqcheck/job.yaml.in tools/eqcheck/prepare.tcl
 EQUIV_PREPARE := tclsh tools/eqcheck/prepare.tcl
 equiv_reference = $(SYNTH) ref --top xtc_top --remove-port scan_out $(addprefix --lib ,$(3)) -o $(2) $(shell grep -vE '^\s*(\#|//|$$)' $(1))
