@@ -127,7 +127,7 @@ $(BUILD)/equivalence.ok: $(STAMPS)/equivalence.hash
 	FLOW_STAGE=3_2_scan_stitch FLOW_OUTPUT=$(BUILD)/3_2_scan_stitch.v $(call pnr_run,flow/netlist.tcl,$(BUILD)/netlist.log)
 	$(call equiv_reference,$(RTL_LIST),$(BUILD)/reference.v,$(SLOW_LIBS))
 	$(EQUIV_PREPARE) $(realpath $(BUILD))/equivalence $(BUILD)/reference.v $(BUILD)/3_2_scan_stitch.v \
-	    $(BUILD)/stages $(THREADS) $(EQCHECK_WALL) $(SLOW_LIBS)
+	    $(BUILD)/stages $(THREADS) $(EQUIV_WALL) $(SLOW_LIBS)
 	$(call equiv_run,$(realpath $(BUILD))/equivalence)
 	touch $@
 equivalence: $(BUILD)/equivalence.ok

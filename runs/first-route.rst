@@ -5,12 +5,16 @@ The first route ran on the tree of clock-tree-modes with the kit's usual global-
 Global routing removed its overflow in three extra rounds, and all layers stayed under 25% of their derated
 capacity. The tightest place lies in stage 1's upper half:
 
-::
+===========================================  =========================
+Global route                                 first-route
+===========================================  =========================
+overflow of the first routes                 3,536 tracks on 1,996 edges
+overflow after the extra rounds              1 track on 1 edge
+usage of all layers                          17.7%
+tightest area                                (84.4, 110.6) um, 94%
+===========================================  =========================
 
-    GRT-9038 Overflow of the first routes: 3536 tracks on 1996 gcell edges, 807 edges short of tracks.
-    GRT-9038 Overflow: 1 tracks on 1 gcell edges, 0 edges short of tracks.
-    Total          6277992       1111817           17.71%             0 /  0 /  0
-    GRT-9011 Tightest area (84.4, 110.6) (86.6, 112.9) um: 94% of what detailed routing can fill
+The router's own lines are kept with the tool notes, in ``tools/log_excerpts.rst``.
 
 Timing on the global routes read setup +16.1 ps and hold -5.9 ps before repair, and +14.1 ps and +10.6 ps after
 it, so detailed routing was started. It ended with no violation after six rounds (8,320 in the first), and the

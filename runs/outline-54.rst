@@ -28,12 +28,16 @@ The same run carries the top-grid fix of ir-layers: M8 and M9 pairs every 8.33 u
 Placement met setup with 22.6 ps at SS. After the tree, 767 hold buffers (58 of them on RAM inputs) met hold, and
 global routing cleared its first overflow in five extra rounds with every layer under 26% of its derated capacity:
 
-::
+===========================================  =========================
+Global route                                 outline-54
+===========================================  =========================
+overflow of the first routes                 4,362 tracks on 2,612 edges
+overflow after five extra rounds             36 tracks on 36 edges, none short of tracks
+usage of all layers                          19.1%
+tightest area                                (84.4, 110.6) um, 95%
+===========================================  =========================
 
-    GRT-9038 Overflow of the first routes: 4362 tracks on 2612 gcell edges, 1000 edges short of tracks.
-    GRT-9038 Overflow: 36 tracks on 36 gcell edges, 0 edges short of tracks.
-    Total          5621949       1073098           19.09%             0 /  0 /  0
-    GRT-9011 Tightest area (84.4, 110.6) (86.6, 112.9) um: 95% of what detailed routing can fill
+The router's own lines are kept with the tool notes, in ``tools/log_excerpts.rst``.
 
 Detailed routing ended with no violation and no antenna fault on 613,499 um of wire, and the ECO stage found nothing failing on the
 extracted wires, so it passed the routed database on as the final one.

@@ -14,12 +14,15 @@ the 10 ps routing margin.
 Global routing left more gcell edges over the derated capacity than before, each by one track with the real
 tracks still free, in the tightest place over the stage 2 raw RAM:
 
-::
+===========================================  =========================
+Global route                                 ram-clock-buffers
+===========================================  =========================
+edges over the derated capacity              13, each by one track, all with free tracks
+after repair (incremental)                   8, all with free tracks
+tightest area                                (206.3, 120.8) um, 100%
+===========================================  =========================
 
-    GRT-9038 Overflow: 13 tracks on 13 gcell edges, 0 edges short of tracks.
-    GRT-9010 13 gcell edges exceed the adjusted capacity by 13 tracks; all have free tracks.
-    GRT-9011 Tightest area (206.3, 120.8) (208.6, 123.1) um: 100% of what detailed routing can fill
-    (after repair, incremental) GRT-9010 8 gcell edges exceed the adjusted capacity by 8 tracks; all have free tracks.
+The router's own lines are kept with the tool notes, in ``tools/log_excerpts.rst``.
 
 Detailed routing closed these with no violation in five rounds (8,092 in the first), so the derating of 25% held
 as a margin and was not changed.
