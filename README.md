@@ -27,7 +27,7 @@ Closed on the final layout:
 
 Open, or done only in part:
 
-- The RTL is about 1.8 times the plan's size: 89,200 cells and 15,300 flops at synthesis and 96,025 placed cells,
+- The RTL is about 1.8 times the plan's size: 89,787 cells and 15,300 flops at synthesis and 96,025 placed cells,
   against about 50,000 and 9,000 planned. Most of the excess is in the coefficient interpolators' node column
   slots and in enable multiplexers, since the library has no enable flop. The sign-off size limit of 100,000 cells
   holds.
@@ -68,8 +68,8 @@ named in the last column, and the bench. Records of each run are in `runs/`.
 | Latency beyond three line times | at most 34 cycles | 32, in every run and every line | bench |
 | Sustained throughput | at least 1.99 pixels a cycle | 2.00 | bench, `+test=sustained` |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | outline-54, `make check-bist` |
-| Scan | ten chains, no mixed clocks | 8 x 1,845 (one 1,846) on clk, 451 on ring_clk, 59 on tck | outline-54, `make check-scan` |
-| Placed cells | about 50,000 | 96,025 (89,200 at synthesis), within the limit of 100,000 | outline-54 |
+| Scan | ten chains, no mixed clocks | seven chains of 1,845 and one of 1,846 on clk, 451 on ring_clk, 59 on tck | outline-54, `make check-scan` |
+| Placed cells | about 50,000 | 96,025 (89,787 at synthesis), within the limit of 100,000 | outline-54 |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-whole |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | CI |
 
@@ -81,7 +81,7 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout through global
 placement and scan stitching with the floorplan and layout checks, equivalence of that netlist with the RTL, and
-the early sign-off of the placed design. It takes about 21 minutes on 15 cores.
+the early sign-off of the placed design. It takes about 23 minutes on 15 cores.
 
 Other targets:
 
