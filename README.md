@@ -14,38 +14,6 @@ layout `outline-54`, built from the same sources as this commit; `make signoff` 
 rebuilds the layout and runs both, was not run end to end. Figures that rest on the RAMs' typical-only views and
 fixed powers are estimates.
 
-## What is closed and what is open
-
-Closed on the final layout:
-
-- Every target of the specification above, in both modes at the slow and fast corners, with extracted parasitics
-  and 5% OCV.
-- The project's own checks on the final database: scan shift through all ten chains, the four-state reset check,
-  BIST on the final netlist, clock insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at
-  1.25 times the power virus with the maps from before and after the hot-spot work (`doc/ir_before_*.png`,
-  `doc/ir_after_*.png`), and the power of the two workloads.
-
-Open, or done only in part:
-
-- The RTL is about 1.8 times the plan's size: 89,787 cells and 15,300 flops at synthesis and 96,025 placed cells,
-  against about 50,000 and 9,000 planned. Most of the excess is in the coefficient interpolators' node column
-  slots and in enable multiplexers, since the library has no enable flop. The sign-off size limit of 100,000 cells
-  holds.
-- The cell count at one lane was not made. The stage's window packs two pixel pairs into a RAM word, so the RTL does
-  not elaborate with `LANES = 1`; only the two-lane build exists and is verified.
-- All timing through the RAMs rests on the kit's typical-only views with a 10% derate, and RAM power is the
-  specification's fixed figure, so those paths, the power and the IR figures are estimates.
-- DRC ran on a sample of the die's windows (96 of 480), as the sign-off command draws them.
-- The floorplan check in `scripts/check_floorplan.tcl` expects each scan chain to end in its test-mode gate at the
-  port. That holds on the stitched placement, where CI runs it, but the port buffers added at detailed placement sit
-  between the gate and the port, and the check then reports every chain. The scan shift simulation passes on the
-  final netlist.
-- Four control-logic and three other mutants survive the bench. They change only pipeline state that never reaches
-  the outputs, a clock gate's test enable, or the BIST write enable, which the bench cannot reach without a faulty
-  RAM model.
-- The stream rule of DR-14 (a frame with `sx = 4` back to back after a short last node interval) is a rule of the
-  specification rather than something the design absorbs, and no top-level run breaks it on purpose.
-
 ## Targets and results
 
 Figures come from the layout `outline-54` (built from commit `c13e264`, merged as `473a7bc`), the sign-off runs
@@ -72,6 +40,38 @@ named in the last column, and the bench. Records of each run are in `runs/`.
 | Placed cells | about 50,000 | 96,025 (89,787 at synthesis), within the limit of 100,000 | outline-54 |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-whole |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | CI |
+
+## What is closed and what is open
+
+Closed on the final layout:
+
+- Every target in the table above, in both modes at the slow and fast corners, with extracted parasitics
+  and 5% OCV.
+- The project's own checks on the final database: scan shift through all ten chains, the four-state reset check,
+  BIST on the final netlist, clock insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at
+  1.25 times the power virus with the maps from before and after the hot-spot work (`doc/ir_before_*.png`,
+  `doc/ir_after_*.png`), and the power of the two workloads.
+
+Open, or done only in part:
+
+- The RTL is about 1.8 times the plan's size: 89,787 cells and 15,300 flops at synthesis and 96,025 placed cells,
+  against about 50,000 and 9,000 planned. Most of the excess is in the coefficient interpolators' node column
+  slots and in enable multiplexers, since the library has no enable flop. The sign-off size limit of 100,000 cells
+  holds.
+- The cell count at one lane was not made. The stage's window packs two pixel pairs into a RAM word, so the RTL does
+  not elaborate with `LANES = 1`; only the two-lane build exists and is verified.
+- All timing through the RAMs rests on the kit's typical-only views with a 10% derate, and RAM power is the
+  specification's fixed figure, so those paths, the power and the IR figures are estimates.
+- DRC ran on a sample of the die's windows (96 of 480), as the sign-off command draws them.
+- The floorplan check in `scripts/check_floorplan.tcl` expects each scan chain to end in its test-mode gate at the
+  port. That holds on the stitched placement, where CI runs it, but the port buffers added at detailed placement sit
+  between the gate and the port, and the check then reports every chain. The scan shift simulation passes on the
+  final netlist.
+- Five control-logic mutants and three others survive the bench (the bars hold: 27 of 30 and 15 of 20). They change only pipeline state that never reaches
+  the outputs, a clock gate's test enable, or the BIST write enable, which the bench cannot reach without a faulty
+  RAM model.
+- The stream rule of DR-14 (a frame with `sx = 4` back to back after a short last node interval) is a rule of the
+  specification rather than something the design absorbs, and no top-level run breaks it on purpose.
 
 ## Using the repository
 
