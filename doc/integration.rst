@@ -9,16 +9,20 @@ Port and register details are in the interface document, and numbers and roundin
 Bring-up sequence
 -----------------
 
-1. Run ``clk``, ``ring_clk`` and ``tck``, and hold ``rst_n``, ``ring_rst_n`` and ``trst_n`` low for at least four
-   cycles of their own clocks. Release ``rst_n`` last, once the other two have been low for four cycles of their
-   clocks. Keep ``scan_en`` and ``test_mode`` low.
-2. Optionally run BIST through the TAP (instruction ``MBIST``, ``run`` with the mask ``0x1FF``), wait for ``done``,
-   check that every fail bit is 0, and write ``run`` back to 0.
+1. Run ``clk`` and ``ring_clk``, and hold ``rst_n`` and ``ring_rst_n`` low for at least four cycles of their own
+   clocks. Release ``rst_n`` after ``ring_rst_n`` has been low for four ``ring_clk`` cycles. Hold ``trst_n`` low
+   from power up, whether ``tck`` runs or not, and keep ``scan_en`` and ``test_mode`` low.
+2. Optionally run BIST through the TAP: run ``tck`` for four cycles with ``trst_n`` low, release ``trst_n``, load
+   the instruction ``MBIST`` and write ``run`` with the mask ``0x1FF``, wait for ``done``, check that every fail
+   bit is 0, and write ``run`` back to 0. Then drive ``trst_n`` low again before you stop ``tck``.
 3. Load the calibration grid, one node word at a time: write ``GRID_DATA0`` to ``GRID_DATA7`` and then ``GRID_CMD``
    with the word address and bit 8 set, and wait for ``grid_busy`` to clear. The 192 node words must all be
    written after a BIST run, since BIST leaves the grid undefined.
 4. Write ``STRIPE`` and ``GAIN`` and then ``COMMIT``. Check that ``commit_refused`` is clear.
-5. Start the stream. The first frame takes the committed settings at its first SOL, and ``commit_pending`` clears.
+5. Start the stream. After a core reset or a BIST run the input opens at an EOF or after 4,096 cycles without a
+   beat, so the first frame is taken if it starts at least that long after the reset or run ended (steps 3 and 4
+   take far longer). The first frame that is taken takes the committed settings at its first SOL, and
+   ``commit_pending`` clears.
 
 Settings for the next frame can be written and committed at any time during a frame. They take effect at the next
 frame start. Wait for ``commit_pending`` to clear before the following commit, or it is refused.
@@ -35,8 +39,10 @@ Clocks and resets
 -----------------
 
 The three clocks are asynchronous to each other. Each reset is synchronized inside the block, so it can be asserted
-and released at any time, but it must last four cycles of its clock with the clock running. A reset of one domain
-alone is safe at any time, and the interface document says what each one does to traffic in flight.
+and released at any time, but it must last four cycles of its clock with the clock running. ``trst_n`` is the
+exception in normal operation: it must stay low while ``tck`` is stopped, and the core then holds BIST off without
+``tck``. A reset of one domain alone is safe at any time, and the interface document says what each one does to
+traffic in flight.
 
 Test
 ----

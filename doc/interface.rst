@@ -87,12 +87,15 @@ on valid beats. The stream rules (beats per line, line period, spacing between f
 rule sets are in the specification. The output follows the same rules, with every output line starting exactly
 ``3L + D`` cycles after the input line of the same number.
 
-The input is not taken while the core is in reset or BIST runs. After either, beats are dropped until a SOL, which
-starts a frame.
+The input is not taken while the core is in reset or BIST runs. After either, the input stays closed until it has
+seen an EOF beat or 4,096 cycles in a row without a beat, and the first SOL after that starts a frame. A frame cut by
+the reset or the run is therefore dropped up to its EOF. The beat that follows a run of exactly 4,096 idle cycles is
+taken, and one that follows 4,095 is not.
 
 Every reset pin goes through a two-flop synchronizer, so a reset acts two rising edges of its clock after the pin
-falls and ends two rising edges after the pin rises. A beat, flit or TMS bit in those two edges after the release is
-still dropped. The first one after them is taken normally.
+falls and ends two rising edges after the pin rises. A flit or TMS bit in those two edges after the release is still
+dropped, and the first one after them is taken normally. The idle count of the pixel input starts with the first
+edge after them.
 
 Register ring
 -------------
@@ -329,8 +332,9 @@ A run starts when ``run`` rises, with the mask held. The core drops the pixel pi
 C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0, and every fail bit reads 0 while ``done`` is 0, because the bits are
 taken across the clock crossing only once the synchronized ``done`` shows them settled.
 Writing ``run`` as 0 ends the handshake, and ``done`` falls. ``run`` falling during a run, from an update or a TAP
-reset, stops the run and gives the RAMs back without ``done``. ``grid_valid`` stays clear after a stopped run, since
-the grid may already be overwritten. The fail bits hold until the next run starts or a core
+reset, stops the run and gives the RAMs back without ``done``. ``trst_n`` low stops the run in the same way without
+``tck``, because the core holds the run level off while its own synchronizer of ``trst_n`` shows the pin low.
+``grid_valid`` stays clear after a stopped run, since the grid may already be overwritten. The fail bits hold until the next run starts or a core
 reset.
 
 Contention on the pipeline
@@ -342,8 +346,11 @@ Contention on the pipeline
    * - Case
      - Outcome
    * - BIST starts during a frame
-     - The frame in flight ends on the output without EOF. Pixels are dropped until the run ends and a SOL arrives.
+     - The frame in flight ends on the output without EOF. Pixels are dropped until the run ends and the input
+       opens again.
    * - Ring access during BIST
      - Register accesses proceed. Grid accesses wait for the end of the run.
    * - Core reset during BIST
-     - The run stops. ``run`` is still high, so a new run starts after the reset.
+     - The run stops. ``run`` is still high, so a new run starts after the reset, unless ``trst_n`` is low.
+   * - ``trst_n`` low with ``tck`` stopped
+     - No run starts and a run in progress stops, whatever the TAP's flops hold. A core reset then starts no run.

@@ -129,8 +129,15 @@ count is not ``N`` or whose beats are not consecutive, a SOL within a frame at o
 does not end a line, a frame of one line, ``L`` beyond 4,095, and a frame spacing other than ``L`` or ``G_min`` and
 more. The output never stalls and never gains lines, but frames in error may carry wrong values.
 
-Exact results are promised from the first frame that starts after an EOF, a reset or a BIST run and keeps the rules.
-Note the two cases that the ports cannot show:
+After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
+cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than
+``4,095 - 32`` cycles, so a frame that was cut by the reset or the run is never taken up in its middle. The first
+SOL after the input has opened starts a frame. The 4,096 cycles count from the end of the reset or the run, so a
+frame that follows a reset by less than that is dropped whole, and the next one is taken.
+
+Exact results are promised from the first frame that the input takes after a reset or a BIST run, and from the
+first frame that starts after an EOF, as long as the frame keeps the rules. Note the two cases that the ports
+cannot show:
 
 - A lost EOF before a frame that follows with no vertical blanking merges the two frames into one taller frame, with
   no error, because the merged stream keeps every rule.
@@ -176,8 +183,11 @@ Kernel fetch
 ------------
 
 The grid RAM has one port, shared by the node reads of the three stages, the ring's grid accesses and BIST. Each
-stage's coefficient interpolator holds four node columns, two ahead of the pair in use, so that a line end runs
-straight into the next line's columns 0 and 1. A column is two words (node rows ``i0`` and ``i1``). At zero blanking a
+stage's coefficient interpolator holds four node columns. At the start of node interval ``k`` it takes columns
+``k`` and ``k + 1`` into its running coefficients and their step, so column ``k`` is freed then, and both columns of
+a line's last interval are freed at that interval's start. During interval ``k`` the slots therefore hold column
+``k + 1`` and up to three columns ahead, and the next line's columns 0 and 1 are fetched during the line's last two
+intervals, however short the last one is. A column is two words (node rows ``i0`` and ``i1``). At zero blanking a
 stage reads ``2 * min(((W - 1) >> sx) + 2, 16)`` words in a line of ``W / LANES`` cycles, and at most one column in
 each node interval of ``2^sx / LANES`` cycles.
 
@@ -334,10 +344,15 @@ pin (``rst_n``, ``ring_rst_n``, ``trst_n``) that goes through its own two-flop s
 domain synchronously, because ASAP7's scan flops have no asynchronous reset. A reset must be held for 4 cycles of its
 clock, with the clock running. Datapath registers have no reset.
 
-At power up ``rst_n`` must be released last, after ``ring_rst_n`` and ``trst_n`` have been held for four cycles of
-their own clocks. The core samples the TAP's BIST run level and the ring's request levels, which are unknown until
-those domains have been reset, and a core that leaves reset first can start a short BIST run on a random run level.
-Once all three domains have been reset, each reset can be applied alone at any time.
+In normal operation ``tck`` is stopped, and ``trst_n`` must then be held low. The TAP resets only on ``tck``, so
+its flops keep their power-up values until ``tck`` runs, but the core takes the BIST run level only while its own
+synchronizer of ``trst_n`` shows it high. With ``trst_n`` low, BIST therefore never starts, and a run in progress
+stops within three ``clk`` cycles, whether ``tck`` runs or not. Before ``trst_n`` is released, ``tck`` must run for
+four cycles with it low.
+
+At power up ``rst_n`` must be released after ``ring_rst_n`` has been held for four ``ring_clk`` cycles, because the
+core samples the ring's request levels, which are unknown until the ring domain has been reset. Once both domains
+have been reset, each reset can be applied alone at any time.
 
 A reset of one domain alone does the following.
 
@@ -349,7 +364,8 @@ A reset of one domain alone does the following.
      - Effect
    * - ``rst_n``
      - Pixels that arrive during the reset are dropped and the output is idle. A frame in flight ends on the output
-       without EOF. After the reset the input waits for a SOL, and the first SOL starts a frame. Sticky core errors,
+       without EOF. After the reset the input stays closed until an EOF or 4,096 idle cycles (see Errors and
+       recovery), and the first SOL after that starts a frame. Sticky core errors,
        ``grid_valid`` and a BIST result are cleared. The taken settings are kept. A commit or grid access pending
        from the ring repeats with the same held data, which does no harm.
    * - ``ring_rst_n``
@@ -358,7 +374,8 @@ A reset of one domain alone does the following.
        that the core has already seen completes. The ring side waits for the core's acknowledge to fall before it
        makes a new request.
    * - ``trst_n``
-     - The TAP returns to Test-Logic-Reset with IDCODE selected. A BIST run stops and gives the RAMs back.
+     - The core stops a BIST run within three ``clk`` cycles and gives the RAMs back, with ``tck`` running or not.
+       The TAP returns to Test-Logic-Reset with IDCODE selected once ``tck`` has run two cycles.
 
 Crossings
 ---------
@@ -383,6 +400,9 @@ requesting side waits for ack low before a new request.
    * - tck
      - clk
      - BIST run level with its mask held
+   * - ``trst_n`` pin
+     - clk
+     - the TAP reset level, through a synchronizer of its own, which holds the run level off
    * - clk
      - tck
      - BIST done level with the fail bits held
@@ -409,7 +429,8 @@ above and the ring client's register banks.
 BIST runs March C- (``{w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0}``, all-zero and all-one words) on
 the selected RAMs in parallel at the core clock, with a comparator in each RAM wrapper. It reports done and one fail
 bit a RAM through the TAP. It destroys the grid, so ``grid_valid`` clears and the grid must be reloaded. While BIST
-runs, the pixel input is dropped and the output is idle, and grid accesses from the ring wait until it ends.
+runs, the pixel input is dropped and the output is idle, and grid accesses from the ring wait until it ends. After
+the run the input opens as after a core reset.
 
 Floorplan
 ---------
