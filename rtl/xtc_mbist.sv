@@ -9,6 +9,7 @@ module xtc_mbist
 
   // Run level and mask from the TAP, done and fail bits back
   input  logic                        run,
+  input  logic                        tap_reset_n,
   input  logic [RAM_COUNT-1:0]        mask,
   output logic                        done,
   output logic [RAM_COUNT-1:0]        fail,
@@ -31,6 +32,8 @@ module xtc_mbist
   } bist_state_t;
 
   logic                 run_sync;
+  logic                 tap_ready;
+  logic                 run_level;
   bist_state_t          state;
   logic                 start;
   logic                 march_clk;
@@ -58,8 +61,18 @@ module xtc_mbist
     .q   (run_sync)
   );
 
+  // Ignore the run level while trst_n is low, because the TAP resets only on tck and may hold a run level from
+  // power up while tck is stopped
+  xtc_sync u_sync_tap_reset (
+    .clk (clk),
+    .d   (tap_reset_n),
+    .q   (tap_ready)
+  );
+
+  assign run_level = run_sync && tap_ready;
+
   // Run control: a falling run aborts
-  assign start = state == BIST_IDLE && run_sync;
+  assign start = state == BIST_IDLE && run_level;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -68,23 +81,23 @@ module xtc_mbist
     else begin
       case (state)
         BIST_IDLE: begin
-          if (run_sync)
+          if (run_level)
             state <= BIST_MARCH;
         end
         BIST_MARCH: begin
-          if (!run_sync)
+          if (!run_level)
             state <= BIST_IDLE;
           else if (march_end)
             state <= BIST_DRAIN;
         end
         BIST_DRAIN: begin
-          if (!run_sync)
+          if (!run_level)
             state <= BIST_IDLE;
           else if (drain_end)
             state <= BIST_DONE;
         end
         default: begin
-          if (!run_sync)
+          if (!run_level)
             state <= BIST_IDLE;
         end
       endcase
@@ -98,7 +111,7 @@ module xtc_mbist
   always_ff @(posedge clk) begin
     if (reset || start)
       fail <= '0;
-    else if (state == BIST_DRAIN && drain_end && run_sync)
+    else if (state == BIST_DRAIN && drain_end && run_level)
       fail <= ram_fail & mask_q;
   end
 

@@ -43,10 +43,15 @@ module xtc_top
 
   localparam int OUT_BITS = 12;
 
+  // Longest run of idle cycles within a frame is 4,095 - 32, so a longer one lies between frames
+  localparam logic [11:0] QUIET_LAST = 12'd4095;
+
   logic                          reset;
   logic                          ring_reset;
   logic                          tap_reset;
 
+  logic                          in_open;
+  logic [11:0]                   in_quiet;
   logic                          in_valid;
   logic                          in_sol;
   logic                          in_eof;
@@ -130,12 +135,30 @@ module xtc_top
     .reset   (tap_reset)
   );
 
-  // Input port register, beats dropped in reset and BIST
+  // Open the input after a reset or BIST run at an EOF or a long idle run, so that no frame starts mid-frame
+  always_ff @(posedge clk) begin
+    if (reset || bist_active) begin
+      in_quiet <= 12'd0;
+      in_open <= 1'b0;
+    end
+    else if (!in_open) begin
+      if (pix_in_valid)
+        in_quiet <= 12'd0;
+      else if (in_quiet != QUIET_LAST)
+        in_quiet <= in_quiet + 12'd1;
+      if (pix_in_valid && pix_in_eof)
+        in_open <= 1'b1;
+      else if (!pix_in_valid && in_quiet == QUIET_LAST)
+        in_open <= 1'b1;
+    end
+  end
+
+  // Input port register, beats dropped in reset, in BIST and until the input opens
   always_ff @(posedge clk) begin
     if (reset)
       in_valid <= 1'b0;
     else
-      in_valid <= pix_in_valid && !bist_active;
+      in_valid <= pix_in_valid && !bist_active && in_open;
   end
 
   always_ff @(posedge clk) begin
@@ -394,16 +417,17 @@ module xtc_top
   };
 
   xtc_mbist u_mbist (
-    .clk      (clk),
-    .reset    (reset),
-    .scan_en  (scan_en),
-    .run      (bist_run),
-    .mask     (bist_mask),
-    .done     (bist_done),
-    .fail     (bist_fail),
-    .active   (bist_active),
-    .ram_bist (ram_bist),
-    .ram_fail (ram_fail)
+    .clk         (clk),
+    .reset       (reset),
+    .scan_en     (scan_en),
+    .run         (bist_run),
+    .tap_reset_n (trst_n),
+    .mask        (bist_mask),
+    .done        (bist_done),
+    .fail        (bist_fail),
+    .active      (bist_active),
+    .ram_bist    (ram_bist),
+    .ram_fail    (ram_fail)
   );
 
   xtc_tap u_tap (

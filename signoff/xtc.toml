@@ -62,9 +62,9 @@ reason = "the ring reset pin is asynchronous and enters through its own two-flop
 [[crossing]]
 scheme = "reset"
 from = ["trst_n"]
-to = ["u_reset_tap.u_sync.sync_q"]
+to = ["u_reset_tap.u_sync.sync_q", "u_mbist.u_sync_tap_reset.sync_q"]
 modes = ["func"]
-reason = "the TAP reset pin is asynchronous and enters through its own two-flop synchronizer"
+reason = "the TAP reset pin is asynchronous and enters through two-flop synchronizers: the TAP's own, and the core's, which holds the BIST run level off while the pin is low"
 
 # Held data, taken only while the synchronized request or acknowledge shows it stable
 [[crossing]]
