@@ -29,7 +29,7 @@ RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_7
 NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
-.PHONY: checks check-scan check-scan-broken check-reset check-reset-early check-bist check-clock check-cells \
+.PHONY: checks check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
     check-power check-power-swapped check-ir power-sources
 
 # Every check, each to its verdict, then the count
@@ -80,19 +80,23 @@ check-scan-broken: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 	$(call sim_logged,$(CHECKS)/scan/broken.log,scan,$(call sim_run,scan_shift_tb,scripts/scan_shift_tb.sv $(CHECKS)/scan/broken.v $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS)) +max_length=4096))
 	tclsh scripts/scan_shift.tcl $(CHECKS)/scan/broken.log $(CHECK_CHAINS) $(CHECKS)/scan/broken.v
 
-# Four-state reset check of the RTL and the netlist, resets released each on its own and all together
-RESET_RUNS := rtl_own rtl_together netlist_own netlist_together
+# Four-state reset check of the RTL and the netlist, resets released each on its own, all together, and with tck
+# stopped and trst_n held low as in normal operation
+RESET_RUNS := rtl_own rtl_together rtl_tck_stopped netlist_own netlist_together netlist_tck_stopped
 check-reset: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 	$(call sim_logged,$(CHECKS)/reset/rtl_own.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(RTL_SOURCES)))
 	$(call sim_logged,$(CHECKS)/reset/rtl_together.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(RTL_SOURCES) +together))
+	$(call sim_logged,$(CHECKS)/reset/rtl_tck_stopped.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(RTL_SOURCES) +tck_stopped))
 	$(call sim_logged,$(CHECKS)/reset/netlist_own.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES)))
 	$(call sim_logged,$(CHECKS)/reset/netlist_together.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +together))
+	$(call sim_logged,$(CHECKS)/reset/netlist_tck_stopped.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +tck_stopped))
 	tclsh scripts/reset_check.tcl $(foreach run,$(RESET_RUNS),$(CHECKS)/reset/$(run).log)
 
-# The same check on a netlist with rst_n released before the other two, against the power-up rule: must fail
-check-reset-early: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
-	$(call sim_logged,$(CHECKS)/reset/netlist_core_early.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +core_early))
-	tclsh scripts/reset_check.tcl $(CHECKS)/reset/netlist_core_early.log
+# The same check on the netlist with trst_n released while tck has never run, against the rule for trst_n: must
+# fail
+check-reset-tap: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
+	$(call sim_logged,$(CHECKS)/reset/netlist_trst_released.log,reset,$(call sim_run,reset_check_tb,scripts/reset_check_tb.sv $(NETLIST_SOURCES) +tck_stopped +trst_released))
+	tclsh scripts/reset_check.tcl $(CHECKS)/reset/netlist_trst_released.log
 
 # March C- through the TAP on the netlist, then with a stuck bit in the raw line RAM of stage 2 (RAM 6)
 check-bist: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v

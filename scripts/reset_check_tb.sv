@@ -7,7 +7,8 @@ module reset_check_tb;
   localparam realtime CLK_PERIOD = 0.943;
   localparam realtime SLOW_PERIOD = 10.0;
   localparam int RESET_CYCLES = 4;
-  localparam int IDLE_CYCLES = 400;
+  // Stay idle past the 4,096 cycles after which the pixel input opens
+  localparam int IDLE_CYCLES = 4400;
   localparam logic [3:0] NODE = 4'h5;
 
   // Stripe of 64 pixels at sx = 5, sy = 4, four lines with 32 cycles of blanking
@@ -48,9 +49,12 @@ module reset_check_tb;
     forever #(SLOW_PERIOD / 2.0) ring_clk = ~ring_clk;
   end
 
+  // Leave tck stopped with +tck_stopped, as in normal operation, so that the TAP is never reset
   initial begin
-    #3.7;
-    forever #(SLOW_PERIOD / 2.0) tck = ~tck;
+    if (!$test$plusargs("tck_stopped")) begin
+      #3.7;
+      forever #(SLOW_PERIOD / 2.0) tck = ~tck;
+    end
   end
 
   xtc_top dut (
@@ -171,39 +175,54 @@ module reset_check_tb;
   initial begin
     int total;
     bit release_together;
-    bit core_early;
+    bit tck_stopped;
+    bit trst_released;
 
-    // Hold every reset for four cycles of its own clock, each released on its own or all at the end of the
-    // slowest one's four cycles. At power up rst_n must outlast the other two, because the core samples the
-    // TAP's run level and the ring's requests, which are unknown until those domains have been reset;
-    // +core_early releases it first, against that rule.
+    // Hold every reset for four cycles of its own clock, each released on its own, rst_n last, or all at the end
+    // of the slowest one's four cycles
     release_together = $test$plusargs("together");
-    core_early = $test$plusargs("core_early");
-    $display("reset: holding rst_n, ring_rst_n and trst_n for %0d cycles of their clocks, released %s",
-             RESET_CYCLES, release_together ? "together" : core_early ? "each on its own, rst_n first" :
-             "each on its own, rst_n last");
-    fork
-      begin repeat (RESET_CYCLES) @(posedge clk); end
-      begin repeat (RESET_CYCLES) @(posedge ring_clk); end
-      begin repeat (RESET_CYCLES) @(posedge tck); end
-      begin
-        if (!release_together) begin
-          fork
-            begin
-              if (!core_early) wait (ring_rst_n && trst_n);
-              repeat (RESET_CYCLES) @(posedge clk);
-              @(negedge clk);
-              rst_n = 1;
-            end
-            begin repeat (RESET_CYCLES) @(posedge ring_clk); @(negedge ring_clk); ring_rst_n = 1; end
-            begin repeat (RESET_CYCLES) @(posedge tck); @(negedge tck); trst_n = 1; end
-          join
+    tck_stopped = $test$plusargs("tck_stopped");
+    trst_released = $test$plusargs("trst_released");
+
+    // Keep tck stopped and trst_n low, as in normal operation. +trst_released releases trst_n anyway, against the
+    // rule that tck must first run four cycles with it low, so the TAP's unknown run level reaches the core.
+    if (tck_stopped) begin
+      $display("reset: holding rst_n and ring_rst_n for %0d cycles of their clocks, rst_n last, with tck stopped and trst_n %s",
+               RESET_CYCLES, trst_released ? "released with ring_rst_n" : "low");
+      repeat (RESET_CYCLES) @(posedge ring_clk);
+      @(negedge ring_clk);
+      ring_rst_n = 1;
+      if (trst_released) trst_n = 1;
+      repeat (RESET_CYCLES) @(posedge clk);
+      @(negedge clk);
+      rst_n = 1;
+    end
+    else begin
+      $display("reset: holding rst_n, ring_rst_n and trst_n for %0d cycles of their clocks, released %s",
+               RESET_CYCLES, release_together ? "together" : "each on its own, rst_n last");
+      fork
+        begin repeat (RESET_CYCLES) @(posedge clk); end
+        begin repeat (RESET_CYCLES) @(posedge ring_clk); end
+        begin repeat (RESET_CYCLES) @(posedge tck); end
+        begin
+          if (!release_together) begin
+            fork
+              begin
+                wait (ring_rst_n && trst_n);
+                repeat (RESET_CYCLES) @(posedge clk);
+                @(negedge clk);
+                rst_n = 1;
+              end
+              begin repeat (RESET_CYCLES) @(posedge ring_clk); @(negedge ring_clk); ring_rst_n = 1; end
+              begin repeat (RESET_CYCLES) @(posedge tck); @(negedge tck); trst_n = 1; end
+            join
+          end
         end
-      end
-    join
-    rst_n = 1;
-    ring_rst_n = 1;
-    trst_n = 1;
+      join
+      rst_n = 1;
+      ring_rst_n = 1;
+      trst_n = 1;
+    end
     @(negedge clk);
     armed = 1;
     $display("reset: resets released at %0t ps, checking the control outputs", $time);
@@ -220,7 +239,7 @@ module reset_check_tb;
         ring_write(8'h01, STRIPE);
         ring_write(8'h03, 32'h1);
       end
-      tap_read_idcode();
+      if (!tck_stopped) tap_read_idcode();
     join
     repeat (200) @(negedge clk);
     phase = "frame";
