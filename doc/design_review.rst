@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work against the requirements alone. Each finding below is a case that failed
 on the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
-get the same treatment, and DR-13 is one. The last column names the test or run that covers each row. A run that
+get the same treatment, and DR-13 is one. DR-16 to DR-21 come from a second reading of the plan against the
+requirements, after the first layout had been signed off. Four of them had already been met by earlier fixes, and
+their rows say which. The last column names the test or run that covers each row. A run that
 does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
@@ -116,15 +118,69 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
      - Columns are freed at the reinit that reads them and both at the line's last interval, which clears the case
        within a frame. The remaining case, back to back into ``sx = 4`` after a short last interval, is a stream
        rule in the specification's kernel fetch section, and breaking it sets ``fetch_error``.
-     - The stage's unit bench (short intervals, 100 random boundary seeds); ``+test=fetch`` covers the whole-interval
-       bound. No top-level run covers the short interval yet.
+     - ``+test=fetch``: widths off the node interval at ``sx`` of 4, 5 and 6, within a frame and back to back into
+       the next, and ``W = 900, sx = 6`` (DR-21). No run breaks the stream rule on purpose.
    * - DR-15
      - At power up, with each reset released after four cycles of its own clock, ``rst_n`` ends about 20 ns before
        the TAP's synchronized reset acts. The core then samples an unknown BIST run level, the BIST state and the
        stages' clock-gate enables become unknown, and ``pix_out_valid`` is unknown once a frame arrives. In silicon
        a random run level can start a short BIST run. Found by the four-state reset check on the netlist.
      - low
-     - A power-up rule: ``rst_n`` is released last. The run stops by itself once the TAP reset acts, and a spurious
-       run at power up touches only RAM contents that are undefined then anyway.
-     - The four-state reset check releases the resets in the documented order, and ``check-reset-early`` shows it
-       failing with ``rst_n`` released first.
+     - First a power-up rule, ``rst_n`` released last. DR-16 has since removed the cause: the core holds the run
+       level off while ``trst_n`` is low, so ``rst_n`` need only follow ``ring_rst_n``.
+     - The four-state reset check releases the resets in the documented order and with ``tck`` stopped, and
+       ``check-reset-tap`` shows it failing when ``trst_n`` is released before ``tck`` has run.
+   * - DR-16
+     - In normal use ``tck`` is stopped and ``trst_n`` is low. The TAP resets on ``tck`` only, so its BIST run flop
+       keeps its power-up value, and once ``rst_n`` ends the core can read a random 1 as a run request. The run
+       destroys the grid and drops the pixel input, and ``trst_n`` cannot stop it without ``tck``.
+     - high
+     - The core takes the run level only while its own synchronizer of ``trst_n`` shows the pin high, so with
+       ``trst_n`` low no run starts and a run in progress stops, whether ``tck`` runs or not.
+     - ``+test=resets``: a run stopped by ``trst_n`` with ``tck`` stopped at the same edge, then a core reset that
+       must start no run. The four-state reset check with ``tck`` stopped on the netlist, which shows unknown
+       outputs on the previous netlist.
+   * - DR-17
+     - Frames back to back at ``L = 512``, stage 1's gain 64 and then 0. A stage that loads the new set at the new
+       frame's first SOL emits the old frame's last line with gain 0 and its interpolator gated. Loading a line
+       later fails the other way (0 to 64), because the gated interpolator has fetched no nodes for line 0.
+     - high
+     - Already met by DR-3 and DR-2. Each stage keeps the set of the line it takes in and the set of the line it
+       emits, the emit set changes at the first output line of a frame, and the interpolator's gate closes only
+       while both sides have gain 0.
+     - ``+test=frames``: ``W = 1024`` frames back to back with gains (64, 64, 64), (0, 0, 0), (64, 64, 64) and mixed.
+   * - DR-18
+     - ``W = 1024`` (``L = 512``) then ``W = 800`` (``L' = 400``). The plan's gap allows the new first SOL 1,040
+       cycles after the last one. Stage 3 emits the old virtual line until 2,048, but the new line 0 reaches it at
+       1,840, and stage 2 overlaps as well (1,440 against 1,536).
+     - high
+     - Already met by DR-13. The gap ``max(2L, 3L - L', 4L - 2L') + 16`` is 1,264 cycles here.
+     - ``+test=errors``: this pair at the gap and one cycle later, both exact, and one cycle early, which sets
+       ``stream_error``.
+   * - DR-19
+     - A grid command holds the staging register until its acknowledge, a few ring cycles or a whole BIST run
+       (about 240 ring cycles). Words for the next node that arrive meanwhile are either lost or change the data
+       under the request, and the plan gives a rule only for a second commit.
+     - medium
+     - Already met in the interface document. ``grid_busy`` is set from the command until the handshake is idle,
+       writes to the staging words and the command are ignored meanwhile and set ``grid_refused``, and software
+       waits for ``grid_busy`` to clear.
+     - ``+test=bist``: a grid write held across a run, with other staging words and a second command sent while
+       it is busy.
+   * - DR-20
+     - The plan restarts the pipeline at the first frame start after an EOF, and also promises exact results from
+       the first frame after a reset. After power up no EOF has come, so frame 1 would be dropped. Taking the first
+       SOL instead takes a middle line of a frame cut by a reset as line 0.
+     - medium
+     - After a core reset or a BIST run the input opens at an EOF or after 4,096 cycles without a beat, longer than
+       any idle run inside a frame, and the first SOL after that starts a frame. One rule, stated once.
+     - ``+test=resets``: a reset in mid-frame with the frame going on, a SOL right after the reset, and the idle
+       bound at 4,095 and 4,096 cycles. ``+test=bist``: frames after a run.
+   * - DR-21
+     - ``W = 900, sx = 6`` at zero blanking: the last node interval is two beats. With columns freed only after the
+       pair has passed them, the next line's column 1 gets a slot two cycles before it is needed.
+     - medium
+     - Already met by DR-14. A column is freed when its interval starts, because the interpolator then holds the
+       running coefficients and step, and both columns of the last interval are freed at its start, so the next
+       line's columns 0 and 1 are fetched during the line's last two intervals.
+     - ``+test=fetch``: ``W = 900, sx = 6`` back to back at zero blanking, ``fetch_error`` read back clear.
