@@ -162,6 +162,23 @@ proc loads_through_buffers {net pin} {
     }
     return $found
 }
+# Nets that a net reaches forward through buffers, itself included
+proc nets_through_buffers {net} {
+    set nets [list $net]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || ![string match BUFx* [[[$iterm getInst] getMaster] getName]]} continue
+            set next [[[$iterm getInst] findITerm Y] getNet]
+            if {$next ne "NULL" && $next ni $nets} {
+                lappend nets $next
+                lappend pending $next
+            }
+        }
+    }
+    return $nets
+}
 # Input port that drives a net, seen back through buffers and inverters
 proc source_port {net} {
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -196,7 +213,8 @@ for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
     foreach iterm [loads_through_buffers $net A] {
         set gate [$iterm getInst]
         if {![string match AND2* [[$gate getMaster] getName]]} continue
-        if {[source_port [[$gate findITerm B] getNet]] eq "test_mode" && [[$gate findITerm Y] getNet] eq $out_net} { set gated 1 }
+        if {[source_port [[$gate findITerm B] getNet]] ne "test_mode"} continue
+        if {$out_net in [nets_through_buffers [[$gate findITerm Y] getNet]]} { set gated 1 }
     }
     if {!$gated} { fail "chain $chain does not end in scan_out\[$chain\] gated by test_mode" }
     set clocks [lsort -unique [lmap inst $members { expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"} }]]
