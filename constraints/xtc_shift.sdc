@@ -83,6 +83,9 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Test access to core
 # The BIST run level and held mask keep their functional bound in shift.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# trst_n also enters the core's own synchronizer. Its arrival counts from the tck edge with the 4 ns test budget,
+# and the wire after it keeps the one-period bound of function mode.
+set_max_delay 4943 -ignore_clock_latency -from [get_ports trst_n] -to [get_clocks clk]
 # The held mask and the synchronizer have no hold relation to the test clock.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
