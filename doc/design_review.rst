@@ -149,6 +149,8 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        emits, the emit set changes at the first output line of a frame, and the interpolator's gate closes only
        while both sides have gain 0.
      - ``+test=frames``: ``W = 1024`` frames back to back with gains (64, 64, 64), (0, 0, 0), (64, 64, 64) and mixed.
+       A copy of the stage control that loads the emit set at the frame start, as the plan did, fails that run on
+       the last lines of back-to-back frames.
    * - DR-18
      - ``W = 1024`` (``L = 512``) then ``W = 800`` (``L' = 400``). The plan's gap allows the new first SOL 1,040
        cycles after the last one. Stage 3 emits the old virtual line until 2,048, but the new line 0 reaches it at

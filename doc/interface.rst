@@ -94,8 +94,9 @@ taken, and one that follows 4,095 is not.
 
 Every reset pin goes through a two-flop synchronizer, so a reset acts two rising edges of its clock after the pin
 falls and ends two rising edges after the pin rises. A flit or TMS bit in those two edges after the release is still
-dropped, and the first one after them is taken normally. The idle count of the pixel input starts with the first
-edge after them.
+dropped, and the first one after them is taken normally. A pixel beat in those two edges is dropped as well and
+does not open the input, even an EOF, and the idle count of the pixel input starts with the first edge after
+them.
 
 Register ring
 -------------
@@ -250,7 +251,7 @@ These cases can meet on the committed set:
      - The request is withdrawn if the core has not taken it. If it has, the frame uses it. Either way the shadow
        returns to its reset value and ``commit_pending`` shows the handshake until it is idle.
    * - A core reset while a commit is pending
-     - The commit stays pending and is taken at the first frame start after the reset.
+     - The commit stays pending and is taken by the first frame that the input takes after the reset.
 
 Grid access
 ~~~~~~~~~~~

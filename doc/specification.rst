@@ -132,8 +132,9 @@ more. The output never stalls and never gains lines, but frames in error may car
 After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
 cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than
 ``4,095 - 32`` cycles, so a frame that was cut by the reset or the run is never taken up in its middle. The first
-SOL after the input has opened starts a frame. The 4,096 cycles count from the end of the reset or the run, so a
-frame that follows a reset by less than that is dropped whole, and the next one is taken.
+SOL after the input has opened starts a frame. The 4,096 cycles count from the end of the synchronized reset (the
+interface document gives the edge) or of the run, so a frame that follows a reset by less than that is dropped
+whole, and the next one is taken.
 
 Exact results are promised from the first frame that the input takes after a reset or a BIST run, and from the
 first frame that starts after an EOF, as long as the frame keeps the rules. Note the two cases that the ports

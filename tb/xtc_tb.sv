@@ -18,6 +18,7 @@ module xtc_tb;
   logic clk = 0;
   logic ring_clk = 0;
   logic tck = 0;
+  logic tck_running = 1;
   longint cycle = 0;
 
   initial begin
@@ -34,9 +35,13 @@ module xtc_tb;
     forever #5.0 ring_clk = ~ring_clk;
   end
 
+  // Stop tck low when told to, so that no rising edge reaches the TAP
   initial begin
     #6.7;
-    forever #5.0 tck = ~tck;
+    forever begin
+      #5.0;
+      if (tck_running || tck) tck = ~tck;
+    end
   end
 
   always @(posedge clk) cycle <= cycle + 1;
@@ -191,6 +196,68 @@ module xtc_tb;
     end
   end
 
+  // Input opening after a core reset or BIST run. The state is followed twice, from the earliest and the latest
+  // cycle at which the idle count can start, because the bench sees the end of a BIST run only through the TAP.
+  localparam int INPUT_IDLE_OPEN = 4096;
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+  bit input_open [2] = '{1, 1};
+  longint input_idle_from [2] = '{0, 0};
+  longint run_started = -1;
+
+  // Follow one beat and return whether the input takes it
+  function automatic bit input_takes(int bound, xtc_beat_t beat);
+    if (input_open[bound]) return 1;
+    if (beat.at < input_idle_from[bound]) return 0;
+    if (beat.at - input_idle_from[bound] >= INPUT_IDLE_OPEN) begin
+      input_open[bound] = 1;
+      return 1;
+    end
+    if (beat.eof) input_open[bound] = 1;
+    else input_idle_from[bound] = beat.at + 1;
+    return 0;
+  endfunction
+
+  // Close the input with the idle count starting between the given cycles, and follow the beats still queued
+  function automatic void close_input(longint earliest, longint latest);
+    input_open = '{0, 0};
+    input_idle_from[0] = earliest;
+    input_idle_from[1] = latest;
+    foreach (beats[n]) begin
+      if (beats[n].first) fail("bench: a frame queued before the input closed starts after it");
+      if (beats[n].eof && beats[n].at < latest && beats[n].at >= latest - RESET_SYNC)
+        fail("bench: EOF in the two edges after a reset release, whose effect on the input is not specified");
+      for (int bound = 0; bound < 2; bound++)
+        if (input_takes(bound, beats[n])) fail($sformatf("bench: beat at cycle %0d would be taken after the input closed", beats[n].at));
+    end
+  endfunction
+
+  // Close the input for a BIST run until its end is known
+  function automatic void input_closed_by_run();
+    run_started = cycle;
+    close_input(NEVER, NEVER);
+  endfunction
+
+  function automatic void run_ended(longint earliest, longint latest);
+    if (earliest < run_started) earliest = run_started;
+    note($sformatf("BIST run ended between cycles %0d and %0d", earliest, latest));
+    close_input(earliest, latest);
+  endfunction
+
+  // Decide whether the input takes a frame, which must come out the same at both bounds and for every beat
+  function automatic bit input_takes_frame(xtc_tb_frame frame, xtc_beats_t placed);
+    bit taken [2];
+    for (int bound = 0; bound < 2; bound++) begin
+      taken[bound] = input_takes(bound, placed[0]);
+      foreach (placed[n])
+        if (n > 0 && input_takes(bound, placed[n]) != taken[bound]) begin
+          fail($sformatf("bench: frame %s would be taken from its middle", frame.name));
+          break;
+        end
+    end
+    if (taken[0] != taken[1]) fail($sformatf("bench: frame %s starts too near the opening of the input to predict", frame.name));
+    return taken[1];
+  endfunction
+
   function automatic realtime cycle_time(longint at);
     return $realtime + (at - cycle) * period_ns;
   endfunction
@@ -215,6 +282,8 @@ module xtc_tb;
   // Queue one frame's beats, at the given first SOL or else after the frame's own gap
   task automatic queue_frame(xtc_tb_frame frame, longint start = -1);
     longint first;
+    xtc_beats_t placed;
+    string outcome;
     if (start >= 0) first = start;
     else if (frame.gap > 0 && last_sol >= 0) first = last_sol + frame.gap;
     else if (last_sol >= 0) first = last_sol + frame_gap_min(last_period, frame.line_period) + 8;
@@ -222,12 +291,21 @@ module xtc_tb;
     if (start < 0 && frame.gap <= 0 && first < cycle + 4) first = cycle + 4;
     if (start < 0 && commit_waiting && cycle_time(first) < commit_time + COMMIT_MARGIN_NS)
       first = cycle + longint'((commit_time + COMMIT_MARGIN_NS - $realtime) / period_ns) + 2;
+    if (start < 0 && frame.gap > 0 && last_sol >= 0 && first != last_sol + frame.gap)
+      fail($sformatf("bench: frame %s moved off its spacing of %0d cycles", frame.name, frame.gap));
     if (first < cycle + 1) fail($sformatf("bench: frame %s queued too late", frame.name));
     if (beats.size() > 0 && beats[$].at >= first) fail($sformatf("bench: frame %s overlaps the previous", frame.name));
-    take_settings(frame, first);
-    beats = {beats, frame.place(first, LANES)};
+    placed = frame.place(first, LANES);
+
+    // A frame that the input drops gives no output and takes no settings
+    frame.dropped = !input_takes_frame(frame, placed);
+    if (frame.dropped != frame.expect_dropped)
+      fail($sformatf("bench: frame %s would be %s by the input", frame.name, frame.dropped ? "dropped" : "taken"));
+    if (!frame.dropped) take_settings(frame, first);
+    beats = {beats, placed};
+    outcome = frame.dropped ? "dropped by the closed input" : settings_text(frame.settings);
     note($sformatf("frame %s: %0d lines of %0d pixels, first SOL at cycle %0d, line period %0d, %s", frame.name,
-                   frame.height, frame.width, first, frame.line_period, settings_text(frame.settings)));
+                   frame.height, frame.width, first, frame.line_period, outcome));
     last_sol = frame.sol_cycle[frame.height - 1];
     last_period = frame.line_period;
     frames.push_back(frame);
@@ -243,14 +321,11 @@ module xtc_tb;
     wait_cycle(frame.end_cycle - 4);
   endtask
 
-  // Stop the input at once, so that the frame in flight keeps only the lines already sent
-  function automatic void abort_input(longint at);
-    beats.delete();
+  // Cut the frame in flight, which keeps on the output only the lines sent before the cut
+  function automatic void cut_frames(longint at);
     foreach (frames[n])
-      if (frames[n].end_cycle >= at && frames[n].cut_cycle < 0) begin
+      if (!frames[n].dropped && frames[n].end_cycle >= at && frames[n].sol_cycle[0] < at && frames[n].cut_cycle < 0)
         frames[n].cut_cycle = at;
-        frames[n].end_cycle = at;
-      end
   endfunction
 
   function automatic xtc_tb_frame make_frame(string name, int width, int height, int line_period, int gap,
@@ -388,6 +463,7 @@ module xtc_tb;
     ring_armed = 1;
     repeat (2) @(negedge ring_clk);
     @(negedge clk) rst_n <= 1;
+    close_input(cycle + RESET_SYNC, cycle + RESET_SYNC);
     @(negedge ring_clk) ring_rst_n <= 1;
     @(negedge tck) trst_n <= 1;
     repeat (4) @(negedge ring_clk);
@@ -413,7 +489,7 @@ module xtc_tb;
 
     // Latency from the first exact frame, which is the first output of the run
     foreach (frames[f]) begin
-      if (latency < 0 && frames[f].exact && frames[f].cut_cycle < 0 && u_output.lines.size() > 0) begin
+      if (latency < 0 && frames[f].exact && !frames[f].dropped && frames[f].cut_cycle < 0 && u_output.lines.size() > 0) begin
         latency = int'(u_output.lines[0].sol_cycle - frames[f].sol_cycle[0] - 3 * frames[f].line_period);
         note($sformatf("latency 3L + %0d cycles, from frame %s", latency, frames[f].name));
         if (latency < 1 || latency > 34) fail($sformatf("latency beyond three line times is %0d, limit 34", latency));
@@ -430,6 +506,7 @@ module xtc_tb;
       int height = frame.height;
       xtc_frame_t expected;
       xtc_frame_t estimate;
+      if (frame.dropped) continue;
       if (frame.cut_cycle >= 0) begin
         height = 0;
         for (int r = 0; r < frame.height; r++)
@@ -599,6 +676,7 @@ module xtc_tb;
     xtc_tb_frame frame;
     xtc_frame_t dark;
     xtc_settings_t gain_steps [5];
+    int wide_gains [4][3] = '{'{0, 0, 0}, '{64, 64, 64}, '{0, 64, 0}, '{64, 0, 64}};
 
     gain_steps[0] = make_settings(256, 4, 4, 96, 0, 40);
     gain_steps[1] = make_settings(256, 4, 4, 0, 72, 0);
@@ -644,7 +722,17 @@ module xtc_tb;
     queue_frame(natural_frame("width 64 a", 64, 8, 32, 0, 18));
     send_frame(natural_frame("width 64 b", 64, 8, 32, 32, 19));
     commit(make_settings(1024, 6, 5, 64, 64, 64));
-    send_frame(natural_frame("width 1024", 1024, 6, 512, 0, 20));
+    queue_frame(natural_frame("width 1024", 1024, 6, 512, 0, 20));
+
+    // Gains through 0 and back at the widest stripe with no blanking, each stage's last line of one frame coming out
+    // during the first line of the next
+    note("gain changes at W = 1024 with no blanking");
+    foreach (wide_gains[n]) begin
+      commit(make_settings(1024, 6, 5, wide_gains[n][0], wide_gains[n][1], wide_gains[n][2]));
+      frame = natural_frame($sformatf("wide gains %0d", n), 1024, 4, 512, 512, 120 + n);
+      if (n < $size(wide_gains) - 1) queue_frame(frame);
+      else send_frame(frame);
+    end
 
     // Grid extremes
     note("grid codes 0 and 127");
@@ -737,6 +825,17 @@ module xtc_tb;
     wait_drain();
     expect_no_errors("widths off the node interval");
 
+    // A line that ends two beats past its last node, so that both columns of the last interval are freed at once
+    note("line ending two beats past a node");
+    commit(make_settings(900, 6, 4, 84, 64, 100));
+    for (int n = 0; n < 3; n++) begin
+      frame = natural_frame($sformatf("W=900 %0d", n), 900, 4, 450, n == 0 ? 0 : 450, 130 + n);
+      if (n < 2) queue_frame(frame);
+      else send_frame(frame);
+    end
+    wait_drain();
+    expect_no_errors("line ending two beats past a node");
+
     // Lines past the last node row, with the spare row beyond it filled
     note("lines past the last node row");
     load_grid(grid, GRID_ROWS - 1);
@@ -747,53 +846,74 @@ module xtc_tb;
     expect_no_errors("lines past the last node row");
   endtask
 
-  // Each reset alone in mid-traffic, with an access in the first cycle after it
-  task automatic test_resets();
-    xtc_settings_t first = make_settings(256, 4, 4, 64, 64, 64);
-    xtc_settings_t second = make_settings(256, 4, 5, 96, 40, 72);
-    xtc_settings_t withdrawn = make_settings(256, 5, 4, 50, 90, 64);
-    xtc_tb_grid grid = plausible_grid(3);
-    logic [255:0] spare;
-    logic [255:0] readback;
-    xtc_tb_frame frame;
-    longint asserted;
-    longint first_cycle;
-    bit [31:0] value;
-    bit [3:0] instruction;
-    bit [31:0] captured;
-    int ticket;
-
-    send_frame(natural_frame("before core reset", 256, 8, 128, 0, 50));
-
-    // Core reset with a frame streaming, a commit pending and a grid write in flight
-    note("rst_n in mid-traffic");
-    frame = natural_frame("cut by core reset", 256, 10, 128, 128, 51);
-    queue_frame(frame);
-    wait_cycle(frame.sol_cycle[2]);
-    commit(second);
-    for (int n = 0; n < 8; n++) spare[32 * n +: 32] = 32'h1357_9BDF * (n + 1) ^ 32'hA5A5_0F0F;
-    repeat (12) @(negedge ring_clk);
-    start_grid_write(200, spare);
+  // Pulse rst_n, cutting any frame in flight, and return the first cycle after its synchronizer
+  task automatic core_reset(output longint asserted, output longint first_cycle);
     @(negedge clk);
     rst_n <= 0;
     asserted = cycle;
+    cut_frames(asserted);
     note($sformatf("rst_n asserted at cycle %0d", asserted));
     repeat (RESET_SYNC + 3) @(negedge clk);
     output_quiet = 1;
     repeat (8) @(negedge clk);
     rst_n <= 1;
     first_cycle = cycle + RESET_SYNC;
-    abort_input(asserted);
-    last_sol = -1;
+    close_input(first_cycle, first_cycle);
     output_quiet = 0;
-    send_frame(natural_frame("SOL right after core reset", 256, 8, 128, 0, 52), first_cycle);
+  endtask
+
+  // Each reset alone in mid-traffic, with an access in the first cycle after it
+  task automatic test_resets();
+    xtc_settings_t second = make_settings(256, 4, 5, 96, 40, 72);
+    xtc_settings_t third = make_settings(256, 4, 4, 72, 88, 56);
+    xtc_settings_t withdrawn = make_settings(256, 5, 4, 50, 90, 64);
+    xtc_tb_grid grid = plausible_grid(3);
+    logic [255:0] spare;
+    logic [255:0] readback;
+    xtc_tb_frame frame;
+    xtc_tb_frame following;
+    longint asserted;
+    longint first_cycle;
+    longint stopped;
+    int dropped_line;
+    bit [31:0] value;
+    bit [3:0] instruction;
+    bit [31:0] captured;
+    int ticket;
+    int check_words [3] = '{0, 17, 47};
+
+    send_frame(natural_frame("before core reset", 256, 8, 128, 0, 50));
+
+    // Core reset with a frame streaming, a commit pending and a grid write in flight. The sensor goes on with the
+    // frame, whose remaining lines are dropped up to its EOF, and the next frame follows with no blanking.
+    note("rst_n in mid-traffic");
+    frame = natural_frame("cut by core reset", 256, 16, 128, 128, 51);
+    queue_frame(frame);
+    wait_cycle(frame.sol_cycle[2]);
+    commit(second);
+    for (int n = 0; n < 8; n++) spare[32 * n +: 32] = 32'h1357_9BDF * (n + 1) ^ 32'hA5A5_0F0F;
+    repeat (12) @(negedge ring_clk);
+    start_grid_write(200, spare);
+    core_reset(asserted, first_cycle);
+    following = natural_frame("after the cut frame", 256, 8, 128, 128, 52);
+    queue_frame(following);
+
+    // Check the commit pending over the dropped lines
+    dropped_line = 0;
+    while (dropped_line < frame.height && frame.sol_cycle[dropped_line] < first_cycle) dropped_line++;
+    if (dropped_line + 2 >= frame.height) begin
+      fail("bench: the core reset came too late in the cut frame");
+    end else begin
+      wait_cycle(frame.sol_cycle[dropped_line + 2]);
+      expect_status(COMMIT_PENDING, 1, "commit over the lines dropped after the core reset");
+    end
     wait_grid_idle("grid write across the core reset");
     read_grid_word(200, readback);
     if (readback !== spare) fail($sformatf("grid word 200 after the core reset is %h, expected %h", readback, spare));
     grid_model.word[200] = spare;
     grid_model.known[200] = 1;
     expect_status(GRID_VALID, 1, "grid write repeated after the core reset");
-    wait_status(COMMIT_PENDING, 0, "commit taken after the core reset");
+    wait_status(COMMIT_PENDING, 0, "commit taken by the frame after the cut one");
     expect_no_errors("after the core reset");
     wait_drain();
 
@@ -823,16 +943,54 @@ module xtc_tb;
     send_frame(natural_frame("after ring reset", 256, 8, 128, 0, 54));
     wait_drain();
 
-    // TAP reset during a BIST run
+    // A frame whose SOL comes in the first cycle after the reset is dropped whole and leaves the commit pending
+    note("SOL in the first cycle after rst_n");
+    commit(third);
+    core_reset(asserted, first_cycle);
+    frame = natural_frame("SOL right after core reset", 256, 8, 128, 0, 56);
+    frame.expect_dropped = 1;
+    queue_frame(frame, first_cycle);
+    following = natural_frame("after the dropped frame", 256, 8, 128, 128, 57);
+    queue_frame(following);
+    wait_cycle(frame.sol_cycle[3]);
+    expect_status(COMMIT_PENDING, 1, "commit over a dropped frame");
+    wait_cycle(following.sol_cycle[1]);
+    wait_status(COMMIT_PENDING, 0, "commit taken by the frame after the dropped one");
+    wait_drain();
+
+    // Idle run after a frame cut short without EOF: a SOL after 4,095 idle cycles is dropped with its frame, and one
+    // after 4,096 starts a frame
+    note("input idle boundary after rst_n");
+    for (int n = 0; n < 2; n++) begin
+      int idle;
+      xtc_tb_frame partial;
+      idle = INPUT_IDLE_OPEN - 1 + n;
+      core_reset(asserted, first_cycle);
+      partial = natural_frame($sformatf("no EOF before %0d idle cycles", idle), 256, 3, 128, 0, 58 + 2 * n);
+      partial.drop_eof = 1;
+      partial.expect_dropped = 1;
+      queue_frame(partial, first_cycle + 100);
+      frame = natural_frame($sformatf("SOL after %0d idle cycles", idle), 256, 6, 128, 0, 59 + 2 * n);
+      frame.expect_dropped = idle < INPUT_IDLE_OPEN;
+      queue_frame(frame, partial.end_cycle + idle + 1);
+      if (frame.expect_dropped)
+        send_frame(natural_frame($sformatf("after the SOL at %0d idle cycles", idle), 256, 6, 128, 128, 62));
+      wait_drain();
+    end
+    expect_no_errors("after the idle boundary");
+
+    // TAP reset during a BIST run, with tck running
     note("trst_n during BIST");
     u_tap.reset_by_tms();
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h3FF, 10, captured);
+    input_closed_by_run();
     forget_grid();
     repeat (20) @(negedge tck);
     expect_status(BIST_ACTIVE, 1, "BIST running before the TAP reset");
     @(negedge tck);
     trst_n <= 0;
+    stopped = cycle;
     repeat (6) @(negedge tck);
     trst_n <= 1;
     for (int n = 1; n < RESET_SYNC; n++) u_tap.step(1, 0, captured[0]);
@@ -840,13 +998,57 @@ module xtc_tb;
     u_tap.scan_dr(32'h0, 32, captured);
     if (captured != IDCODE_VALUE) fail($sformatf("IDCODE after the TAP reset reads %h", captured));
     wait_status(BIST_ACTIVE, 0, "BIST stopped by the TAP reset");
+    run_ended(stopped, cycle);
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h0, 10, captured);
     if (captured[0]) fail("MBIST done set after a run stopped by the TAP reset");
     expect_status(GRID_VALID, 0, "grid after a stopped BIST run");
+
+    // Stop tck and pull trst_n low on one falling edge, so that the TAP's flops still hold run high
+    note("trst_n with tck stopped");
+    u_tap.scan_dr(32'h3FF, 10, captured);
+    input_closed_by_run();
+    wait_status(BIST_ACTIVE, 1, "BIST running before trst_n with tck stopped");
+    @(negedge tck);
+    tck_running = 0;
+    trst_n <= 0;
+    stopped = cycle;
+    wait_status(BIST_ACTIVE, 0, "BIST stopped by trst_n with tck stopped", 3);
+    run_ended(stopped, cycle);
+    expect_status(GRID_VALID, 0, "grid after a run stopped by trst_n");
     load_grid(grid, 2);
-    send_frame(natural_frame("after BIST stopped", 256, 8, 128, 0, 55));
+
+    // Reset the core with trst_n still low, which must start no run
+    core_reset(asserted, first_cycle);
+    while (cycle < first_cycle + 3000) begin
+      read_status(value);
+      if (value[BIST_ACTIVE]) begin
+        fail($sformatf("BIST run after a core reset with trst_n low and tck stopped (STATUS %h)", value));
+        break;
+      end
+    end
+    foreach (check_words[n]) begin
+      read_grid_word(check_words[n], readback);
+      if (readback !== grid.word[check_words[n]])
+        fail($sformatf("grid word %0d after the core reset with trst_n low is %h, expected %h", check_words[n], readback,
+                       grid.word[check_words[n]]));
+    end
+    wait_cycle(first_cycle + INPUT_IDLE_OPEN);
+    send_frame(natural_frame("after core reset with trst_n low", 256, 8, 128, 0, 63));
     wait_drain();
+
+    // Run tck for four cycles with trst_n low, then release it
+    tck_running = 1;
+    repeat (4) @(negedge tck);
+    trst_n <= 1;
+    for (int n = 1; n < RESET_SYNC; n++) u_tap.step(1, 0, captured[0]);
+    u_tap.step(0, 0, captured[0]);
+    u_tap.scan_dr(32'h0, 32, captured);
+    if (captured != IDCODE_VALUE) fail($sformatf("IDCODE after trst_n with tck stopped reads %h", captured));
+    u_tap.scan_ir(IR_MBIST, instruction);
+    u_tap.scan_dr(32'h0, 10, captured);
+    if (captured[0]) fail("MBIST done set after a run stopped by trst_n with tck stopped");
+    expect_status(BIST_ACTIVE, 0, "BIST after the TAP reset");
     expect_no_errors("resets");
   endtask
 
@@ -996,6 +1198,23 @@ module xtc_tb;
     if (u_ring.flits_checked < 500) fail($sformatf("only %0d ring flits checked", u_ring.flits_checked));
   endtask
 
+  // Poll MBIST until done, and place the end of the run between the last poll that missed done and this one
+  task automatic wait_bist_done(bit [31:0] value, output bit [31:0] captured);
+    longint missed = run_started;
+    longint polled;
+    int polls = 0;
+    do begin
+      u_tap.idle(20);
+      polled = cycle;
+      u_tap.scan_dr(value, 10, captured);
+      polls++;
+      if (!captured[0]) missed = polled;
+    end while (!captured[0] && polls < 200);
+
+    // Allow for done crossing into tck ahead of the capture
+    if (captured[0]) run_ended(missed - 64, cycle);
+  endtask
+
   // Run MBIST through the TAP and wait for done
   task automatic run_bist(bit [8:0] mask, output bit [8:0] failed, output bit completed);
     bit [3:0] instruction;
@@ -1003,16 +1222,12 @@ module xtc_tb;
     int polls = 0;
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr({mask, 1'b1}, 10, captured);
+    input_closed_by_run();
     forget_grid();
-    do begin
-      u_tap.idle(20);
-      u_tap.scan_dr({mask, 1'b1}, 10, captured);
-      polls++;
-    end while (!captured[0] && polls < 200);
+    wait_bist_done({mask, 1'b1}, captured);
     completed = captured[0];
     failed = captured[9:1];
     u_tap.scan_dr(32'h0, 10, captured);
-    polls = 0;
     do begin
       u_tap.scan_dr(32'h0, 10, captured);
       polls++;
@@ -1029,9 +1244,15 @@ module xtc_tb;
     bit [8:0] failed;
     bit completed;
     bit [31:0] value;
+    xtc_settings_t resumed = make_settings(256, 4, 5, 64, 64, 64);
     xtc_tb_frame frame;
+    xtc_tb_frame following;
     longint started;
+    longint missed;
+    longint polled;
     localparam int HELD_WORD = 40;
+    localparam int REFUSED_WORD = 33;
+    logic [255:0] other;
     logic [255:0] held;
     logic [255:0] refused;
     logic [255:0] readback;
@@ -1066,8 +1287,20 @@ module xtc_tb;
     expect_status(GRID_VALID, 0, "grid_valid after BIST");
     expect_status(BIST_ACTIVE, 0, "bist_active after BIST");
     output_quiet = 0;
+
+    // A frame that starts soon after the run is dropped and leaves a commit pending. The grid is loaded while it
+    // streams, and the frame after its EOF is taken.
+    note("frames after the run");
+    commit(resumed);
+    frame = natural_frame("soon after BIST", 256, 140, 128, 0, 75);
+    frame.expect_dropped = 1;
+    queue_frame(frame, cycle + 8);
+    wait_cycle(frame.sol_cycle[3]);
+    expect_status(COMMIT_PENDING, 1, "commit over a frame dropped after BIST");
     load_grid(grid, 2);
-    send_frame(natural_frame("after idle BIST", 256, 8, 128, 0, 71));
+    following = natural_frame("after idle BIST", 256, 8, 128, 128, 71);
+    send_frame(following);
+    wait_status(COMMIT_PENDING, 0, "commit taken by the frame after the dropped one");
     wait_drain();
 
     // BIST started during a frame, with register and grid traffic
@@ -1077,6 +1310,7 @@ module xtc_tb;
     wait_cycle(frame.sol_cycle[4] + 20);
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h3FF, 10, captured);
+    input_closed_by_run();
     started = cycle - 30;
     forget_grid();
     frame.cut_cycle = started;
@@ -1086,19 +1320,34 @@ module xtc_tb;
     start_grid_write(0, grid.word[0]);
     u_ring.expect_read(REG_GAIN, gain_word(settings), '1, "register read during BIST");
     expect_status(GRID_BUSY, 1, "grid write waits for BIST");
-    begin
-      int polls = 0;
-      do begin
-        u_tap.idle(20);
-        u_tap.scan_dr(32'h3FF, 10, captured);
-        polls++;
-      end while (!captured[0] && polls < 200);
-      if (!captured[0]) fail("BIST under traffic did not finish");
-      if (captured[9:1] != 0) fail($sformatf("BIST under traffic fail bits %b", captured[9:1]));
-    end
+
+    // Try other staging words and a second command while the write is held
+    other = ~grid.word[0];
+    other[255:252] = 0;
+    for (int k = 0; k < 8; k++) u_ring.send_packet(node_id, OP_WRITE, REG_GRID_DATA0 + k, other[32 * k +: 32], ticket);
+    u_ring.send_packet(node_id, OP_WRITE, REG_GRID_CMD, 32'h100 | REFUSED_WORD, ticket);
+    u_ring.drain();
+    read_status(value);
+    if (!value[GRID_REFUSED] || !value[GRID_BUSY])
+      fail($sformatf("grid writes during a held write not refused (STATUS %h)", value));
+    for (int k = 0; k < 8; k++)
+      u_ring.expect_read(REG_GRID_DATA0 + k, grid.word[0][32 * k +: 32], '1, "staging word while a write is held");
+    u_ring.expect_read(REG_GRID_CMD, 32'h8000_0100, '1, "GRID_CMD while a write is held");
+
+    wait_bist_done(32'h3FF, captured);
+    if (!captured[0]) fail("BIST under traffic did not finish");
+    if (captured[9:1] != 0) fail($sformatf("BIST under traffic fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
     wait_drain();
     wait_grid_idle("grid write held over BIST");
+
+    // Check the held write landed and the refused one did not
+    expect_status(GRID_REFUSED, 1, "grid_refused after the held write");
+    read_grid_word(0, readback);
+    if (readback !== grid.word[0]) fail($sformatf("grid word 0 after the held write is %h, expected %h", readback, grid.word[0]));
+    read_grid_word(REFUSED_WORD, readback);
+    if (readback === other || readback === grid.word[0])
+      fail($sformatf("grid word %0d was written by a refused command (%h)", REFUSED_WORD, readback));
     grid_model.word[0] = grid.word[0];
     grid_model.known[0] = 1;
     read_status(value);
@@ -1118,6 +1367,7 @@ module xtc_tb;
     output_quiet = 1;
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h3FF, 10, captured);
+    input_closed_by_run();
     forget_grid();
     wait_status(BIST_ACTIVE, 1, "BIST before the held grid write");
     start_grid_write(HELD_WORD, held);
@@ -1145,13 +1395,17 @@ module xtc_tb;
 
     // Poll the run, with grid_busy high as long as BIST shows
     polls = 0;
+    missed = run_started;
     do begin
       read_status(value);
       if (value[BIST_ACTIVE] && !value[GRID_BUSY])
         fail($sformatf("grid_busy fell during BIST with a grid write held (STATUS %h)", value));
+      polled = cycle;
       u_tap.scan_dr(32'h3FF, 10, captured);
       polls++;
+      if (!captured[0]) missed = polled;
     end while (!captured[0] && polls < 200);
+    if (captured[0]) run_ended(missed - 64, cycle);
     if (!captured[0]) fail("BIST with a held grid write did not finish");
     if (captured[9:1] != 0) fail($sformatf("BIST with a held grid write fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
@@ -1180,6 +1434,9 @@ module xtc_tb;
     xtc_frame_t merged;
     xtc_frame_t upper;
     xtc_frame_t lower;
+    xtc_settings_t wide_settings = make_settings(1024, 6, 4, 64, 64, 64);
+    xtc_settings_t narrow_settings = make_settings(800, 6, 4, 80, 56, 72);
+    int narrow_gaps [3];
 
     send_frame(natural_frame("good", 256, 6, 160, 0, 80));
 
@@ -1250,6 +1507,35 @@ module xtc_tb;
     send_frame(natural_frame("after early frame", 256, 6, 160, 0, 94));
     wait_drain();
     expect_no_errors("after the early frame");
+
+    // Shorter line period after W = 1024: at the shortest spacing, one cycle more, and one cycle short
+    note("W = 1024 then W = 800 at the shortest spacing");
+    narrow_gaps[0] = frame_gap_min(512, 400);
+    narrow_gaps[1] = narrow_gaps[0] + 1;
+    narrow_gaps[2] = narrow_gaps[0] - 1;
+    foreach (narrow_gaps[n]) begin
+      xtc_tb_frame wide;
+      xtc_tb_frame narrow;
+      commit(wide_settings);
+      wide = natural_frame($sformatf("W=1024 %0d", n), 1024, 4, 512, n == 0 ? 0 : frame_gap_min(400, 512), 140 + n);
+      queue_frame(wide);
+      if (n == $size(narrow_gaps) - 1) begin
+        wait_cycle(wide.sol_cycle[1]);
+        expect_no_errors("W = 800 at G_min and G_min + 1");
+      end
+      commit(narrow_settings);
+      narrow = natural_frame($sformatf("W=800 at gap %0d", narrow_gaps[n]), 800, 4, 400, narrow_gaps[n], 150 + n);
+      narrow.exact = narrow_gaps[n] >= frame_gap_min(512, 400);
+      queue_frame(narrow);
+      if (!narrow.exact) begin
+        wide.cut_cycle = narrow.sol_cycle[0];
+        wide.loose_until = narrow.sol_cycle[3] + 5 * 400;
+      end
+    end
+    wait_drain();
+    expect_status(STREAM_ERROR, 1, "W = 800 one cycle short of G_min");
+    clear_errors();
+    commit(settings);
 
     // Lost EOF with no blanking merges two frames without an error
     note("lost EOF, no blanking");

@@ -264,6 +264,7 @@ package xtc_tb_pkg;
   // Pixel beat at the cycle it is driven
   typedef struct {
     longint at;
+    bit first;
     bit sol;
     bit eof;
     logic [23:0] data;
@@ -316,6 +317,8 @@ package xtc_tb_pkg;
     int sol_shift [];
     bit drop_eof;
     bit exact;
+    bit expect_dropped;
+    bit dropped;
     bit point_check;
     int point_row;
     int point_column;
@@ -341,6 +344,8 @@ package xtc_tb_pkg;
       foreach (sol_shift[r]) sol_shift[r] = 0;
       drop_eof = 0;
       exact = 1;
+      expect_dropped = 0;
+      dropped = 0;
       point_check = 0;
       cut_cycle = -1;
       loose_until = -1;
@@ -358,6 +363,7 @@ package xtc_tb_pkg;
         for (int b = 0; b < length; b++) begin
           xtc_beat_t beat;
           beat.at = sol + b;
+          beat.first = r == 0 && b == 0;
           beat.sol = b == 0;
           beat.eof = r == height - 1 && b == length - 1 && !drop_eof;
           beat.data = '0;
