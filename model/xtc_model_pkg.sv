@@ -190,4 +190,35 @@ package xtc_model_pkg;
     return result;
   endfunction
 
+  // Pixel input after a core reset or a BIST run. It is closed until an EOF beat or INPUT_IDLE_OPEN cycles without
+  // a beat, counted from idle_from, and the first beat after that is taken.
+  localparam int INPUT_IDLE_OPEN = 4096;
+
+  typedef struct packed {
+    logic open;
+    longint idle_from;
+  } xtc_input_t;
+
+  function automatic xtc_input_t input_closed(longint idle_from);
+    /*verilator no_inline_task*/
+    xtc_input_t state;
+    state.open = 0;
+    state.idle_from = idle_from;
+    return state;
+  endfunction
+
+  // Follow one beat at the given cycle and return whether the input takes it
+  function automatic bit input_takes_beat(inout xtc_input_t state, input longint at, input bit eof);
+    /*verilator no_inline_task*/
+    if (state.open) return 1;
+    if (at < state.idle_from) return 0;
+    if (at - state.idle_from >= INPUT_IDLE_OPEN) begin
+      state.open = 1;
+      return 1;
+    end
+    if (eof) state.open = 1;
+    else state.idle_from = at + 1;
+    return 0;
+  endfunction
+
 endpackage

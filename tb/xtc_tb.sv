@@ -198,30 +198,19 @@ module xtc_tb;
 
   // Input opening after a core reset or BIST run. The state is followed twice, from the earliest and the latest
   // cycle at which the idle count can start, because the bench sees the end of a BIST run only through the TAP.
-  localparam int INPUT_IDLE_OPEN = 4096;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
-  bit input_open [2] = '{1, 1};
-  longint input_idle_from [2] = '{0, 0};
+  xtc_input_t input_gate [2] = '{'{open: 1, idle_from: 0}, '{open: 1, idle_from: 0}};
   longint run_started = -1;
 
   // Follow one beat and return whether the input takes it
   function automatic bit input_takes(int bound, xtc_beat_t beat);
-    if (input_open[bound]) return 1;
-    if (beat.at < input_idle_from[bound]) return 0;
-    if (beat.at - input_idle_from[bound] >= INPUT_IDLE_OPEN) begin
-      input_open[bound] = 1;
-      return 1;
-    end
-    if (beat.eof) input_open[bound] = 1;
-    else input_idle_from[bound] = beat.at + 1;
-    return 0;
+    return input_takes_beat(input_gate[bound], beat.at, beat.eof);
   endfunction
 
   // Close the input with the idle count starting between the given cycles, and follow the beats still queued
   function automatic void close_input(longint earliest, longint latest);
-    input_open = '{0, 0};
-    input_idle_from[0] = earliest;
-    input_idle_from[1] = latest;
+    input_gate[0] = input_closed(earliest);
+    input_gate[1] = input_closed(latest);
     foreach (beats[n]) begin
       if (beats[n].first) fail("bench: a frame queued before the input closed starts after it");
       if (beats[n].eof && beats[n].at < latest && beats[n].at >= latest - RESET_SYNC)
