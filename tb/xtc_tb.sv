@@ -1426,6 +1426,8 @@ module xtc_tb;
     xtc_settings_t wide_settings = make_settings(1024, 6, 4, 64, 64, 64);
     xtc_settings_t narrow_settings = make_settings(800, 6, 4, 80, 56, 72);
     int narrow_gaps [3];
+    xtc_settings_t tiny_settings = make_settings(64, 5, 4, 72, 64, 56);
+    int recovery_gaps [3] = '{frame_gap_min(32, 32), 700, 1680};
 
     send_frame(natural_frame("good", 256, 6, 160, 0, 80));
 
@@ -1459,6 +1461,17 @@ module xtc_tb;
     expect_status(STREAM_ERROR, 1, "SOL off L");
     clear_errors();
     send_frame(natural_frame("after SOL off L", 256, 6, 160, 0, 86));
+
+    note("SOL early within a frame");
+    frame = natural_frame("SOL early", 256, 6, 160, 6 * 160, 99);
+    for (int r = 3; r < 6; r++) frame.sol_shift[r] = -20;
+    frame.exact = 0;
+    send_frame(frame);
+    send_frame(natural_frame("after early SOL", 256, 6, 160, frame_gap_min(160, 160), 100));
+    wait_drain();
+    expect_status(STREAM_ERROR, 1, "SOL early");
+    clear_errors();
+    send_frame(natural_frame("second after early SOL", 256, 6, 160, 0, 101));
 
     note("frame of one line");
     frame = natural_frame("one line", 256, 1, 160, 6 * 160, 87);
@@ -1524,6 +1537,30 @@ module xtc_tb;
     wait_drain();
     expect_status(STREAM_ERROR, 1, "W = 800 one cycle short of G_min");
     clear_errors();
+
+    // A narrow frame far too early after W = 1024, then a frame that keeps the rules after its EOF, which must come
+    // out exact at the shortest spacing and later
+    note("frame after an EOF that ends a frame in error");
+    foreach (recovery_gaps[n]) begin
+      xtc_tb_frame wide;
+      xtc_tb_frame broken;
+      xtc_tb_frame following;
+      commit(wide_settings);
+      wide = natural_frame($sformatf("W=1024 before error %0d", n), 1024, 4, 512, 0, 160 + n);
+      queue_frame(wide);
+      commit(tiny_settings);
+      broken = natural_frame($sformatf("W=64 600 cycles after W=1024 %0d", n), 64, 20, 32, 600, 170 + n);
+      broken.exact = 0;
+      queue_frame(broken);
+      following = natural_frame($sformatf("W=64 at gap %0d after the error", recovery_gaps[n]), 64, 8, 32,
+                                recovery_gaps[n], 180 + n);
+      queue_frame(following);
+      wide.cut_cycle = broken.sol_cycle[0];
+      wide.loose_until = following.sol_cycle[0] + 4 * 512;
+      wait_drain();
+      expect_status(STREAM_ERROR, 1, "W = 64 600 cycles after W = 1024");
+      clear_errors();
+    end
     commit(settings);
 
     // Lost EOF with no blanking merges two frames without an error
