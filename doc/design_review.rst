@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone. Each fi
 on the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
 get the same treatment, and DR-13 is one. DR-16 to DR-21 come from a second reading of the plan against the
 requirements, after the first layout had been signed off. Four of them had already been met by earlier fixes, and
-their rows say which. The last column names the test or run that covers each row. A run that
+their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. The last column names the test or run that covers each row. A run that
 does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
@@ -186,3 +186,15 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        running coefficients and step, and both columns of the last interval are freed at its start, so the next
        line's columns 0 and 1 are fetched during the line's last two intervals.
      - ``+test=fetch``: ``W = 900, sx = 6`` back to back at zero blanking, ``fetch_error`` read back clear.
+   * - DR-22
+     - ``W = 1024`` (``L = 512``), then ``W = 64`` (``L = 32``) 600 cycles after its last SOL, which is a stream
+       error, then a frame that keeps the rules after that frame's EOF. Every stage still emitted the wide frame's
+       last lines when the narrow one arrived, dropped the narrow frame's emits while busy, and ignored its early
+       SOLs, so the following frame was lost in stages 2 and 3 and even later frames came out wrong. Found on the
+       design while looking for tests for the surviving mutants.
+     - high
+     - A SOL that is not the frame's next line starts a new frame and drops the rest of the current one, and a new
+       frame cuts a line still in flight. Neither acts on a stream that keeps the rules.
+     - ``+test=errors``: this case with the following frame at the shortest spacing and at 700 and 1,680 cycles,
+       every pixel exact, and a SOL 20 cycles early within a frame followed by a frame at the shortest spacing.
+       The design before the fix fails the first of these.

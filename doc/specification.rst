@@ -129,6 +129,13 @@ count is not ``N`` or whose beats are not consecutive, a SOL within a frame at o
 does not end a line, a frame of one line, ``L`` beyond 4,095, and a frame spacing other than ``L`` or ``G_min`` and
 more. The output never stalls and never gains lines, but frames in error may carry wrong values.
 
+A frame in error must not hold a stage once the next frame arrives, because each stage still carries up to three
+line times of the frames before it. Two rules of every stage see to that, and neither acts on a stream that keeps the
+rules. A SOL that comes before the current frame's next line is due starts a new frame, and the rest of the current
+frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame starts cuts that line
+short. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after ``W = 1024``) therefore takes
+every stage from its first line, and the frame after its EOF comes out exact.
+
 After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
 cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than
 ``4,095 - 32`` cycles, so a frame that was cut by the reset or the run is never taken up in its middle. The first

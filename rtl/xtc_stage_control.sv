@@ -109,9 +109,11 @@ module xtc_stage_control
     end
   end
 
+  // A SOL that is not the frame's next line starts a new frame. Where it comes early, which is a stream error, the
+  // current frame is dropped, so that a frame in error never holds the stage when the next one arrives.
   assign back_to_back = sol && at_period && eof_seen;
   assign close = at_period && !accept_line;
-  assign frame_start = sol && (!in_frame || back_to_back);
+  assign frame_start = sol && !accept_line;
   assign early_sol = sol && in_frame && !accept_line && !back_to_back;
   assign line_start = frame_start || accept_line;
 
@@ -200,7 +202,8 @@ module xtc_stage_control
       if (input_line == 12'd0) begin
         emit_gain_zero <= input_gain_zero;
       end
-    end else if (read_beat == 10'd0 || read_end) begin
+    end else if (read_beat == 10'd0 || read_end || frame_start) begin
+      // A new frame cuts a line still in flight, which only a stream error can leave
       read_beat <= 10'd0;
     end else begin
       read_beat <= read_beat + 10'd1;
