@@ -119,7 +119,8 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        within a frame. The remaining case, back to back into ``sx = 4`` after a short last interval, is a stream
        rule in the specification's kernel fetch section, and breaking it sets ``fetch_error``.
      - ``+test=fetch``: widths off the node interval at ``sx`` of 4, 5 and 6, within a frame and back to back into
-       the next, and ``W = 900, sx = 6`` (DR-21). No run breaks the stream rule on purpose.
+       the next, and ``W = 900, sx = 6`` (DR-21). ``W = 320, sx = 4`` back to back after ``W = 324, sx = 5`` at
+       zero blanking breaks the stream rule and must set ``fetch_error``.
    * - DR-15
      - At power up, with each reset released after four cycles of its own clock, ``rst_n`` ends about 20 ns before
        the TAP's synchronized reset acts. The core then samples an unknown BIST run level, the BIST state and the

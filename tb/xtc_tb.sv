@@ -825,6 +825,19 @@ module xtc_tb;
     wait_drain();
     expect_no_errors("line ending two beats past a node");
 
+    // An sx of 4 back to back after lines that end on a short interval with no blanking breaks the stream rule
+    note("sx = 4 back to back after a short interval without blanking");
+    commit(make_settings(324, 5, 4, 72, 64, 56));
+    queue_frame(natural_frame("W=324 before sx=4", 324, 6, 162, 0, 140));
+    commit(make_settings(320, 4, 4, 72, 64, 56));
+    frame = natural_frame("W=320 sx=4 back to back", 320, 6, 162, 162, 141);
+    frame.exact = 0;
+    send_frame(frame);
+    wait_drain();
+    expect_status(FETCH_ERROR, 1, "sx = 4 back to back after a short interval");
+    clear_errors();
+    expect_no_errors("after the broken fetch rule");
+
     // Lines past the last node row, with the spare row beyond it filled
     note("lines past the last node row");
     load_grid(grid, GRID_ROWS - 1);
