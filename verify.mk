@@ -3,6 +3,9 @@
 SIGNOFF_CONFIG := signoff/xtc.toml
 CI_CHECKS := lock,design,bench,coverage,mutants
 
+# Extra options of the whole sign-off, for example --record after a change that moves its figures
+SIGNOFF_OPTIONS :=
+
 .PHONY: test bench signoff signoff-timing signoff-layout
 
 # Function checks of the sources, with their own output folder
@@ -24,7 +27,7 @@ test:
 # final database. Both parts run, and the target fails if either does.
 signoff: layout views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final \
 	    CHECK_SPEF=$(BUILD)/6_final.spef || status=1; \
 	exit $$status
