@@ -19,8 +19,8 @@ CHECK_DB ?= $(BUILD)/$(CHECK_LAYOUT_STAGE).odb
 CHECK_SPEF ?=
 POWER_NETLIST ?= $(BUILD)/$(CHECK_LAYOUT_STAGE).v
 
-# IR maps: the ones before the hot-spot work are kept in the documents
-IR_MAP_PREFIX ?= doc/ir_before_
+# IR maps go to the build folder, and into the documents only when asked for (IR_MAP_PREFIX=doc/ir_after_)
+IR_MAP_PREFIX ?= $(CHECKS)/ir/map_
 
 CELL_MODEL_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
