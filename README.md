@@ -8,38 +8,37 @@ gating, memory BIST behind an IEEE 1149.1 TAP, and a register-ring client.
 
 ![Routed layout](doc/layout.png)
 
-**Sign-off.** The whole sign-off run on the final layout gave SIGNOFF PASS (run `signoff-whole`, 28 checks passed,
-6 not applicable), and the project's own checks pass on the same database. That run judged a frozen copy of the
-layout `outline-54`, built from the same sources as this commit; `make signoff` from a clean checkout, which
-rebuilds the layout and runs both, was not run end to end. Figures that rest on the RAMs' typical-only views and
-fixed powers are estimates.
+**Sign-off.** `make signoff`, run from a clean clone of commit `0f85d77`, rebuilt the layout from synthesis and gave
+SIGNOFF PASS (run `signoff-review`, 28 checks passed, 6 not applicable), and the project's own checks pass on the
+same database. Later commits add the layout picture, the IR maps and the run records, and move the own checks' IR
+maps into the build folder, none of which the layout or the sign-off reads. Figures that rest on the RAMs' typical-only views and fixed powers are estimates.
 
 ## Targets and results
 
-Figures come from the layout `outline-54` (built from commit `c13e264`, merged as `473a7bc`), the sign-off runs
-named in the last column, and the bench. Records of each run are in `runs/`.
+Figures come from the layout `review-cases` (commit `0f85d77`), the sign-off run `signoff-review` on it, the project's
+own checks on the same database, and the bench. Records of each run are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, function mode | 943 ps (1.06 GHz), 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +28.0 ps, hold +30.5 ps at SS; hold +9.6 ps at FF | signoff-outline |
-| Register ring, scan shift | 10 ns each | shift setup +463 ps at SS, hold +9.6 ps at FF | signoff-outline |
-| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 6.4 ps | signoff-outline |
-| Clock insertion | at most 350 ps | 222 ps at SS, 170 at TT, 144 at FF | outline-54, `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 18, 17 and 19 ps at SS, TT and FF | outline-54, `make check-clock` |
-| Utilization | 54% | 53.9% | outline-54, `make check-cells` |
+| Core clock at SS, function mode | 943 ps (1.06 GHz), 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +26.6 ps, hold +30.9 ps at SS; hold +10.1 ps at FF | signoff-review |
+| Register ring, scan shift | 10 ns each | shift setup +439 ps at SS, hold +10.1 ps at FF | signoff-review |
+| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 8.5 ps | signoff-review |
+| Clock insertion | at most 350 ps | 225 ps at SS, 169 at TT, 139 at FF | review-cases, `make check-clock` |
+| Clock skew over the core registers | at most 80 ps | 21, 16 and 17 ps at SS, TT and FF | review-cases, `make check-clock` |
+| Utilization | 54% | 53.8% | review-cases, `make check-cells` |
 | Outline | rectangle, about 2:1 along the pixel flow | 292.8 x 146.9 um core, 1.99:1 | outline-54 |
-| Signal layers | M1 to M7, supply to M9 | held | signoff-outline (routing) |
-| SLVT share | at most 25% of cells | 6.6% | outline-54, `make check-cells` |
-| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.61%, VSS 1.70% (4.52% and 3.68% before the hot-spot work) | ir-layers, outline-54, `make check-ir` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.24% | signoff-whole |
-| Power virus against sustained workload | more standard-cell power | 50.0 mW against 39.6 mW at TT | outline-54, `make check-power` |
+| Signal layers | M1 to M7, supply to M9 | held | signoff-review (routing) |
+| SLVT share | at most 25% of cells | 6.3% | review-cases, `make check-cells` |
+| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.55%, VSS 1.78% (4.52% and 3.68% before the hot-spot work) | ir-layers, review-cases, `make check-ir` |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.22% | signoff-review |
+| Power virus against sustained workload | more standard-cell power | 49.9 mW against 39.6 mW at TT | review-cases, `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 32, in every run and every line | bench |
 | Sustained throughput | at least 1.99 pixels a cycle | 2.00 | bench, `+test=sustained` |
-| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | outline-54, `make check-bist` |
-| Scan | ten chains, no mixed clocks | seven chains of 1,845 and one of 1,846 on clk, 451 on ring_clk, 59 on tck | outline-54, `make check-scan` |
-| Placed cells | about 50,000 | 96,025 (89,787 at synthesis), within the limit of 100,000 | outline-54 |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-whole |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | CI |
+| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | review-cases, `make check-bist` |
+| Scan | ten chains, no mixed clocks | eight chains of 1,847 on clk, 451 on ring_clk, 59 on tck | review-cases, `make check-scan` |
+| Placed cells | about 50,000 | 96,283 (90,164 at synthesis), within the limit of 100,000 | review-cases |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-review |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | signoff-review, CI |
 
 ## What is closed and what is open
 
@@ -54,7 +53,7 @@ Closed on the final layout:
 
 Open, or done only in part:
 
-- The RTL is about 1.8 times the plan's size: 89,787 cells and 15,300 flops at synthesis and 96,025 placed cells,
+- The RTL is about 1.8 times the plan's size: 90,164 cells and 15,286 flops at synthesis and 96,283 placed cells,
   against about 50,000 and 9,000 planned. Most of the excess is in the coefficient interpolators' node column
   slots and in enable multiplexers, since the library has no enable flop. The sign-off size limit of 100,000 cells
   holds.
@@ -63,15 +62,18 @@ Open, or done only in part:
 - All timing through the RAMs rests on the kit's typical-only views with a 10% derate, and RAM power is the
   specification's fixed figure, so those paths, the power and the IR figures are estimates.
 - DRC ran on a sample of the die's windows (96 of 480), as the sign-off command draws them.
-- The floorplan check in `scripts/check_floorplan.tcl` expects each scan chain to end in its test-mode gate at the
-  port. That holds on the stitched placement, where CI runs it, but the port buffers added at detailed placement sit
-  between the gate and the port, and the check then reports every chain. The scan shift simulation passes on the
-  final netlist.
-- Five control-logic mutants and three others survive the bench (the bars hold: 27 of 30 and 15 of 20). They change only pipeline state that never reaches
-  the outputs, a clock gate's test enable, or the BIST write enable, which the bench cannot reach without a faulty
-  RAM model.
+- Three mutants of the whole design and five of its control logic survive the bench (the bars hold: 27 of 30 and
+  15 of 20). On the design before the DR-22 fix, which had the same survivors, a trace of every output port in every
+  cycle of all eight bench runs matched the unmutated design for seven of them: a gain-zero delay flop, the
+  interpolator's epoch reset value, a busy term and a blend-slot condition of the interpolator, the emit set's
+  last-interval load, and the BIST write enable of the grid RAM and of a raw RAM, whose extra writes put in the
+  value that the next March step writes anyway. The eighth, the stage 1 clock gate's test enable stuck at 1, changes
+  clock activity and the data while valid is low, which the specification leaves open. The bench may not reach
+  inside the design, so neither an assertion on a gated clock nor a fault forced into a RAM model can stand in.
+  The trace was a throwaway copy of the bench and is not part of the repository.
 - The stream rule of DR-14 (a frame with `sx = 4` back to back after a short last node interval) is a rule of the
-  specification rather than something the design absorbs, and no top-level run breaks it on purpose.
+  specification rather than something the design absorbs. A frame that breaks it sets `fetch_error`, and its first
+  pixels may be wrong.
 
 ## Using the repository
 
@@ -81,7 +83,8 @@ The test command, which continuous integration runs, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, synthesis and the layout through global
 placement and scan stitching with the floorplan and layout checks, equivalence of that netlist with the RTL, and
-the early sign-off of the placed design. It takes about 23 minutes on 15 cores.
+the early sign-off of the placed design. From a clean clone of commit `8e8dd53`, with an empty home folder, it
+passed in 10 minutes on 15 cores.
 
 Other targets:
 
@@ -92,7 +95,7 @@ Other targets:
 | `make layout` | everything through the GDS `build/xtc/xtc.gds` |
 | `make views` | the hand-off views in `build/xtc/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and both SDC files |
 | `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, clock tree, cell share, power, IR) |
-| `make signoff` | the whole flow from a clean checkout, then the whole sign-off |
+| `make signoff` | the whole flow from a clean checkout, then the whole sign-off and the project's own checks on the final database (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures) |
 
 A stage runs again only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain folder serves.
