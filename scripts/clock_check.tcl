@@ -55,10 +55,10 @@ puts "clock: [llength $registers] registers and [llength $rams] RAMs on clk"
 if {[llength $registers] < 1000} { fail "only [llength $registers] registers found on clk" }
 
 # Arrival of the rising clk edge at a pin, midway between its early and late time, so without the derates
-proc arrival {pin corner} {
+proc arrival {pin corner {clock clk}} {
     with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no arrival of clk at [get_full_name $pin] at $corner"
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "no arrival of $clock at [get_full_name $pin] at $corner"
     }
     expr {($early + $late) / 2.0}
 }
@@ -79,6 +79,23 @@ foreach corner $corners {
     foreach pin $rams {
         if {[catch {arrival $pin $corner} time]} { fail $time; continue }
         puts [format "clock: %s:   %-40s %6.1f ps, %+6.1f from the registers' mean" $corner [get_full_name $pin] $time [expr {$time - $mean}]]
+    }
+}
+
+# Register ring and test clocks, rising-edge registers, against the same limits
+foreach clock {ring_clk tck} {
+    set clock_registers [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
+    puts "clock: [llength $clock_registers] registers on $clock"
+    if {[llength $clock_registers] < 20} { fail "only [llength $clock_registers] registers found on $clock" }
+    foreach corner $corners {
+        if {[catch {lmap pin $clock_registers { arrival $pin $corner $clock }} times]} { fail $times; continue }
+        set earliest [tcl::mathfunc::min {*}$times]
+        set latest [tcl::mathfunc::max {*}$times]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set skew [expr {$latest - $earliest}]
+        puts [format "clock: %s: %s insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" $corner $clock $earliest $latest $mean $skew]
+        if {$latest > $insertion_limit_ps} { fail [format "%s: %s insertion %.1f ps over %.0f ps" $corner $clock $latest $insertion_limit_ps] }
+        if {$skew > $skew_limit_ps} { fail [format "%s: %s skew %.1f ps over %.0f ps" $corner $clock $skew $skew_limit_ps] }
     }
 }
 
