@@ -19,7 +19,7 @@ export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth.v
 
-.PHONY: all synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew layout \
+.PHONY: all synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew layout pin-table \
     check-floorplan clean FORCE
 all: place
 
@@ -92,6 +92,11 @@ $(VIEWS)/views.ok: $(STAMPS)/views.hash
 	cp $(BUILD)/6_final.spef $(VIEWS)/xtc.spef
 	touch $@
 views: $(VIEWS)/views.ok
+
+# Pin table of the integration notes, from the final database, naming the run that built it
+PIN_RUN ?= local
+pin-table: $(BUILD)/6_final.odb
+	PIN_DB=$< PIN_TABLE=doc/pin_table.rst PIN_RUN=$(PIN_RUN) $(call pnr_run,scripts/pin_table.tcl,$(BUILD)/pin_table.log)
 
 # Insertion and skew of the core clock after the tree and on the final wires
 clock-skew: $(BUILD)/6_final.odb

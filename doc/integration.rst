@@ -50,3 +50,141 @@ Test
 Scan shift runs at 100 MHz on all three clocks with ``scan_en`` and ``test_mode`` high. There are ten chains:
 chains 0 to 7 on ``clk``, chain 8 on ``ring_clk`` and chain 9 on ``tck``. Chains invert, because the scan flop has
 only an inverted output. Scan outputs are low outside test mode.
+
+Physical and timing hand-off
+----------------------------
+
+Figures in this section come from the final database of the layout run ``review-cases`` and from the project's own
+checks on it (``make checks`` on ``6_final``). A later layout must be measured again.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 297.108 by 151.2 um (44,922.7 um2) with its origin at the lower-left corner, (0, 0). The core, where the
+rows and macros stand, runs from (2.160, 2.160) to (294.948, 149.040) um. Pixels flow from west to east. Place the
+block unrotated (R0), with the pixel input facing defect correction on the west, the output facing demosaic on the
+east, the register ring on the north edge and the test ports on the south edge.
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin table below,
+which ``make pin-table`` writes from the final database.
+
+.. include:: pin_table.rst
+
+Metal use
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Use in the block
+   * - M1 to M7
+     - signal and clock routing; M1 and M2 followpins, M5 and M6 straps of the supply grid, M7 supply straps kept
+       sparse over the multiply arrays
+   * - M8, M9
+     - supply straps only: a VDD and VSS pair of 1.6 um straps every 8.33 um on each layer, M8 horizontal and M9
+       vertical
+   * - above M9
+     - the bumps
+
+The LEF view blocks M1 to M9 over the whole die, so the chip must route no wire over the block. The supply pins
+``VDD`` and ``VSS`` are the M9 straps, and the chip reaches them only through the bumps.
+
+Bumps and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The IR figures assume 18 bumps at 50 um pitch, centred at x = 27.16 + 50i um (i = 0 to 5) and y = 27.16 + 50j um
+(j = 0 to 2) in die coordinates, with VDD where i + j is even and VSS where it is odd. Each bump is taken as a 16 um
+square pad that feeds its net at the four crossings of that net's M8 and M9 straps under it (the specification's
+Power grid section). A chip bump array that is shifted against these positions, or pads that cover fewer crossings,
+must be analysed again.
+
+The static drop limit of 3% of the supply at 1.25 times the power-virus power is shared between the block and the
+chip, because their drops add. The block's own share, from the bumps down to the cells, is the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop in the block, 1.25 times the power virus
+     - Left for the chip above M9 and in the bumps
+   * - VDD
+     - 1.55%
+     - 1.45%
+   * - VSS
+     - 1.78%
+     - 1.22%
+
+At the power-virus power itself the sign-off analysis reads 1.22% of drop against its 2.4%. RAM power in these
+figures is the specification's fixed 2.0 and 3.0 mW, so they are estimates.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion is measured from each clock port to the clock pins of that clock's rising-edge registers, with the final
+wires' parasitics and without the derates. Balance the chip's tree so that the neighbours' port flops are clocked
+at about the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, 0.63 V, 100 C (ps)
+     - TT, 0.70 V, 25 C (ps)
+     - FF, 0.77 V, 0 C (ps)
+   * - ``clk``, 14,776 registers
+     - 204.5 to 225.3, mean 212.7
+     - 152.2 to 168.6, mean 159.3
+     - 122.5 to 139.3, mean 131.3
+   * - ``ring_clk``, 451 registers
+     - 108.7 to 114.0, mean 111.6
+     - 80.6 to 85.6, mean 83.2
+     - 65.7 to 70.7, mean 68.1
+   * - ``tck``, 59 registers
+     - 67.0 to 69.9, mean 68.8
+     - 49.1 to 51.6, mean 50.8
+     - 40.0 to 42.4, mean 41.7
+
+The nine RAMs hang on the ``clk`` register tree and are clocked up to 20 ps after the registers' mean at SS.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make views`` builds the views from the final database into ``build/xtc/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - View
+     - File
+     - Contents and what it leaves out
+   * - GDS
+     - ``xtc.gds``
+     - The routed block with the kit's cells merged in. The RAMs have no layout in the kit and stay empty cells
+       that the chip's GDS must fill.
+   * - Netlist
+     - ``xtc.v``
+     - The final netlist, scan chains and clock tree included, without supply pins and without tap, fill or
+       decap cells.
+   * - LEF
+     - ``xtc.lef``
+     - The abstract: signal pins, the M9 supply straps as ``VDD`` and ``VSS`` pins, and M1 to M9 blocked over the
+       whole die.
+   * - Liberty
+     - ``xtc_SS.lib``, ``xtc_TT.lib``, ``xtc_FF.lib``
+     - One cell ``xtc_top`` for each corner, SS at 0.63 V and 100 C, TT at 0.70 V and 25 C, FF at 0.77 V and
+       0 C, each written in a session with only that corner loaded. Arcs through the RAMs rest on the kit's
+       typical-only RAM views with a 10% derate at every corner, so they are estimates. The model is written
+       without the input ports' driving cell, so your clock driver's delay is not in its arcs and must be counted
+       by the chip's timing.
+   * - SPEF
+     - ``xtc.spef``
+     - The block's extracted wires, from the kit's one set of extraction rules, used at every corner.
+   * - SDC
+     - ``xtc_func.sdc``, ``xtc_shift.sdc``
+     - Both modes as the layout timed them, with the port budgets counted from the mean clock arrival at the
+       registers.
+
+The register-ring map, with every register's index, fields and reset value, is part of the hand-off and stands in
+the interface document's Register map section.
