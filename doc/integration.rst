@@ -54,8 +54,8 @@ only an inverted output. Scan outputs are low outside test mode.
 Physical and timing hand-off
 ----------------------------
 
-Figures in this section come from the final database of the layout run ``review-cases`` and from the project's own
-checks on it (``make checks`` on ``6_final``). A later layout must be measured again.
+Figures in this section come from the final database of the release run ``release-1.0`` and from the project's own
+checks on it. A later layout must be measured again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -21,3 +21,4 @@ signoff-whole,signoff,28.0,0.0,9.6,0,0,14616,53.9
 review-cases,route,20.3,0.0,10.7,1,0,14744,53.8
 signoff-clean-1,signoff,17.6,0.0,8.6,,0,14607,53.9
 signoff-review,signoff,26.6,0.0,10.1,,0,14586,53.8
+release-1.0,signoff,26.6,0.0,10.1,,0,14586,53.8

@@ -8,37 +8,39 @@ gating, memory BIST behind an IEEE 1149.1 TAP, and a register-ring client.
 
 ![Routed layout](doc/layout.png)
 
-**Sign-off.** `make signoff`, run from a clean clone of commit `0f85d77`, rebuilt the layout from synthesis and gave
-SIGNOFF PASS (run `signoff-review`, 28 checks passed, 6 not applicable), and the project's own checks pass on the
-same database. Later commits add the layout picture, the IR maps and the run records, and move the own checks' IR
-maps into the build folder, none of which the layout or the sign-off reads. Figures that rest on the RAMs' typical-only views and fixed powers are estimates.
+**Release 1.0.** Release 1.0 is commit `2cf0450`. `make signoff SIGNOFF_OPTIONS=--release`, run from a clean
+clone of it beside the locked limits, rebuilt the layout from synthesis and gave SIGNOFF PASS with the release bars
+(run `release-1.0`, 29 checks passed, 5 not applicable), and the project's own checks pass on the same database.
+Later commits add the run records and the release notes, which neither the layout nor the sign-off reads. Figures
+that rest on the RAMs' typical-only views and fixed powers are estimates.
 
 ## Targets and results
 
-Figures come from the layout `review-cases` (commit `0f85d77`), the sign-off run `signoff-review` on it, the project's
-own checks on the same database, and the bench. Records of each run are in `runs/`.
+Figures come from the release run `release-1.0` (commit `2cf0450`), which rebuilt the layout and ran the sign-off and
+the project's own checks on its final database, and from the bench in that run. Records of each run are in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, function mode | 943 ps (1.06 GHz), 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +26.6 ps, hold +30.9 ps at SS; hold +10.1 ps at FF | signoff-review |
-| Register ring, scan shift | 10 ns each | shift setup +439 ps at SS, hold +10.1 ps at FF | signoff-review |
-| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 8.5 ps | signoff-review |
-| Clock insertion | at most 350 ps | 225 ps at SS, 169 at TT, 139 at FF | review-cases, `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 21, 16 and 17 ps at SS, TT and FF | review-cases, `make check-clock` |
-| Utilization | 54% | 53.8% | review-cases, `make check-cells` |
-| Outline | rectangle, about 2:1 along the pixel flow | 292.8 x 146.9 um core, 1.99:1 | outline-54 |
-| Signal layers | M1 to M7, supply to M9 | held | signoff-review (routing) |
-| SLVT share | at most 25% of cells | 6.3% | review-cases, `make check-cells` |
-| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.55%, VSS 1.78% (4.52% and 3.68% before the hot-spot work) | ir-layers, review-cases, `make check-ir` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.22% | signoff-review |
-| Power virus against sustained workload | more standard-cell power | 49.9 mW against 39.6 mW at TT | review-cases, `make check-power` |
-| Latency beyond three line times | at most 34 cycles | 32, in every run and every line | bench |
-| Sustained throughput | at least 1.99 pixels a cycle | 2.00 | bench, `+test=sustained` |
-| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | review-cases, `make check-bist` |
-| Scan | ten chains, no mixed clocks | eight chains of 1,847 on clk, 451 on ring_clk, 59 on tck | review-cases, `make check-scan` |
-| Placed cells | about 50,000 | 96,283 (90,164 at synthesis), within the limit of 100,000 | review-cases |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | signoff-review |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | signoff-review, CI |
+| Core clock at SS, function mode | 943 ps (1.06 GHz), 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +26.6 ps, hold +30.9 ps at SS; hold +10.1 ps at FF | release-1.0 |
+| Register ring, scan shift | 10 ns each | shift setup +439 ps at SS, hold +10.1 ps at FF | release-1.0 |
+| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 8.5 ps | release-1.0 |
+| Clock insertion | at most 350 ps | 225 ps at SS, 169 at TT, 139 at FF | release-1.0, `make check-clock` |
+| Clock skew over the core registers | at most 80 ps | 21, 16 and 17 ps at SS, TT and FF | release-1.0, `make check-clock` |
+| Utilization | 54% | 53.8% | release-1.0, `make check-cells` |
+| Outline | rectangle, about 2:1 along the pixel flow | 292.8 x 146.9 um core, 1.99:1 | outline-54, release-1.0 |
+| Die area, fixed at RTL freeze | at most 44,923 um2 | 44,922.7 um2 (297.1 x 151.2 um) | release-1.0 |
+| Signal layers | M1 to M7, supply to M9 | held | release-1.0 (routing) |
+| SLVT share | at most 25% of cells | 6.3% | release-1.0, `make check-cells` |
+| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.55%, VSS 1.78% (4.52% and 3.68% before the hot-spot work) | ir-layers, release-1.0, `make check-ir` |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.22% | release-1.0 |
+| Power virus against sustained workload | more standard-cell power | 49.9 mW against 39.6 mW at TT | release-1.0, `make check-power` |
+| Latency beyond three line times | at most 34 cycles | 32, in every run and every line | release-1.0 (bench) |
+| Sustained throughput | at least 1.99 pixels a cycle | 2.00 | release-1.0 (bench, `+test=sustained`) |
+| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | release-1.0, `make check-bist` |
+| Scan | ten chains, no mixed clocks | eight chains of 1,847 on clk, 451 on ring_clk, 59 on tck | release-1.0, `make check-scan` |
+| Placed cells | about 50,000 | 96,283 (90,164 at synthesis), within the limit of 100,000 | release-1.0 |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | release-1.0 |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | release-1.0, CI |
 
 ## What is closed and what is open
 
@@ -71,6 +73,9 @@ Open, or done only in part:
   clock activity and the data while valid is low, which the specification leaves open. The bench may not reach
   inside the design, so neither an assertion on a gated clock nor a fault forced into a RAM model can stand in.
   The trace was a throwaway copy of the bench and is not part of the repository.
+- Release 1.0 has a fault found after its release run: after a run of one-line frames in error, the frame that
+  follows a valid EOF can start from an older frame's node columns and come out wrong, with `fetch_error` set,
+  although the specification promises it exact. A stream that keeps the rules is not affected.
 - The stream rule of DR-14 (a frame with `sx = 4` back to back after a short last node interval) is a rule of the
   specification rather than something the design absorbs. A frame that breaks it sets `fetch_error`, and its first
   pixels may be wrong.
@@ -94,8 +99,9 @@ Other targets:
 | `make place`, `make cts`, `make route`, `make eco` | the layout stages, each saving its database and DEF under `build/xtc/` |
 | `make layout` | everything through the GDS `build/xtc/xtc.gds` |
 | `make views` | the hand-off views in `build/xtc/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and both SDC files |
+| `make pin-table` | the integration notes' pin table `doc/pin_table.rst`, from the final database (`PIN_RUN=` names the run) |
 | `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, clock tree, cell share, power, IR) |
-| `make signoff` | the whole flow from a clean checkout, then the whole sign-off and the project's own checks on the final database (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures) |
+| `make signoff` | the whole flow from a clean checkout, then the whole sign-off and the project's own checks on the final database (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars) |
 
 A stage runs again only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain folder serves.
@@ -112,7 +118,9 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 
 - [Specification](doc/specification.rst): numbers, rounding, stream rules, pipeline, memories, clocks, floorplan
 - [Interface](doc/interface.rst): ports, pixel stream, register ring and its map, TAP
-- [Integration notes](doc/integration.rst): bring-up, timing at the ports, test
+- [Integration notes](doc/integration.rst): bring-up, timing at the ports, test, and the physical and timing hand-off
+  (outline, pins, metal, bumps and drop budget, clock insertion, views)
+- [Release notes](doc/release_notes.rst): what release 1.0 contains, its views, what is signed off and what is open
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.csv): every layout and sign-off run, with a record of each that decided something
 
