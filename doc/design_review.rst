@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone. Each fi
 on the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
 get the same treatment, and DR-13 is one. DR-16 to DR-21 come from a second reading of the plan against the
 requirements, after the first layout had been signed off. Four of them had already been met by earlier fixes, and
-their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. The last column names the test or run that covers each row. A run that
+their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. DR-23 to DR-27 come from
+the review of the one-lane plan, read against the requirements and the specification alone before its RTL was
+written, and DR-28 is a case that failed on the design while the one-lane RTL was brought up. The last column names the test or run that covers each row. A run that
 does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
@@ -199,3 +201,55 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
      - ``+test=errors``: this case with the following frame at the shortest spacing and at 700 and 1,680 cycles,
        every pixel exact, and a SOL 20 cycles early within a frame followed by a frame at the shortest spacing.
        The design before the fix fails the first of these.
+   * - DR-23
+     - At one lane the recovery example ``W = 64`` 1,000 cycles after ``W = 1024`` lands on beat 500 of the wide
+       frame's last line, whose beats run to cycle 1,022. It exercises the early-SOL rule, not the rule that cuts a
+       stage's virtual line short, which the two-lane example (600 cycles at ``L = 512``) exercises.
+     - low
+     - The one-lane example is 1,200 cycles after the last SOL: after the EOF and after ``L``, inside stage 1's
+       virtual line and below ``G_min`` of 3,984.
+     - ``+test=errors`` at one lane: the too-soon frame at 1,200 cycles, then a frame that keeps the rules, every
+       pixel exact.
+   * - DR-24
+     - The plan moved two-lane declarations (``spare`` in the line window, ``first_pair`` in the raw delay) into the
+       two-lane generate branch. A declaration there takes the branch's scope, so every such flop is renamed in the
+       two-lane netlist, which then differs from the released one in names and in what scan and the checks find
+       by name.
+     - medium
+     - Two-lane declarations stay at module scope, and one-lane logic and its own names sit in ``LANES == 1``
+       branches beside untouched two-lane statements.
+     - Two-lane synthesis of the one-lane RTL, before the DR-28 fix, gave a netlist equal byte for byte to release
+       1.0's (90,173 cells, 15,286 registers).
+   * - DR-25
+     - At about 74,000 cells the one-lane build in the two-lane outline would stand at about 48% utilization, and
+       the outline cannot simply shrink in height, because rows between the grid RAM and a south RAM need 14 um.
+     - medium
+     - The one-lane build has its own outline, derived in the specification's Floorplan section from its own
+       synthesis count, with its own macro table.
+     - The one-lane layout and its sign-off, with the floorplan check and ``make check-cells`` (utilization and
+       aspect).
+   * - DR-26
+     - The plan's one-lane cell estimate claimed one scaling factor for every unit, while its rows scaled the tap
+       arrays by 0.50 and the interpolators by 0.94.
+     - low
+     - The estimate was replaced by synthesis counts of both builds with the same settings, per unit, in the
+       specification's size table.
+     - Synthesis of both builds, recorded in ``runs/``.
+   * - DR-27
+     - The Test section gave about 1,050 flops a ``clk`` chain, the planning figure, while the two-lane build has
+       1,847 and the one-lane build about 1,500.
+     - low
+     - The section gives the measured chain length of each build.
+     - ``make check-scan`` on each build's final netlist.
+   * - DR-28
+     - A run of one-line frames in error, then a frame that keeps the rules after a valid EOF. The interpolator's
+       fetch is left a frame behind, and its line-0 check compares only the line number, so the new frame takes
+       the older frame's node columns and comes out wrong from its line 1 (38 pixels of line 0 off by one and
+       ``fetch_error`` set for ``W = 256`` lines of 127 beats at ``L = 127`` on the released two-lane RTL). The
+       specification promises that frame exact.
+     - medium
+     - Each slot also carries the frame toggle of its line, and a slot counts as aligned only when it matches
+       the emitting frame's toggle, in both builds. The two-lane netlist changes by four flops and a compare, so
+       the two-lane build was laid out and signed off again.
+     - ``+test=errors`` at both lane counts: line periods one cycle short of the line in frames of one line, then
+       a frame that keeps the rules, every pixel exact. The RTL without the toggle match fails it.

@@ -76,8 +76,7 @@ Ports
      - tck
      - IEEE 1149.1 test access port
 
-With ``LANES = 1`` only bits 11:0 of the pixel data carry a sample and bits 23:12 are ignored on the input and zero
-on the output.
+The pixel data carry a pair at both lane counts, the even column in bits 11:0 and the odd column in bits 23:12.
 
 Pixel stream
 ------------
@@ -86,6 +85,29 @@ A beat is taken on a rising ``clk`` edge with ``pix_in_valid`` high. ``pix_in_so
 on valid beats. The stream rules (beats per line, line period, spacing between frames) and the error that a broken
 rule sets are in the specification. The output follows the same rules, with every output line starting exactly
 ``3L + D`` cycles after the input line of the same number.
+
+.. list-table:: Pixel stream by lane count
+   :header-rows: 1
+
+   * - Rule
+     - ``LANES = 2``
+     - ``LANES = 1``
+   * - Beats of a line
+     - ``W / 2``, on consecutive cycles
+     - ``W / 2``, exactly every second cycle
+   * - Line period ``L``
+     - ``W / 2`` to 4,095 cycles
+     - ``W`` to 4,095 cycles
+   * - A beat on the cycle after another beat
+     - normal within a line
+     - a stream error
+   * - ``D``
+     - 32 cycles
+     - 33 cycles
+
+The one-lane build is the one that defines ``XTC_ONE_LANE``. Its input takes a pair at most every second cycle, and
+the first beat of a line may follow the last beat of the line before by two cycles or more. Its output beats also
+come every second cycle within a line, each with a whole pair, and SOL and EOF mark the same beats as on the input.
 
 The input is not taken while the core is in reset or BIST runs. After either, the input stays closed until it has
 seen an EOF beat or 4,096 cycles in a row without a beat, and the first SOL after that starts a frame. A frame cut by

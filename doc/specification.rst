@@ -35,7 +35,8 @@ Data formats
    * - Frame height ``H``
      - 2 lines or more, ended by EOF
    * - Lanes
-     - ``LANES`` in ``xtc_pkg``, 2 in this build (1 is allowed); lane 0 carries the even column
+     - ``LANES`` in ``xtc_pkg``, pixels the core takes a cycle: 2, or 1 in a build that defines ``XTC_ONE_LANE``.
+       The ports carry a pixel pair at both lane counts, and lane 0 carries the even column
    * - Gain ``g``
      - 8 bits unsigned per stage, 64 is 1.0
    * - Node code
@@ -101,25 +102,63 @@ the Bayer phase of every neighbour.
 Stream timing
 -------------
 
-Pixels stream in raster order, ``LANES`` pixels a beat. A line of ``W`` pixels is ``N = W / LANES`` beats on
-consecutive clock cycles, the first flagged SOL. EOF flags the last beat of the frame's last line. The line period
-``L`` is the time from one SOL to the next, measured between lines 0 and 1 of every frame, and it must stay constant
-within the frame. ``L`` lies between ``N`` and 4,095 cycles, so horizontal blanking can be zero.
+Pixels stream in raster order, a pixel pair a beat at the ports, so a line of ``W`` pixels is ``W / 2`` beats, the
+first flagged SOL. EOF flags the last beat of the frame's last line. The core takes ``LANES`` pixels a cycle, so a
+line is ``N = W / LANES`` core beats on consecutive clock cycles. At two lanes a port beat is a core beat, and the
+beats of a line come on consecutive cycles. At one lane the beats of a line must come exactly every second cycle,
+so that the core takes one pixel every cycle. The line period ``L`` is the time from one SOL to the next, measured
+between lines 0 and 1 of every frame, and it must stay constant within the frame. ``L`` lies between ``N`` and 4,095
+cycles, so horizontal blanking can be zero.
+
+.. list-table:: Stream figures by lane count
+   :header-rows: 1
+
+   * - Figure
+     - ``LANES = 2``
+     - ``LANES = 1``
+   * - Port beats within a line
+     - every cycle
+     - exactly every second cycle
+   * - Core beats a line, ``N``
+     - ``W / 2``, 32 to 512
+     - ``W``, 64 to 1,024
+   * - Line period ``L``
+     - ``N`` to 4,095 cycles
+     - ``W`` to 4,095 cycles
+   * - Port cycles from a line's SOL beat to its last beat
+     - ``W / 2 - 1``
+     - ``W - 2``
+
+At one lane the input register takes the pair, and stage 1 gets the even pixel from it in the next cycle, with the
+pair's SOL. An unpack register holds the odd pixel and gives it to stage 1 one cycle later, with the pair's EOF. The
+output is packed back the same way. The rounded count of stage 3's even pixel is held for a cycle, and the pair
+leaves with the odd pixel, carrying the SOL of the even pixel and the EOF of the odd one, so output beats also come
+every second cycle within a line. An even pixel is one that carries SOL or follows an odd one.
 
 Between two frames the first SOL of the next frame comes either exactly ``L`` after the last SOL of the previous
 frame (no vertical blanking, and then the new frame must keep the same ``L``), or at least
 ``G_min = max(2L, 3L - L', 4L - 2L') + 16`` cycles after it, where ``L'`` is the new frame's line period.
-The three terms keep each stage's last line of the old frame clear of its first line of the new one. Any other
-spacing is a stream error.
+The three terms keep each stage's last line of the old frame clear of its first line of the new one. Stage ``s``
+(1 to 3) sees the old frame's last SOL ``(s - 1)(L + P)`` cycles after the input does, where ``P`` is a stage's
+pipeline of 10 cycles, and holds its virtual line until one line period after its start, ``(s - 1)(L + P) + 2L``.
+The new frame's line 0 reaches the stage ``G + (s - 1)(L' + P)`` after the last SOL. Keeping it 16 cycles after the
+virtual line gives ``G >= 2L + (s - 1)(L - L') + 16``, the term of stage ``s``. ``P`` cancels and the unpack
+register delays both frames alike, so the rule holds in cycles at both lane counts, and only the range of ``L``
+differs. At one lane ``W = 1,024`` (``L = 1,024``) followed by ``W = 64`` (``L' = 64``) needs
+``G_min = 4 * 1,024 - 2 * 64 + 16 = 3,984`` cycles. Any other spacing is a stream error.
 
 The output carries the same frames, lines and beats. Output line ``r`` of a frame starts exactly ``3L + D`` cycles
-after input line ``r`` started, where ``D`` is a constant of the design of at most 34 cycles. In this build ``D`` is 32. Beats of an output line follow on consecutive cycles, the first with SOL, and the last beat of
-the last line with EOF. The output never stalls, since the sensor cannot be stalled.
+after input line ``r`` started, where ``D`` is a constant of the design of at most 34 cycles. ``D`` is 32 at two
+lanes and 33 at one lane. Beats of an output line follow on consecutive cycles at two lanes and every second cycle
+at one lane, the first with SOL, and the last beat of the last line with EOF. The output never stalls, since the
+sensor cannot be stalled.
 
 Each stage emits line ``r - 1`` while line ``r`` arrives, because the window needs line ``r`` and the pair to the
-right. After a frame's last line, a stage emits that line (with the bottom reflected) during the next frame's first
-line when frames follow back to back, and otherwise during a virtual line of its own that starts ``L`` after the
-last SOL it received. The virtual line has the timing of a real line of the frame.
+right (at one lane the pixel to the right). After a frame's last line, a stage emits that line (with the bottom
+reflected) during the next frame's first line when frames follow back to back, and otherwise during a virtual line
+of its own that starts ``L`` after the last SOL it received. The virtual line has the timing of a real line of the
+frame. At one lane each stage counts pixels as its beats, and its line period, virtual line and frame start are the
+same in cycles as at two lanes.
 
 Errors and recovery
 -------------------
@@ -129,19 +168,25 @@ count is not ``N`` or whose beats are not consecutive, a SOL within a frame at o
 does not end a line, a frame of one line, ``L`` beyond 4,095, and a frame spacing other than ``L`` or ``G_min`` and
 more. The output never stalls and never gains lines, but frames in error may carry wrong values.
 
+At one lane the stage counts the unpacked pixels, so a line is in error when its pixel count is not ``W`` or its
+pixels are not consecutive, which a gap of more than one cycle between two beats of a line makes. A beat on the
+cycle after a beat is an error of its own, found at the unpack register. The later pair's even pixel then takes the
+cycle of the earlier pair's odd pixel, which is lost.
+
 A frame in error must not hold a stage once the next frame arrives, because each stage still carries up to three
 line times of the frames before it. Two rules of every stage see to that, and neither acts on a stream that keeps the
 rules. A SOL that comes before the current frame's next line is due starts a new frame, and the rest of the current
 frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame starts cuts that line
-short. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after ``W = 1024``) therefore takes
-every stage from its first line, and the frame after its EOF comes out exact.
+short. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at
+two lanes, or 1,200 cycles after it at one lane) therefore takes every stage from its first line, and the frame after
+its EOF comes out exact. Both rules count cycles and core beats, and act the same at one lane.
 
 After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
 cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than
-``4,095 - 32`` cycles, so a frame that was cut by the reset or the run is never taken up in its middle. The first
-SOL after the input has opened starts a frame. The 4,096 cycles count from the end of the synchronized reset (the
-interface document gives the edge) or of the run, so a frame that follows a reset by less than that is dropped
-whole, and the next one is taken.
+``4,095 - 32`` cycles at two lanes and ``4,095 - 63`` at one lane, so a frame that was cut by the reset or the run
+is never taken up in its middle. The first SOL after the input has opened starts a frame. The 4,096 cycles count
+from the end of the synchronized reset (the interface document gives the edge) or of the run, so a frame that
+follows a reset by less than that is dropped whole, and the next one is taken.
 
 Exact results are promised from the first frame that the input takes after a reset or a BIST run, and from the
 first frame that starts after an EOF, as long as the frame keeps the rules. Note the two cases that the ports
@@ -176,9 +221,11 @@ Settings
      - 8 each
      - 0 to 255, 64 is 1.0
 
-A commit with ``sx = 4`` needs ``W`` of 256 or more. That bound keeps the three stages' node reads within 75% of
-the grid RAM's cycles over every line and every node interval (see the kernel fetch below), and a commit that breaks
-any of these rules is refused.
+A commit with ``sx = 4`` needs ``W`` of 256 or more, at both lane counts. At two lanes that bound keeps the three
+stages' node reads within 75% of the grid RAM's cycles over every line and every node interval (see the kernel fetch
+below), and a commit that breaks any of these rules is refused. At one lane a line has twice the cycles, and the load
+would stay within 53% even without the bound (``W = 68`` with ``sx = 4``). The bound is kept there as well, so that
+the commit check and the legal settings are the same in both builds.
 
 Settings are written to a shadow in the ring domain. A commit copies the shadow into a committed set that is held
 until the core takes it, and is shown as ``commit_pending`` meanwhile. The core takes the committed set at the next
@@ -198,6 +245,14 @@ a line's last interval are freed at that interval's start. During interval ``k``
 intervals, however short the last one is. A column is two words (node rows ``i0`` and ``i1``). At zero blanking a
 stage reads ``2 * min(((W - 1) >> sx) + 2, 16)`` words in a line of ``W / LANES`` cycles, and at most one column in
 each node interval of ``2^sx / LANES`` cycles.
+
+At one lane the interpolator gives the nine coefficients of one pixel a cycle, and the column phase changes with
+every pixel. A slot still holds the vertical blends of both column phases of its node column, because every node
+interval holds pixels of both phases, and the one vertical blend unit serves the two phases in turn as at two lanes.
+The running coefficients and their step are kept for each column phase, and at one lane both step by one column
+every cycle, so that each holds ``h`` at the current pixel's ``dx``. The rounding to 9 bits and the coefficient
+register belong to the output pixel, one set a lane, and at one lane they take the running value of the current
+pixel's phase.
 
 .. list-table:: Grid RAM load of three stages at zero blanking, two lanes
    :header-rows: 1
@@ -233,24 +288,69 @@ each node interval of ``2^sx / LANES`` cycles.
      - 56%
      - 38%
 
+.. list-table:: Grid RAM load of three stages at zero blanking, one lane
+   :header-rows: 1
+
+   * - Case
+     - Words a line
+     - Cycles a line
+     - Load over the line
+     - Load over an interval
+   * - ``sx = 4``, ``W = 256``
+     - 96
+     - 256
+     - 38%
+     - 6 in 16 cycles, 38%
+   * - ``sx = 4``, ``W = 68`` (refused)
+     - 36
+     - 68
+     - 53%
+     - 38%
+   * - ``sx = 5``, ``W = 480``
+     - 96
+     - 480
+     - 20%
+     - 6 in 32 cycles, 19%
+   * - ``sx = 6``, ``W = 960``
+     - 96
+     - 960
+     - 10%
+     - 6 in 64 cycles, 9%
+   * - ``sx = 5``, ``W = 64``
+     - 18
+     - 64
+     - 28%
+     - 19%
+
 The fetch grants the requests of stage 1, stage 2, stage 3 and the ring in turn (round robin), one word a cycle. A
 node read that is not back when the interpolator needs it sets the sticky ``fetch_error`` bit and is never hidden.
 
 The bound above counts whole node intervals. A line whose width is not a multiple of ``2^sx`` ends on a short
 interval, and the next line's first columns are then fetched during the short interval and the columns freed at the
-line end. That holds within a frame and into a following frame with ``sx`` of 5 or 6. A frame with ``sx = 4`` that
-follows back to back needs two columns within its first eight beats, so the frame before it must end its lines on a
-whole node interval (its ``W`` a multiple of its own ``2^sx``), or leave at least 16 cycles of horizontal blanking
-on its last line's period. Otherwise ``fetch_error`` is set and the first pixels of the new frame may be wrong. A grid write from the ring during a frame reaches the stages at an unspecified
-pixel.
+line end. That holds within a frame and into a following frame with ``sx`` of 5 or 6. At two lanes a frame with
+``sx = 4`` that follows back to back needs two columns within its first eight beats, so the frame before it must end
+its lines on a whole node interval (its ``W`` a multiple of its own ``2^sx``), or leave at least 16 cycles of
+horizontal blanking on its last line's period. Otherwise ``fetch_error`` is set and the first pixels of the new frame
+may be wrong.
+
+At one lane this rule does not apply. A column takes at most 15 cycles from the cycle its slot is freed until the
+slot is marked filled, with all four requesters contending: one cycle to issue the first word, up to four cycles to
+the grant of each word, three to the read data and three to blend both phases and mark the slot. A short last
+interval is at least 4 pixels long (``W`` is a multiple of 4), so it lasts at least 4 cycles, and an ``sx = 4``
+frame needs its column 2 at the start of its second node interval, 16 cycles into its first line. The slot that
+column 2 takes is freed at the start of the old line's last interval, which leaves at least 20 cycles. ``W = 324``
+with ``sx = 5`` (last interval of 4 cycles) followed back to back at zero blanking (``L = 324``) by ``W = 320`` with
+``sx = 4`` is therefore exact at one lane, with ``fetch_error`` clear.
+
+A grid write from the ring during a frame reaches the stages at an unspecified pixel.
 
 Pipeline and latency
 --------------------
 
-Each stage adds exactly one line time plus its own pipeline. The block adds one input register and one output
-register.
+Each stage adds exactly one line time plus its own pipeline. At two lanes the block adds one input register and one
+output register.
 
-.. list-table:: Latency budget
+.. list-table:: Latency budget, two lanes
    :header-rows: 1
 
    * - Part
@@ -263,6 +363,25 @@ register.
      - 1
    * - Total ``D``
      - at most 32, against the limit of 34
+
+At one lane the stages keep the same ten cycles, because the pixel to the right of the output pixel arrives one
+cycle after it, as the pair to the right does at two lanes. The even pixel of a pair goes to stage 1 straight from
+the input register, and only the odd one waits in the unpack register, so the unpack adds no cycle to the line's
+start. The pack adds one, because the pair leaves with its odd pixel.
+
+.. list-table:: Latency budget, one lane
+   :header-rows: 1
+
+   * - Part
+     - Cycles beyond the line times
+   * - Input port register, the even pixel to stage 1
+     - 1
+   * - Each stage (three), the pixel to the right included
+     - 10
+   * - Output pack, the even count held and then the pair register
+     - 2
+   * - Total ``D``
+     - 33, against the limit of 34
 
 The cycle budget comes from the SS Liberty. At 943 ps, after 28 ps of uncertainty, 5% OCV, the SDFHx1 clock-to-output
 of 103 to 125 ps and its setup of 25 to 44 ps, a cycle holds about 715 ps of logic. After a line RAM read (218 ps
@@ -289,6 +408,10 @@ from the cycle in which the pair to the right of the output pair enters the stag
    * - 8
      - Shift, add to the centre estimate and clamp, into the stage's output register
 
+At one lane the cycles are the same with a pixel for a pair. In cycle 0 the pixel to the right of the output pixel
+is in the input register, and lines ``r - 1`` and ``r - 2`` were read one word (four pixels) ahead. Cycles 1 to 8
+hold one set of nine multipliers and one residual and gain path instead of two.
+
 The coefficients depend only on position, so the interpolator runs ahead of the data and its depth does not count.
 A gain of 0 closes only the interpolator's and the tap array's product, sum and gain registers, while the window,
 line RAMs, raw delay, centre-estimate delay and output register keep running, which keeps the pass-through latency.
@@ -313,7 +436,50 @@ Memories
      - calibration grid
 
 A 64-bit word holds two pixel pairs, so each single-port line RAM needs at most one read and one write every two
-cycles at two lanes. The oldest line's RAM is read and then written with the new line. A stage's raw delay lines the
+cycles at two lanes, and every four cycles at one lane. The word holds pixels ``4w`` to ``4w + 3`` of a line in
+ascending order from bit 0, at both lane counts. The oldest line's RAM is read and then written with the new line.
+
+The beats of a line are counted from 1 at the cycle after its first beat enters the stage, and word ``w`` of a line
+is written, or read for the line being emitted, at the beats below. Write and read beats run together within a
+frame, so the write and read cycles of a RAM never meet on a stream that keeps the rules, and a write wins where they
+do.
+
+.. list-table:: Line RAM schedule
+   :header-rows: 1
+
+   * - Access
+     - ``LANES = 2``
+     - ``LANES = 1``
+   * - Beats a word
+     - 2
+     - 4
+   * - Beat counters
+     - 10 bits, to 512
+     - 11 bits, to 1,024
+   * - Estimate word 0
+     - held in registers from write beat 2, never written
+     - held in registers from write beat 4, never written
+   * - Estimate write of word ``w`` from 1 up, at address ``w``
+     - write beat ``2w + 2``
+     - write beat ``4w + 4``
+   * - Estimate read of word ``w`` from 1 up, both RAMs, at address ``w``
+     - read beat ``2w - 1``
+     - read beat ``4w - 1``
+   * - Raw write of word ``w``, at address ``w + 1``
+     - write beat ``2w + 2``
+     - write beat ``4w + 4``
+   * - Raw read of word ``w``, at address ``w + 1``
+     - read beat ``2w + 1``
+     - read beat ``4w + 1``
+
+Word 0 of both stored lines stays in registers, because the next line needs it in the cycle of its SOL, before any
+read for it can be issued. The estimate reads run one cycle ahead of the word's first pixel, so the data arrives in
+the cycle that the pixel to the right of the last pixel of the word before is needed. The window takes that pixel
+straight from the RAM's output and the rest of the word from a register, pixel ``b mod 4`` at read beat ``b`` at one
+lane and pair ``b mod 2`` at two lanes. The window is then a shift of three columns a row at one lane (four at two
+lanes), with reflect-101 at the first and last column of a line and at the first and last line of a frame, as in the
+correction stage. The raw delay gives pixel ``p`` (pair ``p`` at two lanes) of the delayed line at read beat
+``p + 6``, in step with the window centre. A stage's raw delay lines the
 raw samples up with its window centre, because stage 1 passes the raw along with its estimates and each later stage
 works one line behind the one before.
 
@@ -423,8 +589,8 @@ start, and the old acknowledge would then complete a command that never ran.
 Test
 ----
 
-Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (about
-1,050 flops each), chain 8 the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,847
+flops each in the two-lane build), chain 8 the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The
 modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
 outputs are held low outside test mode.
 
