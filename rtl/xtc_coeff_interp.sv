@@ -13,7 +13,7 @@ module xtc_coeff_interp
   input  logic                             emit_toggle,
   input  logic [11:0]                      emit_line,
   input  logic [3:0]                       emit_last_interval,
-  input  logic [9:0]                       read_beat,
+  input  logic [BEAT_BITS-1:0]             read_beat,
   input  logic                             read_end,
   output logic                             node_req,
   output logic [7:0]                       node_addr,
@@ -77,9 +77,9 @@ module xtc_coeff_interp
   logic [FETCH_LATENCY-1:0] tag_valid;
   tag_t                  arrival_tag;
   logic                  arrival;
-  code_t                 arrival_code [LANES][TAPS];
-  code_t                 upper_code [LANES][TAPS];
-  code_t                 lower_code [LANES][TAPS];
+  code_t                 arrival_code [PHASES][TAPS];
+  code_t                 upper_code [PHASES][TAPS];
+  code_t                 lower_code [PHASES][TAPS];
   logic                  blend_first;
   logic                  blend_second;
   logic [1:0]            blend_slot;
@@ -88,7 +88,7 @@ module xtc_coeff_interp
   logic [8:0]            lower_weight;
   logic                  column_gap;
   logic [15:0]           vertical [TAPS];
-  logic [15:0]           slot_value [SLOTS][LANES][TAPS];
+  logic [15:0]           slot_value [SLOTS][PHASES][TAPS];
 
   // Consumer
   logic        line_begin;
@@ -110,10 +110,10 @@ module xtc_coeff_interp
   logic        late;
   logic        underflow;
   logic [10:0] sx_mask;
-  logic signed [16:0] slope_next [LANES][TAPS];
-  logic signed [16:0] slope [LANES][TAPS];
+  logic signed [16:0] slope_next [PHASES][TAPS];
+  logic signed [16:0] slope [PHASES][TAPS];
   logic [21:0] exact [LANES][TAPS];
-  logic [21:0] blend [LANES][TAPS];
+  logic [21:0] blend [PHASES][TAPS];
   logic [3:0]  shift;
   logic [10:0] rounded [LANES][TAPS];
 
@@ -227,9 +227,9 @@ module xtc_coeff_interp
 
   // Keep the two phases of the fetched line's parity
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int phase = 0; phase < PHASES; phase++) begin
       for (int t = 0; t < TAPS; t++) begin
-        arrival_code[lane][t] = node_data[(63*(lane + (arrival_tag.odd_line ? 2 : 0)) + 7*t) +: CODE_BITS];
+        arrival_code[phase][t] = node_data[(63*(phase + (arrival_tag.odd_line ? 2 : 0)) + 7*t) +: CODE_BITS];
       end
     end
   end
@@ -287,10 +287,10 @@ module xtc_coeff_interp
   assign stored = blend_second && blend_epoch == epoch ? 4'b0001 << blend_slot : 4'b0000;
 
   // Register the next beat's column, interval start and slots
-  assign consume = read_beat != 10'd0;
-  assign line_begin = read_beat == 10'd1;
+  assign consume = read_beat != '0;
+  assign line_begin = read_beat == BEAT_BITS'(1);
   assign sx_mask = ~(11'h7FF << emit_set.sx);
-  assign next_column = consume && !read_end ? column + 11'd2 : 11'd0;
+  assign next_column = consume && !read_end ? column + 11'(LANES) : 11'd0;
   assign next_reinit = next_column == 11'd0 || (next_column & sx_mask) == 11'd0 && (next_column >> emit_set.sx) <= 11'd15;
   assign next_advance = next_reinit && next_column != 11'd0;
   assign next_node_column = next_column == 11'd0 ? 4'd0 : (next_advance ? node_column + 4'd1 : node_column);
@@ -315,7 +315,25 @@ module xtc_coeff_interp
     end
   end
 
-  assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0];
+  // Match the frame of the head slot as well, because a run of one-line frames in error can leave the fetch a frame
+  // behind, and the next frame would then start from the older frame's columns. The two-lane build keeps its
+  // released check.
+  generate
+    if (LANES == 1) begin : g_one_lane_align
+      logic [SLOTS-1:0] slot_toggle;
+
+      always_ff @(posedge clk) begin
+        if (issue && !fetch_half) begin
+          slot_toggle[tail] <= fetch_toggle;
+        end
+      end
+
+      assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0]
+                       && slot_toggle[head] == emit_toggle;
+    end else begin : g_two_lane_align
+      assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0];
+    end
+  endgenerate
 
   // Free a column as soon as its interval has started, and both columns of the line's last interval. A short last
   // interval, or an sx = 4 line after it, leaves too few cycles to fetch the next line's columns after the line end.
@@ -371,17 +389,17 @@ module xtc_coeff_interp
     end
   end
 
-  // Step the horizontal blend h = vL * 2^sx + (vR - vL) * dx by two columns a beat. The blend register of
-  // lane 1 runs one slope behind its h, and the rounding adds the slope back, to keep the slot reads and the
-  // adders in separate cycles.
+  // Step the horizontal blend h = vL * 2^sx + (vR - vL) * dx by a beat's columns. Both phases start an interval
+  // at dx = 0. At two lanes the blend register of lane 1 then runs one slope behind its h, and the rounding adds
+  // the slope back, to keep the slot reads and the adders in separate cycles.
   always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int phase = 0; phase < PHASES; phase++) begin
       for (int t = 0; t < TAPS; t++) begin
         if (single) begin
-          slope_next[lane][t] = 17'sd0;
+          slope_next[phase][t] = 17'sd0;
         end else begin
-          slope_next[lane][t] = $signed({1'b0, slot_value[right_slot][lane][t]})
-                              - $signed({1'b0, slot_value[left_slot][lane][t]});
+          slope_next[phase][t] = $signed({1'b0, slot_value[right_slot][phase][t]})
+                               - $signed({1'b0, slot_value[left_slot][phase][t]});
         end
       end
     end
@@ -389,13 +407,13 @@ module xtc_coeff_interp
 
   always_ff @(posedge data_clk) begin
     if (consume) begin
-      for (int lane = 0; lane < LANES; lane++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
         for (int t = 0; t < TAPS; t++) begin
           if (reinit) begin
-            blend[lane][t] <= {6'd0, slot_value[left_slot][lane][t]} << emit_set.sx;
-            slope[lane][t] <= slope_next[lane][t];
+            blend[phase][t] <= {6'd0, slot_value[left_slot][phase][t]} << emit_set.sx;
+            slope[phase][t] <= slope_next[phase][t];
           end else begin
-            blend[lane][t] <= blend[lane][t] + 22'(slope[lane][t] <<< 1);
+            blend[phase][t] <= blend[phase][t] + 22'(slope[phase][t] <<< (LANES - 1));
           end
         end
       end
@@ -404,18 +422,38 @@ module xtc_coeff_interp
   end
 
   // Round half up to units of 1/2048 by shifting all but one bit, adding the half and dropping it
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      for (int t = 0; t < TAPS; t++) begin
-        if (lane == 0) begin
-          exact[lane][t] = blend[lane][t];
-        end else begin
-          exact[lane][t] = blend[lane][t] + 22'(slope[lane][t]);
+  generate
+    if (LANES == 1) begin : g_one_lane_round
+      logic round_phase;
+
+      // Take the running blend of the current pixel's column phase
+      always_ff @(posedge data_clk) begin
+        if (consume) begin
+          round_phase <= column[0];
         end
-        rounded[lane][t] = 11'(exact[lane][t] >> shift) + 11'd1;
+      end
+
+      always_comb begin
+        for (int t = 0; t < TAPS; t++) begin
+          exact[0][t] = round_phase ? blend[1][t] : blend[0][t];
+          rounded[0][t] = 11'(exact[0][t] >> shift) + 11'd1;
+        end
+      end
+    end else begin : g_two_lane_round
+      always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int t = 0; t < TAPS; t++) begin
+            if (lane == 0) begin
+              exact[lane][t] = blend[lane][t];
+            end else begin
+              exact[lane][t] = blend[lane][t] + 22'(slope[lane][t]);
+            end
+            rounded[lane][t] = 11'(exact[lane][t] >> shift) + 11'd1;
+          end
+        end
       end
     end
-  end
+  endgenerate
 
   always_ff @(posedge data_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin

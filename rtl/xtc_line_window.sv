@@ -1,4 +1,4 @@
-// Line buffers and 3x4 window
+// Line buffers and tap window
 
 module xtc_line_window
   import xtc_pkg::*;
@@ -6,11 +6,11 @@ module xtc_line_window
   input  logic                               clk,
   input  logic                               reset,
   input  logic [LANES*EST_BITS-1:0]          in_est,
-  input  logic [9:0]                         write_beat,
+  input  logic [BEAT_BITS-1:0]               write_beat,
   input  logic                               write_end,
-  input  logic [9:0]                         read_beat,
+  input  logic [BEAT_BITS-1:0]               read_beat,
   input  logic                               read_end,
-  input  logic [9:0]                         read_beats,
+  input  logic [BEAT_BITS-1:0]               read_beats,
   input  logic                               read_first,
   input  logic                               read_last,
   input  bist_port_t                         bist_line0,
@@ -48,7 +48,7 @@ module xtc_line_window
 
   pixel_t feed [3][LANES];
   pixel_t shift [3][COLUMNS];
-  pixel_t spare [3][LANES-1];
+  pixel_t spare [3][LANES > 1 ? LANES - 1 : 1];
   pixel_t row [3][COLUMNS];
   pixel_t operand [3][COLUMNS];
   logic   first_column;
@@ -56,27 +56,86 @@ module xtc_line_window
   logic   top_reflect;
   logic   bottom_reflect;
 
-  // Collect two beats into a RAM word
-  always_ff @(posedge clk) begin
-    hold_odd <= in_est;
-    hold_even <= hold_odd;
-  end
+  // Word 0 of the two stored lines stays in registers, because the next line needs it before its SOL is seen.
+  // Rows r-2 and r-1 are fed from the RAM output on a read and from the held word otherwise.
+  generate
+    if (LANES == 1) begin : g_one_lane
+      pixel_t hold [4];
 
-  assign write_word = {hold_odd, hold_even};
+      // Collect four pixels into a RAM word
+      always_ff @(posedge clk) begin
+        hold[3] <= in_est;
+        for (int i = 0; i < 3; i++) begin
+          hold[i] <= hold[i+1];
+        end
+      end
 
-  // Word 0 of the two stored lines stays in registers, because the next line needs it before its SOL is seen
-  always_ff @(posedge clk) begin
-    if (write_beat == 10'd2) begin
-      cache_new <= write_word;
-      cache_old <= cache_new;
+      assign write_word = {hold[3], hold[2], hold[1], hold[0]};
+
+      always_ff @(posedge clk) begin
+        if (write_beat == BEAT_BITS'(4)) begin
+          cache_new <= write_word;
+          cache_old <= cache_new;
+        end
+      end
+
+      // Write words 1 and up on write beats 0 mod 4, and read both lines on read beats 3 mod 4
+      assign write_enable = write_beat[1:0] == 2'd0 && write_beat >= BEAT_BITS'(8);
+      assign write_address = write_beat[9:2] - 8'd1;
+      assign read_enable = read_beat[1:0] == 2'd3 && read_beat < read_beats - BEAT_BITS'(1);
+      assign read_address = read_beat[9:2] + 8'd1;
+
+      // Take pixel b mod 4 of the word at read beat b
+      always_comb begin
+        if (read_valid) begin
+          feed[0][0] = read_old[0 +: EST_BITS];
+          feed[1][0] = read_new[0 +: EST_BITS];
+        end else begin
+          feed[0][0] = current_old[read_beat[1:0]*EST_BITS +: EST_BITS];
+          feed[1][0] = current_new[read_beat[1:0]*EST_BITS +: EST_BITS];
+        end
+        feed[2][0] = in_est;
+      end
+    end else begin : g_two_lane
+      // Collect two beats into a RAM word
+      always_ff @(posedge clk) begin
+        hold_odd <= in_est;
+        hold_even <= hold_odd;
+      end
+
+      assign write_word = {hold_odd, hold_even};
+
+      always_ff @(posedge clk) begin
+        if (write_beat == 10'd2) begin
+          cache_new <= write_word;
+          cache_old <= cache_new;
+        end
+      end
+
+      // Write words 1 and up on even write beats, and read both lines on odd read beats
+      assign write_enable = write_beat[0] == 1'b0 && write_beat >= 10'd4;
+      assign write_address = write_beat[8:1] - 8'd1;
+      assign read_enable = read_beat[0] == 1'b1 && read_beat < read_beats - 10'd1;
+      assign read_address = read_beat[8:1] + 8'd1;
+
+      // Take pair b mod 2 of the word at read beat b
+      always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (read_valid) begin
+            feed[0][lane] = read_old[lane*EST_BITS +: EST_BITS];
+            feed[1][lane] = read_new[lane*EST_BITS +: EST_BITS];
+          end else if (read_beat[0]) begin
+            feed[0][lane] = current_old[(LANES+lane)*EST_BITS +: EST_BITS];
+            feed[1][lane] = current_new[(LANES+lane)*EST_BITS +: EST_BITS];
+          end else begin
+            feed[0][lane] = current_old[lane*EST_BITS +: EST_BITS];
+            feed[1][lane] = current_new[lane*EST_BITS +: EST_BITS];
+          end
+          feed[2][lane] = in_est[lane*EST_BITS +: EST_BITS];
+        end
+      end
     end
-  end
-
-  // Write words 1 and up on even write beats, and read both lines on odd read beats
-  assign write_enable = write_beat[0] == 1'b0 && write_beat >= 10'd4;
-  assign write_address = write_beat[8:1] - 8'd1;
-  assign read_enable = read_beat[0] == 1'b1 && read_beat < read_beats - 10'd1;
-  assign read_address = read_beat[8:1] + 8'd1;
+  endgenerate
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -95,7 +154,7 @@ module xtc_line_window
   always_ff @(posedge clk) begin
     if (reset) begin
       read_newer <= 1'b0;
-    end else if (read_beat == 10'd1) begin
+    end else if (read_beat == BEAT_BITS'(1)) begin
       read_newer <= last_written;
     end
   end
@@ -137,7 +196,7 @@ module xtc_line_window
   assign read_old = read_newer ? read_data[0][WORD_BITS-1:0] : read_data[1][WORD_BITS-1:0];
 
   // Hold the word in use, and follow the cached word 0 between lines
-  assign reload = read_beat == 10'd0 || read_beat + 10'd1 == read_beats;
+  assign reload = read_beat == '0 || read_beat + BEAT_BITS'(1) == read_beats;
 
   always_ff @(posedge clk) begin
     if (read_valid) begin
@@ -149,24 +208,7 @@ module xtc_line_window
     end
   end
 
-  // Feed rows r-2 and r-1 from the RAMs and row r from the input
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (read_valid) begin
-        feed[0][lane] = read_old[lane*EST_BITS +: EST_BITS];
-        feed[1][lane] = read_new[lane*EST_BITS +: EST_BITS];
-      end else if (read_beat[0]) begin
-        feed[0][lane] = current_old[(LANES+lane)*EST_BITS +: EST_BITS];
-        feed[1][lane] = current_new[(LANES+lane)*EST_BITS +: EST_BITS];
-      end else begin
-        feed[0][lane] = current_old[lane*EST_BITS +: EST_BITS];
-        feed[1][lane] = current_new[lane*EST_BITS +: EST_BITS];
-      end
-      feed[2][lane] = in_est[lane*EST_BITS +: EST_BITS];
-    end
-  end
-
-  // Shift each row by a beat to hold columns 2b-1 to 2b+2 of output beat b
+  // Shift each row by a beat to hold the columns of output beat b and one either side
   always_ff @(posedge clk) begin
     for (int r = 0; r < 3; r++) begin
       shift[r][0] <= shift[r][LANES];
@@ -180,7 +222,7 @@ module xtc_line_window
   end
 
   always_ff @(posedge clk) begin
-    first_column <= read_beat == 10'd1;
+    first_column <= read_beat == BEAT_BITS'(1);
     last_column <= read_end;
     top_reflect <= read_first;
     bottom_reflect <= read_last;

@@ -2,8 +2,18 @@
 
 package xtc_pkg;
 
-  // lane count, 2 in this build
+  // Lane count of the build
+`ifdef XTC_ONE_LANE
+  localparam int LANES = 1;
+`else
   localparam int LANES = 2;
+`endif
+
+  // Beat counters count to W / LANES
+  localparam int BEAT_BITS = LANES == 1 ? 11 : 10;
+
+  // Column phases of the Bayer pattern
+  localparam int PHASES = 2;
 
   localparam int RAW_BITS = 12;
   localparam int EST_BITS = 14;

@@ -55,9 +55,9 @@ module xtc_stage
   logic                              input_gain_zero;
   logic                              emit_gain_zero;
   logic                              tap_gain_zero;
-  logic [9:0]                        write_beat;
+  logic [BEAT_BITS-1:0]              write_beat;
   logic                              write_end;
-  logic [9:0]                        read_beat;
+  logic [BEAT_BITS-1:0]              read_beat;
   logic                              read_end;
   logic                              read_first;
   logic                              read_last;
@@ -141,7 +141,7 @@ module xtc_stage
     .write_end  (write_end),
     .read_beat  (read_beat),
     .read_end   (read_end),
-    .read_beats (emit_set.width[10:1]),
+    .read_beats (emit_set.width[10:LANES-1]),
     .read_first (read_first),
     .read_last  (read_last),
     .bist_line0 (bist_line0),
@@ -224,8 +224,8 @@ module xtc_stage
       out_sol <= 1'b0;
       out_eof <= 1'b0;
     end else begin
-      pipe_valid <= {pipe_valid[PIPE-1:1], read_beat != 10'd0};
-      pipe_sol <= {pipe_sol[PIPE-1:1], read_beat == 10'd1};
+      pipe_valid <= {pipe_valid[PIPE-1:1], read_beat != '0};
+      pipe_sol <= {pipe_sol[PIPE-1:1], read_beat == BEAT_BITS'(1)};
       pipe_eof <= {pipe_eof[PIPE-1:1], read_end && read_last};
       out_valid <= pipe_valid[PIPE];
       out_sol <= pipe_sol[PIPE];

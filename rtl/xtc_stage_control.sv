@@ -5,31 +5,31 @@ module xtc_stage_control
 #(
   parameter int STAGE = 1
 ) (
-  input  logic        clk,
-  input  logic        frame_clk,
-  input  logic        reset,
-  input  logic        in_valid,
-  input  logic        in_sol,
-  input  logic        in_eof,
-  input  settings_t   in_settings,
-  output logic        frame_start,
-  output settings_t   input_set,
-  output logic        input_toggle,
-  output logic [11:0] input_line,
-  output logic        input_gain_zero,
-  output settings_t   emit_set,
-  output logic        emit_toggle,
-  output logic [11:0] emit_line,
-  output logic [3:0]  emit_last_interval,
-  output logic        emit_gain_zero,
-  output logic [9:0]  write_beat,
-  output logic        write_end,
-  output logic [9:0]  read_beat,
-  output logic        read_end,
-  output logic        read_first,
-  output logic        read_last,
-  output logic        busy,
-  output logic        stream_error
+  input  logic                 clk,
+  input  logic                 frame_clk,
+  input  logic                 reset,
+  input  logic                 in_valid,
+  input  logic                 in_sol,
+  input  logic                 in_eof,
+  input  settings_t            in_settings,
+  output logic                 frame_start,
+  output settings_t            input_set,
+  output logic                 input_toggle,
+  output logic [11:0]          input_line,
+  output logic                 input_gain_zero,
+  output settings_t            emit_set,
+  output logic                 emit_toggle,
+  output logic [11:0]          emit_line,
+  output logic [3:0]           emit_last_interval,
+  output logic                 emit_gain_zero,
+  output logic [BEAT_BITS-1:0] write_beat,
+  output logic                 write_end,
+  output logic [BEAT_BITS-1:0] read_beat,
+  output logic                 read_end,
+  output logic                 read_first,
+  output logic                 read_last,
+  output logic                 busy,
+  output logic                 stream_error
 );
 
   logic [13:0] since_sol;
@@ -44,8 +44,8 @@ module xtc_stage_control
   logic        gap_check;
   logic        follow_check;
 
-  logic [9:0]  input_beats;
-  logic [9:0]  emit_beats;
+  logic [BEAT_BITS-1:0] input_beats;
+  logic [BEAT_BITS-1:0] emit_beats;
   logic [11:0] close_period;
   logic        sol;
   logic        at_period;
@@ -68,8 +68,8 @@ module xtc_stage_control
   logic [9:0]  input_interval;
   logic [3:0]  input_last_interval;
 
-  assign input_beats = input_set.width[10:1];
-  assign emit_beats = emit_set.width[10:1];
+  assign input_beats = input_set.width[10:LANES-1];
+  assign emit_beats = emit_set.width[10:LANES-1];
   assign sol = in_valid && in_sol;
 
   // Find the node interval of the frame's last pixel, 15 where one column serves past the grid
@@ -90,7 +90,7 @@ module xtc_stage_control
     if (period_known) begin
       close_period = line_period;
     end else if (eof_seen) begin
-      close_period = {2'b00, input_beats};
+      close_period = {{(12-BEAT_BITS){1'b0}}, input_beats};
     end else begin
       close_period = 12'd4095;
     end
@@ -105,7 +105,7 @@ module xtc_stage_control
     end else if (period_known) begin
       accept_line = sol && since_sol == {2'b00, line_period};
     end else begin
-      accept_line = sol && since_sol >= {4'b0000, input_beats};
+      accept_line = sol && since_sol >= {{(14-BEAT_BITS){1'b0}}, input_beats};
     end
   end
 
@@ -118,7 +118,7 @@ module xtc_stage_control
   assign line_start = frame_start || accept_line;
 
   // Emit a line for every accepted line after the first, and the frame's last line at its period
-  assign read_busy = read_beat != 10'd0 && !read_end;
+  assign read_busy = read_beat != '0 && !read_end;
   assign trigger = (accept_line || close) && !read_busy;
 
   // Input frame state
@@ -180,33 +180,33 @@ module xtc_stage_control
   // Write side beat counter
   always_ff @(posedge frame_clk) begin
     if (reset) begin
-      write_beat <= 10'd0;
+      write_beat <= '0;
     end else if (line_start) begin
-      write_beat <= 10'd1;
-    end else if (write_beat == 10'd0 || write_end) begin
-      write_beat <= 10'd0;
+      write_beat <= BEAT_BITS'(1);
+    end else if (write_beat == '0 || write_end) begin
+      write_beat <= '0;
     end else begin
-      write_beat <= write_beat + 10'd1;
+      write_beat <= write_beat + BEAT_BITS'(1);
     end
   end
 
-  assign write_end = write_beat != 10'd0 && write_beat == input_beats;
+  assign write_end = write_beat != '0 && write_beat == input_beats;
 
   // Read side beat counter and line flags
   always_ff @(posedge frame_clk) begin
     if (reset) begin
-      read_beat <= 10'd0;
+      read_beat <= '0;
       emit_gain_zero <= 1'b0;
     end else if (trigger) begin
-      read_beat <= 10'd1;
+      read_beat <= BEAT_BITS'(1);
       if (input_line == 12'd0) begin
         emit_gain_zero <= input_gain_zero;
       end
-    end else if (read_beat == 10'd0 || read_end || frame_start) begin
+    end else if (read_beat == '0 || read_end || frame_start) begin
       // A new frame cuts a line still in flight, which only a stream error can leave
-      read_beat <= 10'd0;
+      read_beat <= '0;
     end else begin
-      read_beat <= read_beat + 10'd1;
+      read_beat <= read_beat + BEAT_BITS'(1);
     end
   end
 
@@ -223,7 +223,7 @@ module xtc_stage_control
     end
   end
 
-  assign read_end = read_beat != 10'd0 && read_beat == emit_beats;
+  assign read_end = read_beat != '0 && read_beat == emit_beats;
 
   // Check the gap between frames once the next frame's line period is known
   assign gap_term2 = {3'b000, last_period, 1'b0};
@@ -283,8 +283,8 @@ module xtc_stage_control
   end
 
   // Stream rules
-  assign in_line_body = write_beat != 10'd0 && write_beat < input_beats;
-  assign eof_ok = in_valid && in_eof && !sol && write_beat != 10'd0 && write_beat == input_beats - 10'd1;
+  assign in_line_body = write_beat != '0 && write_beat < input_beats;
+  assign eof_ok = in_valid && in_eof && !sol && write_beat != '0 && write_beat == input_beats - BEAT_BITS'(1);
 
   always_comb begin
     error_now = 1'b0;
@@ -325,6 +325,6 @@ module xtc_stage_control
     end
   endgenerate
 
-  assign busy = in_frame || write_beat != 10'd0 || read_beat != 10'd0 || stream_error;
+  assign busy = in_frame || write_beat != '0 || read_beat != '0 || stream_error;
 
 endmodule

@@ -43,7 +43,7 @@ module xtc_top
 
   localparam int OUT_BITS = 12;
 
-  // Longest run of idle cycles within a frame is 4,095 - 32, so a longer one lies between frames
+  // A frame that keeps the rules is never idle for 4,096 cycles, so a longer idle run lies between frames
   localparam logic [11:0] QUIET_LAST = 12'd4095;
 
   logic                          reset;
@@ -56,6 +56,7 @@ module xtc_top
   logic                          in_sol;
   logic                          in_eof;
   logic [LANES*RAW_BITS-1:0]     in_raw;
+  logic                          unpack_error;
 
   settings_t                     stage1_settings;
   logic                          stage1_frame_start;
@@ -154,18 +155,59 @@ module xtc_top
   end
 
   // Input port register, beats dropped in reset, in BIST and until the input opens
-  always_ff @(posedge clk) begin
-    if (reset)
-      in_valid <= 1'b0;
-    else
-      in_valid <= pix_in_valid && !bist_active && in_open;
-  end
+  generate
+    if (LANES == 1) begin : g_unpack
+      logic                  pair_valid;
+      logic                  pair_sol;
+      logic                  pair_eof;
+      logic [2*RAW_BITS-1:0] pair_data;
+      logic                  odd_pending;
+      logic                  odd_eof;
+      logic [RAW_BITS-1:0]   odd_sample;
 
-  always_ff @(posedge clk) begin
-    in_sol <= pix_in_sol;
-    in_eof <= pix_in_eof;
-    in_raw <= pix_in_data[LANES*RAW_BITS-1:0];
-  end
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          pair_valid <= 1'b0;
+          odd_pending <= 1'b0;
+        end else begin
+          pair_valid <= pix_in_valid && !bist_active && in_open;
+          odd_pending <= pair_valid;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        pair_sol <= pix_in_sol;
+        pair_eof <= pix_in_eof;
+        pair_data <= pix_in_data;
+        odd_eof <= pair_eof;
+        odd_sample <= pair_data[RAW_BITS +: RAW_BITS];
+      end
+
+      // Give stage 1 the even pixel with the pair's SOL, then the odd pixel with its EOF
+      assign in_valid = pair_valid || odd_pending;
+      assign in_sol = pair_valid && pair_sol;
+      assign in_eof = !pair_valid && odd_pending && odd_eof;
+      assign in_raw = pair_valid ? pair_data[0 +: RAW_BITS] : odd_sample;
+
+      // A pair on the cycle after a pair takes the odd pixel's cycle
+      assign unpack_error = pair_valid && odd_pending;
+    end else begin : g_input
+      always_ff @(posedge clk) begin
+        if (reset)
+          in_valid <= 1'b0;
+        else
+          in_valid <= pix_in_valid && !bist_active && in_open;
+      end
+
+      always_ff @(posedge clk) begin
+        in_sol <= pix_in_sol;
+        in_eof <= pix_in_eof;
+        in_raw <= pix_in_data[LANES*RAW_BITS-1:0];
+      end
+
+      assign unpack_error = 1'b0;
+    end
+  endgenerate
 
   // Take a pending commit at stage 1's frame start
   xtc_sync u_sync_commit_req (
@@ -296,35 +338,76 @@ module xtc_top
   );
 
   // Output port register with rounding and saturation
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pix_out_valid <= 1'b0;
-      pix_out_sol <= 1'b0;
-      pix_out_eof <= 1'b0;
-    end
-    else begin
-      pix_out_valid <= stage3_valid;
-      pix_out_sol <= stage3_sol;
-      pix_out_eof <= stage3_eof;
-    end
-  end
-
-  for (genvar lane = 0; lane < 2; lane++) begin : g_out
-    if (lane < LANES) begin : g_used
+  generate
+    if (LANES == 1) begin : g_pack
       logic [EST_BITS:0]   rounded;
       logic [OUT_BITS-1:0] count;
+      logic                even;
+      logic                pack_odd;
+      logic                held_sol;
+      logic [OUT_BITS-1:0] held_count;
 
-      assign rounded = ({1'b0, stage3_est[lane*EST_BITS +: EST_BITS]} + 15'd2) >> 2;
+      assign rounded = ({1'b0, stage3_est} + 15'd2) >> 2;
       assign count = rounded[OUT_BITS] ? {OUT_BITS{1'b1}} : rounded[OUT_BITS-1:0];
 
+      // Hold the even pixel and send the pair with the odd one
+      assign even = stage3_valid && (stage3_sol || !pack_odd);
+
       always_ff @(posedge clk) begin
-        pix_out_data[lane*OUT_BITS +: OUT_BITS] <= count;
+        if (reset) begin
+          pack_odd <= 1'b0;
+          held_sol <= 1'b0;
+          pix_out_valid <= 1'b0;
+          pix_out_sol <= 1'b0;
+          pix_out_eof <= 1'b0;
+        end
+        else begin
+          if (stage3_valid) begin
+            pack_odd <= even;
+          end
+          if (even) begin
+            held_sol <= stage3_sol;
+          end
+          pix_out_valid <= stage3_valid && !even;
+          pix_out_sol <= stage3_valid && !even && held_sol;
+          pix_out_eof <= stage3_valid && !even && stage3_eof;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (even) begin
+          held_count <= count;
+        end
+        pix_out_data <= {count, held_count};
       end
     end
-    else begin : g_unused
-      assign pix_out_data[lane*OUT_BITS +: OUT_BITS] = '0;
+    else begin : g_output
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          pix_out_valid <= 1'b0;
+          pix_out_sol <= 1'b0;
+          pix_out_eof <= 1'b0;
+        end
+        else begin
+          pix_out_valid <= stage3_valid;
+          pix_out_sol <= stage3_sol;
+          pix_out_eof <= stage3_eof;
+        end
+      end
+
+      for (genvar lane = 0; lane < 2; lane++) begin : g_out
+        logic [EST_BITS:0]   rounded;
+        logic [OUT_BITS-1:0] count;
+
+        assign rounded = ({1'b0, stage3_est[lane*EST_BITS +: EST_BITS]} + 15'd2) >> 2;
+        assign count = rounded[OUT_BITS] ? {OUT_BITS{1'b1}} : rounded[OUT_BITS-1:0];
+
+        always_ff @(posedge clk) begin
+          pix_out_data[lane*OUT_BITS +: OUT_BITS] <= count;
+        end
+      end
     end
-  end
+  endgenerate
 
   // Kernel fetch with the grid RAM
   xtc_kernel_fetch u_fetch (
@@ -365,7 +448,7 @@ module xtc_top
   always_ff @(posedge clk) begin
     if (reset || (clear_req_sync && !clear_ack))
       stream_error <= 1'b0;
-    else if (|stream_error_pulse)
+    else if (|stream_error_pulse || unpack_error)
       stream_error <= 1'b1;
   end
 
