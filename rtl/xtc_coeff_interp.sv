@@ -66,6 +66,7 @@ module xtc_coeff_interp
   logic [3:0]  filled;
   logic [3:0]  slot_first;
   logic [3:0]  slot_line [SLOTS];
+  logic [3:0]  slot_toggle;
   logic        epoch;
   logic        resync;
   logic [1:0]  free_count;
@@ -203,6 +204,7 @@ module xtc_coeff_interp
       fetch_slot <= tail;
       slot_first[tail] <= fetch_column == 4'd0;
       slot_line[tail] <= fetch_line[3:0];
+      slot_toggle[tail] <= fetch_toggle;
     end
   end
 
@@ -315,25 +317,10 @@ module xtc_coeff_interp
     end
   end
 
-  // Match the frame of the head slot as well, because a run of one-line frames in error can leave the fetch a frame
-  // behind, and the next frame would then start from the older frame's columns. The two-lane build keeps its
-  // released check.
-  generate
-    if (LANES == 1) begin : g_one_lane_align
-      logic [SLOTS-1:0] slot_toggle;
-
-      always_ff @(posedge clk) begin
-        if (issue && !fetch_half) begin
-          slot_toggle[tail] <= fetch_toggle;
-        end
-      end
-
-      assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0]
-                       && slot_toggle[head] == emit_toggle;
-    end else begin : g_two_lane_align
-      assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0];
-    end
-  endgenerate
+  // Match the head slot's frame as well as its line, because a run of one-line frames in error can leave the fetch a
+  // frame behind, and the next frame would then start from the older frame's columns
+  assign aligned = occupied != 3'd0 && slot_first[head] && slot_line[head] == emit_line[3:0]
+                   && slot_toggle[head] == emit_toggle;
 
   // Free a column as soon as its interval has started, and both columns of the line's last interval. A short last
   // interval, or an sx = 4 line after it, leaves too few cycles to fetch the next line's columns after the line end.
