@@ -19,6 +19,19 @@ package xtc_model_pkg;
   localparam int ESTIMATE_MAX = 16383;
   localparam int OUTPUT_MAX = 4095;
 
+  // Samples a beat at either lane count, lane 0 the even column
+  localparam int BEAT_SAMPLES = 2;
+
+  // Latency beyond three line times, at most
+  localparam int LATENCY_LIMIT = 34;
+
+  // Stream, fetch and latency rules that differ with the lane count
+  typedef struct packed {
+    int beat_cycles;
+    int latency;
+    int sx4_follow_blanking;
+  } xtc_lane_rules_t;
+
   // Functions are kept out of line (the metacomment below each header), because the simulator otherwise copies
   // their bodies into every caller and the bench takes minutes to build
   function automatic int stage_gain(xtc_settings_t settings, int stage);
@@ -30,6 +43,20 @@ package xtc_model_pkg;
     endcase
   endfunction
 
+  // Evaluated once for a parameter, so it stays inline
+  function automatic xtc_lane_rules_t lane_rules(int lanes);
+    xtc_lane_rules_t rules;
+    rules.beat_cycles = BEAT_SAMPLES / lanes;
+    if (lanes == 1) begin
+      rules.latency = 33;
+      rules.sx4_follow_blanking = 0;
+    end else begin
+      rules.latency = 32;
+      rules.sx4_follow_blanking = 16;
+    end
+    return rules;
+  endfunction
+
   function automatic bit settings_legal(xtc_settings_t settings);
     /*verilator no_inline_task*/
     if (settings.width < 64 || settings.width > 1024 || settings.width % 4 != 0) return 0;
@@ -37,6 +64,34 @@ package xtc_model_pkg;
     if (settings.sy < 4 || settings.sy > 9) return 0;
     if (settings.sx == 4 && settings.width < 256) return 0;
     return 1;
+  endfunction
+
+  // Beats of a line, and the shortest line period, which has no horizontal blanking
+  function automatic int line_beats(int width);
+    /*verilator no_inline_task*/
+    return width / BEAT_SAMPLES;
+  endfunction
+
+  function automatic int line_period_min(xtc_lane_rules_t rules, int width);
+    /*verilator no_inline_task*/
+    return line_beats(width) * rules.beat_cycles;
+  endfunction
+
+  // Whether a frame may follow back to back at the given line period, as the kernel fetch needs for an sx of 4
+  function automatic bit follow_legal(xtc_lane_rules_t rules, xtc_settings_t previous, xtc_settings_t next,
+                                      int period);
+    /*verilator no_inline_task*/
+    if (next.sx != 4 || previous.width % (1 << previous.sx) == 0) return 1;
+    return period - line_period_min(rules, previous.width) >= rules.sx4_follow_blanking;
+  endfunction
+
+  // Smallest legal spacing between the last SOL of one frame and the first of the next, in cycles at either lane count
+  function automatic int frame_gap_min(int period, int next_period);
+    /*verilator no_inline_task*/
+    int gap = 2 * period;
+    if (3 * period - next_period > gap) gap = 3 * period - next_period;
+    if (4 * period - 2 * next_period > gap) gap = 4 * period - 2 * next_period;
+    return gap + 16;
   endfunction
 
   // Node code access

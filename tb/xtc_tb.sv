@@ -104,7 +104,7 @@ module xtc_tb;
     .tdo(tdo)
   );
 
-  xtc_tb_out_monitor #(.LANES(LANES)) u_output (
+  xtc_tb_out_monitor u_output (
     .clk(clk),
     .cycle(cycle),
     .armed(output_armed),
@@ -284,13 +284,16 @@ module xtc_tb;
       fail($sformatf("bench: frame %s moved off its spacing of %0d cycles", frame.name, frame.gap));
     if (first < cycle + 1) fail($sformatf("bench: frame %s queued too late", frame.name));
     if (beats.size() > 0 && beats[$].at >= first) fail($sformatf("bench: frame %s overlaps the previous", frame.name));
-    placed = frame.place(first, LANES);
+    placed = frame.place(first);
 
     // A frame that the input drops gives no output and takes no settings
     frame.dropped = !input_takes_frame(frame, placed);
     if (frame.dropped != frame.expect_dropped)
       fail($sformatf("bench: frame %s would be %s by the input", frame.name, frame.dropped ? "dropped" : "taken"));
     if (!frame.dropped) take_settings(frame, first);
+    if (!frame.dropped && frame.exact && frames.size() > 0 && !frames[$].dropped && first == last_sol + last_period &&
+        !follow_legal(RULES, frames[$].settings, frame.settings, frame.line_period))
+      fail($sformatf("bench: frame %s follows back to back against the kernel fetch's rule", frame.name));
     beats = {beats, placed};
     outcome = frame.dropped ? "dropped by the closed input" : settings_text(frame.settings);
     note($sformatf("frame %s: %0d lines of %0d pixels, first SOL at cycle %0d, line period %0d, %s", frame.name,
@@ -481,7 +484,11 @@ module xtc_tb;
       if (latency < 0 && frames[f].exact && !frames[f].dropped && frames[f].cut_cycle < 0 && u_output.lines.size() > 0) begin
         latency = int'(u_output.lines[0].sol_cycle - frames[f].sol_cycle[0] - 3 * frames[f].line_period);
         note($sformatf("latency 3L + %0d cycles, from frame %s", latency, frames[f].name));
-        if (latency < 1 || latency > 34) fail($sformatf("latency beyond three line times is %0d, limit 34", latency));
+        if (latency < 1 || latency > LATENCY_LIMIT)
+          fail($sformatf("latency beyond three line times is %0d, limit %0d", latency, LATENCY_LIMIT));
+        if (latency != RULES.latency)
+          fail($sformatf("latency beyond three line times is %0d, the specification gives %0d with LANES = %0d",
+                         latency, RULES.latency, LANES));
       end
     end
     if (latency < 0) begin
@@ -491,17 +498,18 @@ module xtc_tb;
 
     foreach (frames[f]) begin
       xtc_tb_frame frame = frames[f];
-      int count = frame.width / LANES;
+      int span = line_span(line_beats(frame.width));
       int height = frame.height;
       xtc_frame_t expected;
       xtc_frame_t estimate;
       if (frame.dropped) continue;
       if (frame.cut_cycle >= 0) begin
+        longint loose = frame.cut_cycle + beat_slots(64);
+        if (frame.loose_until > loose) loose = frame.loose_until;
         height = 0;
         for (int r = 0; r < frame.height; r++)
-          if (frame.sol_cycle[r] + count - 1 < frame.cut_cycle) height = r + 1;
-        add_window(frame.cut_cycle - count - 2, frame.loose_until > frame.cut_cycle + 64 ? frame.loose_until : frame.cut_cycle + 64,
-                   frame.height);
+          if (frame.sol_cycle[r] + span - 1 < frame.cut_cycle) height = r + 1;
+        add_window(frame.cut_cycle - beat_slots(line_beats(frame.width) + 2), loose, frame.height);
       end
       if (!frame.exact) begin
         add_window(frame.sol_cycle[0], frame.sol_cycle[frame.height - 1] + 5 * frame.line_period + 80, frame.height);
@@ -521,7 +529,7 @@ module xtc_tb;
         longint due = frame.sol_cycle[r] + 3 * frame.line_period + latency;
         xtc_tb_line line;
         int mismatches = 0;
-        if (frame.cut_cycle >= 0 && due + count - 1 >= frame.cut_cycle) continue;
+        if (frame.cut_cycle >= 0 && due + span - 1 >= frame.cut_cycle) continue;
         if (!by_cycle.exists(due)) begin
           longint nearest = -1;
           foreach (by_cycle[at]) if (!by_cycle[at].claimed && (nearest < 0 || (at > due ? at - due : due - at) < (nearest > due ? nearest - due : due - nearest))) nearest = at;
@@ -627,17 +635,19 @@ module xtc_tb;
     return make_frame(name, width, height, line_period, gap, natural_image(width, height, seed));
   endfunction
 
-  // Both lanes without blanking on a natural scene
+  // Full rate without blanking on a natural scene
   task automatic test_sustained();
     xtc_settings_t settings = make_settings(1024, 6, 4, 80, 64, 48);
     int height = 20;
+    int period = period_min(1024);
     longint span;
     u_output.clear_count();
-    for (int n = 0; n < 4; n++) send_frame(natural_frame($sformatf("sustained %0d", n), 1024, height, 512, 512, n + 1));
+    for (int n = 0; n < 4; n++)
+      send_frame(natural_frame($sformatf("sustained %0d", n), 1024, height, period, period, n + 1));
     wait_drain();
-    span = u_output.last_beat - u_output.first_beat + 1;
+    span = u_output.last_beat - u_output.first_beat + BEAT_CYCLES;
     note($sformatf("%0d beats in %0d cycles", u_output.beat_count, span));
-    $display("FIGURE pixels_per_cycle %0.4f", real'(u_output.beat_count * LANES) / real'(span));
+    $display("FIGURE pixels_per_cycle %0.4f", u_output.pixels_per_cycle());
     expect_no_errors("sustained stream");
   endtask
 
@@ -645,9 +655,11 @@ module xtc_tb;
   task automatic test_power_virus();
     xtc_settings_t settings = make_settings(256, 4, 4, 170, 85, 127);
     int height = 4;
+    int period = period_min(256);
     realtime from_ns;
     for (int n = 0; n < 24; n++) begin
-      xtc_tb_frame frame = make_frame($sformatf("noise %0d", n), 256, height, 128, 128, noise_image(256, height, n));
+      xtc_tb_frame frame;
+      frame = make_frame($sformatf("noise %0d", n), 256, height, period, period, noise_image(256, height, n));
       queue_frame(frame);
       if (n == 0) from_ns = cycle_time(frame.sol_cycle[0]);
       wait_cycle(frame.end_cycle - 8);
@@ -666,6 +678,11 @@ module xtc_tb;
     xtc_frame_t dark;
     xtc_settings_t gain_steps [5];
     int wide_gains [4][3] = '{'{0, 0, 0}, '{64, 64, 64}, '{0, 64, 0}, '{64, 0, 64}};
+    int blanked = beat_slots(160);
+    int line = period_min(256);
+    int shared = period_min(512);
+    int narrow = period_min(64);
+    int wide = period_min(1024);
 
     gain_steps[0] = make_settings(256, 4, 4, 96, 0, 40);
     gain_steps[1] = make_settings(256, 4, 4, 0, 72, 0);
@@ -675,32 +692,32 @@ module xtc_tb;
 
     // Blanked frames, the second at the shortest legal spacing
     note("blanked frames with virtual lines");
-    send_frame(natural_frame("blanked 0", 256, 6, 160, 0, 11));
-    send_frame(natural_frame("blanked 1", 256, 6, 160, frame_gap_min(160, 160), 12));
-    send_frame(natural_frame("blanked 2", 256, 7, 160, 3 * 160 + 50, 13));
+    send_frame(natural_frame("blanked 0", 256, 6, blanked, 0, 11));
+    send_frame(natural_frame("blanked 1", 256, 6, blanked, frame_gap_min(blanked, blanked), 12));
+    send_frame(natural_frame("blanked 2", 256, 7, blanked, 3 * blanked + beat_slots(50), 13));
 
     // Gain 0 in the middle stage keeps values and latency
     note("gains 64, 0, 64");
     commit(make_settings(256, 4, 4, 64, 0, 64));
-    send_frame(natural_frame("gain 0", 256, 8, 128, 0, 14));
+    send_frame(natural_frame("gain 0", 256, 8, line, 0, 14));
 
     // Back-to-back frames whose settings differ in every field
     note("settings change between back-to-back frames");
     commit(make_settings(256, 4, 4, 64, 80, 40));
-    frame = natural_frame("settings A", 256, 8, 256, 0, 15);
+    frame = natural_frame("settings A", 256, 8, shared, 0, 15);
     queue_frame(frame);
     commit(make_settings(512, 5, 5, 96, 48, 72));
-    frame = natural_frame("settings B", 512, 8, 256, 256, 16);
+    frame = natural_frame("settings B", 512, 8, shared, shared, 16);
     queue_frame(frame);
     commit(make_settings(384, 6, 6, 40, 100, 64));
-    frame = natural_frame("settings C", 384, 8, 256, 256, 17);
+    frame = natural_frame("settings C", 384, 8, shared, shared, 17);
     send_frame(frame);
 
     // Gains to 0 and back in every stage, back to back at zero blanking
     note("gain 0 entered and left between back-to-back frames");
     foreach (gain_steps[n]) begin
       commit(gain_steps[n]);
-      frame = natural_frame($sformatf("gain step %0d", n), 256, 6, 128, n == 0 ? 0 : 128, 24 + n);
+      frame = natural_frame($sformatf("gain step %0d", n), 256, 6, line, n == 0 ? 0 : line, 24 + n);
       if (n < $size(gain_steps) - 1) queue_frame(frame);
       else send_frame(frame);
     end
@@ -708,17 +725,17 @@ module xtc_tb;
     // Narrowest and widest stripes
     note("stripe edges");
     commit(make_settings(64, 5, 4, 72, 64, 56));
-    queue_frame(natural_frame("width 64 a", 64, 8, 32, 0, 18));
-    send_frame(natural_frame("width 64 b", 64, 8, 32, 32, 19));
+    queue_frame(natural_frame("width 64 a", 64, 8, narrow, 0, 18));
+    send_frame(natural_frame("width 64 b", 64, 8, narrow, narrow, 19));
     commit(make_settings(1024, 6, 5, 64, 64, 64));
-    queue_frame(natural_frame("width 1024", 1024, 6, 512, 0, 20));
+    queue_frame(natural_frame("width 1024", 1024, 6, wide, 0, 20));
 
     // Gains through 0 and back at the widest stripe with no blanking, each stage's last line of one frame coming out
     // during the first line of the next
     note("gain changes at W = 1024 with no blanking");
     foreach (wide_gains[n]) begin
       commit(make_settings(1024, 6, 5, wide_gains[n][0], wide_gains[n][1], wide_gains[n][2]));
-      frame = natural_frame($sformatf("wide gains %0d", n), 1024, 4, 512, 512, 120 + n);
+      frame = natural_frame($sformatf("wide gains %0d", n), 1024, 4, wide, wide, 120 + n);
       if (n < $size(wide_gains) - 1) queue_frame(frame);
       else send_frame(frame);
     end
@@ -728,13 +745,13 @@ module xtc_tb;
     commit(make_settings(256, 5, 4, 64, 64, 64));
     wait_drain();
     load_grid(extreme_grid(), 2);
-    send_frame(natural_frame("extreme grid", 256, 6, 128, 0, 21));
+    send_frame(natural_frame("extreme grid", 256, 6, line, 0, 21));
     wait_drain();
     load_grid(constant_grid(127), 2);
-    send_frame(natural_frame("all codes 127", 256, 6, 128, 0, 22));
+    send_frame(natural_frame("all codes 127", 256, 6, line, 0, 22));
     wait_drain();
     load_grid(constant_grid(0), 2);
-    send_frame(natural_frame("all codes 0", 256, 6, 128, 0, 23));
+    send_frame(natural_frame("all codes 0", 256, 6, line, 0, 23));
 
     // Point light at full scale on a dark field
     note("point light");
@@ -743,7 +760,7 @@ module xtc_tb;
     load_grid(grid, 2);
     dark = flat_image(256, 8, 0);
     dark[3 * 256 + 100] = 4095;
-    frame = make_frame("point light", 256, 8, 128, 0, dark);
+    frame = make_frame("point light", 256, 8, line, 0, dark);
     frame.point_check = 1;
     frame.point_row = 3;
     frame.point_column = 100;
@@ -773,6 +790,8 @@ module xtc_tb;
     xtc_settings_t cases [3];
     int heights [3] = '{6, 6, 18};
     xtc_settings_t short_cases [8];
+    xtc_settings_t leading;
+    xtc_settings_t trailing;
     xtc_tb_grid grid = plausible_grid(4);
     xtc_grid_t spare = constant_words(99);
     xtc_tb_frame frame;
@@ -791,20 +810,22 @@ module xtc_tb;
       int width = cases[n].width;
       if (n > 0) commit(cases[n]);
       note($sformatf("fetch case %s", settings_text(cases[n])));
-      queue_frame(natural_frame($sformatf("fetch W=%0d a", width), width, heights[n], width / LANES, 0, 30 + n));
-      frame = natural_frame($sformatf("fetch W=%0d b", width), width, heights[n], width / LANES, width / LANES, 40 + n);
+      queue_frame(natural_frame($sformatf("fetch W=%0d a", width), width, heights[n], period_min(width), 0, 30 + n));
+      frame = natural_frame($sformatf("fetch W=%0d b", width), width, heights[n], period_min(width), period_min(width),
+                            40 + n);
       queue_frame(frame);
       grid_traffic(frame.sol_cycle[heights[n] - 1] + 4 * frame.line_period);
       wait_drain();
       expect_no_errors($sformatf("fetch at W=%0d", width));
     end
 
-    // Lines that end on a short node interval, within a frame and into the next. An sx of 4 follows only a frame
-    // with 16 cycles of blanking, and every frame after the first of a group follows back to back.
+    // Lines that end on a short node interval, within a frame and into the next. An sx of 4 follows a short interval
+    // only with the blanking that the kernel fetch needs, and every frame after the first of a group follows back to
+    // back.
     note("widths off the node interval");
     foreach (short_cases[n]) begin
       int width = short_cases[n].width;
-      int period = n < 5 ? 178 : 130;
+      int period = n < 5 ? period_min(356) : period_min(260);
       bit follows = n != 0 && n != 5;
       commit(short_cases[n]);
       frame = natural_frame($sformatf("short interval %0d", n), width, 6, period, follows ? period : 0, 100 + n);
@@ -818,7 +839,7 @@ module xtc_tb;
     note("line ending two beats past a node");
     commit(make_settings(900, 6, 4, 84, 64, 100));
     for (int n = 0; n < 3; n++) begin
-      frame = natural_frame($sformatf("W=900 %0d", n), 900, 4, 450, n == 0 ? 0 : 450, 130 + n);
+      frame = natural_frame($sformatf("W=900 %0d", n), 900, 4, period_min(900), n == 0 ? 0 : period_min(900), 130 + n);
       if (n < 2) queue_frame(frame);
       else send_frame(frame);
     end
@@ -826,24 +847,29 @@ module xtc_tb;
     expect_no_errors("line ending two beats past a node");
 
     // An sx of 4 back to back after lines that end on a short interval with no blanking breaks the stream rule
+    // where the build has one, and must come out exact where it has none
     note("sx = 4 back to back after a short interval without blanking");
-    commit(make_settings(324, 5, 4, 72, 64, 56));
-    queue_frame(natural_frame("W=324 before sx=4", 324, 6, 162, 0, 140));
-    commit(make_settings(320, 4, 4, 72, 64, 56));
-    frame = natural_frame("W=320 sx=4 back to back", 320, 6, 162, 162, 141);
-    frame.exact = 0;
+    leading = make_settings(324, 5, 4, 72, 64, 56);
+    trailing = make_settings(320, 4, 4, 72, 64, 56);
+    commit(leading);
+    queue_frame(natural_frame("W=324 before sx=4", 324, 6, period_min(324), 0, 140));
+    commit(trailing);
+    frame = natural_frame("W=320 sx=4 back to back", 320, 6, period_min(324), period_min(324), 141);
+    frame.exact = follow_legal(RULES, leading, trailing, period_min(324));
     send_frame(frame);
     wait_drain();
-    expect_status(FETCH_ERROR, 1, "sx = 4 back to back after a short interval");
-    clear_errors();
-    expect_no_errors("after the broken fetch rule");
+    if (!frame.exact) begin
+      expect_status(FETCH_ERROR, 1, "sx = 4 back to back after a short interval");
+      clear_errors();
+    end
+    expect_no_errors("after sx = 4 back to back after a short interval");
 
     // Lines past the last node row, with the spare row beyond it filled
     note("lines past the last node row");
     load_grid(grid, GRID_ROWS - 1);
     for (int j = 0; j < GRID_COLUMNS; j++) write_grid_word(GRID_ROWS * GRID_COLUMNS + j, spare[j]);
     commit(make_settings(64, 5, 4, 80, 96, 72));
-    send_frame(make_frame("tall W=64", 64, 200, 32, 0, noise_image(64, 200, 110)));
+    send_frame(make_frame("tall W=64", 64, 200, period_min(64), 0, noise_image(64, 200, 110)));
     wait_drain();
     expect_no_errors("lines past the last node row");
   endtask
@@ -883,13 +909,14 @@ module xtc_tb;
     bit [31:0] captured;
     int ticket;
     int check_words [3] = '{0, 17, 47};
+    int line = period_min(256);
 
-    send_frame(natural_frame("before core reset", 256, 8, 128, 0, 50));
+    send_frame(natural_frame("before core reset", 256, 8, line, 0, 50));
 
     // Core reset with a frame streaming, a commit pending and a grid write in flight. The sensor goes on with the
     // frame, whose remaining lines are dropped up to its EOF, and the next frame follows with no blanking.
     note("rst_n in mid-traffic");
-    frame = natural_frame("cut by core reset", 256, 16, 128, 128, 51);
+    frame = natural_frame("cut by core reset", 256, 16, line, line, 51);
     queue_frame(frame);
     wait_cycle(frame.sol_cycle[2]);
     commit(second);
@@ -897,7 +924,7 @@ module xtc_tb;
     repeat (12) @(negedge ring_clk);
     start_grid_write(200, spare);
     core_reset(asserted, first_cycle);
-    following = natural_frame("after the cut frame", 256, 8, 128, 128, 52);
+    following = natural_frame("after the cut frame", 256, 8, line, line, 52);
     queue_frame(following);
 
     // Check the commit pending over the dropped lines
@@ -921,7 +948,7 @@ module xtc_tb;
 
     // Ring reset with packets in flight and a commit pending
     note("ring_rst_n in mid-traffic");
-    frame = natural_frame("during ring reset", 256, 10, 128, 0, 53);
+    frame = natural_frame("during ring reset", 256, 10, line, 0, 53);
     queue_frame(frame);
     wait_cycle(frame.sol_cycle[1]);
     commit(withdrawn);
@@ -942,17 +969,17 @@ module xtc_tb;
     u_ring.expect_read(REG_GAIN, GAIN_RESET, '1, "GAIN after the ring reset");
     wait_status(COMMIT_PENDING, 0, "commit handshake after the ring reset");
     expect_status(GRID_VALID, 1, "grid after the ring reset");
-    send_frame(natural_frame("after ring reset", 256, 8, 128, 0, 54));
+    send_frame(natural_frame("after ring reset", 256, 8, line, 0, 54));
     wait_drain();
 
     // A frame whose SOL comes in the first cycle after the reset is dropped whole and leaves the commit pending
     note("SOL in the first cycle after rst_n");
     commit(third);
     core_reset(asserted, first_cycle);
-    frame = natural_frame("SOL right after core reset", 256, 8, 128, 0, 56);
+    frame = natural_frame("SOL right after core reset", 256, 8, line, 0, 56);
     frame.expect_dropped = 1;
     queue_frame(frame, first_cycle);
-    following = natural_frame("after the dropped frame", 256, 8, 128, 128, 57);
+    following = natural_frame("after the dropped frame", 256, 8, line, line, 57);
     queue_frame(following);
     wait_cycle(frame.sol_cycle[3]);
     expect_status(COMMIT_PENDING, 1, "commit over a dropped frame");
@@ -968,15 +995,15 @@ module xtc_tb;
       xtc_tb_frame partial;
       idle = INPUT_IDLE_OPEN - 1 + n;
       core_reset(asserted, first_cycle);
-      partial = natural_frame($sformatf("no EOF before %0d idle cycles", idle), 256, 3, 128, 0, 58 + 2 * n);
+      partial = natural_frame($sformatf("no EOF before %0d idle cycles", idle), 256, 3, line, 0, 58 + 2 * n);
       partial.drop_eof = 1;
       partial.expect_dropped = 1;
       queue_frame(partial, first_cycle + 100);
-      frame = natural_frame($sformatf("SOL after %0d idle cycles", idle), 256, 6, 128, 0, 59 + 2 * n);
+      frame = natural_frame($sformatf("SOL after %0d idle cycles", idle), 256, 6, line, 0, 59 + 2 * n);
       frame.expect_dropped = idle < INPUT_IDLE_OPEN;
       queue_frame(frame, partial.end_cycle + idle + 1);
       if (frame.expect_dropped)
-        send_frame(natural_frame($sformatf("after the SOL at %0d idle cycles", idle), 256, 6, 128, 128, 62));
+        send_frame(natural_frame($sformatf("after the SOL at %0d idle cycles", idle), 256, 6, line, line, 62));
       wait_drain();
     end
     expect_no_errors("after the idle boundary");
@@ -1036,7 +1063,7 @@ module xtc_tb;
                        grid.word[check_words[n]]));
     end
     wait_cycle(first_cycle + INPUT_IDLE_OPEN);
-    send_frame(natural_frame("after core reset with trst_n low", 256, 8, 128, 0, 63));
+    send_frame(natural_frame("after core reset with trst_n low", 256, 8, line, 0, 63));
     wait_drain();
 
     // Run tck for four cycles with trst_n low, then release it
@@ -1066,6 +1093,7 @@ module xtc_tb;
     int ticket;
     int addresses [4] = '{0, 191, 192, 255};
     int other = node_id == 3 ? 9 : 3;
+    int line = period_min(256);
 
     // Identity and reset values
     note("register reset values");
@@ -1172,10 +1200,10 @@ module xtc_tb;
     u_ring.expect_read(REG_STATUS, 32'h3, 32'h3, "STATUS after a second commit");
     u_ring.write(REG_STRIPE, stripe_word(legal));
     u_ring.write(REG_GAIN, gain_word(make_settings(256, 4, 4, 1, 2, 3)));
-    send_frame(natural_frame("pending commit", 512, 8, 256, 0, 60));
+    send_frame(natural_frame("pending commit", 512, 8, period_min(512), 0, 60));
     wait_status(COMMIT_PENDING, 0, "commit taken at the frame start");
     commit(legal);
-    send_frame(natural_frame("second set", 256, 8, 128, 0, 61));
+    send_frame(natural_frame("second set", 256, 8, line, 0, 61));
     wait_status(COMMIT_PENDING, 0, "commit taken");
     expect_status(COMMIT_REFUSED, 0, "commit_refused cleared by a taken commit");
     wait_drain();
@@ -1183,7 +1211,7 @@ module xtc_tb;
     // A stream error, then the error clear
     note("error clear");
     begin
-      xtc_tb_frame frame = natural_frame("one line", 256, 1, 128, 0, 62);
+      xtc_tb_frame frame = natural_frame("one line", 256, 1, line, 0, 62);
       frame.exact = 0;
       send_frame(frame);
     end
@@ -1194,7 +1222,7 @@ module xtc_tb;
     wait_status(CLEAR_BUSY, 0, "error clear");
     expect_status(STREAM_ERROR, 0, "stream_error after the clear");
     u_ring.expect_read(REG_ERROR_CLEAR, 32'h0, '1, "ERROR_CLEAR reads 0");
-    send_frame(natural_frame("after error clear", 256, 8, 128, 0, 63));
+    send_frame(natural_frame("after error clear", 256, 8, line, 0, 63));
     wait_drain();
     expect_no_errors("ring");
     if (u_ring.flits_checked < 500) fail($sformatf("only %0d ring flits checked", u_ring.flits_checked));
@@ -1260,8 +1288,9 @@ module xtc_tb;
     logic [255:0] readback;
     int ticket;
     int polls;
+    int line = period_min(256);
 
-    send_frame(natural_frame("before BIST", 256, 8, 128, 0, 70));
+    send_frame(natural_frame("before BIST", 256, 8, line, 0, 70));
 
     // IDCODE is selected after reset, BYPASS is one bit
     note("IDCODE and BYPASS");
@@ -1294,20 +1323,20 @@ module xtc_tb;
     // streams, and the frame after its EOF is taken.
     note("frames after the run");
     commit(resumed);
-    frame = natural_frame("soon after BIST", 256, 140, 128, 0, 75);
+    frame = natural_frame("soon after BIST", 256, 140, line, 0, 75);
     frame.expect_dropped = 1;
     queue_frame(frame, cycle + 8);
     wait_cycle(frame.sol_cycle[3]);
     expect_status(COMMIT_PENDING, 1, "commit over a frame dropped after BIST");
     load_grid(grid, 2);
-    following = natural_frame("after idle BIST", 256, 8, 128, 128, 71);
+    following = natural_frame("after idle BIST", 256, 8, line, line, 71);
     send_frame(following);
     wait_status(COMMIT_PENDING, 0, "commit taken by the frame after the dropped one");
     wait_drain();
 
     // BIST started during a frame, with register and grid traffic
     note("BIST against pixel and ring traffic");
-    frame = natural_frame("cut by BIST", 256, 10, 128, 0, 72);
+    frame = natural_frame("cut by BIST", 256, 10, line, 0, 72);
     queue_frame(frame);
     wait_cycle(frame.sol_cycle[4] + 20);
     u_tap.scan_ir(IR_MBIST, instruction);
@@ -1356,7 +1385,7 @@ module xtc_tb;
     if (value[BIST_ACTIVE]) fail("bist_active after the run ended");
     output_quiet = 0;
     load_grid(grid, 2);
-    send_frame(natural_frame("after BIST under traffic", 256, 8, 128, 0, 73));
+    send_frame(natural_frame("after BIST under traffic", 256, 8, line, 0, 73));
     wait_drain();
 
     // Reset the ring while a grid write waits for BIST. The core's busy level must hold grid_busy high, so a new
@@ -1424,7 +1453,7 @@ module xtc_tb;
     grid_model.known[HELD_WORD] = 1;
     output_quiet = 0;
     load_grid(grid, 2);
-    send_frame(natural_frame("after the held grid write", 256, 8, 128, 0, 74));
+    send_frame(natural_frame("after the held grid write", 256, 8, line, 0, 74));
     wait_drain();
     expect_no_errors("bist");
   endtask
@@ -1440,111 +1469,157 @@ module xtc_tb;
     xtc_settings_t narrow_settings = make_settings(800, 6, 4, 80, 56, 72);
     int narrow_gaps [3];
     xtc_settings_t tiny_settings = make_settings(64, 5, 4, 72, 64, 56);
-    int recovery_gaps [3] = '{frame_gap_min(32, 32), 700, 1680};
+    int blanked = beat_slots(160);
+    int line = period_min(256);
+    int long_line = beat_slots(256);
+    int wide = period_min(1024);
+    int narrow = period_min(800);
+    int tiny = period_min(64);
+    int recovery_gaps [3];
 
-    send_frame(natural_frame("good", 256, 6, 160, 0, 80));
+    recovery_gaps[0] = frame_gap_min(tiny, tiny);
+    recovery_gaps[1] = beat_slots(700);
+    recovery_gaps[2] = beat_slots(1680);
+    send_frame(natural_frame("good", 256, 6, blanked, 0, 80));
 
     note("short line");
-    frame = natural_frame("short line", 256, 6, 160, 0, 81);
-    frame.beats[2] = 256 / LANES - 2;
+    frame = natural_frame("short line", 256, 6, blanked, 0, 81);
+    frame.beats[2] = line_beats(256) - 2;
     frame.exact = 0;
     send_frame(frame);
     wait_drain();
     expect_status(STREAM_ERROR, 1, "short line");
     clear_errors();
     expect_status(STREAM_ERROR, 0, "clear after a short line");
-    send_frame(natural_frame("after short line", 256, 6, 160, 0, 82));
+    send_frame(natural_frame("after short line", 256, 6, blanked, 0, 82));
 
     note("long line");
-    frame = natural_frame("long line", 256, 6, 160, 6 * 160, 83);
-    frame.beats[3] = 256 / LANES + 2;
+    frame = natural_frame("long line", 256, 6, blanked, 6 * blanked, 83);
+    frame.beats[3] = line_beats(256) + 2;
     frame.exact = 0;
     send_frame(frame);
     wait_drain();
     expect_status(STREAM_ERROR, 1, "long line");
     clear_errors();
-    send_frame(natural_frame("after long line", 256, 6, 160, 0, 84));
+    send_frame(natural_frame("after long line", 256, 6, blanked, 0, 84));
 
     note("SOL off the line period");
-    frame = natural_frame("SOL off L", 256, 6, 160, 6 * 160, 85);
+    frame = natural_frame("SOL off L", 256, 6, blanked, 6 * blanked, 85);
     for (int r = 3; r < 6; r++) frame.sol_shift[r] = 1;
     frame.exact = 0;
     send_frame(frame);
     wait_drain();
     expect_status(STREAM_ERROR, 1, "SOL off L");
     clear_errors();
-    send_frame(natural_frame("after SOL off L", 256, 6, 160, 0, 86));
+    send_frame(natural_frame("after SOL off L", 256, 6, blanked, 0, 86));
 
     note("SOL early within a frame");
-    frame = natural_frame("SOL early", 256, 6, 160, 6 * 160, 99);
-    for (int r = 3; r < 6; r++) frame.sol_shift[r] = -20;
+    frame = natural_frame("SOL early", 256, 6, blanked, 6 * blanked, 99);
+    for (int r = 3; r < 6; r++) frame.sol_shift[r] = -beat_slots(20);
     frame.exact = 0;
     send_frame(frame);
-    send_frame(natural_frame("after early SOL", 256, 6, 160, frame_gap_min(160, 160), 100));
+    send_frame(natural_frame("after early SOL", 256, 6, blanked, frame_gap_min(blanked, blanked), 100));
     wait_drain();
     expect_status(STREAM_ERROR, 1, "SOL early");
     clear_errors();
-    send_frame(natural_frame("second after early SOL", 256, 6, 160, 0, 101));
+    send_frame(natural_frame("second after early SOL", 256, 6, blanked, 0, 101));
+
+    // A beat off its slot, where beats come every second cycle
+    if (BEAT_CYCLES > 1) begin
+      int slips [2] = '{-1, 1};
+      foreach (slips[n]) begin
+        note($sformatf("beats of a line from the middle on moved by %0d cycle", slips[n]));
+        frame = natural_frame($sformatf("beat slip %0d", slips[n]), 256, 6, blanked, 6 * blanked, 102 + n);
+        frame.slip_line = 2;
+        frame.slip_beat = 40;
+        frame.slip_cycles = slips[n];
+        frame.exact = 0;
+        send_frame(frame);
+        wait_drain();
+        expect_status(STREAM_ERROR, 1, $sformatf("beat slip of %0d cycle", slips[n]));
+        clear_errors();
+        send_frame(natural_frame($sformatf("after beat slip %0d", slips[n]), 256, 6, blanked, 0, 104 + n));
+      end
+    end
 
     note("frame of one line");
-    frame = natural_frame("one line", 256, 1, 160, 6 * 160, 87);
+    frame = natural_frame("one line", 256, 1, blanked, 6 * blanked, 87);
     frame.exact = 0;
     send_frame(frame);
     wait_drain();
     expect_status(STREAM_ERROR, 1, "frame of one line");
     clear_errors();
-    send_frame(natural_frame("after one line", 256, 6, 160, 0, 88));
+    send_frame(natural_frame("after one line", 256, 6, blanked, 0, 88));
     wait_drain();
     expect_no_errors("recovery frames");
 
+    // Drop the last beat of every line but the last at two lanes, where L one cycle short is one beat short. Each
+    // early SOL then starts a frame of one line in error, and the whole last line ends the run with a valid EOF.
+    note("line period one cycle short of the line");
+    frame = natural_frame("L one short", 256, 6, period_min(256) - 1, 0, 106);
+    if (BEAT_CYCLES == 1)
+      for (int r = 0; r < 5; r++) frame.beats[r] = line_beats(256) - 1;
+    frame.exact = 0;
+    send_frame(frame);
+    wait_drain();
+    expect_status(STREAM_ERROR, 1, "line period one cycle short of the line");
+    clear_errors();
+    send_frame(natural_frame("after L one short", 256, 6, blanked, 0, 107));
+    wait_drain();
+    expect_no_errors("after L one short");
+
     // Line period change at the shortest legal spacing, both ways
     note("line period change at the shortest spacing");
-    send_frame(natural_frame("L 256", 256, 6, 256, 0, 89));
-    send_frame(natural_frame("L 128 after 256", 256, 6, 128, frame_gap_min(256, 128), 90));
-    send_frame(natural_frame("L 256 after 128", 256, 6, 256, frame_gap_min(128, 256), 91));
+    send_frame(natural_frame($sformatf("L %0d", long_line), 256, 6, long_line, 0, 89));
+    send_frame(natural_frame($sformatf("L %0d after %0d", line, long_line), 256, 6, line,
+                             frame_gap_min(long_line, line), 90));
+    send_frame(natural_frame($sformatf("L %0d after %0d", long_line, line), 256, 6, long_line,
+                             frame_gap_min(line, long_line), 91));
     wait_drain();
     expect_no_errors("line period change");
 
     // One cycle short of the spacing
     note("line period change one cycle early");
-    frame = natural_frame("L 256 before early frame", 256, 6, 256, 0, 92);
+    frame = natural_frame($sformatf("L %0d before early frame", long_line), 256, 6, long_line, 0, 92);
     send_frame(frame);
     begin
-      xtc_tb_frame early = natural_frame("early frame", 256, 6, 128, frame_gap_min(256, 128) - 1, 93);
+      xtc_tb_frame early = natural_frame("early frame", 256, 6, line, frame_gap_min(long_line, line) - 1, 93);
       early.exact = 0;
       send_frame(early);
       frame.cut_cycle = early.sol_cycle[0];
-      frame.loose_until = early.sol_cycle[5] + 5 * 256;
+      frame.loose_until = early.sol_cycle[5] + 5 * long_line;
     end
     wait_drain();
     expect_status(STREAM_ERROR, 1, "spacing one cycle short");
     clear_errors();
-    send_frame(natural_frame("after early frame", 256, 6, 160, 0, 94));
+    send_frame(natural_frame("after early frame", 256, 6, blanked, 0, 94));
     wait_drain();
     expect_no_errors("after the early frame");
 
     // Shorter line period after W = 1024: at the shortest spacing, one cycle more, and one cycle short
     note("W = 1024 then W = 800 at the shortest spacing");
-    narrow_gaps[0] = frame_gap_min(512, 400);
+    narrow_gaps[0] = frame_gap_min(wide, narrow);
     narrow_gaps[1] = narrow_gaps[0] + 1;
     narrow_gaps[2] = narrow_gaps[0] - 1;
     foreach (narrow_gaps[n]) begin
-      xtc_tb_frame wide;
-      xtc_tb_frame narrow;
+      xtc_tb_frame wide_frame;
+      xtc_tb_frame narrow_frame;
       commit(wide_settings);
-      wide = natural_frame($sformatf("W=1024 %0d", n), 1024, 4, 512, n == 0 ? 0 : frame_gap_min(400, 512), 140 + n);
-      queue_frame(wide);
+      wide_frame = natural_frame($sformatf("W=1024 %0d", n), 1024, 4, wide, n == 0 ? 0 : frame_gap_min(narrow, wide),
+                                 140 + n);
+      queue_frame(wide_frame);
       if (n == $size(narrow_gaps) - 1) begin
-        wait_cycle(wide.sol_cycle[1]);
+        wait_cycle(wide_frame.sol_cycle[1]);
         expect_no_errors("W = 800 at G_min and G_min + 1");
       end
       commit(narrow_settings);
-      narrow = natural_frame($sformatf("W=800 at gap %0d", narrow_gaps[n]), 800, 4, 400, narrow_gaps[n], 150 + n);
-      narrow.exact = narrow_gaps[n] >= frame_gap_min(512, 400);
-      queue_frame(narrow);
-      if (!narrow.exact) begin
-        wide.cut_cycle = narrow.sol_cycle[0];
-        wide.loose_until = narrow.sol_cycle[3] + 5 * 400;
+      narrow_frame = natural_frame($sformatf("W=800 at gap %0d", narrow_gaps[n]), 800, 4, narrow, narrow_gaps[n],
+                                   150 + n);
+      narrow_frame.exact = narrow_gaps[n] >= frame_gap_min(wide, narrow);
+      queue_frame(narrow_frame);
+      if (!narrow_frame.exact) begin
+        wide_frame.cut_cycle = narrow_frame.sol_cycle[0];
+        wide_frame.loose_until = narrow_frame.sol_cycle[3] + 5 * narrow;
       end
     end
     wait_drain();
@@ -1555,23 +1630,24 @@ module xtc_tb;
     // out exact at the shortest spacing and later
     note("frame after an EOF that ends a frame in error");
     foreach (recovery_gaps[n]) begin
-      xtc_tb_frame wide;
+      xtc_tb_frame wide_frame;
       xtc_tb_frame broken;
       xtc_tb_frame following;
       commit(wide_settings);
-      wide = natural_frame($sformatf("W=1024 before error %0d", n), 1024, 4, 512, 0, 160 + n);
-      queue_frame(wide);
+      wide_frame = natural_frame($sformatf("W=1024 before error %0d", n), 1024, 4, wide, 0, 160 + n);
+      queue_frame(wide_frame);
       commit(tiny_settings);
-      broken = natural_frame($sformatf("W=64 600 cycles after W=1024 %0d", n), 64, 20, 32, 600, 170 + n);
+      broken = natural_frame($sformatf("W=64 %0d cycles after W=1024 %0d", beat_slots(600), n), 64, 20, tiny,
+                             beat_slots(600), 170 + n);
       broken.exact = 0;
       queue_frame(broken);
-      following = natural_frame($sformatf("W=64 at gap %0d after the error", recovery_gaps[n]), 64, 8, 32,
+      following = natural_frame($sformatf("W=64 at gap %0d after the error", recovery_gaps[n]), 64, 8, tiny,
                                 recovery_gaps[n], 180 + n);
       queue_frame(following);
-      wide.cut_cycle = broken.sol_cycle[0];
-      wide.loose_until = following.sol_cycle[0] + 4 * 512;
+      wide_frame.cut_cycle = broken.sol_cycle[0];
+      wide_frame.loose_until = following.sol_cycle[0] + 4 * wide;
       wait_drain();
-      expect_status(STREAM_ERROR, 1, "W = 64 600 cycles after W = 1024");
+      expect_status(STREAM_ERROR, 1, "W = 64 far too soon after W = 1024");
       clear_errors();
     end
     commit(settings);
@@ -1582,16 +1658,16 @@ module xtc_tb;
     lower = natural_image(256, 6, 96, 40);
     merged = new[256 * 12];
     foreach (merged[n]) merged[n] = n < 256 * 6 ? upper[n] : lower[n - 256 * 6];
-    send_frame(make_frame("two frames merged", 256, 12, 128, 0, merged));
+    send_frame(make_frame("two frames merged", 256, 12, line, 0, merged));
     wait_drain();
     expect_no_errors("lost EOF without blanking");
 
     // Lost EOF with blanking closes the frame and sets the error
     note("lost EOF, with blanking");
-    frame = natural_frame("lost EOF", 256, 6, 128, 0, 97);
+    frame = natural_frame("lost EOF", 256, 6, line, 0, 97);
     frame.drop_eof = 1;
     send_frame(frame);
-    send_frame(natural_frame("after lost EOF", 256, 6, 128, frame_gap_min(128, 128) + 100, 98));
+    send_frame(natural_frame("after lost EOF", 256, 6, line, frame_gap_min(line, line) + beat_slots(100), 98));
     wait_drain();
     expect_status(STREAM_ERROR, 1, "lost EOF with blanking");
     clear_errors();

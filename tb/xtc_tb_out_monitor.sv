@@ -1,10 +1,9 @@
 // Corrected stream monitor
 
 module xtc_tb_out_monitor
+  import xtc_model_pkg::*;
   import xtc_tb_pkg::*;
-#(
-  parameter int LANES = 2
-) (
+(
   input logic clk,
   input longint cycle,
   input logic armed,
@@ -34,6 +33,11 @@ module xtc_tb_out_monitor
     beat_count = 0;
   endfunction
 
+  // Pixels a cycle since the count was cleared, the last beat's slot included
+  function automatic real pixels_per_cycle();
+    return real'(beat_count * BEAT_SAMPLES) / real'(last_beat - first_beat + BEAT_CYCLES);
+  endfunction
+
   initial current = null;
 
   // Sample in the middle of the cycle, which is the value the next block takes at the rising edge
@@ -44,7 +48,6 @@ module xtc_tb_out_monitor
       else if (pix_out_valid) begin
         if ($isunknown({pix_out_sol, pix_out_eof, pix_out_data})) fail("unknown framing or data on a valid beat");
         if (first_beat < 0) first_beat = cycle;
-        last_beat = cycle;
         beat_count++;
         if (pix_out_sol) begin
           current = new();
@@ -52,17 +55,22 @@ module xtc_tb_out_monitor
           current.eof = 0;
           current.claimed = 0;
           lines.push_back(current);
+        end else if (current != null && cycle != last_beat + BEAT_CYCLES) begin
+          fail($sformatf("beat %0d cycles after the last of its line, expected %0d", cycle - last_beat, BEAT_CYCLES));
+          current = null;
         end else if (current == null) begin
           fail("valid beat outside a line (no SOL before it, or after EOF)");
         end
+        last_beat = cycle;
         if (current != null) begin
-          for (int lane = 0; lane < LANES; lane++) current.samples.push_back(int'(pix_out_data[12 * lane +: 12]));
+          for (int lane = 0; lane < BEAT_SAMPLES; lane++)
+            current.samples.push_back(int'(pix_out_data[12 * lane +: 12]));
           if (pix_out_eof) begin
             current.eof = 1;
             current = null;
           end
         end
-      end else begin
+      end else if (current != null && cycle - last_beat >= BEAT_CYCLES) begin
         current = null;
       end
     end else begin

@@ -4,8 +4,10 @@ package xtc_tb_pkg;
 
   import xtc_model_pkg::*;
 
-  // Lanes of this build, kept here because a netlist carries no package
-  localparam int LANES = 2;
+  // Lane count of the build, and the rules that follow from it
+  localparam int LANES = xtc_pkg::LANES;
+  localparam xtc_lane_rules_t RULES = lane_rules(LANES);
+  localparam int BEAT_CYCLES = RULES.beat_cycles;
 
   // Register indices
   localparam int REG_ID = 8'h00;
@@ -73,13 +75,22 @@ package xtc_tb_pkg;
                      settings.gain1, settings.gain2, settings.gain3);
   endfunction
 
-  // Smallest legal spacing between the last SOL of one frame and the first of the next
-  function automatic int frame_gap_min(int period, int next_period);
+  // Cycles of the given number of beat slots. Test timing is written in beat slots, so that every line keeps its
+  // blanking relative to its own beats at either lane count.
+  function automatic int beat_slots(int slots);
     /*verilator no_inline_task*/
-    int gap = 2 * period;
-    if (3 * period - next_period > gap) gap = 3 * period - next_period;
-    if (4 * period - 2 * next_period > gap) gap = 4 * period - 2 * next_period;
-    return gap + 16;
+    return slots * BEAT_CYCLES;
+  endfunction
+
+  // Cycles from the first beat of a line to its last, both included
+  function automatic int line_span(int beats);
+    /*verilator no_inline_task*/
+    return (beats - 1) * BEAT_CYCLES + 1;
+  endfunction
+
+  function automatic int period_min(int width);
+    /*verilator no_inline_task*/
+    return line_period_min(RULES, width);
   endfunction
 
   // Deterministic pseudo-random numbers
@@ -315,6 +326,12 @@ package xtc_tb_pkg;
     xtc_frame_t raw;
     int beats [];
     int sol_shift [];
+
+    // Beats of one line from slip_beat on, moved by slip_cycles
+    int slip_line;
+    int slip_beat;
+    int slip_cycles;
+
     bit drop_eof;
     bit exact;
     bit expect_dropped;
@@ -342,6 +359,9 @@ package xtc_tb_pkg;
       sol_cycle = new[height];
       foreach (beats[r]) beats[r] = -1;
       foreach (sol_shift[r]) sol_shift[r] = 0;
+      slip_line = -1;
+      slip_beat = 0;
+      slip_cycles = 0;
       drop_eof = 0;
       exact = 1;
       expect_dropped = 0;
@@ -353,27 +373,28 @@ package xtc_tb_pkg;
     endfunction
 
     // Place every line from the first SOL and return the beats to drive
-    function xtc_beats_t place(longint first, int lanes);
+    function xtc_beats_t place(longint first);
       xtc_beats_t result;
-      int count = width / lanes;
+      int count = line_beats(width);
       for (int r = 0; r < height; r++) begin
         int length = beats[r] >= 0 ? beats[r] : count;
         longint sol = first + longint'(r) * line_period + sol_shift[r];
         sol_cycle[r] = sol;
         for (int b = 0; b < length; b++) begin
           xtc_beat_t beat;
-          beat.at = sol + b;
+          beat.at = sol + longint'(b) * BEAT_CYCLES;
+          if (r == slip_line && b >= slip_beat) beat.at += slip_cycles;
           beat.first = r == 0 && b == 0;
           beat.sol = b == 0;
           beat.eof = r == height - 1 && b == length - 1 && !drop_eof;
           beat.data = '0;
-          for (int lane = 0; lane < lanes; lane++) begin
-            int column = lanes * b + lane;
+          for (int lane = 0; lane < BEAT_SAMPLES; lane++) begin
+            int column = BEAT_SAMPLES * b + lane;
             beat.data[12 * lane +: 12] = column < width ? 12'(raw[r * width + column]) : 12'(column * 37);
           end
           result.push_back(beat);
+          end_cycle = beat.at;
         end
-        end_cycle = sol + length - 1;
       end
       lines_sent = height;
       return result;
@@ -473,6 +494,13 @@ package xtc_tb_pkg;
     estimate = estimate_after(grid, settings, 2, raw, 1);
     if (estimate[0] != 150 || estimate[4] != 1950) begin
       $display("BENCH FAIL: model reflect in y gives %0d and %0d, expected 150 and 1950", estimate[0], estimate[4]);
+      errors++;
+    end
+
+    // Shortest frame spacing, W = 1024 before W = 800 at two lanes and before W = 64 at one lane
+    if (frame_gap_min(512, 400) != 1264 || frame_gap_min(1024, 64) != 3984) begin
+      $display("BENCH FAIL: model frame spacing gives %0d and %0d, expected 1264 and 3984", frame_gap_min(512, 400),
+               frame_gap_min(1024, 64));
       errors++;
     end
 
