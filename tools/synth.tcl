@@ -1,7 +1,7 @@
 # Synthesis of xtc_top
-# Arguments: file list, SDC, output folder, threads
+# Arguments: file list, SDC, output folder, threads, then the RTL defines of the build
 
-lassign $argv file_list sdc out_dir threads
+set defines [lassign $argv file_list sdc out_dir threads]
 source flow/kit.tcl
 puts "synth: reading libraries"
 set_thread_count $threads
@@ -20,7 +20,12 @@ foreach line [split [read $list] "\n"] {
 }
 close $list
 puts "synth: [llength $sources] source files"
-read_rtl -top xtc_top {*}$sources
+set define_options {}
+foreach name $defines {
+    puts "synth: define $name"
+    lappend define_options -define $name
+}
+read_rtl -top xtc_top {*}$define_options {*}$sources
 
 # Registers keep their names and polarity, so scan, equivalence and the RTL check can pair them
 set_register_policy keep

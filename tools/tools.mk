@@ -9,10 +9,10 @@ EQCHECK_VERSION := eqcheck 0.14.0
 # Threads of every job
 THREADS := 8
 
-# Synthesis: file list, SDC, output folder
+# Synthesis: file list, SDC, output folder, RTL defines
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS)
+synth_run = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(THREADS)$(foreach define,$(4), $(define))
 
 # Layout: one stage script, OpenROAD commands, with its log
 PNR := laypnr
@@ -24,13 +24,15 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 # Simulation
 SIM := poppy
 
-# Equivalence: the netlist of a stage against the RTL, in the real build folder, inputs one folder below
+# Equivalence: the netlist of a stage against the RTL, in the real build folder, inputs one folder below. The
+# reference takes the file list, its output, the Liberty files and the RTL defines.
 EQCHECK := eqcheck
 EQCHECK_WALL := 1800
 EQUIV_WALL := $(EQCHECK_WALL)
 EQUIV_FILES := tools/eqcheck/job.yaml.in tools/eqcheck/prepare.tcl
 EQUIV_PREPARE := tclsh tools/eqcheck/prepare.tcl
-equiv_reference = $(SYNTH) ref --top xtc_top --remove-port scan_out $(addprefix --lib ,$(3)) -o $(2) $(shell grep -vE '^\s*(\#|//|$$)' $(1))
+equiv_reference = $(SYNTH) ref --top xtc_top --remove-port scan_out $(addprefix --lib ,$(3)) -o $(2)$(foreach define,$(4), -D $(define)) \
+    $(shell grep -vE '^\s*(\#|//|$$)' $(1))
 equiv_run = cd $(1) && $(EQCHECK) --config job.yaml
 
 # The tools report their version as the flow expects
