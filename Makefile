@@ -3,13 +3,32 @@
 SHELL := /bin/bash
 include tools/tools.mk
 
-BUILD := build/xtc
+# Builds: xtc, the two-lane release, and xtc_one_lane, whose RTL takes one lane from the define XTC_ONE_LANE. Each
+# has its own folder, floorplan outline, macro table, design file and sign-off configuration.
+BUILD_NAME := xtc
+ifeq ($(BUILD_NAME),xtc)
+BUILD_TAG :=
+RTL_DEFINES :=
+else ifeq ($(BUILD_NAME),xtc_one_lane)
+BUILD_TAG := _one_lane
+RTL_DEFINES := XTC_ONE_LANE
+else
+$(error BUILD_NAME is $(BUILD_NAME), not xtc or xtc_one_lane)
+endif
+BUILD_NAMES := xtc xtc_one_lane
+BUILD_ROOT := build
+BUILD := $(BUILD_ROOT)/$(BUILD_NAME)
 STAMPS := $(BUILD)/stamps
+SIGNOFF_CONFIG := signoff/$(BUILD_NAME).toml
+SIGNOFF_OUT := $(BUILD_ROOT)/signoff
+OUTLINE := flow/outline$(BUILD_TAG).tcl
+MACRO_TABLE := flow/macros$(BUILD_TAG).tsv
+
 RTL_LIST := rtl/files.f
 RTL := $(shell grep -vE '^\s*(\#|//|$$)' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/xtc_func.sdc
 SDC_SHIFT := constraints/xtc_shift.sdc
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl $(OUTLINE)
 KIT_LIB_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
         OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
@@ -18,23 +37,26 @@ SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.l
 export FLOW_BUILD := $(BUILD)
 export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth.v
+export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_MACRO_TABLE := $(MACRO_TABLE)
 
-.PHONY: all synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew layout pin-table \
-    check-floorplan clean FORCE
+.PHONY: all synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew \
+    layout pin-table check-floorplan outline-estimate clean FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes. Each stamp holds the hash of its inputs and is
-# rewritten only when that hash changes, so dates alone never trigger a stage.
+# rewritten only when that hash changes, so dates alone never trigger a stage. The RTL defines count as an input
+# where a build has them.
 $(STAMPS)/%.hash: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(filter-out FORCE,$^)) | sha256sum > $@.new
+	@$(if $(RTL_DEFINES),{ sha256sum $(sort $(filter-out FORCE,$^)); echo "defines $(RTL_DEFINES)"; },sha256sum $(sort $(filter-out FORCE,$^))) | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $* changed"; fi
 
 # Synthesis
 $(STAMPS)/synth.hash: $(RTL_LIST) $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
 $(BUILD)/synth.v: $(STAMPS)/synth.hash
 	@mkdir -p $(BUILD)
-	$(call synth_run,$(RTL_LIST),$(SDC_FUNC),$(BUILD)) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	$(call synth_run,$(RTL_LIST),$(SDC_FUNC),$(BUILD),$(RTL_DEFINES)) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
 synth: $(BUILD)/synth.v
 
 # Layout stages: name, script, input
@@ -43,7 +65,7 @@ $(STAMPS)/$(1).hash: $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FUNC) $(4)
 $(BUILD)/$(1).odb: $(STAMPS)/$(1).hash
 	$$(call pnr_run,flow/$(2).tcl,$(BUILD)/$(1).log)
 endef
-$(eval $(call stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,flow/macros.tsv))
+$(eval $(call stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,$(MACRO_TABLE)))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power_grid,power_grid,$(BUILD)/2_2_scan_swap.odb))
 $(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_3_power_grid.odb))
@@ -96,7 +118,7 @@ views: $(VIEWS)/views.ok
 # Pin table of the integration notes, from the final database, naming the run that built it
 PIN_RUN ?= local
 pin-table: $(BUILD)/6_final.odb
-	PIN_DB=$< PIN_TABLE=doc/pin_table.rst PIN_RUN=$(PIN_RUN) $(call pnr_run,scripts/pin_table.tcl,$(BUILD)/pin_table.log)
+	PIN_DB=$< PIN_TABLE=doc/pin_table$(BUILD_TAG).rst PIN_RUN=$(PIN_RUN) $(call pnr_run,scripts/pin_table.tcl,$(BUILD)/pin_table.log)
 
 # Insertion and skew of the core clock after the tree and on the final wires
 clock-skew: $(BUILD)/6_final.odb
@@ -105,15 +127,15 @@ clock-skew: $(BUILD)/6_final.odb
 
 # Routed layout picture for the README
 $(STAMPS)/layout_picture.hash: $(BUILD)/6_final.odb flow/picture.tcl
-doc/layout.png: $(STAMPS)/layout_picture.hash
+doc/layout$(BUILD_TAG).png: $(STAMPS)/layout_picture.hash
 	FLOW_PICTURE_DEF=$(BUILD)/6_final.def FLOW_PICTURE=$@ FLOW_PICTURE_ROUTES=1 FLOW_PICTURE_RESOLUTION=0.4 \
 	    $(PICTURE) flow/picture.tcl
 
 # The layout from synthesis through the GDS, with its views and picture
-layout: gds views doc/layout.png
+layout: gds views doc/layout$(BUILD_TAG).png
 
 # CI: through global placement and the scan chains, then the layout and floorplan checks
-$(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb scripts/check_layout.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) flow/macros.tsv
+$(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb scripts/check_layout.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_TABLE)
 $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	rm -f $@
 	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_FUNC) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_func.log)
@@ -130,7 +152,7 @@ $(STAMPS)/equivalence.hash: $(BUILD)/3_2_scan_stitch.odb $(RTL_LIST) $(RTL) $(EQ
 $(BUILD)/equivalence.ok: $(STAMPS)/equivalence.hash
 	rm -f $@
 	FLOW_STAGE=3_2_scan_stitch FLOW_OUTPUT=$(BUILD)/3_2_scan_stitch.v $(call pnr_run,flow/netlist.tcl,$(BUILD)/netlist.log)
-	$(call equiv_reference,$(RTL_LIST),$(BUILD)/reference.v,$(SLOW_LIBS))
+	$(call equiv_reference,$(RTL_LIST),$(BUILD)/reference.v,$(SLOW_LIBS),$(RTL_DEFINES))
 	$(EQUIV_PREPARE) $(realpath $(BUILD))/equivalence $(BUILD)/reference.v $(BUILD)/3_2_scan_stitch.v \
 	    $(BUILD)/stages $(THREADS) $(EQUIV_WALL) $(SLOW_LIBS)
 	$(call equiv_run,$(realpath $(BUILD))/equivalence)
@@ -139,11 +161,15 @@ equivalence: $(BUILD)/equivalence.ok
 
 # Constraints and taps of the placed design against the limits
 early: $(BUILD)/3_3_detail_place.odb
-	signoff run signoff/xtc.toml --early $(BUILD)/3_3_detail_place.def --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_detail_place.def --out $(SIGNOFF_OUT)/early$(BUILD_TAG)
 
 # Layout picture for the documents
 picture: $(BUILD)/3_3_detail_place.odb
-	FLOW_PICTURE_DEF=$(BUILD)/3_3_detail_place.def FLOW_PICTURE=doc/placed.png $(PICTURE) flow/picture.tcl
+	FLOW_PICTURE_DEF=$(BUILD)/3_3_detail_place.def FLOW_PICTURE=doc/placed$(BUILD_TAG).png $(PICTURE) flow/picture.tcl
+
+# Core size and RAM places of the outline from the synthesized cell count
+outline-estimate: $(BUILD)/synth.v
+	tclsh flow/outline_estimate.tcl $(BUILD)/synth.v
 
 # Verification, continuous integration and sign-off
 include verify.mk

@@ -1,33 +1,60 @@
 # Verification and sign-off targets of Ophiuroid-XTC
 
-SIGNOFF_CONFIG := signoff/xtc.toml
+# Sign-off checks of the sources in CI: coverage and mutants on the two-lane release build only
+ifeq ($(BUILD_NAME),xtc)
 CI_CHECKS := lock,design,bench,coverage,mutants
+else
+CI_CHECKS := lock,design,bench
+endif
 
 # Extra options of the whole sign-off, for example --record after a change that moves its figures
 SIGNOFF_OPTIONS :=
 
-.PHONY: test bench signoff signoff-timing signoff-layout
+# A build folder other than the configuration's own is handed to the sign-off command
+SIGNOFF_LAYOUT := $(if $(filter-out build/$(BUILD_NAME),$(BUILD)),-D layout=$(BUILD))
+
+# Bump feed points of the whole sign-off, written from the build's own grid by make power-sources
+POWER_SOURCES := signoff/$(BUILD_NAME).power.toml
+
+.PHONY: test bench signoff signoff-build
 
 # Function checks of the sources, with their own output folder
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci$(BUILD_TAG)
 
-# Continuous integration: sources, the flow through placement, equivalence, early sign-off and the floorplan check
+# Continuous integration of both builds, one after the other: sources, the flow through placement, equivalence,
+# early sign-off and the floorplan check
 test:
 	@passed=0; failed=0; \
-	for step in bench ci-flow equivalence early; do \
-	    echo "test: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "test: $$step passed"; \
-	    else failed=$$((failed + 1)); echo "test: $$step FAILED"; fi; \
+	for build in $(BUILD_NAMES); do \
+	    for step in bench ci-flow equivalence early; do \
+	        echo "test: $$build $$step"; \
+	        if $(MAKE) --no-print-directory BUILD_NAME=$$build BUILD=$(BUILD_ROOT)/$$build $$step; then \
+	            passed=$$((passed + 1)); echo "test: $$build $$step passed"; \
+	        else failed=$$((failed + 1)); echo "test: $$build $$step FAILED"; fi; \
+	    done; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Every level from a clean checkout to GDS and views, then the whole sign-off and the project's own checks on the
-# final database. Both parts run, and the target fails if either does.
-signoff: layout views
+# Every build from a clean checkout to GDS and views, then its whole sign-off and the project's own checks on its
+# final database. The builds run one after the other, because one whole sign-off takes most of the memory, and
+# the target fails if any part of either fails.
+signoff:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_OPTIONS) || status=1; \
+	for build in $(BUILD_NAMES); do \
+	    echo "signoff: $$build"; \
+	    $(MAKE) --no-print-directory BUILD_NAME=$$build BUILD=$(BUILD_ROOT)/$$build signoff-build || status=1; \
+	done; \
+	exit $$status
+
+# One build's layout, sign-off and own checks. The drop check needs the bumps' feed points, so a configuration
+# without its build's sources stops here.
+signoff-build: layout views
+	@grep -qF '"$(POWER_SOURCES)"' $(SIGNOFF_CONFIG) || \
+	    { echo "signoff: $(SIGNOFF_CONFIG) lacks $(POWER_SOURCES) (make power-sources BUILD_NAME=$(BUILD_NAME) CHECK_LAYOUT_STAGE=6_final)"; exit 1; }
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_LAYOUT) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final \
 	    CHECK_SPEF=$(BUILD)/6_final.spef || status=1; \
 	exit $$status

@@ -22,7 +22,7 @@ source $kit_dir/openRoad/make_tracks.tcl
 # Place each macro from the table, found by its master and its place in the hierarchy
 step "placing macros"
 set block [ord::get_db_block]
-set table [open flow/macros.tsv]
+set table [open $macro_table]
 set placed {}
 foreach line [split [read $table] "\n"] {
     if {[string trim $line] eq "" || [string match "#*" $line]} continue

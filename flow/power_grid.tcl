@@ -21,12 +21,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M7 stays sparse, because the multiply arrays route their signals up to M7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $m7_strap_pitch -offset 2.7
 
-# M8 and M9 pairs, one centred under each row and column of bumps. The offset places the first strap's centre.
-set pair_offset [expr {fmod($bump_offset - ($top_strap_width + $top_strap_spacing) / 2.0, $top_strap_pitch)}]
+# M8 and M9 pairs, one centred under each row and column of bumps: M8 runs along the rows and M9 along the
+# columns. The offset places the first strap's centre.
+set row_pair_offset [expr {fmod($bump_offset_y - ($top_strap_width + $top_strap_spacing) / 2.0, $top_strap_pitch)}]
+set column_pair_offset [expr {fmod($bump_offset_x - ($top_strap_width + $top_strap_spacing) / 2.0, $top_strap_pitch)}]
 add_pdn_stripe -grid core -layer M8 -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $top_strap_pitch -offset $pair_offset -starts_with POWER
+    -pitch $top_strap_pitch -offset $row_pair_offset -starts_with POWER
 add_pdn_stripe -grid core -layer M9 -width $top_strap_width -spacing $top_strap_spacing \
-    -pitch $top_strap_pitch -offset $pair_offset -starts_with POWER
+    -pitch $top_strap_pitch -offset $column_pair_offset -starts_with POWER
 
 # Vias between the layers. The deck wants 45 nm between V6 cuts and more room on V8 than pdngen leaves, so
 # those two arrays get a wider cut pitch.

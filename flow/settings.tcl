@@ -1,26 +1,13 @@
 # Layout settings of xtc, by stage
 
-# Floorplan: the outline is fixed from the routed database of the first full layout, which held 14,635 um2 of
-# cells with the clock tree, repair and hold buffers, 176 um2 of taps and 8,411 um2 of RAMs, 23,222 um2 in all.
-# At 54% that needs 43,000 um2. A core of 146.88 um (544 rows, on the 2.16 um grid that the rows and the RAMs'
-# M4 pin tracks share) by 292.788 um (5,422 sites) gives 43,005 um2 and an aspect of 1.99:1. The taps shrink with
-# the rows to about 160 um2, which leaves utilization at 54.0%.
+# Floorplan: the core size, pin regions and bump offsets of the build's outline, and its macro table
 set core_margin 2.16
-set core_width 292.788
-set core_height 146.88
+source $::env(FLOW_OUTLINE)
+set macro_table $::env(FLOW_MACRO_TABLE)
 set macro_halo 2.0
 set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
-
-# Pin sides, in um along the core edge from its west or south end
-set pin_regions {
-    {pix_in_*                 left    4  60}
-    {pix_out_*                right  47  95}
-    {{ring_* ring_node_id*}   top    36 123}
-    {{clk rst_n}              top   140 152}
-    {{scan_* test_mode tck trst_n tms tdi tdo} bottom 100 125}
-}
 
 # Routing: signals on M2 to M7. Clock nets above the leaves, among them the trunk from the clk pin, take M6 and
 # M7, and the leaf nets take the signal layers.
@@ -44,11 +31,10 @@ set scan_enable_fanout 32
 # each stage spreads under its own RAMs instead of packing in the middle
 set place_density_margin 0.15
 
-# Power grid: bumps at 50 um pitch from 25 um in from the core corner, VDD and VSS alternating in both
-# directions. M8 and M9 carry a VDD and VSS pair every sixth of the bump pitch, so that two straps of each net
-# cross under every bump's pad in both directions.
+# Power grid: bumps at 50 um pitch from the outline's offsets, VDD and VSS alternating in both directions. M8
+# and M9 carry a VDD and VSS pair every sixth of the bump pitch, so that two straps of each net cross under every
+# bump's pad in both directions.
 set bump_pitch 50.0
-set bump_offset 25.0
 set top_strap_width 1.6
 set top_strap_spacing 1.0
 set top_strap_pitch [expr {$bump_pitch / 6.0}]

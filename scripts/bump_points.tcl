@@ -1,10 +1,12 @@
 # Bump feed points of xtc
 
-# Bumps sit at 50 um pitch from (27.16, 27.16) um in die coordinates, VDD where i + j is even and VSS where it is
-# odd. A bump's pad is taken as a 16 um square, smaller than the pads usually made at this pitch. It feeds its net
-# at every crossing of that net's M9 and M8 straps under the pad, where the V8 arrays join the two layers.
-set bump_origin 27.16
-set bump_pitch_um 50.0
+# Bumps sit at the grid settings' pitch from the outline's first column and row, VDD where i + j is even and VSS
+# where it is odd. A bump's pad is taken as a 16 um square, smaller than the pads usually made at this pitch. It
+# feeds its net at every crossing of that net's M9 and M8 straps under the pad, where the V8 arrays join the two
+# layers.
+set bump_origin_x [expr {$core_margin + $bump_offset_x}]
+set bump_origin_y [expr {$core_margin + $bump_offset_y}]
+set bump_pitch_um $bump_pitch
 set bump_pad_um 16.0
 
 # Strap boxes of each supply net on one layer, in microns, as a dict from net to boxes
@@ -28,7 +30,7 @@ proc supply_straps {block layer_name} {
 
 # Feed points of every bump on the open database, as a dict from net to a list of {x y} in microns
 proc bump_points {} {
-    global bump_origin bump_pitch_um bump_pad_um
+    global bump_origin_x bump_origin_y bump_pitch_um bump_pad_um
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set die_width [ord::dbu_to_microns [$die xMax]]
@@ -39,10 +41,10 @@ proc bump_points {} {
     # Each bump's points where its net's vertical M9 and horizontal M8 straps cross under its pad
     set points {}
     set half [expr {$bump_pad_um / 2.0}]
-    for {set i 0} {$bump_origin + $i * $bump_pitch_um < $die_width} {incr i} {
-        set x [expr {$bump_origin + $i * $bump_pitch_um}]
-        for {set j 0} {$bump_origin + $j * $bump_pitch_um < $die_height} {incr j} {
-            set y [expr {$bump_origin + $j * $bump_pitch_um}]
+    for {set i 0} {$bump_origin_x + $i * $bump_pitch_um < $die_width} {incr i} {
+        set x [expr {$bump_origin_x + $i * $bump_pitch_um}]
+        for {set j 0} {$bump_origin_y + $j * $bump_pitch_um < $die_height} {incr j} {
+            set y [expr {$bump_origin_y + $j * $bump_pitch_um}]
             set net_name [expr {($i + $j) % 2 ? "VSS" : "VDD"}]
             set found 0
             foreach column [dict get $columns $net_name] {

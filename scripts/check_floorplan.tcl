@@ -2,7 +2,7 @@
 
 source flow/common.tcl
 set stage $::env(FLOW_STAGE)
-set table_file [expr {[info exists ::env(FLOW_MACRO_TABLE)] ? $::env(FLOW_MACRO_TABLE) : "flow/macros.tsv"}]
+set table_file $macro_table
 set failures {}
 proc fail {text} {
     global failures

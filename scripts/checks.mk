@@ -7,7 +7,7 @@ CHECK_THREADS := 4
 
 # Netlist of the scan, reset and BIST simulations, written from its stage's database: the stitched placement
 # until the final database exists (make checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final
-# CHECK_SPEF=build/xtc/6_final.spef)
+# CHECK_SPEF=build/xtc/6_final.spef, with BUILD_NAME=xtc_one_lane and build/xtc_one_lane for one lane)
 CHECK_STAGE ?= 3_2_scan_stitch
 CHECK_NETLIST ?= $(BUILD)/$(CHECK_STAGE).v
 CHECK_CHAINS ?= $(BUILD)/scan_chains.txt
@@ -150,6 +150,6 @@ check-ir: $(POWER)/power_virus.saif $(CHECK_DB)
 	    CHECK_ACTIVITY=$(POWER)/power_virus.saif CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_OUT=$(CHECKS)/ir \
 	    CHECK_MAP=$(IR_MAP_PREFIX))
 
-# Bump feed points for the sign-off configuration
+# Bump feed points for the build's sign-off configuration
 power-sources: $(CHECK_DB)
-	$(call check_layout,scripts/power_sources.tcl,$(CHECKS)/power_sources.log,CHECK_DB=$(CHECK_DB) CHECK_OUTPUT=signoff/xtc.power.toml)
+	$(call check_layout,scripts/power_sources.tcl,$(CHECKS)/power_sources.log,CHECK_DB=$(CHECK_DB) CHECK_OUTPUT=signoff/$(BUILD_NAME).power.toml)

@@ -4,6 +4,7 @@
 # bumps' pads where its M9 and M8 straps cross, read from a database. The file is written again, not edited, when
 # the grid or outline changes.
 source flow/kit.tcl
+source flow/settings.tcl
 set_thread_count $::env(FLOW_THREADS)
 source scripts/bump_points.tcl
 set database $::env(CHECK_DB)
