@@ -610,11 +610,90 @@ Floorplan
 ---------
 
 The estimate at planning was about 50,000 cells, 9,000 of them scan flops, for about 7,500 um2 of cells at synthesis,
-and 8,410 um2 of macros. The RTL came out at about 89,000 cells and 15,300 flops at synthesis, most of the excess in
-the interpolators' node column slots and in the enable multiplexers of a library without enable flops, so the core
-was sized again before routing.
+and 8,410 um2 of macros. Both builds came out larger. The table gives their counts with the same synthesis settings,
+at synthesis and on the final placed database.
 
-The outline was then fixed from the routed figures of the first full layout: 14,635 um2 of cells with the clock
+.. list-table:: Cell counts of the two builds
+   :header-rows: 1
+
+   * - Build
+     - Cells at synthesis
+     - Flops
+     - Placed cells
+   * - one lane
+     - 74,468
+     - 12,893
+     - 79,758
+   * - two lanes, release 1.0
+     - 90,164
+     - 15,286
+     - 96,283
+   * - two lanes, with the DR-28 fix
+     - 90,728
+     - 15,298
+     - 96,996
+
+The one-lane build is the nearest to the planned 50,000 placed cells, so it is this specification's product build.
+It is still about 1.6 times the plan, because the lane count halves only the tap arrays. The interpolators, which
+are most of the design at either lane count, keep the vertical blends of both column phases in each of their four
+node column slots, and their running coefficients and steps for both phases, because every node interval holds
+pixels of both phases. The rest of the excess is in the enable multiplexers of a library without enable flops. The
+counts below come from a synthesis run that kept the units' hierarchy, so they add up to about 1.5% less than the
+flat counts above.
+
+.. list-table:: Cells and flops by unit, all instances, synthesis with the hierarchy kept
+   :header-rows: 1
+
+   * - Unit
+     - One lane, cells
+     - One lane, flops
+     - Two lanes, cells
+     - Two lanes, flops
+   * - Coefficient interpolators (3)
+     - 44,324
+     - 7,263
+     - 47,592
+     - 7,491
+   * - Tap arrays (3)
+     - 13,857
+     - 1,716
+     - 25,855
+     - 3,402
+   * - Line windows with their RAMs (3)
+     - 6,279
+     - 1,713
+     - 6,811
+     - 2,091
+   * - Stage controls (3)
+     - 2,476
+     - 490
+     - 2,432
+     - 484
+   * - Raw delays with their RAMs (2)
+     - 1,077
+     - 302
+     - 1,165
+     - 372
+   * - Kernel fetch with the grid RAM
+     - 2,390
+     - 567
+     - 2,236
+     - 567
+   * - Ring client, BIST engine, TAP
+     - 2,046
+     - 545
+     - 2,054
+     - 545
+   * - Top, stage glue, synchronizers
+     - 848
+     - 297
+     - 935
+     - 334
+
+Two-lane build
+~~~~~~~~~~~~~~
+
+The two-lane outline was fixed from the routed figures of its first full layout: 14,635 um2 of cells with the clock
 tree, repair and hold buffers, 176 um2 of taps and 8,411 um2 of macros, 23,222 um2 in all. At 54% utilization that
 needs 43,000 um2, so the core is 292.8 by 146.9 um (5,422 sites by 544 rows, 1.99:1) with the pixels flowing west to
 east. Its height is a multiple of the 2.16 um grid that the rows and the RAMs' M4 pin tracks share.
@@ -649,6 +728,45 @@ Macros sit on the core edges, because rows under 14 um beside a macro get no tap
 RAM's x-span, since 84 + 42 um of RAM would leave only 21 um of rows between them, and the stage boundaries follow
 the RAM pairs. Stage 3's raw RAM sits flush with the east edge, because the strip of rows left beside it otherwise
 would be under 14 um wide.
+
+One-lane build
+~~~~~~~~~~~~~~
+
+The two-lane macro table does not fit a smaller outline, so the one-lane build has its own, derived the same way.
+Its synthesis gave 74,468 cells. Scaled by the two-lane build's routed cell area for its count, that is 12,087 um2
+of cells with the clock tree, repair and hold buffers, and with 8,411 um2 of macros and the taps, 54% utilization
+needs 38,250 um2. The core is therefore 276.7 by 138.2 um (5,124 sites by 512 rows, 2.00:1), and the die 281.0 by
+142.6 um (40,062 um2). The height stays on the 2.16 um grid. The first routed layout at this outline held 12,139 um2
+of cells and taps with the 8,411 um2 of macros, 53.7% of the core, so the outline was kept.
+
+The objects keep their two-lane places relative to the data flow, and the rules above decide the positions. The
+south row after the grid RAM's x-span (33.25 um) holds three RAM pairs of 53.44 um each (two 16.72 um RAMs and the
+20 um channel), and the 83.13 um left over is split into three equal gaps of 27.71 um, one west of each pair, so that
+the last RAM is flush with the east edge and every gap holds more than 14 um of rows beside the 2 um halos.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Place, x from the core's west edge
+     - Orientation
+   * - grid RAM
+     - north-west corner, flush with the north and west core edges
+     - pins face east
+   * - estimate RAM pairs
+     - south edge, at x = 60.96 to 114.40, 142.11 to 195.55 and 223.26 to 276.70 um
+     - pins face the channel
+   * - raw RAM of stage 2
+     - north edge, at x = 191.91 um, 13.08 um east of its stage's second estimate RAM as at two lanes
+     - pins face west
+   * - raw RAM of stage 3
+     - north edge, flush with the east edge
+     - pins face west
+
+The pins stay on the same edges as at two lanes, in shorter regions: the pixel input on the west edge at 4 to 50 um
+under the grid RAM, the output on the east edge at 46 to 90 um between the two east RAMs, the ring pins on the north
+edge at 36 to 116 um and ``clk`` and ``rst_n`` at 124 to 136 um, and the test pins on the south edge at 116 to 140 um
+between the RAM pairs of stages 1 and 2. The bumps keep the 50 um pitch, six columns by three rows centred on the die.
 
 Power grid
 ----------

@@ -4,8 +4,8 @@
 # two-lane routed figures give 12,087 um2 of cells with the clock tree and repair, and with 8,411 um2 of RAMs and
 # the taps that grow with the core, 54% needs 38,250 um2. A core of 138.24 um (512 rows, on the 2.16 um grid that
 # the rows and the RAMs' M4 pin tracks share) by 276.696 um (5,124 sites) gives 38,250 um2 at 2.00:1, and a die of
-# 40,062 um2. make outline-estimate BUILD_NAME=xtc_one_lane repeats this from the build's netlist. Fix the outline
-# again from the first routed database, as at two lanes.
+# 40,062 um2. make outline-estimate BUILD_NAME=xtc_one_lane repeats this from the build's netlist. The first routed
+# layout at this outline held 12,139 um2 of cells and taps, 53.7% with the RAMs, so the outline stands.
 set core_width 276.696
 set core_height 138.24
 

@@ -1,4 +1,4 @@
-include = ["signoff/xtc_one_lane.limits.toml"]
+include = ["signoff/xtc_one_lane.limits.toml", "signoff/xtc_one_lane.power.toml"]
 design = "design_one_lane.json"
 
 # The layout to judge; a run can point at a frozen copy with -D layout=FOLDER
