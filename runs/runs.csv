@@ -22,3 +22,5 @@ review-cases,route,20.3,0.0,10.7,1,0,14744,53.8
 signoff-clean-1,signoff,17.6,0.0,8.6,,0,14607,53.9
 signoff-review,signoff,26.6,0.0,10.1,,0,14586,53.8
 release-1.0,signoff,26.6,0.0,10.1,,0,14586,53.8
+two-lane-dr28,signoff,30.0,0.0,6.6,4,0,14707,54.1
+one-lane-1,signoff,25.4,0.0,11.1,6,0,12004,53.7
