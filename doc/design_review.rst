@@ -226,8 +226,8 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
      - medium
      - The one-lane build has its own outline, derived in the specification's Floorplan section from its own
        synthesis count, with its own macro table.
-     - The one-lane layout and its sign-off, with the floorplan check and ``make check-cells`` (utilization and
-       aspect).
+     - Run ``one-lane-1``: the one-lane layout at its own outline, its sign-off and ``make check-cells``
+       (53.7% utilization, 2.00:1).
    * - DR-26
      - The plan's one-lane cell estimate claimed one scaling factor for every unit, while its rows scaled the tap
        arrays by 0.50 and the interpolators by 0.94.
@@ -240,7 +240,7 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        1,847 and the one-lane build about 1,500.
      - low
      - The section gives the measured chain length of each build.
-     - ``make check-scan`` on each build's final netlist.
+     - ``make check-scan`` on each build's final netlist in runs ``one-lane-1`` and ``two-lane-dr28``.
    * - DR-28
      - A run of one-line frames in error, then a frame that keeps the rules after a valid EOF. The interpolator's
        fetch is left a frame behind, and its line-0 check compares only the line number, so the new frame takes
@@ -249,7 +249,7 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        specification promises that frame exact.
      - medium
      - Each slot also carries the frame toggle of its line, and a slot counts as aligned only when it matches
-       the emitting frame's toggle, in both builds. The two-lane netlist changes by four flops and a compare, so
-       the two-lane build was laid out and signed off again.
+       the emitting frame's toggle, in both builds. The two-lane netlist changes by four flops and a compare in
+       each stage, so the two-lane build was laid out and signed off again (run ``two-lane-dr28``).
      - ``+test=errors`` at both lane counts: line periods one cycle short of the line in frames of one line, then
        a frame that keeps the rules, every pixel exact. The RTL without the toggle match fails it.

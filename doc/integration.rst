@@ -54,19 +54,43 @@ only an inverted output. Scan outputs are low outside test mode.
 Physical and timing hand-off
 ----------------------------
 
-Figures in this section come from the final database of the release run ``release-1.0`` and from the project's own
-checks on it. A later layout must be measured again.
+The block comes in two builds from the same RTL: the one-lane build (one pixel a cycle, built with the define
+``XTC_ONE_LANE``, the specification's product build) and the two-lane build (two pixels a cycle). Their ports,
+clocks, modes and pin edges are the same, and they differ in outline and timing. Figures for the one-lane build
+come from the final database of the run ``one-lane-1``, and for the two-lane build from that of the run
+``two-lane-dr28``, each with the project's own checks on the same database. A later layout must be measured again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The die is 297.108 by 151.2 um (44,922.7 um2) with its origin at the lower-left corner, (0, 0). The core, where the
-rows and macros stand, runs from (2.160, 2.160) to (294.948, 149.040) um. Pixels flow from west to east. Place the
-block unrotated (R0), with the pixel input facing defect correction on the west, the output facing demosaic on the
-east, the register ring on the north edge and the test ports on the south edge.
+.. list-table::
+   :header-rows: 1
 
-Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin table below,
-which ``make pin-table`` writes from the final database.
+   * - Build
+     - Die (um)
+     - Die area (um2)
+     - Core, lower-left to upper-right (um)
+   * - one lane
+     - 281.016 by 142.56
+     - 40,061.6
+     - (2.160, 2.160) to (278.856, 140.400)
+   * - two lanes
+     - 297.108 by 151.2
+     - 44,922.7
+     - (2.160, 2.160) to (294.948, 149.040)
+
+The origin is the die's lower-left corner, (0, 0). Pixels flow from west to east. Place the block unrotated (R0),
+with the pixel input facing defect correction on the west, the output facing demosaic on the east, the register ring
+on the north edge and the test ports on the south edge.
+
+Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin tables
+below, which ``make pin-table`` writes from each build's final database (``BUILD_NAME=xtc_one_lane`` for one lane).
+
+One-lane build:
+
+.. include:: pin_table_one_lane.rst
+
+Two-lane build:
 
 .. include:: pin_table.rst
 
@@ -93,11 +117,23 @@ The LEF view blocks M1 to M9 over the whole die, so the chip must route no wire 
 Bumps and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-The IR figures assume 18 bumps at 50 um pitch, centred at x = 27.16 + 50i um (i = 0 to 5) and y = 27.16 + 50j um
-(j = 0 to 2) in die coordinates, with VDD where i + j is even and VSS where it is odd. Each bump is taken as a 16 um
-square pad that feeds its net at the four crossings of that net's M8 and M9 straps under it (the specification's
-Power grid section). A chip bump array that is shifted against these positions, or pads that cover fewer crossings,
-must be analysed again.
+The IR figures assume bumps at 50 um pitch, with VDD where i + j is even and VSS where it is odd, centred at the
+positions below in die coordinates. Each bump is taken as a 16 um square pad that feeds its net at the four
+crossings of that net's M8 and M9 straps under it (the specification's Power grid section). A chip bump array that
+is shifted against these positions, or pads that cover fewer crossings, must be analysed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Bump centres (um)
+     - Bumps
+   * - one lane
+     - x = 15.51 + 50i (i = 0 to 5), y = 21.28 + 50j (j = 0 to 2)
+     - 18
+   * - two lanes
+     - x = 27.16 + 50i (i = 0 to 5), y = 27.16 + 50j (j = 0 to 2)
+     - 18
 
 The static drop limit of 3% of the supply at 1.25 times the power-virus power is shared between the block and the
 chip, because their drops add. The block's own share, from the bumps down to the cells, is the following.
@@ -105,18 +141,30 @@ chip, because their drops add. The block's own share, from the bumps down to the
 .. list-table::
    :header-rows: 1
 
-   * - Rail
+   * - Build
+     - Rail
      - Worst drop in the block, 1.25 times the power virus
      - Left for the chip above M9 and in the bumps
-   * - VDD
-     - 1.55%
-     - 1.45%
-   * - VSS
-     - 1.78%
-     - 1.22%
+   * - one lane
+     - VDD
+     - 1.64%
+     - 1.36%
+   * - one lane
+     - VSS
+     - 1.44%
+     - 1.56%
+   * - two lanes
+     - VDD
+     - 1.75%
+     - 1.25%
+   * - two lanes
+     - VSS
+     - 1.68%
+     - 1.32%
 
-At the power-virus power itself the sign-off analysis reads 1.22% of drop against its 2.4%. RAM power in these
-figures is the specification's fixed 2.0 and 3.0 mW, so they are estimates.
+At the power-virus power itself the sign-off analysis reads 1.68% (one lane) and 1.23% (two lanes)
+of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
+estimates.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -128,29 +176,49 @@ at about the mean.
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Build
+     - Clock
      - SS, 0.63 V, 100 C (ps)
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
-   * - ``clk``, 14,776 registers
-     - 204.5 to 225.3, mean 212.7
-     - 152.2 to 168.6, mean 159.3
-     - 122.5 to 139.3, mean 131.3
-   * - ``ring_clk``, 451 registers
-     - 108.7 to 114.0, mean 111.6
-     - 80.6 to 85.6, mean 83.2
-     - 65.7 to 70.7, mean 68.1
-   * - ``tck``, 59 registers
-     - 67.0 to 69.9, mean 68.8
-     - 49.1 to 51.6, mean 50.8
-     - 40.0 to 42.4, mean 41.7
+   * - one lane
+     - ``clk``, 12,383 registers
+     - 211.7 to 224.3, mean 219.2
+     - 158.8 to 170.5, mean 164.8
+     - 129.5 to 142.5, mean 136.3
+   * - one lane
+     - ``ring_clk``, 451 registers
+     - 109.8 to 113.6, mean 111.7
+     - 81.7 to 85.2, mean 83.4
+     - 66.9 to 70.8, mean 68.5
+   * - one lane
+     - ``tck``, 59 registers
+     - 50.5 to 52.1, mean 51.6
+     - 37.4 to 38.6, mean 38.2
+     - 30.7 to 31.8, mean 31.4
+   * - two lanes
+     - ``clk``, 14,788 registers
+     - 209.6 to 225.2, mean 218.7
+     - 160.2 to 172.1, mean 166.4
+     - 132.6 to 144.9, mean 139.4
+   * - two lanes
+     - ``ring_clk``, 451 registers
+     - 108.4 to 111.9, mean 110.2
+     - 81.0 to 84.4, mean 82.8
+     - 66.5 to 70.1, mean 68.4
+   * - two lanes
+     - ``tck``, 59 registers
+     - 60.5 to 62.0, mean 61.6
+     - 44.5 to 46.1, mean 45.6
+     - 36.4 to 38.0, mean 37.5
 
-The nine RAMs hang on the ``clk`` register tree and are clocked up to 20 ps after the registers' mean at SS.
+The nine RAMs hang on the ``clk`` register tree and are clocked within about 20 ps of the registers' mean at SS.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the views from the final database into ``build/xtc/views/``.
+``make views`` builds the views from the final database into ``build/xtc/views/``, and
+``make views BUILD_NAME=xtc_one_lane`` into ``build/xtc_one_lane/views/``. The file names are the same in both.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,56 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the one-lane build of level ``xtc`` and makes it the product build, because at 79,758 placed cells
+it is the nearer of the two builds to the planned 50,000. The one-lane build takes one pixel a cycle. Its ports are
+the same 24-bit pixel-pair streams, with the pairs of a line every second cycle, and its latency is three line times
+plus 33 cycles. Build it with ``BUILD_NAME=xtc_one_lane`` on any make target. The two-lane build stays as in release
+1.0 apart from the DR-28 fix below.
+
+Changes from release 1.0:
+
+- Every unit is correct at one lane: the top unpacks each input pair into two pixels and packs the output back into
+  pairs, the line window and raw delay store four-pixel RAM words on a four-cycle schedule, the beat counters are 11
+  bits wide, and the interpolator gives one pixel's coefficients a cycle from the running blend of the current
+  column phase. The specification states the stream, frame-spacing, fetch and latency rules for each lane count.
+- DR-28, in both builds: after a run of one-line frames in error, the frame that follows a valid EOF came out wrong
+  from its first lines, with ``fetch_error`` set, because the interpolator's line-0 check compared only the line
+  number. Each node column slot now carries its frame's toggle as well. The two-lane netlist gains four flops and a
+  compare in each stage, so the two-lane build was laid out and signed off again.
+- The one-lane build has its own outline (281.0 by 142.6 um die, 2.00:1 core at 53.7% utilization), macro table,
+  pin regions, bump array and sign-off configuration (``signoff/xtc_one_lane.toml`` with its locked limits).
+- ``make test`` and ``make signoff`` run both builds.
+- The integration notes give the hand-off figures of both builds.
+
+The hand-off views are built as in release 1.0, with ``make views`` for two lanes and
+``make views BUILD_NAME=xtc_one_lane`` for one lane, into ``build/xtc/views/`` and ``build/xtc_one_lane/views/``.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Each build was rebuilt from synthesis to GDS and views in a clean clone, and its whole sign-off gave SIGNOFF PASS:
+run ``one-lane-1`` for the one-lane build (28 checks passed, 6 not applicable) and run ``two-lane-dr28`` for the
+two-lane build (the same). The project's own checks passed on both final databases: scan shift through all ten
+chains, the four-state reset check, BIST on the final netlist, clock insertion and skew at each corner, the SLVT
+share, utilization and aspect, the power virus against the sustained workload, and static IR at 1.25 times the power
+virus. Both sign-offs recorded their figures, so neither could also apply the release bars. The README's table gives
+each figure with the run that made it.
+
+What is open
+~~~~~~~~~~~~
+
+- Both builds are larger than the planned 50,000 placed cells (79,758 and 96,996), because the interpolators keep
+  both column phases at either lane count. The specification's size section has the count of each unit.
+- No die-area limit is locked for the one-lane build yet (its routed die is 40,061.6 um2 at 53.7% utilization).
+- No sign-off run with the release bars has been made for 1.1, and the two builds' sign-offs ran from separate
+  clean clones rather than as one ``make signoff``.
+- RAM timing, power and IR rest on typical-only views and fixed powers, so those figures are estimates. DRC is
+  sampled (96 of 480 windows at two lanes, 87 of 435 at one lane).
+- Three mutants of the whole design and five of its control logic survive in each build. The bars hold.
+
 Release 1.0
 -----------
 

@@ -589,9 +589,9 @@ start, and the old acknowledge would then complete a command that never ran.
 Test
 ----
 
-Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,847
-flops each in the two-lane build), chain 8 the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The
-modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,848
+or 1,849 flops each in the two-lane build, 1,547 or 1,548 in the one-lane build), chain 8 the ``ring_clk`` domain
+and chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
 outputs are held low outside test mode.
 
 Clock gates are ICGx1 cells behind ``xtc_clock_gate``, with their test enable on ``scan_en``. Every gate's enable is
