@@ -27,20 +27,20 @@ project's own checks on its final database, and from the bench in those runs. Re
 | Core clock at SS, function mode | 943 ps (1.06 GHz), 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +25.4 ps, hold +34.6 ps at SS; hold +11.1 ps at FF | setup +30.0 ps, hold +35.3 ps at SS; hold +6.9 ps at FF | one-lane-1, two-lane-dr28 |
 | Register ring, scan shift | 10 ns each | shift setup +496 ps at SS, hold +11.1 ps at FF | shift setup +520 ps at SS, hold +6.6 ps at FF | one-lane-1, two-lane-dr28 |
 | Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 7.3 ps | met at every corner; port skew 7.3 ps | one-lane-1, two-lane-dr28 |
-| Clock insertion | at most 350 ps | 224 ps at SS, 170 at TT, 142 at FF | 225 ps at SS, 172 at TT, 145 at FF | `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 13, 12 and 13 ps at SS, TT and FF | 16, 12 and 12 ps | `make check-clock` |
-| Utilization | 54% | 53.7% | 54.1% | `make check-cells` |
+| Clock insertion | at most 350 ps | 224 ps at SS, 170 at TT, 142 at FF | 225 ps at SS, 172 at TT, 145 at FF | one-lane-1, two-lane-dr28 (`make check-clock`) |
+| Clock skew over the core registers | at most 80 ps | 13, 12 and 13 ps at SS, TT and FF | 16, 12 and 12 ps | one-lane-1, two-lane-dr28 (`make check-clock`) |
+| Utilization | 54% | 53.7% | 54.1% | one-lane-1, two-lane-dr28 (`make check-cells`) |
 | Outline | rectangle, about 2:1 along the pixel flow | 276.7 x 138.2 um core, 2.00:1 | 292.8 x 146.9 um core, 1.99:1 | one-lane-1, outline-54 |
 | Die area | two lanes at most 44,923 um2 (fixed at RTL freeze) | 40,061.6 um2 (281.0 x 142.6 um), no limit locked yet | 44,922.7 um2 (297.1 x 151.2 um) | one-lane-1, two-lane-dr28 |
-| Signal layers | M1 to M7, supply to M9 | held | held | routing check |
-| SLVT share | at most 25% of cells | 7.4% | 5.4% | `make check-cells` |
-| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.64%, VSS 1.44% (no separate hot-spot work; the grid is the two-lane one) | VDD 1.75%, VSS 1.68% (4.52% and 3.68% before the hot-spot work on the two-lane grid) | `make check-ir`, ir-layers |
+| Signal layers | M1 to M7, supply to M9 | held | held | one-lane-1, two-lane-dr28 (routing) |
+| SLVT share | at most 25% of cells | 7.4% | 5.4% | one-lane-1, two-lane-dr28 (`make check-cells`) |
+| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.64%, VSS 1.44% (no separate hot-spot work; the grid is the two-lane one) | VDD 1.75%, VSS 1.68% (4.52% and 3.68% before the hot-spot work on the two-lane grid) | one-lane-1, two-lane-dr28 (`make check-ir`), ir-layers |
 | Static IR at power-virus power (sign-off) | 2.4% | 1.68% | 1.23% | one-lane-1, two-lane-dr28 |
-| Power virus against sustained workload | more standard-cell power | 36.9 mW against 33.2 mW at TT | 50.6 mW against 40.2 mW at TT | `make check-power` |
-| Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | bench |
-| Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | bench, `+test=sustained` |
-| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | pass, the same | `make check-bist` |
-| Scan | ten chains, no mixed clocks | eight chains of 1,547 or 1,548 on clk, 451 on ring_clk, 59 on tck | eight of 1,848 or 1,849, 451, 59 | `make check-scan` |
+| Power virus against sustained workload | more standard-cell power | 36.9 mW against 33.2 mW at TT | 50.6 mW against 40.2 mW at TT | one-lane-1, two-lane-dr28 (`make check-power`) |
+| Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | one-lane-1, two-lane-dr28 (bench) |
+| Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | one-lane-1, two-lane-dr28 (bench, `+test=sustained`) |
+| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | pass, the same | one-lane-1, two-lane-dr28 (`make check-bist`) |
+| Scan | ten chains, no mixed clocks | eight chains of 1,547 or 1,548 on clk, 451 on ring_clk, 59 on tck | eight of 1,848 or 1,849, 451, 59 | one-lane-1, two-lane-dr28 (`make check-scan`) |
 | Placed cells | about 50,000 | 79,758 (74,468 at synthesis) | 96,996 (90,728 at synthesis) | one-lane-1, two-lane-dr28 |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | pass (96 of 480 windows drawn) | pass (96 of 480 windows drawn) | one-lane-1, two-lane-dr28 |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | one-lane-1, two-lane-dr28 |
