@@ -36,8 +36,9 @@ run ``one-lane-1`` for the one-lane build (28 checks passed, 6 not applicable) a
 two-lane build (the same). The project's own checks passed on both final databases: scan shift through all ten
 chains, the four-state reset check, BIST on the final netlist, clock insertion and skew at each corner, the SLVT
 share, utilization and aspect, the power virus against the sustained workload, and static IR at 1.25 times the power
-virus. Both sign-offs recorded their figures, so neither could also apply the release bars. The README's table gives
-each figure with the run that made it.
+virus. With those figures recorded, both builds were rebuilt once more from clean clones and signed off with the
+release bars, in which nothing may be open (run ``release-1.1``, 29 checks passed for each build). The README's
+table gives each figure with the run that made it.
 
 What is open
 ~~~~~~~~~~~~
@@ -45,8 +46,7 @@ What is open
 - Both builds are larger than the planned 50,000 placed cells (79,758 and 96,996), because the interpolators keep
   both column phases at either lane count. The specification's size section has the count of each unit.
 - No die-area limit is locked for the one-lane build yet (its routed die is 40,061.6 um2 at 53.7% utilization).
-- No sign-off run with the release bars has been made for 1.1, and the two builds' sign-offs ran from separate
-  clean clones rather than as one ``make signoff``.
+- The two builds' sign-offs ran from separate clean clones, side by side, rather than as one ``make signoff``.
 - RAM timing, power and IR rest on typical-only views and fixed powers, so those figures are estimates. DRC is
   sampled (96 of 480 windows at two lanes, 87 of 435 at one lane).
 - Three mutants of the whole design and five of its control logic survive in each build. The bars hold.

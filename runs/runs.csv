@@ -24,3 +24,5 @@ signoff-review,signoff,26.6,0.0,10.1,,0,14586,53.8
 release-1.0,signoff,26.6,0.0,10.1,,0,14586,53.8
 two-lane-dr28,signoff,30.0,0.0,6.6,4,0,14707,54.1
 one-lane-1,signoff,25.4,0.0,11.1,6,0,12004,53.7
+release-1.1/xtc,signoff,30.0,0.0,6.6,4,0,14707,54.1
+release-1.1/xtc_one_lane,signoff,25.4,0.0,11.1,6,0,12004,53.7

@@ -10,12 +10,12 @@ at one pixel a cycle, which is the product build, and the two-lane build at two 
 ![Routed layout of the one-lane build](doc/layout_one_lane.png)
 
 **Release 1.1.** Release 1.1 adds the one-lane build and the DR-28 fix in both builds. Each build was rebuilt from
-synthesis in a clean clone, and its whole sign-off gave SIGNOFF PASS: run `one-lane-1` (commit `c174196`,
-28 checks passed, 6 not applicable) and run `two-lane-dr28` (commit `aab6cf1`, 28 checks passed, 6 not applicable). The project's own checks
-pass on both final databases. Both runs used `--record`, which a release run may not combine with, so no run with
-the release bars has been made for 1.1. Release 1.0, the two-lane build before DR-28, is commit `2cf0450`, signed
-off with the release bars in run `release-1.0`. Figures that rest on the RAMs' typical-only views and fixed powers
-are estimates.
+synthesis in a clean clone and its whole sign-off gave SIGNOFF PASS, first with `--record` in runs `one-lane-1`
+(commit `c174196`) and `two-lane-dr28` (commit `aab6cf1`), and then with the release bars from clean clones of
+commit `50d461d` in run `release-1.1` (29 checks passed for each build, record unchanged). The project's own checks
+pass on both final databases. Release 1.0, the two-lane build before DR-28, is commit `2cf0450`, signed off with
+the release bars in run `release-1.0`. Figures that rest on the RAMs' typical-only views and fixed powers are
+estimates.
 
 ## Targets and results
 
@@ -67,9 +67,8 @@ Open, or done only in part:
   multiplexers, since the library has no enable flop. The specification's size section gives the count of each
   unit. The locked limit of 100,000 cells holds for both.
 - No die-area limit is locked for the one-lane build yet. Its routed die is 40,061.6 um2 at 53.7% utilization.
-- `make signoff` runs both builds one after the other, but for release 1.1 each build's part ran from its own clean
-  clone, the two side by side, rather than as one command. Neither run used the release bars, because the figures
-  had to be recorded first and the sign-off command takes no release run that also records.
+- `make signoff` runs both builds one after the other, but for release 1.1 each build's part (`make signoff-build`)
+  ran from its own clean clone, the two side by side, rather than as one command.
 - All timing through the RAMs rests on the kit's typical-only views with a 10% derate, and RAM power is the
   specification's fixed figure, so those paths, the power and the IR figures are estimates.
 - DRC ran on a sample of each die's windows (96 of 480 at two lanes, 87 of 435 at one lane), as the sign-off
