@@ -101,3 +101,8 @@ min = 0.995
 [[goal]]
 figure = "bench_max_latency_extra_cycles"
 max = 34
+
+# Outline fixed at the one-lane build's freeze: 54% utilization of the routed design
+[[goal]]
+figure = "die_area_um2"
+max = 40062
