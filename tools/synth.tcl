@@ -27,6 +27,12 @@ foreach name $defines {
 }
 read_rtl -top xtc_top {*}$define_options {*}$sources
 
+# Keep the units named in SYNTH_KEEP_UNITS as modules of their own, for counts by unit
+if {[info exists ::env(SYNTH_KEEP_UNITS)] && [string trim $::env(SYNTH_KEEP_UNITS)] ne ""} {
+    puts "synth: keeping [llength $::env(SYNTH_KEEP_UNITS)] units apart"
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
+
 # Registers keep their names and polarity, so scan, equivalence and the RTL check can pair them
 set_register_policy keep
 set_keep_registers
