@@ -59,6 +59,22 @@ $(BUILD)/synth.v: $(STAMPS)/synth.hash
 	$(call synth_run,$(RTL_LIST),$(SDC_FUNC),$(BUILD),$(RTL_DEFINES)) 2>&1 | tee $(BUILD)/synth.log; test $${PIPESTATUS[0]} -eq 0
 synth: $(BUILD)/synth.v
 
+# Synthesis with the units kept as modules, and their cells by kind; the layout's netlist is left alone
+UNITS := $(BUILD)/units
+UNIT_MODULES := xtc_coeff_interp xtc_tap_array xtc_line_window xtc_stage_control xtc_raw_delay xtc_kernel_fetch \
+    xtc_ring_client xtc_mbist xtc_tap
+$(STAMPS)/synth_units.hash: $(RTL_LIST) $(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT) flow/kit.tcl tools/tools.mk
+$(UNITS)/synth.v: $(STAMPS)/synth_units.hash
+	@mkdir -p $(UNITS)
+	SYNTH_KEEP_UNITS="$(UNIT_MODULES)" $(call synth_run,$(RTL_LIST),$(SDC_FUNC),$(UNITS),$(RTL_DEFINES)) 2>&1 | \
+	    tee $(UNITS)/synth.log; test $${PIPESTATUS[0]} -eq 0
+$(UNITS)/cell_kinds.txt: $(UNITS)/synth.v scripts/cell_kinds.py
+	python3 scripts/cell_kinds.py --top xtc_top $(addprefix --lib ,$(SLOW_LIBS)) --others 20 $< > $@.new
+	mv $@.new $@
+	cat $@
+synth-units: $(UNITS)/cell_kinds.txt
+.PHONY: synth-units
+
 # Layout stages: name, script, input
 define stage
 $(STAMPS)/$(1).hash: $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FUNC) $(4)
