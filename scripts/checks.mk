@@ -133,15 +133,17 @@ $(POWER)/%.saif: $(POWER)/obj/xtc_power
 	    echo "simulator exit $${PIPESTATUS[0]}" >> $(POWER)/$*.log
 	@test -f $@ || { echo "power: $* left no activity"; exit 1; }
 
-# Standard-cell power of the two workloads at TT
+# Standard-cell power of the two workloads at TT, with its split by group and by unit
 check-power: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_DB)
 	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
-	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/sustained.saif CHECK_VIRUS=$(POWER)/power_virus.saif)
+	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/sustained.saif CHECK_VIRUS=$(POWER)/power_virus.saif \
+	    CHECK_SPLIT=$(CHECKS)/power_split.csv)
 
 # The same comparison with the two runs' activities swapped. It must fail.
 check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_DB)
 	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power_swapped.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
-	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif)
+	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif \
+	    CHECK_SPLIT=$(CHECKS)/power_swapped_split.csv)
 
 # Static IR per rail at 1.25 times the power virus, with a map of each
 check-ir: $(POWER)/power_virus.saif $(CHECK_DB)

@@ -5,6 +5,7 @@ set_thread_count $::env(FLOW_THREADS)
 set database $::env(CHECK_DB)
 set scope $::env(CHECK_ACTIVITY_SCOPE)
 set runs [list sustained $::env(CHECK_SUSTAINED) power_virus $::env(CHECK_VIRUS)]
+set split_file $::env(CHECK_SPLIT)
 
 set failures {}
 proc fail {text} {
@@ -57,15 +58,21 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     estimate_parasitics -placement
 }
 
-# Power of each run: the total without the RAMs, whose views give no workload power
+# Units of the cells, once for both runs
+puts "power: sorting the cells into units"
+source scripts/power_split.tcl
+
+# Power of each run: the total without the RAMs, whose views give no workload power. The report gives four
+# places, so that its groups hold to about 0.001 mW for the split.
 set power {}
+set split {}
 dict for {run activity} $runs {
     if {![file readable $activity] || [file size $activity] == 0} continue
     puts "power: $run: reading $activity"
     with_output_to_variable saif_report { read_saif -scope $scope [activity_window $activity] }
     puts $saif_report
     annotation_share power $activity
-    with_output_to_variable report { report_power }
+    with_output_to_variable report { report_power -digits 4 }
     puts $report
     if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> total] ||
         ![regexp -line {^Macro\s+\S+\s+\S+\s+\S+\s+(\S+)} $report -> macro]} {
@@ -74,7 +81,27 @@ dict for {run activity} $runs {
     }
     dict set power $run [expr {($total - $macro) * 1e3}]
     puts [format "power: %s: %.2f mW of standard cells" $run [dict get $power $run]]
+    dict set split $run [split_power $run $report]
 }
+
+# Split of both runs, a row for each part
+set channel [open $split_file w]
+puts $channel "split,part,[join [lmap run [dict keys $split] { string cat $run _mw }] ,]"
+foreach {kind parts} [list group {{clock network} registers {combinational logic} {standard cells}} unit $split_rows] {
+    foreach part $parts {
+        set row [list $kind $part]
+        dict for {run figures} $split {
+            if {[dict exists $figures $kind $part]} {
+                lappend row [format %.3f [dict get $figures $kind $part]]
+            } else {
+                lappend row ""
+            }
+        }
+        puts $channel [join $row ,]
+    }
+}
+close $channel
+puts "power: split written to $split_file"
 
 if {![dict exists $power sustained] || ![dict exists $power power_virus]} {
     fail "no power for both runs"
