@@ -48,6 +48,11 @@ if {[llength $gates]} { set_dont_touch $gates }
 # Spend leakage sparingly so that SLVT stays a small share
 set_layout_estimate -figures {leak_price 0.3}
 
+# Gate the clock of every register bank of 8 bits or more that loads under one enable, in place of its
+# recirculating multiplexer, with at most 32 registers behind a gate. The gates' test enables come out tied low,
+# and the layout joins them to scan_en.
+set_clock_gating -min_bits 8 -max_bits 32 -cells ICGx1_ASAP7_75t_R
+
 puts "synth: building"
 file mkdir $out_dir/stages
 synthesize -effort high -stages $out_dir/stages
