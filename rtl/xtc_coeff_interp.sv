@@ -33,7 +33,6 @@ module xtc_coeff_interp
     logic       half;
     logic       epoch;
     logic       odd_line;
-    logic [9:0] upper_weight;
     logic [8:0] lower_weight;
   } tag_t;
 
@@ -53,6 +52,7 @@ module xtc_coeff_interp
   logic [3:0]  row0;
   logic [3:0]  row1;
   logic [8:0]  row_offset;
+  logic [8:0]  scaled_offset;
   logic [9:0]  last_interval;
   logic [3:0]  last_column;
   logic        issue_ready;
@@ -85,8 +85,8 @@ module xtc_coeff_interp
   logic                  blend_second;
   logic [1:0]            blend_slot;
   logic                  blend_epoch;
-  logic [9:0]            upper_weight;
   logic [8:0]            lower_weight;
+  logic signed [7:0]     code_step [TAPS];
   logic                  column_gap;
   logic [15:0]           vertical [TAPS];
   logic [15:0]           slot_value [SLOTS][PHASES][TAPS];
@@ -111,11 +111,11 @@ module xtc_coeff_interp
   logic        late;
   logic        underflow;
   logic [10:0] sx_mask;
+  logic [1:0]  step_shift;
   logic signed [16:0] slope_next [PHASES][TAPS];
-  logic signed [16:0] slope [PHASES][TAPS];
+  logic signed [18:0] slope [PHASES][TAPS];
   logic [21:0] exact [LANES][TAPS];
   logic [21:0] blend [PHASES][TAPS];
-  logic [3:0]  shift;
   logic [10:0] rounded [LANES][TAPS];
 
   // Node rows and last column of the line being fetched
@@ -123,6 +123,10 @@ module xtc_coeff_interp
   assign row0 = line_row >= 12'd11 ? 4'd11 : line_row[3:0];
   assign row1 = line_row >= 12'd10 ? 4'd11 : line_row[3:0] + 4'd1;
   assign row_offset = line_row >= 12'd11 ? 9'd0 : fetch_line[8:0] & ~(9'h1FF << fetch_sy);
+
+  // Scale the row weights to 512, so that every slot holds its vertical blend at the same scale
+  assign scaled_offset = row_offset << (4'd9 - fetch_sy);
+
   assign last_interval = (fetch_width[9:0] - 10'd1) >> fetch_sx;
   assign last_column = last_interval >= 10'd14 ? 4'd15 : last_interval[3:0] + 4'd1;
 
@@ -149,8 +153,7 @@ module xtc_coeff_interp
       request_tag.half <= fetch_half;
       request_tag.epoch <= epoch;
       request_tag.odd_line <= fetch_line[0];
-      request_tag.upper_weight <= (10'd1 << fetch_sy) - {1'b0, row_offset};
-      request_tag.lower_weight <= row_offset;
+      request_tag.lower_weight <= scaled_offset;
     end
   end
 
@@ -259,18 +262,20 @@ module xtc_coeff_interp
     if (arrival && arrival_tag.half) begin
       blend_slot <= arrival_tag.slot;
       blend_epoch <= arrival_tag.epoch;
-      upper_weight <= arrival_tag.upper_weight;
       lower_weight <= arrival_tag.lower_weight;
     end
   end
 
-  // Vertical blend a0 * (2^sy - dy) + a1 * dy, lane 0 then lane 1
+  // Vertical blend at the scale of 512, lane 0 then lane 1. The two weights add up to 512, so
+  // a0 * (512 - w) + a1 * w takes one product as a0 * 512 + (a1 - a0) * w.
   always_comb begin
     for (int t = 0; t < TAPS; t++) begin
       if (blend_second) begin
-        vertical[t] = upper_code[1][t] * upper_weight + lower_code[1][t] * lower_weight;
+        code_step[t] = $signed({1'b0, lower_code[1][t]}) - $signed({1'b0, upper_code[1][t]});
+        vertical[t] = 16'($signed({1'b0, upper_code[1][t], 9'd0}) + code_step[t] * $signed({1'b0, lower_weight}));
       end else begin
-        vertical[t] = upper_code[0][t] * upper_weight + lower_code[0][t] * lower_weight;
+        code_step[t] = $signed({1'b0, lower_code[0][t]}) - $signed({1'b0, upper_code[0][t]});
+        vertical[t] = 16'($signed({1'b0, upper_code[0][t], 9'd0}) + code_step[t] * $signed({1'b0, lower_weight}));
       end
     end
   end
@@ -376,9 +381,12 @@ module xtc_coeff_interp
     end
   end
 
-  // Step the horizontal blend h = vL * 2^sx + (vR - vL) * dx by a beat's columns. Both phases start an interval
-  // at dx = 0. At two lanes the blend register of lane 1 then runs one slope behind its h, and the rounding adds
-  // the slope back, to keep the slot reads and the adders in separate cycles.
+  // Step the horizontal blend by a beat's columns, held as h << (15 - sx - sy): an interval starts from vL << 6,
+  // and the step (vR - vL) << (6 - sx) is shifted once an interval. Both phases start an interval at dx = 0. At two
+  // lanes the blend register of lane 1 then runs one step behind its h, and the rounding adds the step back, to
+  // keep the slot reads and the adders in separate cycles.
+  assign step_shift = 2'(3'd6 - emit_set.sx);
+
   always_comb begin
     for (int phase = 0; phase < PHASES; phase++) begin
       for (int t = 0; t < TAPS; t++) begin
@@ -397,18 +405,17 @@ module xtc_coeff_interp
       for (int phase = 0; phase < PHASES; phase++) begin
         for (int t = 0; t < TAPS; t++) begin
           if (reinit) begin
-            blend[phase][t] <= {6'd0, slot_value[left_slot][phase][t]} << emit_set.sx;
-            slope[phase][t] <= slope_next[phase][t];
+            blend[phase][t] <= {slot_value[left_slot][phase][t], 6'd0};
+            slope[phase][t] <= 19'(slope_next[phase][t]) <<< step_shift;
           end else begin
-            blend[phase][t] <= blend[phase][t] + 22'(slope[phase][t] <<< (LANES - 1));
+            blend[phase][t] <= blend[phase][t] + (22'(slope[phase][t]) <<< (LANES - 1));
           end
         end
       end
-      shift <= 4'({1'b0, emit_set.sx} + emit_set.sy - 4'd3);
     end
   end
 
-  // Round half up to units of 1/2048 by shifting all but one bit, adding the half and dropping it
+  // Round half up to units of 1/2048 by dropping 12 bits, adding the half and dropping it
   generate
     if (LANES == 1) begin : g_one_lane_round
       logic round_phase;
@@ -423,7 +430,7 @@ module xtc_coeff_interp
       always_comb begin
         for (int t = 0; t < TAPS; t++) begin
           exact[0][t] = round_phase ? blend[1][t] : blend[0][t];
-          rounded[0][t] = 11'(exact[0][t] >> shift) + 11'd1;
+          rounded[0][t] = 11'(exact[0][t] >> 12) + 11'd1;
         end
       end
     end else begin : g_two_lane_round
@@ -435,7 +442,7 @@ module xtc_coeff_interp
             end else begin
               exact[lane][t] = blend[lane][t] + 22'(slope[lane][t]);
             end
-            rounded[lane][t] = 11'(exact[lane][t] >> shift) + 11'd1;
+            rounded[lane][t] = 11'(exact[lane][t] >> 12) + 11'd1;
           end
         end
       end
