@@ -150,10 +150,13 @@ doc/layout$(BUILD_TAG).png: $(STAMPS)/layout_picture.hash
 # The layout from synthesis through the GDS, with its views and picture
 layout: gds views doc/layout$(BUILD_TAG).png
 
-# CI: through global placement and the scan chains, then the layout and floorplan checks
-$(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb scripts/check_layout.tcl scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_TABLE)
+# CI: through global placement and the scan chains, then the clock gate, layout and floorplan checks
+$(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.v scripts/gate_check.py scripts/check_layout.tcl \
+    scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_TABLE)
 $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	rm -f $@
+	python3 scripts/gate_check.py $(BUILD)/synth.v --test-enable none
+	python3 scripts/gate_check.py $(BUILD)/3_2_scan_stitch.v
 	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_FUNC) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_func.log)
 	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_SHIFT) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_shift.log)
 	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)

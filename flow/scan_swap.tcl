@@ -35,7 +35,28 @@ foreach entry $flops {
 }
 step "swapped $swapped flops"
 
-# No plain flop may remain
+# Join the test enable of every clock gate to scan_en, so that all gates pass the clock in shift. Synthesis ties
+# the test enable of the gates that it places from register enables.
+step "clock gate test enables"
+set joined 0
+set gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICGx* [[$inst getMaster] getName]]} continue
+    incr gates
+    set test_enable [$inst findITerm SE]
+    if {[$test_enable getNet] eq $scan_enable} continue
+    if {[$test_enable getNet] ne "NULL"} { $test_enable disconnect }
+    $test_enable connect $scan_enable
+    incr joined
+}
+step "joined the test enable of $joined of $gates clock gates to scan_en"
+
+# No plain flop may remain, and no gate may miss scan_en
+foreach inst [$block getInsts] {
+    if {[string match ICGx* [[$inst getMaster] getName]] && [[$inst findITerm SE] getNet] ne $scan_enable} {
+        error "scan swap: clock gate [$inst getName] has its test enable off scan_en"
+    }
+}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match DFF* $master]} { error "scan swap: $master [$inst getName] has no scan twin" }
