@@ -1,23 +1,44 @@
-# Outline estimate from a synthesized cell count
+# Outline estimate from a synthesized netlist
 
-# Count the standard cells of a netlist, or take a count
-lassign $argv source
-if {[string is integer -strict $source]} {
-    set cells $source
-} else {
-    set cells 0
-    set netlist [open $source]
-    while {[gets $netlist line] >= 0} {
-        if {[regexp {^\s+\S+_ASAP7_75t_(L|R|SL)\s} $line]} { incr cells }
+source flow/kit.tcl
+
+# Cell sizes from the kit's abstracts
+set sizes {}
+foreach lef $kit_cell_lefs {
+    set channel [open $lef]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^MACRO\s+(\S+)} $line -> master]} continue
+        if {[regexp {^\s+SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height] && [info exists master]} {
+            dict set sizes $master [expr {$width * $height}]
+            unset master
+        }
     }
-    close $netlist
-    if {!$cells} { error "outline: no standard cell in $source" }
+    close $channel
 }
-puts "outline: $cells standard cells at synthesis"
 
-# Core area at 54%. The two-lane build went from 90,164 cells at synthesis to 14,635 um2 of routed cells with the
-# clock tree, repair and hold buffers, and had 176 um2 of taps on its 43,005 um2 core.
-set cell_area [expr {14635.0 * $cells / 90164}]
+# Count and area of the standard cells of the netlist
+lassign $argv source
+set cells 0
+set area 0.0
+set netlist [open $source]
+while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s+(\S+_ASAP7_75t_(?:L|R|SL))\s} $line -> master]} {
+        if {![dict exists $sizes $master]} { error "outline: no size for $master" }
+        incr cells
+        set area [expr {$area + [dict get $sizes $master]}]
+    }
+}
+close $netlist
+if {!$cells} { error "outline: no standard cell in $source" }
+puts [format "outline: %d standard cells at synthesis, %.0f um2" $cells $area]
+
+# Core area at 54%. From synthesis to the routed database, the cell area grows by the clock tree, repair and hold
+# buffers. With the register-bank clock gates, the first layouts of release 1.2 (runs r12-one-1 and r12-two-1)
+# grew from 8,766 to 10,200 um2 at one lane (1.164 times) and from 10,858 to 12,537 um2 at two lanes (1.155
+# times), more than release 1.1 did (1.132 and 1.127), because every gate adds its own clock buffers. The larger
+# growth is taken. The taps take 176 um2 of every 43,005 um2 of core.
+set growth 1.164
+set cell_area [expr {$growth * $area}]
 set ram_area 8411.0
 set tap_density [expr {176.0 / 43005}]
 set utilization 0.54

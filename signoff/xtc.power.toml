@@ -2,5 +2,5 @@
 # where its net's M9 and M8 straps cross, per supply net. Do not edit, run 'make power-sources' again.
 
 [power]
-sources.VDD = [["M9", 34.192, 34.192], ["M9", 34.192, 25.859], ["M9", 25.859, 34.192], ["M9", 25.859, 25.859], ["M9", 34.192, 134.188], ["M9", 34.192, 125.855], ["M9", 25.859, 134.188], ["M9", 25.859, 125.855], ["M9", 84.190, 84.190], ["M9", 84.190, 75.857], ["M9", 75.857, 84.190], ["M9", 75.857, 75.857], ["M9", 134.188, 34.192], ["M9", 134.188, 25.859], ["M9", 125.855, 34.192], ["M9", 125.855, 25.859], ["M9", 134.188, 134.188], ["M9", 134.188, 125.855], ["M9", 125.855, 134.188], ["M9", 125.855, 125.855], ["M9", 184.186, 84.190], ["M9", 184.186, 75.857], ["M9", 175.853, 84.190], ["M9", 175.853, 75.857], ["M9", 234.184, 34.192], ["M9", 234.184, 25.859], ["M9", 225.851, 34.192], ["M9", 225.851, 25.859], ["M9", 234.184, 134.188], ["M9", 234.184, 125.855], ["M9", 225.851, 134.188], ["M9", 225.851, 125.855], ["M9", 284.182, 84.190], ["M9", 284.182, 75.857], ["M9", 275.849, 84.190], ["M9", 275.849, 75.857]]
-sources.VSS = [["M9", 28.459, 78.457], ["M9", 28.459, 70.124], ["M9", 20.126, 78.457], ["M9", 20.126, 70.124], ["M9", 78.457, 28.459], ["M9", 78.457, 20.126], ["M9", 70.124, 28.459], ["M9", 70.124, 20.126], ["M9", 78.457, 128.455], ["M9", 78.457, 120.122], ["M9", 70.124, 128.455], ["M9", 70.124, 120.122], ["M9", 128.455, 78.457], ["M9", 128.455, 70.124], ["M9", 120.122, 78.457], ["M9", 120.122, 70.124], ["M9", 178.453, 28.459], ["M9", 178.453, 20.126], ["M9", 170.120, 28.459], ["M9", 170.120, 20.126], ["M9", 178.453, 128.455], ["M9", 178.453, 120.122], ["M9", 170.120, 128.455], ["M9", 170.120, 120.122], ["M9", 228.451, 78.457], ["M9", 228.451, 70.124], ["M9", 220.118, 78.457], ["M9", 220.118, 70.124], ["M9", 278.449, 28.459], ["M9", 278.449, 20.126], ["M9", 270.116, 28.459], ["M9", 270.116, 20.126], ["M9", 278.449, 128.455], ["M9", 278.449, 120.122], ["M9", 270.116, 128.455], ["M9", 270.116, 120.122]]
+sources.VDD = [["M9", 24.083, 29.392], ["M9", 24.083, 21.059], ["M9", 15.750, 29.392], ["M9", 15.750, 21.059], ["M9", 24.083, 129.388], ["M9", 24.083, 121.055], ["M9", 15.750, 129.388], ["M9", 15.750, 121.055], ["M9", 74.081, 79.390], ["M9", 74.081, 71.057], ["M9", 65.748, 79.390], ["M9", 65.748, 71.057], ["M9", 124.079, 29.392], ["M9", 124.079, 21.059], ["M9", 115.746, 29.392], ["M9", 115.746, 21.059], ["M9", 124.079, 129.388], ["M9", 124.079, 121.055], ["M9", 115.746, 129.388], ["M9", 115.746, 121.055], ["M9", 174.077, 79.390], ["M9", 174.077, 71.057], ["M9", 165.744, 79.390], ["M9", 165.744, 71.057], ["M9", 224.075, 29.392], ["M9", 224.075, 21.059], ["M9", 215.742, 29.392], ["M9", 215.742, 21.059], ["M9", 224.075, 129.388], ["M9", 224.075, 121.055], ["M9", 215.742, 129.388], ["M9", 215.742, 121.055], ["M9", 274.073, 79.390], ["M9", 274.073, 71.057], ["M9", 265.740, 79.390], ["M9", 265.740, 71.057]]
+sources.VSS = [["M9", 18.350, 73.657], ["M9", 18.350, 65.324], ["M9", 10.017, 73.657], ["M9", 10.017, 65.324], ["M9", 68.348, 23.659], ["M9", 68.348, 15.326], ["M9", 60.015, 23.659], ["M9", 60.015, 15.326], ["M9", 68.348, 123.655], ["M9", 68.348, 115.322], ["M9", 60.015, 123.655], ["M9", 60.015, 115.322], ["M9", 118.346, 73.657], ["M9", 118.346, 65.324], ["M9", 110.013, 73.657], ["M9", 110.013, 65.324], ["M9", 168.344, 23.659], ["M9", 168.344, 15.326], ["M9", 160.011, 23.659], ["M9", 160.011, 15.326], ["M9", 168.344, 123.655], ["M9", 168.344, 115.322], ["M9", 160.011, 123.655], ["M9", 160.011, 115.322], ["M9", 218.342, 73.657], ["M9", 218.342, 65.324], ["M9", 210.009, 73.657], ["M9", 210.009, 65.324], ["M9", 268.340, 23.659], ["M9", 268.340, 15.326], ["M9", 260.007, 23.659], ["M9", 260.007, 15.326], ["M9", 268.340, 123.655], ["M9", 268.340, 115.322], ["M9", 260.007, 123.655], ["M9", 260.007, 115.322]]

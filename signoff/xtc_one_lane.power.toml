@@ -2,5 +2,5 @@
 # where its net's M9 and M8 straps cross, per supply net. Do not edit, run 'make power-sources' again.
 
 [power]
-sources.VDD = [["M9", 22.543, 28.312], ["M9", 22.543, 19.979], ["M9", 14.210, 28.312], ["M9", 14.210, 19.979], ["M9", 22.543, 128.308], ["M9", 22.543, 119.975], ["M9", 14.210, 128.308], ["M9", 14.210, 119.975], ["M9", 72.541, 78.310], ["M9", 72.541, 69.977], ["M9", 64.208, 78.310], ["M9", 64.208, 69.977], ["M9", 122.539, 28.312], ["M9", 122.539, 19.979], ["M9", 114.206, 28.312], ["M9", 114.206, 19.979], ["M9", 122.539, 128.308], ["M9", 122.539, 119.975], ["M9", 114.206, 128.308], ["M9", 114.206, 119.975], ["M9", 172.537, 78.310], ["M9", 172.537, 69.977], ["M9", 164.204, 78.310], ["M9", 164.204, 69.977], ["M9", 222.535, 28.312], ["M9", 222.535, 19.979], ["M9", 214.202, 28.312], ["M9", 214.202, 19.979], ["M9", 222.535, 128.308], ["M9", 222.535, 119.975], ["M9", 214.202, 128.308], ["M9", 214.202, 119.975], ["M9", 272.533, 78.310], ["M9", 272.533, 69.977], ["M9", 264.200, 78.310], ["M9", 264.200, 69.977]]
-sources.VSS = [["M9", 16.810, 72.577], ["M9", 16.810, 64.244], ["M9", 8.477, 72.577], ["M9", 8.477, 64.244], ["M9", 66.808, 22.579], ["M9", 66.808, 14.246], ["M9", 58.475, 22.579], ["M9", 58.475, 14.246], ["M9", 66.808, 122.575], ["M9", 66.808, 114.242], ["M9", 58.475, 122.575], ["M9", 58.475, 114.242], ["M9", 116.806, 72.577], ["M9", 116.806, 64.244], ["M9", 108.473, 72.577], ["M9", 108.473, 64.244], ["M9", 166.804, 22.579], ["M9", 166.804, 14.246], ["M9", 158.471, 22.579], ["M9", 158.471, 14.246], ["M9", 166.804, 122.575], ["M9", 166.804, 114.242], ["M9", 158.471, 122.575], ["M9", 158.471, 114.242], ["M9", 216.802, 72.577], ["M9", 216.802, 64.244], ["M9", 208.469, 72.577], ["M9", 208.469, 64.244], ["M9", 266.800, 22.579], ["M9", 266.800, 14.246], ["M9", 258.467, 22.579], ["M9", 258.467, 14.246], ["M9", 266.800, 122.575], ["M9", 266.800, 114.242], ["M9", 258.467, 122.575], ["M9", 258.467, 114.242]]
+sources.VDD = [["M9", 16.003, 25.073], ["M9", 16.003, 16.740], ["M9", 7.670, 25.073], ["M9", 7.670, 16.740], ["M9", 16.003, 125.069], ["M9", 16.003, 116.736], ["M9", 7.670, 125.069], ["M9", 7.670, 116.736], ["M9", 66.001, 75.071], ["M9", 66.001, 66.738], ["M9", 57.668, 75.071], ["M9", 57.668, 66.738], ["M9", 115.999, 25.073], ["M9", 115.999, 16.740], ["M9", 107.666, 25.073], ["M9", 107.666, 16.740], ["M9", 115.999, 125.069], ["M9", 115.999, 116.736], ["M9", 107.666, 125.069], ["M9", 107.666, 116.736], ["M9", 165.997, 75.071], ["M9", 165.997, 66.738], ["M9", 157.664, 75.071], ["M9", 157.664, 66.738], ["M9", 215.995, 25.073], ["M9", 215.995, 16.740], ["M9", 207.662, 25.073], ["M9", 207.662, 16.740], ["M9", 215.995, 125.069], ["M9", 215.995, 116.736], ["M9", 207.662, 125.069], ["M9", 207.662, 116.736], ["M9", 257.660, 75.071], ["M9", 257.660, 66.738]]
+sources.VSS = [["M9", 10.270, 69.338], ["M9", 10.270, 61.005], ["M9", 60.268, 19.340], ["M9", 60.268, 11.007], ["M9", 51.935, 19.340], ["M9", 51.935, 11.007], ["M9", 60.268, 119.336], ["M9", 60.268, 111.003], ["M9", 51.935, 119.336], ["M9", 51.935, 111.003], ["M9", 110.266, 69.338], ["M9", 110.266, 61.005], ["M9", 101.933, 69.338], ["M9", 101.933, 61.005], ["M9", 160.264, 19.340], ["M9", 160.264, 11.007], ["M9", 151.931, 19.340], ["M9", 151.931, 11.007], ["M9", 160.264, 119.336], ["M9", 160.264, 111.003], ["M9", 151.931, 119.336], ["M9", 151.931, 111.003], ["M9", 210.262, 69.338], ["M9", 210.262, 61.005], ["M9", 201.929, 69.338], ["M9", 201.929, 61.005], ["M9", 260.260, 19.340], ["M9", 260.260, 11.007], ["M9", 251.927, 19.340], ["M9", 251.927, 11.007], ["M9", 260.260, 119.336], ["M9", 260.260, 111.003], ["M9", 251.927, 119.336], ["M9", 251.927, 111.003]]
