@@ -38,15 +38,18 @@ test:
 	test $$failed -eq 0
 
 # Every build from a clean checkout to GDS and views, then its whole sign-off and the project's own checks on its
-# final database. The builds run one after the other, because one whole sign-off takes most of the memory, and
-# the target fails if any part of either fails.
+# final database. The two builds run side by side. Each writes its progress to build/signoff-NAME.log and shows
+# its whole output when it ends, and the target fails if any part of either fails. Two whole sign-offs at once
+# take most of the memory.
+SIGNOFF_BUILDS := $(addprefix signoff-of-,$(BUILD_NAMES))
+.PHONY: $(SIGNOFF_BUILDS)
 signoff:
-	@status=0; \
-	for build in $(BUILD_NAMES); do \
-	    echo "signoff: $$build"; \
-	    $(MAKE) --no-print-directory BUILD_NAME=$$build BUILD=$(BUILD_ROOT)/$$build signoff-build || status=1; \
-	done; \
-	exit $$status
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(SIGNOFF_BUILDS)
+$(SIGNOFF_BUILDS): signoff-of-%:
+	@echo "signoff: $*, progress in $(BUILD_ROOT)/signoff-$*.log"
+	@mkdir -p $(BUILD_ROOT)
+	@$(MAKE) --no-print-directory -j 1 BUILD_NAME=$* BUILD=$(BUILD_ROOT)/$* signoff-build 2>&1 | tee $(BUILD_ROOT)/signoff-$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0
 
 # One build's layout, sign-off and own checks. The drop check needs the bumps' feed points, so a configuration
 # without its build's sources stops here.
