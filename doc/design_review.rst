@@ -7,7 +7,11 @@ get the same treatment, and DR-13 is one. DR-16 to DR-21 come from a second read
 requirements, after the first layout had been signed off. Four of them had already been met by earlier fixes, and
 their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. DR-23 to DR-27 come from
 the review of the one-lane plan, read against the requirements and the specification alone before its RTL was
-written, and DR-28 is a case that failed on the design while the one-lane RTL was brought up. The last column names the test or run that covers each row. A run that
+written, and DR-28 is a case that failed on the design while the one-lane RTL was brought up. DR-29 to DR-33 come
+from the reviews of the release 1.2 plan (register-bank clock gating and the interpolator at fixed scales), read
+against the requirements and the specification alone before the RTL was written. A second reading of the plan's
+later part (one product a tap, at most 32 registers a gate) found no fault, and its point on the gate check is
+part of DR-29. The last column names the test or run that covers each row. A run that
 does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
@@ -253,3 +257,44 @@ does not exist yet, or does not pass yet, is listed as open in the README and un
        each stage, so the two-lane build was laid out and signed off again (run ``two-lane-dr28``).
      - ``+test=errors`` at both lane counts: line periods one cycle short of the line in frames of one line, then
        a frame that keeps the rules, every pixel exact. The RTL without the toggle match fails it.
+   * - DR-29
+     - Clock gating without a bound on the registers behind a gate split every bank into gates of at most 8
+       flops: 1,133 gates over 8,874 bits at one lane, 119 of them with 4 to 7 flops, so the plan's rule of 8
+       bits a gate did not hold as stated. The layout then put a clock buffer behind each of 1,116 gates.
+     - medium
+     - The rule counts bits under one enable (8 or more), and synthesis puts at most 32 registers behind a gate:
+       322 gates of 8 to 32 flops at one lane, every enable gating 8 bits or more.
+     - ``scripts/gate_check.py`` in ``make test`` on the synthesized and the stitched netlists: every gate
+       drives 1 to 32 registers, every enable gates 8 bits or more, no bank of 8 flops or more outside the gates
+       keeps a recirculating multiplexer, and every test enable is on ``scan_en`` after the scan swap. It fails
+       on the release 1.1 netlist (112 banks on multiplexers), with a bound of 16, and on the synthesized
+       netlist's tied test enables.
+   * - DR-30
+     - The Test section gave the chain lengths of release 1.1, while the wider steps and the dropped upper
+       weights change the flop count of both builds.
+     - low
+     - The section gives the chain lengths of the release 1.2 netlists.
+     - ``make check-scan`` on each build's final netlist in runs ``r12-one`` and ``r12-two``.
+   * - DR-31
+     - With gating alone the one-lane build synthesized to 63,550 cells, about 68,000 placed at release 1.1's
+       growth, against the target of 66,000, and the plan gave no figure for the interpolator's saving.
+     - medium
+     - The weights add up to 512 once scaled, so the vertical blend takes one product a tap
+       (``a0 * 512 + (a1 - a0) * w``), which saved another 3,960 cells at synthesis.
+     - Run ``r12-one``: the placed cell count of the final database (``make check-cells``).
+   * - DR-32
+     - The Test section said that every gate's enable is on while the domain's reset is asserted. For a bank
+       without a reset, such as the taken settings, that would load the bank in a core reset, which the
+       specification says keeps them.
+     - low
+     - Only a gate in front of registers with a reset opens in reset. Synthesis keeps the reset term in the
+       enable of a bank with a reset and none in a bank without one, and the text says so.
+     - ``make equivalence`` (netlist against the RTL) and ``+test=resets`` (frames after a core reset under the
+       kept settings, exact).
+   * - DR-33
+     - At the smaller one-lane core (131.76 um high) the grid RAM's south edge lies at 47.76 um, so the pixel
+       input pins at 4 to 50 um would reach under the RAM.
+     - low
+     - The pin regions are derived again from the new outline: the pixel input at 4 to 44 um, the output between
+       the east RAMs, and the test pins between the RAM pairs of stages 1 and 2.
+     - The floorplan check in ``make test`` (every pin within its region) and run ``r12-one``.

@@ -254,6 +254,22 @@ every cycle, so that each holds ``h`` at the current pixel's ``dx``. The roundin
 register belong to the output pixel, one set a lane, and at one lane they take the running value of the current
 pixel's phase.
 
+The interpolator works at scales that do not depend on ``sy``, so that only its step depends on ``sx``. The two
+weights of a column's vertical blend are scaled to 512 when the column is requested. They then add up to 512, so
+one product per tap is enough, and each slot holds
+
+.. code-block:: text
+
+   w  = dy << (9 - sy)                                                          (at most 511, 9 bits)
+   v' = a(i0, j) * 512 + (a(i1, j) - a(i0, j)) * w  =  v << (9 - sy)            (at most 65,024, 16 bits)
+
+The running coefficient holds ``h << (15 - sx - sy)`` in 22 bits. At the start of an interval it takes
+``vL' << 6``, and its step, kept already shifted, is ``(vR' - vL') << (6 - sx)`` (19 bits, signed), or 0 past the
+last node column. The coefficient is then ``(h'' + 2^12) >> 13``, a fixed slice of the running value plus a half.
+Every step is exact, so ``k`` equals the formula of the coefficient interpolation section bit for bit, for every
+legal ``sx`` and ``sy``. The only variable shifts left are the weights' shift by ``9 - sy``, made once a request,
+and the step's shift by ``6 - sx``, made once an interval.
+
 .. list-table:: Grid RAM load of three stages at zero blanking, two lanes
    :header-rows: 1
 
@@ -551,6 +567,30 @@ A reset of one domain alone does the following.
      - The core stops a BIST run within three ``clk`` cycles and gives the RAMs back, with ``tck`` running or not.
        The TAP returns to Test-Logic-Reset with IDCODE selected once ``tck`` has run two cycles.
 
+Clock gating
+~~~~~~~~~~~~
+
+Registers of 8 bits or more that load under one enable take their clock from a clock gate, and have no multiplexer
+that feeds their own value back. Synthesis places these gates from the enables of the RTL, so the RTL writes a
+bank's load as an ordinary enable. Fewer bits under an enable keep their multiplexers. An ICGx1 has the area of two
+multiplexers, but each gated net is one more branch for the clock tree to buffer and balance, which a few
+multiplexers do not pay for. A bank that loads every cycle needs neither, and neither does a counter whose bits
+each load on their own carry.
+
+A gate may serve several banks that share an enable. A bank of more than 32 bits is split over several gates of the
+same enable, each driving at most 32 flops, so that the clock tree needs only one or two buffers behind a gate. A
+gate of a split may drive fewer than 8 flops, but its enable still gates 8 bits or more. In release 1.2 this gives
+322 gates over 8,814 bits under 99 enables at one lane, each gate driving 8 to 32 flops, beside the 8 gates of the
+RTL.
+
+Every gate's test enable is ``scan_en``. Synthesis ties the test enable of the gates that it places, and the layout
+joins them to ``scan_en`` where it swaps in the scan flops, before the chains are stitched. A bank with a reset keeps
+the reset in its enable, so that the rule on resets above holds for it as well.
+
+The gates sit in the clock domain of their banks, and the clock tree balances the gated nets against the free ones.
+Its limits of 350 ps of insertion and 80 ps of skew over the core registers hold at SS, TT and FF with the gates in
+place.
+
 Crossings
 ---------
 
@@ -589,16 +629,19 @@ start, and the old acknowledge would then complete a command that never ran.
 Test
 ----
 
-Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,848
-or 1,849 flops each in the two-lane build, 1,547 or 1,548 in the one-lane build), chain 8 the ``ring_clk`` domain
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,838
+or 1,839 flops each in the two-lane build, 1,541 or 1,542 in the one-lane build), chain 8 the ``ring_clk`` domain
 and chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
 outputs are held low outside test mode.
 
-Clock gates are ICGx1 cells behind ``xtc_clock_gate``, with their test enable on ``scan_en``. Every gate's enable is
-forced on while its domain's synchronized reset is asserted, so that the reset reaches every flop. A stage's frame
-gate is open from that stage's own first SOL until its own virtual line and pipeline have drained, and whenever BIST
-runs, because the line RAMs' clocks hang below it. Other gates cover the BIST engine outside BIST, the gain-0 case
-above and the ring client's register banks.
+Clock gates are ICGx1 cells with their test enable on ``scan_en``, so that every gate passes the clock in scan
+shift. Every gate in front of registers with a reset is open while its domain's synchronized reset is asserted, so
+that the reset reaches every such flop. Registers without a reset, such as the taken settings, load only under their
+own enable. The gates that the RTL places (``xtc_clock_gate``) cover whole units: a stage's frame gate is open from that
+stage's own first SOL until its own virtual line and pipeline have drained, and whenever BIST runs, because the line
+RAMs' clocks hang below it. Other RTL gates cover the BIST engine outside BIST, the gain-0 case above and the ring
+client's register banks. The register banks inside the units are gated by synthesis under the rule of the clocks
+section.
 
 BIST runs March C- (``{w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0}``, all-zero and all-one words) on
 the selected RAMs in parallel at the core clock, with a comparator in each RAM wrapper. It reports done and one fail
@@ -620,83 +663,298 @@ at synthesis and on the final placed database.
      - Cells at synthesis
      - Flops
      - Placed cells
-   * - one lane
+   * - one lane, release 1.1
      - 74,468
      - 12,893
      - 79,758
+   * - one lane, release 1.2
+     - 57,755
+     - 12,839
+     - 63,219
    * - two lanes, release 1.0
      - 90,164
      - 15,286
      - 96,283
-   * - two lanes, with the DR-28 fix
+   * - two lanes, release 1.1 (DR-28 fix)
      - 90,728
      - 15,298
      - 96,996
+   * - two lanes, release 1.2
+     - 71,190
+     - 15,217
+     - 77,551
 
-The one-lane build is the nearest to the planned 50,000 placed cells, so it is this specification's product build.
-It is still about 1.6 times the plan, because the lane count halves only the tap arrays. The interpolators, which
-are most of the design at either lane count, keep the vertical blends of both column phases in each of their four
-node column slots, and their running coefficients and steps for both phases, because every node interval holds
-pixels of both phases. The rest of the excess is in the enable multiplexers of a library without enable flops. The
-counts below come from a synthesis run that kept the units' hierarchy, so they add up to about 1.5% less than the
-flat counts above.
+The one-lane build is the nearest to the planned size, so it is this specification's product build. Release 1.2
+took 21% of its cells out in two ways. Register banks of 8 bits or more load through clock gates (see Clock gating)
+instead of a multiplexer a bit, because the library has no enable flop, and the interpolators work at fixed scales
+(see Kernel fetch), so one product a tap forms the vertical blend and the blend load and rounding shifters are
+gone. It is still about 1.26 times the plan. The interpolators keep four node column slots of both column phases,
+so their flops and slot reads stay, and the tap arrays are unchanged.
 
-.. list-table:: Cells and flops by unit, all instances, synthesis with the hierarchy kept
+The tables below come from ``make synth-units``, a synthesis that keeps the nine units as modules of their own.
+Its totals differ from the flat counts by about 1 to 2%. Release 1.1 is commit ``67b00fc`` and release 1.2 the
+RTL of this release.
+
+.. list-table:: Cells by unit, all instances, synthesis with the units kept as modules
    :header-rows: 1
 
    * - Unit
-     - One lane, cells
-     - One lane, flops
-     - Two lanes, cells
-     - Two lanes, flops
-   * - Coefficient interpolators (3)
+     - Instances
+     - One lane, 1.1
+     - One lane, 1.2
+     - Two lanes, 1.1
+     - Two lanes, 1.2
+   * - Coefficient interpolators
+     - 3
      - 44,324
-     - 7,263
-     - 47,592
-     - 7,491
-   * - Tap arrays (3)
+     - 31,534
+     - 47,193
+     - 31,106
+   * - Tap arrays
+     - 3
      - 13,857
-     - 1,716
-     - 25,855
-     - 3,402
-   * - Line windows with their RAMs (3)
+     - 13,563
+     - 25,724
+     - 25,687
+   * - Line windows with their RAMs
+     - 3
      - 6,279
-     - 1,713
-     - 6,811
-     - 2,091
-   * - Stage controls (3)
+     - 5,491
+     - 6,818
+     - 6,298
+   * - Stage controls
+     - 3
      - 2,476
-     - 490
-     - 2,432
-     - 484
-   * - Raw delays with their RAMs (2)
-     - 1,077
-     - 302
-     - 1,165
-     - 372
+     - 2,194
+     - 2,446
+     - 2,109
    * - Kernel fetch with the grid RAM
+     - 1
      - 2,390
-     - 567
-     - 2,236
-     - 567
-   * - Ring client, BIST engine, TAP
-     - 2,046
-     - 545
-     - 2,054
-     - 545
+     - 1,909
+     - 2,388
+     - 1,870
+   * - Ring client
+     - 1
+     - 1,601
+     - 1,537
+     - 1,609
+     - 1,538
+   * - Raw delays with their RAMs
+     - 2
+     - 1,077
+     - 899
+     - 1,175
+     - 969
+   * - TAP
+     - 1
+     - 237
+     - 213
+     - 235
+     - 205
+   * - BIST engine
+     - 1
+     - 208
+     - 212
+     - 205
+     - 201
    * - Top, stage glue, synchronizers
+     - 1
      - 848
-     - 297
-     - 935
-     - 334
+     - 769
+     - 944
+     - 871
+   * - Whole design
+     -
+     - 73,297
+     - 58,321
+     - 88,737
+     - 70,854
 
-Two-lane build
-~~~~~~~~~~~~~~
+.. list-table:: Whole design by kind
+   :header-rows: 1
 
-The two-lane outline was fixed from the routed figures of its first full layout: 14,635 um2 of cells with the clock
-tree, repair and hold buffers, 176 um2 of taps and 8,411 um2 of macros, 23,222 um2 in all. At 54% utilization that
-needs 43,000 um2, so the core is 292.8 by 146.9 um (5,422 sites by 544 rows, 1.99:1) with the pixels flowing west to
-east. Its height is a multiple of the 2.16 um grid that the rows and the RAMs' M4 pin tracks share.
+   * - Kind
+     - One lane, 1.1
+     - One lane, 1.2
+     - Two lanes, 1.1
+     - Two lanes, 1.2
+   * - Flops
+     - 12,893
+     - 12,839
+     - 15,298
+     - 15,217
+   * - Clock gates
+     - 8
+     - 329
+     - 8
+     - 325
+   * - Enable multiplexers
+     - 9,258
+     - 626
+     - 9,180
+     - 662
+   * - RAMs
+     - 9
+     - 9
+     - 9
+     - 9
+   * - Other cells
+     - 51,129
+     - 44,518
+     - 64,242
+     - 54,641
+
+.. list-table:: Cells of the three coefficient interpolators by kind
+   :header-rows: 1
+
+   * - Kind
+     - One lane, 1.1
+     - One lane, 1.2
+     - Two lanes, 1.1
+     - Two lanes, 1.2
+   * - Flops
+     - 7,263
+     - 7,209
+     - 7,503
+     - 7,422
+   * - Enable multiplexers
+     - 6,829
+     - 339
+     - 6,828
+     - 370
+   * - Flop output inverters
+     - 4,953
+     - 1,836
+     - 5,058
+     - 2,016
+   * - Slot read multiplexer
+     - 4,439
+     - 4,468
+     - 4,430
+     - 4,571
+   * - Vertical multiply and sum
+     - 9,284
+     - 5,915
+     - 9,343
+     - 5,732
+   * - Blend load shifter
+     - 1,696
+     - 0
+     - 1,692
+     - 0
+   * - Slope subtractor
+     - 2,162
+     - 2,956
+     - 2,080
+     - 2,423
+   * - Step shifter
+     - 0
+     - 1,983
+     - 0
+     - 1,964
+   * - Load or step select
+     - 1,288
+     - 1,242
+     - 1,231
+     - 1,141
+   * - Blend adder
+     - 2,673
+     - 2,831
+     - 2,498
+     - 2,168
+   * - Rounding adder
+     - 0
+     - 0
+     - 1,672
+     - 1,092
+   * - Rounding phase select
+     - 333
+     - 851
+     - 0
+     - 0
+   * - Rounding shifter
+     - 1,730
+     - 0
+     - 3,232
+     - 0
+   * - Node word select
+     - 378
+     - 378
+     - 378
+     - 378
+   * - Row weights
+     - 386
+     - 235
+     - 373
+     - 209
+   * - Other
+     - 910
+     - 1,063
+     - 875
+     - 1,395
+   * - All
+     - 44,324
+     - 31,534
+     - 47,193
+     - 31,106
+   * - Clock gates
+     - 0
+     - 228
+     - 0
+     - 225
+
+An enable multiplexer is a cell on a flop's D path, at most two cells deep, that reads the same flop's output, and
+a flop output inverter is an inverter or buffer on a flop's output. In release 1.1 most of the interpolators'
+enable multiplexers were the write multiplexers of the slot store (1,152 an instance) and the hold multiplexers of
+the running coefficients, their steps and the node codes. The other interpolator cells are sorted by the registers
+and inputs in their fan-in and the registers that they feed, and the first rule that fits takes the cell
+(``scripts/cell_kinds.py`` prints the rules). The sorting is approximate where synthesis merges two functions into
+one cell. The +1 of the rounding is counted with the rounding shifter in release 1.1, and cells that also choose
+between the load and the step of a running coefficient go to the load or step select.
+
+The slot reads and the flops stay, because the four slots and their free rule set the fetch timing and every error
+case. Three other structures were weighed. A queue whose left and right entries sit in fixed registers would drop
+the two 4:1 reads of 288 bits, but each entry would then need a 2:1 or 3:1 multiplexer to shift by one or two
+columns and to take a new column anywhere, about as many inputs as the reads. Reads of one even and one odd slot,
+which neighbours always are, through 2:1 multiplexers and a swap, gave no fewer cells in a trial synthesis. Since
+the running coefficient lands exactly on ``vR' << 6`` at the next interval start, three slots would hold as much
+look-ahead as four do now, but the free rule and the fetch timing would change and ``fetch_error`` would then
+behave otherwise than this specification states.
+
+Outlines
+~~~~~~~~
+
+Each build's outline is derived from its synthesized netlist (``make outline-estimate``). The cell area at
+synthesis grows by the clock tree, repair and hold buffers to the routed database, by 1.164 times in the first
+release 1.2 layouts (more than the 1.13 of release 1.1, because every clock gate brings its own clock buffers).
+With 8,411 um2 of RAMs and the taps, 54% utilization sets the core area. The core is about 2:1 with the pixels
+flowing west to east, and its height is a multiple of the 2.16 um grid that the rows and the RAMs' M4 pin tracks
+share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Cells at synthesis
+     - Routed cells, estimate
+     - Core
+     - Die
+     - Utilization, final database
+   * - one lane
+     - 8,766 um2
+     - 10,204 um2
+     - 263.628 x 131.76 um (4,882 sites, 488 rows), 2.00:1
+     - 267.948 x 136.08 um, 36,462 um2
+     - 54.1%
+   * - two lanes
+     - 10,858 um2
+     - 12,638 um2
+     - 279.774 x 140.40 um (5,181 sites, 520 rows), 1.99:1
+     - 284.094 x 144.72 um, 41,114 um2
+     - 53.8%
+
+The macro table follows the data flow, and the same places serve both builds at their own sizes.
 
 .. list-table::
    :header-rows: 1
@@ -705,15 +963,15 @@ east. Its height is a multiple of the 2.16 um grid that the rows and the RAMs' M
      - Place
      - Orientation
    * - grid RAM
-     - north-west corner, flush with the north and west core edges
+     - north-west corner, flush with the north and west core edges, beside the pixel input and the kernel fetch
      - pins face east
    * - estimate RAM pairs
-     - south edge, one pair per stage under that stage's window, the two facing each other across a 20 um channel,
-       at about x = 44 to 98, 130 to 184 and 221 to 274 um
+     - south edge, one pair per stage under that stage's window, the two facing each other across a 20 um channel
      - pins face the channel
    * - raw RAMs of stages 2 and 3
-     - north edge, above their stage, stage 3's flush with the east edge
-     - pins face the stage's residual logic
+     - north edge, above their stage, stage 2's 13.08 um east of its stage's second estimate RAM and stage 3's
+       flush with the east edge beside the output pins
+     - pins face west, toward the stage's residual logic
    * - kernel fetch and ring client
      - east of the grid RAM, under the ring pins
      -
@@ -721,52 +979,65 @@ east. Its height is a multiple of the 2.16 um grid that the rows and the RAMs' M
      - three slices from west to east, each multiply array in the middle band away from the RAM pin channels
      -
    * - BIST and TAP
-     - south, between the RAM pairs, near the test pins
+     - south, between the RAM pairs of stages 1 and 2, near the test pins
      -
 
 Macros sit on the core edges, because rows under 14 um beside a macro get no taps. No south macro may share the grid
-RAM's x-span, since 84 + 42 um of RAM would leave only 21 um of rows between them, and the stage boundaries follow
-the RAM pairs. Stage 3's raw RAM sits flush with the east edge, because the strip of rows left beside it otherwise
-would be under 14 um wide.
+RAM's x-span, since 84 + 42 um of RAM would leave too few rows between them, and the stage boundaries follow the RAM
+pairs. Stage 3's raw RAM sits flush with the east edge, because the strip of rows left beside it otherwise would be
+under 14 um wide. The south row after the grid RAM's x-span (33.25 um) holds three RAM pairs of 53.44 um each (two
+16.72 um RAMs and the channel). What is left is split into three equal gaps, one west of each pair, so that the
+last RAM is flush with the east edge. Every gap must hold 18 um (14 um of rows and the 2 um halos), and
+``make outline-estimate`` fails on an outline where it does not.
 
-One-lane build
-~~~~~~~~~~~~~~
-
-The two-lane macro table does not fit a smaller outline, so the one-lane build has its own, derived the same way.
-Its synthesis gave 74,468 cells. Scaled by the two-lane build's routed cell area for its count, that is 12,087 um2
-of cells with the clock tree, repair and hold buffers, and with 8,411 um2 of macros and the taps, 54% utilization
-needs 38,250 um2. The core is therefore 276.7 by 138.2 um (5,124 sites by 512 rows, 2.00:1), and the die 281.0 by
-142.6 um (40,062 um2). The height stays on the 2.16 um grid. The first routed layout at this outline held 12,139 um2
-of cells and taps with the 8,411 um2 of macros, 53.7% of the core, so the outline was kept.
-
-The objects keep their two-lane places relative to the data flow, and the rules above decide the positions. The
-south row after the grid RAM's x-span (33.25 um) holds three RAM pairs of 53.44 um each (two 16.72 um RAMs and the
-20 um channel), and the 83.13 um left over is split into three equal gaps of 27.71 um, one west of each pair, so that
-the last RAM is flush with the east edge and every gap holds more than 14 um of rows beside the 2 um halos.
-
-.. list-table::
+.. list-table:: Macro places, x from the core's west edge in um
    :header-rows: 1
 
    * - Object
-     - Place, x from the core's west edge
-     - Orientation
-   * - grid RAM
-     - north-west corner, flush with the north and west core edges
-     - pins face east
+     - One lane
+     - Two lanes
    * - estimate RAM pairs
-     - south edge, at x = 60.96 to 114.40, 142.11 to 195.55 and 223.26 to 276.70 um
-     - pins face the channel
+     - 56.60 to 110.04, 133.40 to 186.84 and 210.19 to 263.63 (gaps of 23.35)
+     - 61.98 to 115.42, 144.16 to 197.60 and 226.33 to 279.77 (gaps of 28.73)
    * - raw RAM of stage 2
-     - north edge, at x = 191.91 um, 13.08 um east of its stage's second estimate RAM as at two lanes
-     - pins face west
-   * - raw RAM of stage 3
-     - north edge, flush with the east edge
-     - pins face west
+     - 183.20
+     - 193.96
 
-The pins stay on the same edges as at two lanes, in shorter regions: the pixel input on the west edge at 4 to 50 um
-under the grid RAM, the output on the east edge at 46 to 90 um between the two east RAMs, the ring pins on the north
-edge at 36 to 116 um and ``clk`` and ``rst_n`` at 124 to 136 um, and the test pins on the south edge at 116 to 140 um
-between the RAM pairs of stages 1 and 2. The bumps keep the 50 um pitch, six columns by three rows centred on the die.
+The pins stay on the same edges in both builds. The pixel input lies on the west edge under the grid RAM, whose south
+edge is at 47.76 um (one lane) and 56.40 um (two lanes), the output on the east edge between the two east RAMs, the
+ring pins and ``clk`` with ``rst_n`` on the north edge east of the grid RAM, and the test pins on the south edge
+between the RAM pairs of stages 1 and 2.
+
+.. list-table:: Pin regions, um along the edge from its west or south end
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - One lane
+     - Two lanes
+   * - ``pix_in_*``
+     - west
+     - 4 to 44
+     - 4 to 52
+   * - ``pix_out_*``
+     - east
+     - 46 to 86
+     - 47 to 94
+   * - ``ring_*``, ``ring_node_id*``
+     - north
+     - 36 to 116
+     - 36 to 123
+   * - ``clk``, ``rst_n``
+     - north
+     - 124 to 136
+     - 140 to 152
+   * - scan, ``test_mode`` and TAP pins
+     - south
+     - 112 to 130
+     - 118 to 141
+
+The bumps keep the 50 um pitch, six columns by three rows centred on each die. The first column and row lie at
+6.81 and 15.88 um from the core's lower-left corner at one lane, and at 14.89 and 20.20 um at two lanes.
 
 Power grid
 ----------
