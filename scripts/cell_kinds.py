@@ -31,12 +31,14 @@ INTERP_RULES = [
     ("vertical multiply and sum", None, VERTICAL, {"slot_value"}),
     ("blend load shifter", {"emit_set.sx", "slot_value"}, {"emit_set.sx", "slot_value", "left_slot"}, {"blend"}),
     ("slope subtractor", {"slot_value"}, {"slot_value", "left_slot", "right_slot", "single"}, {"slope"}),
+    ("step shifter", {"emit_set.sx"}, {"emit_set.sx", "slot_value", "left_slot", "right_slot", "single"}, {"slope"}),
     ("load or step select", {"reinit"}, None, {"blend", "slope"}),
     ("blend adder", {"blend", "slope"}, {"blend", "slope"}, {"blend"}),
     ("rounding adder", {"blend", "slope"}, {"blend", "slope"}, {"coeff"}),
     ("rounding phase select", {"round_phase"}, {"blend", "round_phase"}, {"coeff"}),
     ("rounding shifter", {"shift"}, None, {"coeff"}),
     ("node word select", {"node_data"}, None, {"upper_code", "lower_code"}),
+    ("row weights", None, None, {"request_tag"}),
 ]
 
 # Ports that synthesis adds to a kept module carry a signal moved over its border. Each is traced in the parent
