@@ -48,6 +48,23 @@ def main():
     instances = read_instances(options.netlist)
     print(f"gates: {len(instances)} instances in {options.netlist}")
 
+    # Driver of every net, and the source of a net through buffers and inverter pairs
+    drivers = {}
+    for master, name, pins in instances:
+        for pin in OUTPUTS:
+            if pin in pins:
+                drivers[pins[pin]] = (master, pins)
+
+    def source(net):
+        inverted = False
+        for _ in range(64):
+            driver = drivers.get(net)
+            if driver is None or not driver[0].startswith(("BUF", "INV")):
+                break
+            inverted ^= driver[0].startswith("INV")
+            net = driver[1].get("A")
+        return net, inverted
+
     # Readers of every net
     instances_reading = defaultdict(list)
     for master, _, pins in instances:
@@ -73,8 +90,8 @@ def main():
         for pin in ("CLK", "ENA", "SE", "GCLK"):
             if pin not in pins:
                 failures.append(f"{name} has no {pin} connection")
-        if options.test_enable != "none" and pins.get("SE") != options.test_enable:
-            failures.append(f"{name} has its test enable on {pins.get('SE')}, not {options.test_enable}")
+        if options.test_enable != "none" and source(pins.get("SE")) != (options.test_enable, False):
+            failures.append(f"{name} has its test enable on {pins.get('SE')}, not on {options.test_enable}")
         if name.split(".")[-1] == options.wrapper:
             wrapped += 1
             continue
@@ -85,23 +102,18 @@ def main():
     for name, pins in placed:
         count = loads[pins.get("GCLK")]
         sizes[count] += 1
-        enables[pins.get("ENA")] += count
+        enables[source(pins.get("ENA"))] += count
         if count == 0 or count > options.most:
             failures.append(f"{name} drives {count} registers, not 1 to {options.most}")
     for enable, bits in enables.items():
         if bits < options.least:
-            failures.append(f"enable {enable} gates only {bits} register bits, fewer than {options.least}")
+            failures.append(f"enable {enable[0]} gates only {bits} register bits, fewer than {options.least}")
 
     # Banks left on a recirculating multiplexer: a flop on a clock that no such gate drives, whose D cone reads the
     # flop's own output within two cells (inverters and buffers aside) and no other flop of its bank within eight.
     # A counter also reads the lower bits of its own bank, so it does not count. Flops group into banks by name without
     # their last index. A shift register under an enable reads its neighbour and escapes this test.
     gated_clocks = {pins.get("GCLK") for _, pins in placed}
-    drivers = {}
-    for master, name, pins in instances:
-        for pin in OUTPUTS:
-            if pin in pins:
-                drivers[pins[pin]] = (master, pins)
     flop_of_net = {}
     bank_of = {}
     for master, name, pins in instances:
