@@ -26,3 +26,11 @@ two-lane-dr28,signoff,30.0,0.0,6.6,4,0,14707,54.1
 one-lane-1,signoff,25.4,0.0,11.1,6,0,12004,53.7
 release-1.1/xtc,signoff,30.0,0.0,6.6,4,0,14707,54.1
 release-1.1/xtc_one_lane,signoff,25.4,0.0,11.1,6,0,12004,53.7
+gate-trial-8,clock_tree,21.1,0.0,10.0,,,,55.3
+gate-trial-32,clock_tree,21.1,0.0,10.2,,,,54.1
+r12-one-1,final,10.0,0.0,11.1,2,0,,54.8
+r12-two-1,final,18.4,0.0,10.9,4,0,,54.6
+r12-one,final,16.4,0.0,9.4,3,0,,54.1
+r12-two,final,20.1,0.0,9.5,11,0,,53.8
+r12-one,signoff,22.4,0.0,9.3,3,0,10251,54.1
+r12-two,signoff,29.0,0.0,9.4,11,0,12573,53.8
