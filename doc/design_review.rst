@@ -1,18 +1,18 @@
 Design review
 =============
 
-The plan was reviewed before design work against the requirements alone. Each finding below is a case that failed
-on the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
+The plan was reviewed before design work against the requirements alone. Each finding below is a case that failed on
+the plan as it stood, worked through step by step, and the plan was then fixed. Later changes to the architecture
 get the same treatment, and DR-13 is one. DR-16 to DR-21 come from a second reading of the plan against the
 requirements, after the first layout had been signed off. Four of them had already been met by earlier fixes, and
-their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. DR-23 to DR-27 come from
-the review of the one-lane plan, read against the requirements and the specification alone before its RTL was
-written, and DR-28 is a case that failed on the design while the one-lane RTL was brought up. DR-29 to DR-33 come
-from the reviews of the release 1.2 plan (register-bank clock gating and the interpolator at fixed scales), read
-against the requirements and the specification alone before the RTL was written. A second reading of the plan's
-later part (one product a tap, at most 32 registers a gate) found no fault, and its point on the gate check is
-part of DR-29. The last column names the test or run that covers each row. A run that
-does not exist yet, or does not pass yet, is listed as open in the README and under ``signoff/pending``.
+their rows say which. DR-22 is a case that failed on the design itself, in its recovery from a stream error. DR-23
+to DR-27 come from the review of the one-lane plan, read against the requirements and the specification alone before
+its RTL was written, and DR-28 is a case that failed on the design while the one-lane RTL was brought up. DR-29 to
+DR-33 come from the reviews of the release 1.2 plan (register-bank clock gating and the interpolator at fixed
+scales), read against the requirements and the specification alone before the RTL was written. A second reading of
+the plan's later part (one product a tap, at most 32 registers a gate) found no fault, and its point on the gate
+check is part of DR-29. The last column names the test or run that covers each row. A run that does not exist yet,
+or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1

@@ -57,8 +57,8 @@ Physical and timing hand-off
 The block comes in two builds from the same RTL: the one-lane build (one pixel a cycle, built with the define
 ``XTC_ONE_LANE``, the specification's product build) and the two-lane build (two pixels a cycle). Their ports,
 clocks, modes and pin edges are the same, and they differ in outline and timing. Figures for the one-lane build
-come from the final database of the run ``one-lane-1``, and for the two-lane build from that of the run
-``two-lane-dr28``, each with the project's own checks on the same database. A later layout must be measured again.
+come from the final database of the run ``r12-one``, and for the two-lane build from that of the run ``r12-two``
+(release 1.2), each with the project's own checks on the same database. A later layout must be measured again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -71,13 +71,13 @@ Outline and pins
      - Die area (um2)
      - Core, lower-left to upper-right (um)
    * - one lane
-     - 281.016 by 142.56
-     - 40,061.6
-     - (2.160, 2.160) to (278.856, 140.400)
+     - 267.948 by 136.08
+     - 36,462.4
+     - (2.160, 2.160) to (265.788, 133.920)
    * - two lanes
-     - 297.108 by 151.2
-     - 44,922.7
-     - (2.160, 2.160) to (294.948, 149.040)
+     - 284.094 by 144.72
+     - 41,114.1
+     - (2.160, 2.160) to (281.934, 142.560)
 
 The origin is the die's lower-left corner, (0, 0). Pixels flow from west to east. Place the block unrotated (R0),
 with the pixel input facing defect correction on the west, the output facing demosaic on the east, the register ring
@@ -129,10 +129,10 @@ is shifted against these positions, or pads that cover fewer crossings, must be 
      - Bump centres (um)
      - Bumps
    * - one lane
-     - x = 15.51 + 50i (i = 0 to 5), y = 21.28 + 50j (j = 0 to 2)
+     - x = 8.97 + 50i (i = 0 to 5), y = 18.04 + 50j (j = 0 to 2)
      - 18
    * - two lanes
-     - x = 27.16 + 50i (i = 0 to 5), y = 27.16 + 50j (j = 0 to 2)
+     - x = 17.05 + 50i (i = 0 to 5), y = 22.36 + 50j (j = 0 to 2)
      - 18
 
 The static drop limit of 3% of the supply at 1.25 times the power-virus power is shared between the block and the
@@ -147,22 +147,22 @@ chip, because their drops add. The block's own share, from the bumps down to the
      - Left for the chip above M9 and in the bumps
    * - one lane
      - VDD
-     - 1.64%
-     - 1.36%
+     - 1.53%
+     - 1.47%
    * - one lane
      - VSS
-     - 1.44%
-     - 1.56%
+     - 1.66%
+     - 1.34%
    * - two lanes
      - VDD
-     - 1.75%
-     - 1.25%
+     - 1.56%
+     - 1.44%
    * - two lanes
      - VSS
-     - 1.68%
-     - 1.32%
+     - 1.60%
+     - 1.40%
 
-At the power-virus power itself the sign-off analysis reads 1.68% (one lane) and 1.23% (two lanes)
+At the power-virus power itself the sign-off analysis reads 1.43% (one lane) and 1.45% (two lanes)
 of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
 estimates.
 
@@ -182,37 +182,39 @@ at about the mean.
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
    * - one lane
-     - ``clk``, 12,383 registers
-     - 211.7 to 224.3, mean 219.2
-     - 158.8 to 170.5, mean 164.8
-     - 129.5 to 142.5, mean 136.3
+     - ``clk``, 12,329 registers
+     - 243.1 to 270.5, mean 253.9
+     - 182.5 to 204.8, mean 190.0
+     - 148.3 to 169.2, mean 156.0
    * - one lane
      - ``ring_clk``, 451 registers
-     - 109.8 to 113.6, mean 111.7
-     - 81.7 to 85.2, mean 83.4
-     - 66.9 to 70.8, mean 68.5
+     - 141.1 to 145.9, mean 143.8
+     - 105.0 to 110.6, mean 107.6
+     - 85.8 to 92.0, mean 88.5
    * - one lane
      - ``tck``, 59 registers
-     - 50.5 to 52.1, mean 51.6
-     - 37.4 to 38.6, mean 38.2
-     - 30.7 to 31.8, mean 31.4
+     - 101.2 to 103.7, mean 102.6
+     - 74.8 to 77.5, mean 76.4
+     - 61.3 to 64.3, mean 63.1
    * - two lanes
-     - ``clk``, 14,788 registers
-     - 209.6 to 225.2, mean 218.7
-     - 160.2 to 172.1, mean 166.4
-     - 132.6 to 144.9, mean 139.4
+     - ``clk``, 14,707 registers
+     - 234.0 to 257.6, mean 245.0
+     - 175.6 to 193.7, mean 184.3
+     - 143.0 to 161.5, mean 152.1
    * - two lanes
      - ``ring_clk``, 451 registers
-     - 108.4 to 111.9, mean 110.2
-     - 81.0 to 84.4, mean 82.8
-     - 66.5 to 70.1, mean 68.4
+     - 141.6 to 144.7, mean 143.3
+     - 105.0 to 109.2, mean 107.2
+     - 85.7 to 90.4, mean 88.2
    * - two lanes
      - ``tck``, 59 registers
-     - 60.5 to 62.0, mean 61.6
-     - 44.5 to 46.1, mean 45.6
-     - 36.4 to 38.0, mean 37.5
+     - 85.9 to 88.5, mean 87.6
+     - 64.0 to 65.4, mean 64.6
+     - 51.9 to 54.2, mean 53.0
 
-The nine RAMs hang on the ``clk`` register tree and are clocked within about 20 ps of the registers' mean at SS.
+Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
+register tree. At SS the line and raw RAMs are clocked 9 to 21 ps after the registers' mean, and the grid RAM 39 ps
+after it at one lane and 29 ps at two lanes.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -1,6 +1,61 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 makes both builds smaller and less power-hungry with the same function. Every output bit of a frame
+that the specification defines, the latency (three line times plus 33 cycles at one lane and 32 at two), the stream
+rules and the error flags are as in release 1.1, and the testbench of release 1.1 runs unchanged. The one-lane
+build stays the product build.
+
+Changes from release 1.1:
+
+- Register banks of 8 bits or more under one enable take a gated clock (an ICGx1 placed by synthesis, at most 32
+  registers a gate) in place of a recirculating multiplexer. Every gate's test enable is on ``scan_en``, so scan
+  shift, the reset rule and BIST work as before. The one-lane build has 322 such gates besides the 8 of the RTL.
+- The coefficient interpolators work at fixed scales. The row weights are scaled to 512 when a node column is
+  requested, so the vertical blend takes one product a tap, the running coefficient starts an interval from a
+  fixed shift of the left column, and the rounding is a fixed slice. The step of the running coefficient is 19
+  bits wide, shifted by ``6 - sx`` once an interval.
+- One lane: 57,755 cells at synthesis (from 74,468), 63,219 placed (from 79,758), and a sustained workload of
+  22.71 mW of standard cells at TT (from 33.14 mW). Two lanes: 71,190 cells at synthesis (from 90,728), 77,551
+  placed (from 96,996), and 29.43 mW (from 40.21 mW).
+- New outlines at 54% utilization: the one-lane die is 267.948 by 136.08 um (36,462.4 um2, from 40,061.6) and the
+  two-lane die 284.094 by 144.72 um (41,114.1 um2, from 44,922.7). The pin edges, the bump pitch and the grid's
+  straps stay as they were, and the macro places, pin regions and bump offsets follow the new outlines, so the
+  integration notes' pin tables and bump positions are new.
+- ``make test`` checks the clock gates of the synthesized and stitched netlists, ``make synth-units`` counts the
+  cells of each unit by kind, the power check splits the power by group and by unit, and ``make signoff`` runs both
+  builds side by side.
+
+The hand-off views are built as before, with ``make views`` for two lanes and ``make views BUILD_NAME=xtc_one_lane``
+for one lane. The IR maps of the release 1.2 databases are ``doc/ir_one_lane_VDD.png`` and ``doc/ir_one_lane_VSS.png``
+(one lane) and ``doc/ir_after_VDD.png`` and ``doc/ir_after_VSS.png`` (two lanes).
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Each build was rebuilt from synthesis to GDS and views in a clean clone, and its whole sign-off gave SIGNOFF PASS
+with ``--record`` (runs ``r12-one`` and ``r12-two``, 28 checks passed and 6 not applicable each). The project's own
+checks passed on both final databases: scan shift through all ten chains, the four-state reset check, BIST on the
+final netlist, clock insertion and skew at each corner, the SLVT share, utilization and aspect, the power virus
+against the sustained workload with its split, and static IR at 1.25 times the power virus. The release run
+(``make signoff SIGNOFF_OPTIONS=--release`` for both builds as one command) is named in the README.
+
+What is open
+~~~~~~~~~~~~
+
+- Both builds are still larger than the planned 50,000 placed cells (63,219 and 77,551). The interpolators keep
+  four node column slots of both column phases, and the tap arrays are unchanged.
+- The locked die-area limits hold the release 1.1 outlines (40,062 and 44,923 um2), which the new dies (36,462.4
+  and 41,114.1 um2) pass without being bound by them.
+- RAM timing, power and IR rest on typical-only views and fixed powers, so those figures are estimates. DRC is
+  sampled (76 of 378 windows at one lane, 87 of 435 at two lanes).
+- Three mutants of the whole design and five of its control logic survive in each build, the same as in release
+  1.1. The bars hold.
+- In a frame with ``fetch_error`` set, the pixels that come out wrong may differ from release 1.1's.
+
 Release 1.1
 -----------
 

@@ -584,8 +584,8 @@ gate of a split may drive fewer than 8 flops, but its enable still gates 8 bits 
 RTL.
 
 Every gate's test enable is ``scan_en``. Synthesis ties the test enable of the gates that it places, and the layout
-joins them to ``scan_en`` where it swaps in the scan flops, before the chains are stitched. A bank with a reset keeps
-the reset in its enable, so that the rule on resets above holds for it as well.
+joins them to ``scan_en`` where it swaps in the scan flops, before the chains are stitched. A bank with a reset
+keeps the reset in its enable, so that the rule on resets above holds for it as well.
 
 The gates sit in the clock domain of their banks, and the clock tree balances the gated nets against the free ones.
 Its limits of 350 ps of insertion and 80 ps of skew over the core registers hold at SS, TT and FF with the gates in
@@ -629,19 +629,19 @@ start, and the old acknowledge would then complete a command that never ran.
 Test
 ----
 
-Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,838
-or 1,839 flops each in the two-lane build, 1,541 or 1,542 in the one-lane build), chain 8 the ``ring_clk`` domain
-and chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan
-outputs are held low outside test mode.
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,838 or
+1,839 flops each in the two-lane build, 1,541 or 1,542 in the one-lane build), chain 8 the ``ring_clk`` domain and
+chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``)
+and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan outputs are held low outside test mode.
 
 Clock gates are ICGx1 cells with their test enable on ``scan_en``, so that every gate passes the clock in scan
 shift. Every gate in front of registers with a reset is open while its domain's synchronized reset is asserted, so
 that the reset reaches every such flop. Registers without a reset, such as the taken settings, load only under their
-own enable. The gates that the RTL places (``xtc_clock_gate``) cover whole units: a stage's frame gate is open from that
-stage's own first SOL until its own virtual line and pipeline have drained, and whenever BIST runs, because the line
-RAMs' clocks hang below it. Other RTL gates cover the BIST engine outside BIST, the gain-0 case above and the ring
-client's register banks. The register banks inside the units are gated by synthesis under the rule of the clocks
-section.
+own enable. The gates that the RTL places (``xtc_clock_gate``) cover whole units: a stage's frame gate is open from
+that stage's own first SOL until its own virtual line and pipeline have drained, and whenever BIST runs, because the
+line RAMs' clocks hang below it. Other RTL gates cover the BIST engine outside BIST, the gain-0 case above and the
+ring client's register banks. The register banks inside the units are gated by synthesis under the rule of the
+clocks section.
 
 BIST runs March C- (``{w0; up(r0, w1); up(r1, w0); down(r0, w1); down(r1, w0); r0}``, all-zero and all-one words) on
 the selected RAMs in parallel at the core clock, with a comparator in each RAM wrapper. It reports done and one fail
