@@ -89,10 +89,19 @@ placed cells, final        79,758        63,219        96,996        77,551
 die (um2)                  40,061.6      36,462.4      44,922.7      41,114.1
 =========================  ============  ============  ============  ============
 
+The placer puts each gate beside its registers. On the final databases of runs ``r12-one`` and ``r12-two``
+(``make gate-spread CHECK_LAYOUT_STAGE=6_final``, run after the release commit), a gate's registers lie 11.0 um (one
+lane) and 13.2 um (two lanes) from it on average, measured along x plus y, with a median of 10.0 and 11.6 um. The
+worst gate's registers lie 48 um from it on average, and the farthest register is 72 um (one lane) and 80 um (two
+lanes) from its gate.
+
 The flops of the interpolators stay (the slots, running coefficients and steps of both column phases), and the
 steps grew from 17 to 19 bits to hold the shift of ``6 - sx``. The slot reads and the step shifter (1,983 cells at
 one lane) are what is left to take out, and the tap arrays, unchanged, are now the largest unit after the
 interpolators.
 
-Nothing failed in these runs, but the layouts in the working checkout are no sign-off: runs ``r12-one`` and
+Each trial was judged by its cell count, utilization, clock tree and worst paths after the tree. The layout from
+synthesis to the final database takes about two minutes a build, so the later trials went on through routing, where
+global routing's overflow and tightest area (tool notes) stood in for a congestion map. No congestion picture was
+drawn. Nothing failed in these runs, but the layouts in the working checkout are no sign-off: runs ``r12-one`` and
 ``r12-two`` rebuilt both builds from clean clones and signed them off.

@@ -30,7 +30,7 @@ NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
 .PHONY: checks check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
-    check-power check-power-swapped check-ir power-sources
+    check-power check-power-swapped check-ir power-sources gate-spread
 
 # Every check, each to its verdict, then the count
 CHECK_TARGETS := check-scan check-reset check-bist check-clock check-cells check-power check-ir
@@ -144,6 +144,10 @@ check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_D
 	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power_swapped.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif \
 	    CHECK_SPLIT=$(CHECKS)/power_swapped_split.csv)
+
+# Distance from each clock gate that synthesis placed to its registers, a figure for the run records
+gate-spread: $(CHECK_DB)
+	$(call check_layout,scripts/gate_spread.tcl,$(CHECKS)/gate_spread.log,CHECK_DB=$(CHECK_DB))
 
 # Static IR per rail at 1.25 times the power virus, with a map of each
 check-ir: $(POWER)/power_virus.saif $(CHECK_DB)
