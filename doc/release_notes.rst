@@ -40,8 +40,9 @@ Each build was rebuilt from synthesis to GDS and views in a clean clone, and its
 with ``--record`` (runs ``r12-one`` and ``r12-two``, 28 checks passed and 6 not applicable each). The project's own
 checks passed on both final databases: scan shift through all ten chains, the four-state reset check, BIST on the
 final netlist, clock insertion and skew at each corner, the SLVT share, utilization and aspect, the power virus
-against the sustained workload with its split, and static IR at 1.25 times the power virus. The release run
-(``make signoff SIGNOFF_OPTIONS=--release`` for both builds as one command) is named in the README.
+against the sustained workload with its split, and static IR at 1.25 times the power virus. With those figures
+recorded, one clean clone of the release commit ran ``make signoff SIGNOFF_OPTIONS=--release`` for both builds as one
+command (run ``release-1.2``), and both gave SIGNOFF PASS with 29 checks passed and the record unchanged.
 
 What is open
 ~~~~~~~~~~~~

@@ -263,7 +263,7 @@ one product per tap is enough, and each slot holds
    w  = dy << (9 - sy)                                                          (at most 511, 9 bits)
    v' = a(i0, j) * 512 + (a(i1, j) - a(i0, j)) * w  =  v << (9 - sy)            (at most 65,024, 16 bits)
 
-The running coefficient holds ``h << (15 - sx - sy)`` in 22 bits. At the start of an interval it takes
+The running coefficient holds ``h'' = h << (15 - sx - sy)`` in 22 bits. At the start of an interval it takes
 ``vL' << 6``, and its step, kept already shifted, is ``(vR' - vL') << (6 - sx)`` (19 bits, signed), or 0 past the
 last node column. The coefficient is then ``(h'' + 2^12) >> 13``, a fixed slice of the running value plus a half.
 Every step is exact, so ``k`` equals the formula of the coefficient interpolation section bit for bit, for every

@@ -34,3 +34,5 @@ r12-one,final,16.4,0.0,9.4,3,0,,54.1
 r12-two,final,20.1,0.0,9.5,11,0,,53.8
 r12-one,signoff,22.4,0.0,9.3,3,0,10251,54.1
 r12-two,signoff,29.0,0.0,9.4,11,0,12573,53.8
+release-1.2/xtc,signoff,29.0,0.0,9.4,11,0,12573,53.8
+release-1.2/xtc_one_lane,signoff,22.4,0.0,9.3,3,0,10251,54.1

@@ -9,14 +9,16 @@ at one pixel a cycle, which is the product build, and the two-lane build at two 
 
 ![Routed layout of the one-lane build](doc/layout_one_lane.png)
 
-**Release 1.2.** Release 1.2 gates the clock of every register bank of 8 bits or more under one enable and runs
-the coefficient interpolators at fixed scales, with the same function, latency and stream rules as release 1.1
-and its testbench unchanged. The one-lane build went from 79,758 to 63,219 placed cells and its sustained workload
-from 33.1 to 22.7 mW of standard-cell power at TT. Each build was rebuilt from synthesis in a clean clone of commit
-`c1b0cb9` and its whole sign-off gave SIGNOFF PASS with `--record` (runs `r12-one` and `r12-two`, 28 checks passed
-each), and the project's own checks pass on both final databases. Release 1.1 is commit `50d461d` (run
-`release-1.1`) and release 1.0 commit `2cf0450` (run `release-1.0`). Figures that rest on the RAMs' typical-only
-views and fixed powers are estimates.
+**Release 1.2.** Release 1.2 gates the clock of every register bank of 8 bits or more under one enable and runs the
+coefficient interpolators at fixed scales, with the same function, latency and stream rules as release 1.1 and its
+testbench unchanged. The one-lane build went from 79,758 to 63,219 placed cells and its sustained workload from 33.1
+to 22.7 mW of standard-cell power at TT. Each build was rebuilt from synthesis in a clean clone of commit `c1b0cb9`
+and its whole sign-off gave SIGNOFF PASS with `--record` (runs `r12-one` and `r12-two`, 28 checks passed each), and
+the project's own checks pass on both final databases. With those figures recorded, one clean clone of the release
+commit `aefb9b7` (tag `v1.2`) ran `make signoff SIGNOFF_OPTIONS=--release` for both builds as one command (run
+`release-1.2`): SIGNOFF PASS for each build with 29 checks passed and the record unchanged, and the own checks 7 of
+7 on each. Release 1.1 is commit `50d461d` (run `release-1.1`) and release 1.0 commit `2cf0450` (run `release-1.0`).
+Figures that rest on the RAMs' typical-only views and fixed powers are estimates.
 
 ## Targets and results
 
