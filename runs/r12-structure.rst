@@ -10,7 +10,8 @@ Before
 ------
 
 The release 1.1 RTL (commit ``67b00fc``) was synthesized with the nine units kept as modules (``make synth-units``,
-about 25 seconds a build). The interpolators held 44,324 of the one-lane build's 73,297 cells (60%), and within
+about 25 seconds a build). That commit has no such target, so its checkout got this release's target, the
+synthesis script's option to keep units and ``scripts/cell_kinds.py`` copied in, and nothing else changed. The interpolators held 44,324 of the one-lane build's 73,297 cells (60%), and within
 them the enable multiplexers of the slot store and the running coefficients (6,829), the inverters that the
 library's QN-only flops put on every register read (4,953), the slot reads (4,439), the vertical blend's two
 products a tap (9,284) and the two barrel shifters (1,696 and 1,730). The specification's size section has the
