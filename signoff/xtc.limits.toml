@@ -102,7 +102,7 @@ min = 1.99
 figure = "bench_max_latency_extra_cycles"
 max = 34
 
-# Outline fixed at RTL freeze: 54% utilization of the routed design
+# Outline of release 1.2: 54% utilization of the routed design
 [[goal]]
 figure = "die_area_um2"
-max = 44923
+max = 41115

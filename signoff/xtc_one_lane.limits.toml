@@ -102,7 +102,7 @@ min = 0.995
 figure = "bench_max_latency_extra_cycles"
 max = 34
 
-# Outline fixed at the one-lane build's freeze: 54% utilization of the routed design
+# Outline of release 1.2: 54% utilization of the routed design
 [[goal]]
 figure = "die_area_um2"
-max = 40062
+max = 36463
