@@ -14,13 +14,16 @@ SIGNOFF_OPTIONS :=
 SIGNOFF_LAYOUT := $(if $(filter-out build/$(BUILD_NAME),$(BUILD)),-D layout=$(BUILD))
 
 # Bump feed points of the whole sign-off, written from the build's own grid by make power-sources
-POWER_SOURCES := signoff/$(BUILD_NAME).power.toml
+POWER_SOURCES := signoff/xtc$(FLOORPLAN_TAG).power.toml
 
 .PHONY: test bench signoff signoff-build
 
-# Function checks of the sources, with their own output folder
-bench:
+# Function checks of the sources, with their own output folder. An ECO's patched sources are also checked at the
+# other lane count where it has a configuration for that.
+bench: $(if $(ECO_PATCH),$(BUILD)/src/applied)
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci$(BUILD_TAG)
+	$(if $(ECO_SOURCE_CONFIG),signoff run $(ECO_SOURCE_CONFIG) --only lock$(comma)design$(comma)bench \
+	    --out $(SIGNOFF_OUT)/ci_$(basename $(notdir $(ECO_SOURCE_CONFIG))))
 
 # Continuous integration of both builds, one after the other: sources, the flow through placement, equivalence,
 # early sign-off and the floorplan check
@@ -34,17 +37,25 @@ test:
 	        else failed=$$((failed + 1)); echo "test: $$build $$step FAILED"; fi; \
 	    done; \
 	done; \
+	echo "test: xtc_one_lane_eco1 bench"; \
+	if $(MAKE) --no-print-directory BUILD_NAME=xtc_one_lane_eco1 BUILD=$(BUILD_ROOT)/xtc_one_lane_eco1 bench; then \
+	    passed=$$((passed + 1)); echo "test: xtc_one_lane_eco1 bench passed"; \
+	else failed=$$((failed + 1)); echo "test: xtc_one_lane_eco1 bench FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Every build from a clean checkout to GDS and views, then its whole sign-off and the project's own checks on its
-# final database. The two builds run side by side. Each writes its progress to build/signoff-NAME.log and shows
-# its whole output when it ends, and the target fails if any part of either fails. Two whole sign-offs at once
-# take most of the memory.
-SIGNOFF_BUILDS := $(addprefix signoff-of-,$(BUILD_NAMES))
+# final database: the two lane counts, and ECO 1 on the one-lane database. The one-lane layout is built first,
+# because the ECO starts from it, and the three builds then run side by side, SIGNOFF_JOBS at a time. Each writes
+# its progress to build/signoff-NAME.log and shows its whole output when it ends, and the target fails if any
+# part of any build fails. Each whole sign-off takes up to about 15 GB.
+SIGNOFF_BUILD_NAMES := $(BUILD_NAMES) xtc_one_lane_eco1
+SIGNOFF_BUILDS := $(addprefix signoff-of-,$(SIGNOFF_BUILD_NAMES))
+SIGNOFF_JOBS := 3
 .PHONY: $(SIGNOFF_BUILDS)
 signoff:
-	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(SIGNOFF_BUILDS)
+	@$(MAKE) --no-print-directory BUILD_NAME=xtc_one_lane BUILD=$(BUILD_ROOT)/xtc_one_lane eco
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(SIGNOFF_BUILDS)
 $(SIGNOFF_BUILDS): signoff-of-%:
 	@echo "signoff: $*, progress in $(BUILD_ROOT)/signoff-$*.log"
 	@mkdir -p $(BUILD_ROOT)
@@ -53,7 +64,7 @@ $(SIGNOFF_BUILDS): signoff-of-%:
 
 # One build's layout, sign-off and own checks. The drop check needs the bumps' feed points, so a configuration
 # without its build's sources stops here.
-signoff-build: layout views
+signoff-build: $(BUILD)/synth.v layout views
 	@grep -qF '"$(POWER_SOURCES)"' $(SIGNOFF_CONFIG) || \
 	    { echo "signoff: $(SIGNOFF_CONFIG) lacks $(POWER_SOURCES) (make power-sources BUILD_NAME=$(BUILD_NAME) CHECK_LAYOUT_STAGE=6_final)"; exit 1; }
 	@status=0; \

@@ -118,13 +118,13 @@ check-cells: $(CHECK_DB)
 # Activity of the sustained workload and the power virus from the testbench on the netlist. A run that fails
 # still leaves its activity, and the power check then fails on its log.
 POWER := $(CHECKS)/power/$(CHECK_LAYOUT_STAGE)
-BENCH_SOURCES := $(shell grep -vE '^\s*(\#|//|$$)' tb/files.f 2>/dev/null)
+BENCH_SOURCES := $(addprefix $(SOURCE_ROOT),$(FROZEN_BENCH))
 ACTIVITY_SCOPE := xtc_tb/dut
 
 $(POWER)/obj/xtc_power: $(POWER_NETLIST) $(BENCH_SOURCES) scripts/power_trace.sv $(RAM_MODELS) $(NETLIST_CELLS)
 	@rm -rf $(POWER)/obj
 	@mkdir -p $(POWER)
-	$(call sim_verilate,$(POWER)/obj,xtc_power,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) scripts/power_trace.sv \
+	$(call sim_verilate,$(POWER)/obj,xtc_power,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) scripts/power_trace.sv \
 	    $(POWER_NETLIST) $(RAM_MODELS),$(NETLIST_CELLS)) > $(POWER)/build.log 2>&1
 
 $(POWER)/%.saif: $(POWER)/obj/xtc_power
