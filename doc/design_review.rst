@@ -11,7 +11,12 @@ its RTL was written, and DR-28 is a case that failed on the design while the one
 DR-33 come from the reviews of the release 1.2 plan (register-bank clock gating and the interpolator at fixed
 scales), read against the requirements and the specification alone before the RTL was written. A second reading of
 the plan's later part (one product a tap, at most 32 registers a gate) found no fault, and its point on the gate
-check is part of DR-29. The last column names the test or run that covers each row. A run that does not exist yet,
+check is part of DR-29. DR-34 to DR-38 come from the review of ECO 1 (``sx = 4`` at every width in the one-lane
+build), read against the requirements, the specification and the interface document alone before the patch was
+written. It found no case that breaks the design, only places where the documents were wrong or silent. The twenty
+cases that it worked through and found to hold (zero blanking at ``W = 64`` and 68 with every ``sy``, back-to-back
+and ``G_min`` frame changes, the commit check at its boundaries, a core reset in mid-frame) are runs of the ECO's
+bench, ``+test=narrow``, ``+test=narrow_changes`` and ``+test=narrow_resets``. The last column names the test or run that covers each row. A run that does not exist yet,
 or does not pass yet, is listed as open in the README and under ``signoff/pending``.
 
 .. list-table::
@@ -298,3 +303,47 @@ or does not pass yet, is listed as open in the README and under ``signoff/pendin
      - The pin regions are derived again from the new outline: the pixel input at 4 to 44 um, the output between
        the east RAMs, and the test pins between the RAM pairs of stages 1 and 2.
      - The floorplan check in ``make test`` (every pin within its region) and run ``r12-one``.
+   * - DR-34
+     - At one lane, ``W = 64``, ``sx = 4``, ``L = 64``: the Kernel fetch section said that the next line's columns
+       0 and 1 are fetched during the line's last two intervals, but its own free rule has column 0 requested in
+       interval 1 of 0 to 3. A bench written from the sentence would check the wrong order.
+     - low
+     - The section says that the fetch walks each line's columns in order and requests each one as soon as a slot
+       is free, so the next line's first columns follow the line's last ones.
+     - ``+test=narrow`` at one lane: frames at ``W = 64`` and 68 with ``L = W`` and every ``sy``, exact, with
+       ``fetch_error`` clear. The grant order itself is not seen at the ports.
+   * - DR-35
+     - At one lane, ``W = 68``, ``sx = 4``: the section said that a stage reads at most one column in each node
+       interval, but the last interval's two frees bring two column requests (4 words) at the start of its 4
+       cycles, whose grants run into the next line.
+     - low
+     - The sentence names the last interval's two requests, and the one-lane load table gives the ``W = 68`` and
+       ``W = 64`` rows without a refusal.
+     - ``+test=narrow``: the width sweep from 64 to 252 in steps of 4 at 0, 4 and 16 cycles of blanking, exact,
+       with ``fetch_error`` clear.
+   * - DR-36
+     - Back to back at ``L = 64``, ``sx = 6`` and ``W = 64`` into ``sx = 4`` and ``W = 64``: the documents did not
+       say which settings choose the columns that fill slots freed before or at a stage's frame start. Taken with
+       the old frame's column count, line 0 of the new frame would come out wrong from pixel 16.
+     - low (a gap in the documents)
+     - The fetch takes each line's columns with the settings of that line's own frame, and the Kernel fetch
+       section says so. The same holds for ``sx = 4`` into ``sx = 6`` at ``G_min``.
+     - ``+test=narrow_changes``: that case back to back and at ``G_min``, ``sx = 4`` into ``sx = 6`` at
+       ``G_min``, and the other frame changes of the review, on a grid whose nodes all differ, every frame exact.
+   * - DR-37
+     - A BIST run in mid-frame of a ``W = 64`` stream: the Errors and recovery section promised exact results from
+       the first frame that the input takes after a BIST run, but BIST destroys the grid, and the reload over the
+       ring took about 41,000 cycles (14 frames).
+     - low
+     - The promise starts from the first frame that starts after the grid has been loaded again.
+     - ``+test=narrow_resets``: BIST in mid-frame, the grid reloaded while frames stream, the first two frames
+       after the reload exact. A core reset in mid-frame with a commit pending is in the same run.
+   * - DR-38
+     - Software that commits ``W = 128`` with ``sx = 4`` cannot tell from the interface document whether the build
+       accepts it, since the legal settings were only in the specification and both builds give the same ``ID``.
+     - low
+     - The interface document gives the legal settings with the rule of each build, and says to read
+       ``commit_refused`` after a commit.
+     - ``+test=narrow`` at both lane counts: the commit matrix (widths, ``sx`` and ``sy`` out of range, a second
+       commit while one is pending), ``sx = 4`` at ``W = 64``, 68, 128 and 252 accepted at one lane and refused
+       at two lanes, ``W = 256`` accepted at both.

@@ -2,7 +2,7 @@ Ophiuroid-XTC interface
 =======================
 
 This document gives everything that is seen at the ports and registers of ``xtc_top``, in enough detail to verify
-the block from outside. Numbers and rounding are in the specification (``doc/specification.rst``).
+the block from outside. Numbers, rounding and the legal settings are in the specification.
 
 Ports
 -----
@@ -250,7 +250,11 @@ Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
 ``STRIPE`` and ``GAIN`` write the shadow, which the core never reads. A write to ``COMMIT`` checks the shadow and,
-if it is legal and no commit is pending, copies it into the committed set and sets ``commit_pending``. The core takes
+if it is legal and no commit is pending, copies it into the committed set and sets ``commit_pending``. The shadow is
+legal when ``W`` is a multiple of 4 from 64 to 1,024, ``sx`` is 4 to 6 and ``sy`` is 4 to 9. At two lanes an ``sx``
+of 4 also needs ``W`` of 256 or more, and at one lane it is legal at every width (from release 1.3). Both builds
+give the same ``ID``, so software that sets ``sx = 4`` below ``W = 256`` reads ``commit_refused`` in ``STATUS`` after
+the commit. The core takes
 the committed set at its next frame start (the first SOL of a frame), and ``commit_pending`` clears a few cycles
 later. The frame that starts on that SOL is the first to use it.
 
@@ -265,7 +269,7 @@ These cases can meet on the committed set:
      - They change the shadow only. The committed set keeps what was committed.
    * - A second commit while one is pending
      - Refused: the committed set is unchanged and ``commit_refused`` is set.
-   * - A commit of illegal settings
+   * - A commit of illegal settings (see above, ``sx = 4`` below ``W = 256`` at two lanes among them)
      - Refused: nothing else changes and ``commit_refused`` is set.
    * - A commit in the same core cycle as a frame start
      - The order is free. The set is taken at that frame start or at the next one.
@@ -290,8 +294,8 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
    * - Case
      - Outcome
    * - Grid access against node reads of the stages
-     - The RAM port is shared in turn. The access completes within a few core cycles and no node read is late within
-       the fetch bound.
+     - The RAM port is shared in turn. The access completes within a few core cycles and no node read is late at
+       any legal settings.
    * - Grid write during a frame
      - The new word reaches the stages at an unspecified pixel.
    * - Grid access during BIST

@@ -11,7 +11,7 @@ concurrent camera.
 Every division is a shift, which follows the numeric practice of the streaming fixed-point Jacobi solvers in
 *Real-time Optical-flow Computation for Motion Estimation under Varying Illumination Conditions*, section 4.
 This document fixes every result bit-exactly. The ports, the register ring and the TAP are specified in the
-interface document (``doc/interface.rst``), and the reference model follows both.
+interface document, and the reference model follows both.
 
 Data formats
 ------------
@@ -188,8 +188,9 @@ is never taken up in its middle. The first SOL after the input has opened starts
 from the end of the synchronized reset (the interface document gives the edge) or of the run, so a frame that
 follows a reset by less than that is dropped whole, and the next one is taken.
 
-Exact results are promised from the first frame that the input takes after a reset or a BIST run, and from the
-first frame that starts after an EOF, as long as the frame keeps the rules. Note the two cases that the ports
+Exact results are promised from the first frame that the input takes after a reset, from the first frame that starts
+after the grid has been loaded again following a BIST run (which destroys it), and from the first frame that starts
+after an EOF, as long as the frame keeps the rules. Note the two cases that the ports
 cannot show:
 
 - A lost EOF before a frame that follows with no vertical blanking merges the two frames into one taller frame, with
@@ -213,7 +214,7 @@ Settings
      - ``W``: a multiple of 4 from 64 to 1,024
    * - ``sx``
      - 3
-     - 4 to 6
+     - 4 to 6, and 4 only with ``W`` of 256 or more at two lanes
    * - ``sy``
      - 4
      - 4 to 9
@@ -221,11 +222,11 @@ Settings
      - 8 each
      - 0 to 255, 64 is 1.0
 
-A commit with ``sx = 4`` needs ``W`` of 256 or more, at both lane counts. At two lanes that bound keeps the three
-stages' node reads within 75% of the grid RAM's cycles over every line and every node interval (see the kernel fetch
-below), and a commit that breaks any of these rules is refused. At one lane a line has twice the cycles, and the load
-would stay within 53% even without the bound (``W = 68`` with ``sx = 4``). The bound is kept there as well, so that
-the commit check and the legal settings are the same in both builds.
+A commit that breaks any of these rules is refused. At two lanes a commit with ``sx = 4`` needs ``W`` of 256 or more,
+which keeps the three stages' node reads within 75% of the grid RAM's cycles over every line and every node interval
+(see the kernel fetch below). At one lane a line has twice the cycles, so ``sx = 4`` is legal at every width. The
+load then stays within 53% of the cycles (``W = 68``), and each column is still filled in time (see the kernel
+fetch). Release 1.2 and earlier kept the two-lane bound at one lane too.
 
 Settings are written to a shadow in the ring domain. A commit copies the shadow into a committed set that is held
 until the core takes it, and is shown as ``commit_pending`` meanwhile. The core takes the committed set at the next
@@ -240,11 +241,13 @@ Kernel fetch
 The grid RAM has one port, shared by the node reads of the three stages, the ring's grid accesses and BIST. Each
 stage's coefficient interpolator holds four node columns. At the start of node interval ``k`` it takes columns
 ``k`` and ``k + 1`` into its running coefficients and their step, so column ``k`` is freed then, and both columns of
-a line's last interval are freed at that interval's start. During interval ``k`` the slots therefore hold column
-``k + 1`` and up to three columns ahead, and the next line's columns 0 and 1 are fetched during the line's last two
-intervals, however short the last one is. A column is two words (node rows ``i0`` and ``i1``). At zero blanking a
-stage reads ``2 * min(((W - 1) >> sx) + 2, 16)`` words in a line of ``W / LANES`` cycles, and at most one column in
-each node interval of ``2^sx / LANES`` cycles.
+a line's last interval are freed at that interval's start. The fetch walks the node columns of each line that has
+reached the stage's input in order, with the settings of that line's own frame, and requests each column as soon as a
+slot is free. During interval ``k`` the slots therefore hold column ``k + 1`` and up to three columns ahead, and the
+next line's first columns follow the line's last ones, however short the last interval is. A column is two words
+(node rows ``i0`` and ``i1``). At zero blanking a stage reads ``2 * min(((W - 1) >> sx) + 2, 16)`` words in a line of
+``W / LANES`` cycles. That is at most one column in each node interval of ``2^sx / LANES`` cycles, except in a line's
+last interval, whose two frees bring two column requests at once when its right column lies inside the grid.
 
 At one lane the interpolator gives the nine coefficients of one pixel a cycle, and the column phase changes with
 every pixel. A slot still holds the vertical blends of both column phases of its node column, because every node
@@ -317,11 +320,16 @@ and the step's shift by ``6 - sx``, made once an interval.
      - 256
      - 38%
      - 6 in 16 cycles, 38%
-   * - ``sx = 4``, ``W = 68`` (refused)
+   * - ``sx = 4``, ``W = 64``
+     - 30
+     - 64
+     - 47%
+     - 38%
+   * - ``sx = 4``, ``W = 68``
      - 36
      - 68
      - 53%
-     - 38%
+     - 38%, and 4 words a stage at the start of the last interval of 4 cycles
    * - ``sx = 5``, ``W = 480``
      - 96
      - 480
@@ -349,7 +357,7 @@ its lines on a whole node interval (its ``W`` a multiple of its own ``2^sx``), o
 horizontal blanking on its last line's period. Otherwise ``fetch_error`` is set and the first pixels of the new frame
 may be wrong.
 
-At one lane this rule does not apply. A column takes at most 15 cycles from the cycle its slot is freed until the
+At one lane this rule does not apply, whatever the ``sx`` of either frame. A column takes at most 15 cycles from the cycle its slot is freed until the
 slot is marked filled, with all four requesters contending: one cycle to issue the first word, up to four cycles to
 the grant of each word, three to the read data and three to blend both phases and mark the slot. A short last
 interval is at least 4 pixels long (``W`` is a multiple of 4), so it lasts at least 4 cycles, and an ``sx = 4``

@@ -60,6 +60,18 @@ max = 0
 figure = "nets_rerouted"
 max = 40
 
+# The worst slacks of release 1.2's one-lane database, both on clk (setup +22.4 ps at SS in function mode, hold
+# +9.3 ps at FF), within 3 ps, since the edit lies in the ring domain
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0194
+max = 0.0254
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0063
+max = 0.0123
+
 [power]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram7_256x256 = 3.0
