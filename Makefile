@@ -109,8 +109,13 @@ $(BUILD)/src/applied: $(STAMPS)/sources.hash
 	touch $@
 $(addprefix $(BUILD)/src/,$(ECO_COPIED)): $(BUILD)/src/applied ;
 
+# make signoff builds the start before the builds run side by side, and sets ECO_START_BUILT, so that two makes
+# never look after the start's folder at once
+ECO_START_BUILT :=
+ifeq ($(ECO_START_BUILT),)
 $(ECO_START)/6_final.odb: FORCE
 	@$(MAKE) --no-print-directory BUILD_NAME=$(ECO_START_NAME) BUILD=$(ECO_START) eco
+endif
 $(STAMPS)/6_final.hash: $(ECO_START)/6_final.odb $(ECO_SCRIPT) $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.hash
 	FLOW_ECO_START=$(ECO_START) $(call pnr_run,$(ECO_SCRIPT),$(BUILD)/eco.log)

@@ -10,6 +10,9 @@ endif
 # Extra options of the whole sign-off, for example --record after a change that moves its figures
 SIGNOFF_OPTIONS :=
 
+# Checks that one whole sign-off runs at a time
+SIGNOFF_CHECK_JOBS := 4
+
 # A build folder other than the configuration's own is handed to the sign-off command
 SIGNOFF_LAYOUT := $(if $(filter-out build/$(BUILD_NAME),$(BUILD)),-D layout=$(BUILD))
 
@@ -48,14 +51,17 @@ test:
 # final database: the two lane counts, and ECO 1 on the one-lane database. The one-lane layout is built first,
 # because the ECO starts from it, and the three builds then run side by side, SIGNOFF_JOBS at a time. Each writes
 # its progress to build/signoff-NAME.log and shows its whole output when it ends, and the target fails if any
-# part of any build fails. Each whole sign-off takes up to about 15 GB.
+# part of any build fails. A whole sign-off with four checks at a time took up to 17 GB at one lane, so three side
+# by side take two checks at a time each.
 SIGNOFF_BUILD_NAMES := $(BUILD_NAMES) xtc_one_lane_eco1
 SIGNOFF_BUILDS := $(addprefix signoff-of-,$(SIGNOFF_BUILD_NAMES))
 SIGNOFF_JOBS := 3
+SIGNOFF_SIDE_CHECK_JOBS := 2
 .PHONY: $(SIGNOFF_BUILDS)
 signoff:
 	@$(MAKE) --no-print-directory BUILD_NAME=xtc_one_lane BUILD=$(BUILD_ROOT)/xtc_one_lane eco
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse $(SIGNOFF_BUILDS)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=recurse SIGNOFF_CHECK_JOBS=$(SIGNOFF_SIDE_CHECK_JOBS) \
+	    ECO_START_BUILT=1 $(SIGNOFF_BUILDS)
 $(SIGNOFF_BUILDS): signoff-of-%:
 	@echo "signoff: $*, progress in $(BUILD_ROOT)/signoff-$*.log"
 	@mkdir -p $(BUILD_ROOT)
@@ -68,7 +74,7 @@ signoff-build: $(BUILD)/synth.v layout views
 	@grep -qF '"$(POWER_SOURCES)"' $(SIGNOFF_CONFIG) || \
 	    { echo "signoff: $(SIGNOFF_CONFIG) lacks $(POWER_SOURCES) (make power-sources BUILD_NAME=$(BUILD_NAME) CHECK_LAYOUT_STAGE=6_final)"; exit 1; }
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_LAYOUT) $(SIGNOFF_OPTIONS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CHECK_JOBS) $(SIGNOFF_LAYOUT) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final \
 	    CHECK_SPEF=$(BUILD)/6_final.spef || status=1; \
 	exit $$status
