@@ -56,9 +56,14 @@ Physical and timing hand-off
 
 The block comes in two builds from the same RTL: the one-lane build (one pixel a cycle, built with the define
 ``XTC_ONE_LANE``, the specification's product build) and the two-lane build (two pixels a cycle). Their ports,
-clocks, modes and pin edges are the same, and they differ in outline and timing. Figures for the one-lane build
-come from the final database of the run ``r12-one``, and for the two-lane build from that of the run ``r12-two``
-(release 1.2), each with the project's own checks on the same database. A later layout must be measured again.
+clocks, modes and pin edges are the same, and they differ in outline and timing. From release 1.3 the product is
+the one-lane build with ECO 1, which makes ``sx = 4`` legal at every width. The ECO changes two cells of the
+register-ring client on the released one-lane database and keeps its ports, pins, pin order, outline, clock tree
+and every other cell's place, so the outline, pin, bump and clock figures below hold for it unchanged. Figures for
+the one-lane build come from the ECO 1 database of the run ``release-1.3`` and, where the ECO cannot move them, from
+the release 1.2 database of the run ``r12-one``. Figures for the two-lane build come from the run ``r12-two``
+(release 1.2), whose database ``release-1.3`` rebuilt and signed off again unchanged. Each comes with the project's
+own checks on the same database. A later layout must be measured again.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -219,8 +224,10 @@ after it at one lane and 29 ps at two lanes.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the views from the final database into ``build/xtc/views/``, and
-``make views BUILD_NAME=xtc_one_lane`` into ``build/xtc_one_lane/views/``. The file names are the same in both.
+``make views`` builds the views from the final database into ``build/xtc/views/``. The product's views come from
+the ECO 1 database: ``make views BUILD_NAME=xtc_one_lane_eco1`` builds the released one-lane database, applies the
+ECO and writes them into ``build/xtc_one_lane_eco1/views/``. ``make views BUILD_NAME=xtc_one_lane`` still writes the
+release 1.2 one-lane views into ``build/xtc_one_lane/views/``. The file names are the same in all three.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,55 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 lets the one-lane build, the product build, take a node spacing of 16 pixels (``sx = 4``) at every
+stripe width from 64 to 1,024 pixels. Release 1.2 refused it below 256 pixels in both builds, so a narrow last stripe
+at the sensor's edge, where the kernel changes most, could only take a node every 32 pixels or more. The one-lane
+design already fetched the nodes in time at those widths, and only its commit check kept the bound. The two-lane
+build keeps the bound, and its database is that of release 1.2.
+
+Changes from release 1.2:
+
+- One lane: a commit with ``sx = 4`` is accepted at every legal width, with ``commit_refused`` clear. Every output
+  bit, the latency and the stream rules are otherwise as in release 1.2. The specification's Settings and Kernel
+  fetch sections and the interface document's commit rules say so, and the load table gives ``W = 64`` and ``68``.
+- The change is ECO 1 on the routed release 1.2 one-lane database (``make layout BUILD_NAME=xtc_one_lane_eco1``). An
+  AND4 of the commit check becomes an AND3 of the same footprint in the same place, the OR5 that formed the bound
+  term is removed, and 10 nets are routed again. Ports, pins, pin order, outline, the clock tree and every other
+  cell's place are those of release 1.2, and the timing of ``clk`` is unchanged.
+- The frozen RTL, model and bench stay as they were. ``eco/eco1.patch`` holds the commit check, the model's legal
+  settings and three bench runs (``narrow``, ``narrow_changes``, ``narrow_resets``), and make applies it to a copy.
+- ``make signoff`` signs off the two-lane build, the release 1.2 one-lane database and the ECO database side by
+  side, and ``make test`` also runs the ECO's patched bench at both lane counts.
+
+The product's hand-off views come from the ECO database, with ``make views BUILD_NAME=xtc_one_lane_eco1`` into
+``build/xtc_one_lane_eco1/views/``. They have the same pins, outline and LEF as the one-lane views of release 1.2.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration ``signoff/xtc_one_lane_eco1.toml`` holds the one-lane limits, a frozen check against the
+release 1.2 database and the ECO's own goals: at most 16 cells added and 16 removed, none moved, at most 40 nets
+rerouted, and the worst setup and hold slacks within 3 ps of release 1.2's. It gave SIGNOFF PASS with ``--record``
+in a clean clone (run ``eco1-record``, 29 checks passed), with 0 cells added, 1 removed, 0 moved and 10 nets
+rerouted. The patched bench fails on the release 1.2 netlists at its first commit of ``sx = 4`` below ``W = 256``,
+which shows that it sees the change.
+
+With that record committed, one clean clone of the release commit ``2a8768f`` ran ``make signoff
+SIGNOFF_OPTIONS=--release`` (run ``release-1.3``). It rebuilt the two-lane build, the release 1.2 one-lane database
+and the ECO database, and signed off each with the release bars. All three gave SIGNOFF PASS with the record
+unchanged (29, 29 and 30 checks passed, the ECO's frozen check among its 30), and the project's own checks passed on
+each final database.
+
+What is open
+~~~~~~~~~~~~
+
+What release 1.2 left open stays open: both builds are larger than the planned 50,000 placed cells, RAM figures are
+estimates, DRC is sampled, and eight mutants survive in each build. The grant order inside the kernel fetch at the
+narrowest widths is seen only through exact pixels and ``fetch_error``.
+
 Release 1.2
 -----------
 

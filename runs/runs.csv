@@ -36,3 +36,7 @@ r12-one,signoff,22.4,0.0,9.3,3,0,10251,54.1
 r12-two,signoff,29.0,0.0,9.4,11,0,12573,53.8
 release-1.2/xtc,signoff,29.0,0.0,9.4,11,0,12573,53.8
 release-1.2/xtc_one_lane,signoff,22.4,0.0,9.3,3,0,10251,54.1
+eco1-record,signoff,22.4,0.0,9.3,,0,10251,54.1
+release-1.3/xtc,signoff,29.0,0.0,9.4,11,0,12573,53.8
+release-1.3/xtc_one_lane,signoff,22.4,0.0,9.3,3,0,10251,54.1
+release-1.3/xtc_one_lane_eco1,signoff,22.4,0.0,9.3,,0,10251,54.1
