@@ -20,8 +20,8 @@ release 1.2 database. One clean clone of the release commit `2a8768f` (tag `v1.3
 `make signoff SIGNOFF_OPTIONS=--release` for the two-lane build, the release 1.2 one-lane database and the ECO
 database (run `release-1.3`, 117 minutes). All three gave SIGNOFF PASS with the record unchanged (29, 29 and 30
 checks passed), and the project's own checks passed 7 of 7 on each final database. The product's hand-off views
-come from the ECO database. Release 1.2 is commit
-`aefb9b7` (run `release-1.2`), release 1.1 commit `50d461d` and release 1.0 commit `2cf0450`.
+come from the ECO database. Release 1.2 is commit `aefb9b7` (run `release-1.2`), release 1.1 commit `50d461d` and
+release 1.0 commit `2cf0450`.
 
 **Release 1.2.** Release 1.2 gates the clock of every register bank of 8 bits or more under one enable and runs the
 coefficient interpolators at fixed scales, with the same function, latency and stream rules as release 1.1 and its
@@ -35,9 +35,10 @@ commit `aefb9b7` (tag `v1.2`) ran `make signoff SIGNOFF_OPTIONS=--release` for b
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each a layout from synthesis, the whole sign-off and the
-project's own checks on its final database, and from the bench in those runs. The one-lane column is the product:
-the release 1.2 one-lane database with ECO 1, from run `release-1.3` (and `eco1-record` for the ECO's figures).
+Figures come from the runs named in the last column, each a rebuild from synthesis (for ECO 1, of the database
+that it edits), the whole sign-off and the project's own checks on its final database, and from the bench in those
+runs. Run `release-1.3` is a clean clone of commit `2a8768f`. The one-lane column is the product: the release 1.2
+one-lane database with ECO 1, from run `release-1.3` (and `eco1-record` for the ECO's figures).
 The two-lane column is the release 1.2 database rebuilt unchanged in run `release-1.3`. Records of each run are in
 `runs/`, `runs/eco1.rst` holds the ECO's edit and its before-and-after figures, and `runs/r12-structure.rst` the
 counts and power of release 1.2.
