@@ -134,8 +134,8 @@ For each build in turn, two lanes and then one lane, it runs the sign-off comman
 (with coverage and mutants for the two-lane build), synthesis and the layout through global placement and scan
 stitching with the clock gate, floorplan and layout checks, equivalence of that netlist with the RTL, and the early
 sign-off of the placed design. It then applies ECO 1's patch to a copy of the sources and runs the lock, design and
-bench checks on that copy at one lane and at two lanes. From a clean clone of commit `eb924fc`, with an empty home
-folder, it passed 9 of 9 steps in 10 minutes 23 seconds on 15 cores, beside the sign-off of run `eco1-record`.
+bench checks on that copy at one lane and at two lanes. From a clean clone of commit `cc97da4`, with an empty home
+folder, it passed 9 of 9 steps in 9 minutes 32 seconds on 15 cores.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to
 `build/xtc_one_lane/` in place of `build/xtc/`. The two-lane build is the default. `BUILD_NAME=xtc_one_lane_eco1`
