@@ -5,6 +5,7 @@
     "rtl/xtc_sync.sv",
     "rtl/xtc_reset_sync.sv",
     "rtl/xtc_clock_gate.sv",
+    "rtl/xtc_revision_bit.sv",
     "rtl/xtc_line_ram.sv",
     "rtl/xtc_grid_ram.sv",
     "rtl/xtc_line_window.sv",
@@ -75,7 +76,10 @@
       "+test=resets",
       "+test=ring +node=5",
       "+test=bist",
-      "+test=errors"
+      "+test=errors",
+      "+test=narrow",
+      "+test=narrow_changes",
+      "+test=narrow_resets"
     ]
   },
   "spec": "doc/specification.rst",

@@ -30,6 +30,7 @@ package xtc_model_pkg;
     int beat_cycles;
     int latency;
     int sx4_follow_blanking;
+    int sx4_width_min;
   } xtc_lane_rules_t;
 
   // Functions are kept out of line (the metacomment below each header), because the simulator otherwise copies
@@ -50,19 +51,23 @@ package xtc_model_pkg;
     if (lanes == 1) begin
       rules.latency = 33;
       rules.sx4_follow_blanking = 0;
+      rules.sx4_width_min = 64;
     end else begin
       rules.latency = 32;
       rules.sx4_follow_blanking = 16;
+      rules.sx4_width_min = 256;
     end
     return rules;
   endfunction
 
-  function automatic bit settings_legal(xtc_settings_t settings);
+  // Whether a commit of these settings is accepted. A caller that gives no rules gets the two-lane bound on an sx
+  // of 4, the stricter of the two builds.
+  function automatic bit settings_legal(xtc_settings_t settings, xtc_lane_rules_t rules = lane_rules(2));
     /*verilator no_inline_task*/
     if (settings.width < 64 || settings.width > 1024 || settings.width % 4 != 0) return 0;
     if (settings.sx < 4 || settings.sx > 6) return 0;
     if (settings.sy < 4 || settings.sy > 9) return 0;
-    if (settings.sx == 4 && settings.width < 256) return 0;
+    if (settings.sx == 4 && settings.width < rules.sx4_width_min) return 0;
     return 1;
   endfunction
 

@@ -2,6 +2,7 @@ rtl/xtc_pkg.sv
 rtl/xtc_sync.sv
 rtl/xtc_reset_sync.sv
 rtl/xtc_clock_gate.sv
+rtl/xtc_revision_bit.sv
 rtl/xtc_line_ram.sv
 rtl/xtc_grid_ram.sv
 rtl/xtc_line_window.sv

@@ -54,7 +54,12 @@ module xtc_ring_client
   localparam logic [7:0] REG_GRID_CMD = 8'h10;
   localparam logic [4:0] REG_GRID_DATA_PAGE = 5'h01;
 
-  localparam logic [31:0] ID_VALUE = 32'h5854_4301;
+  // ID: the block identifier in bits 31:8, then the lane count, the all-layer revision that this RTL sets and the
+  // metal revision, which the revision bits give and which a metal-only change can advance
+  localparam logic [23:0] ID_BLOCK = 24'h58_5443;
+  localparam logic [1:0] ID_LANES = 2'(LANES);
+  localparam logic [1:0] ID_LAYER_REVISION = 2'd1;
+  localparam logic [3:0] ID_METAL_REVISION = 4'd0;
 
   // Shadow reset: W = 1024, sx = 6, sy = 9, every gain 1.0
   localparam settings_t SHADOW_RESET = '{
@@ -77,6 +82,7 @@ module xtc_ring_client
   logic                  write_strobe;
   logic                  read_return;
   logic [31:0]           read_value;
+  logic [3:0]            metal_revision;
   logic [31:0]           status;
 
   logic                  bank_clk;
@@ -238,11 +244,20 @@ module xtc_ring_client
     commit_pending
   };
 
+  // Metal revision bits, each a tie pair that a metal-only change can flip
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : g_metal_revision
+    xtc_revision_bit #(
+      .VALUE (ID_METAL_REVISION[bit_index])
+    ) u_bit (
+      .value (metal_revision[bit_index])
+    );
+  end
+
   always_comb begin
     read_value = '0;
     case (hit_index)
       REG_ID:
-        read_value = ID_VALUE;
+        read_value = {ID_BLOCK, ID_LANES, ID_LAYER_REVISION, metal_revision};
       REG_STRIPE:
         read_value = {12'd0, shadow.sy, 1'b0, shadow.sx, 1'b0, shadow.width};
       REG_GAIN:
@@ -259,7 +274,8 @@ module xtc_ring_client
     endcase
   end
 
-  // Check and commit the shadow
+  // Check and commit the shadow. At two lanes an sx of 4 needs a width of 256 or more, so that the node reads
+  // of three stages stay within the grid RAM's cycles; one lane has twice the cycles a line.
   assign commit_pending = commit_req || commit_ack_sync;
   assign commit_legal = shadow.width[1:0] == 2'd0
                      && shadow.width >= 11'd64
@@ -268,7 +284,7 @@ module xtc_ring_client
                      && shadow.sx <= 3'd6
                      && shadow.sy >= 4'd4
                      && shadow.sy <= 4'd9
-                     && (shadow.sx != 3'd4 || shadow.width >= 11'd256);
+                     && (LANES == 1 || shadow.sx != 3'd4 || shadow.width >= 11'd256);
   assign commit_write = write_strobe && hit_index == REG_COMMIT;
   assign commit_accept = commit_write && commit_legal && !commit_pending;
 

@@ -25,7 +25,8 @@ IR_MAP_PREFIX ?= $(CHECKS)/ir/map_
 CELL_MODEL_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
 CELL_MODELS := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v) $(CELL_MODEL_DIR)/empty.v
 RAM_MODELS := sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
-RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_75t_R.sv
+TIE_MODELS := $(CELL_MODEL_DIR)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_75t_R.sv $(call sim_library,$(TIE_MODELS))
 NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
@@ -118,13 +119,13 @@ check-cells: $(CHECK_DB)
 # Activity of the sustained workload and the power virus from the testbench on the netlist. A run that fails
 # still leaves its activity, and the power check then fails on its log.
 POWER := $(CHECKS)/power/$(CHECK_LAYOUT_STAGE)
-BENCH_SOURCES := $(addprefix $(SOURCE_ROOT),$(FROZEN_BENCH))
+BENCH_SOURCES := $(shell grep -vE '^\s*(\#|//|$$)' $(BENCH_LIST) 2>/dev/null)
 ACTIVITY_SCOPE := xtc_tb/dut
 
 $(POWER)/obj/xtc_power: $(POWER_NETLIST) $(BENCH_SOURCES) scripts/power_trace.sv $(RAM_MODELS) $(NETLIST_CELLS)
 	@rm -rf $(POWER)/obj
 	@mkdir -p $(POWER)
-	$(call sim_verilate,$(POWER)/obj,xtc_power,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) scripts/power_trace.sv \
+	$(call sim_verilate,$(POWER)/obj,xtc_power,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) scripts/power_trace.sv \
 	    $(POWER_NETLIST) $(RAM_MODELS),$(NETLIST_CELLS)) > $(POWER)/build.log 2>&1
 
 $(POWER)/%.saif: $(POWER)/obj/xtc_power

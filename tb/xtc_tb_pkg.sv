@@ -19,7 +19,8 @@ package xtc_tb_pkg;
   localparam int REG_GRID_DATA0 = 8'h08;
   localparam int REG_GRID_CMD = 8'h10;
 
-  localparam logic [31:0] ID_VALUE = 32'h5854_4301;
+  // ID: block identifier, lane count, all-layer revision 1 and metal revision 0
+  localparam logic [31:0] ID_VALUE = {24'h58_5443, 2'(LANES), 2'd1, 4'd0};
   localparam logic [31:0] STRIPE_RESET = 32'h0009_6400;
   localparam logic [31:0] GAIN_RESET = 32'h0040_4040;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A7C_0001;
@@ -249,6 +250,22 @@ package xtc_tb_pkg;
     return grid;
   endfunction
 
+  // Codes that differ between neighbouring nodes, taps and phases, so that a node column or row taken for another
+  // changes the coefficients. Codes stay below 32, because larger neighbour taps drive half the outputs of a
+  // natural scene into the clamps, where a wrong coefficient no longer shows.
+  function automatic xtc_grid_t distinct_words();
+    /*verilator no_inline_task*/
+    xtc_grid_t grid;
+    for (int word = 0; word < 256; word++) begin
+      grid[word] = '0;
+      if (word < 192)
+        for (int p = 0; p < 4; p++)
+          for (int t = 0; t < 9; t++)
+            grid[word] = set_node_code(grid[word], p, t, (5 * (word % 16) + 11 * (word / 16) + 3 * t + p) % 32);
+    end
+    return grid;
+  endfunction
+
   // Ring flit as driven, with the ticket of its packet
   typedef struct {
     bit valid;
@@ -306,6 +323,12 @@ package xtc_tb_pkg;
   function automatic xtc_tb_grid toggle_grid();
     xtc_tb_grid grid = new();
     grid.set(toggle_words());
+    return grid;
+  endfunction
+
+  function automatic xtc_tb_grid distinct_grid();
+    xtc_tb_grid grid = new();
+    grid.set(distinct_words());
     return grid;
   endfunction
 
@@ -502,6 +525,21 @@ package xtc_tb_pkg;
       $display("BENCH FAIL: model frame spacing gives %0d and %0d, expected 1264 and 3984", frame_gap_min(512, 400),
                frame_gap_min(1024, 64));
       errors++;
+    end
+
+    // Commit check by lane count: an sx of 4 below W = 256 only at one lane
+    positions = '{64, 4, 68, 4, 252, 4, 256, 4, 64, 5, 66, 5, 1028, 6};
+    expected = '{1, 0, 0, 1, 0, 0, 1, 0, 0, 1, 1, 1, 1, 1, 1, 0, 0, 0, 0, 0, 0};
+    for (int n = 0; n < 7; n++) begin
+      settings = make_settings(positions[2 * n], positions[2 * n + 1], 4, 64, 64, 64);
+      if (settings_legal(settings, lane_rules(1)) != expected[3 * n] ||
+          settings_legal(settings, lane_rules(2)) != expected[3 * n + 1] ||
+          settings_legal(settings) != expected[3 * n + 2]) begin
+        $display("BENCH FAIL: model commit check of %s gives %0d at one lane and %0d at two, expected %0d and %0d",
+                 settings_text(settings), settings_legal(settings, lane_rules(1)), settings_legal(settings, lane_rules(2)),
+                 expected[3 * n], expected[3 * n + 1]);
+        errors++;
+      end
     end
 
     // Output rounding and saturation

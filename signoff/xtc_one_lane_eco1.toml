@@ -1,132 +1,0 @@
-include = ["signoff/xtc_one_lane_eco1.limits.toml", "signoff/xtc_one_lane.power.toml"]
-design = "design_one_lane_eco1.json"
-
-# The ECO's layout and its start, the released one-lane database; a run can point at other folders with
-# -D layout=FOLDER or -D start=FOLDER
-[vars]
-layout = "build/xtc_one_lane_eco1"
-start = "build/xtc_one_lane"
-
-[files]
-synth = "$layout/synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/xtc.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xtc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xtc_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
-
-# The layout stitches the chains and gates each scan output with test_mode
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are made in the layout, after synthesis"
-
-# The edit changes logic and the router may touch neighbours, so the netlist and the wires are not frozen. What
-# integration has placed against stays: ports, pin shapes and order, outline, the clock tree and every cell's place.
-[frozen]
-start = "$start/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["_080320_"]
-reason = "_080320_ is the OR5 gate of the bound term of the sx = 4 width check, which the ECO removes"
-
-# The ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 16
-
-[[goal]]
-figure = "cells_removed"
-max = 16
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
-
-# The worst slacks of release 1.2's one-lane database, both on clk (setup +22.4 ps at SS in function mode, hold
-# +9.3 ps at FF), within 3 ps, since the edit lies in the ring domain
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.0194
-max = 0.0254
-
-[[goal]]
-figure = "hold_slack_ns"
-min = 0.0063
-max = 0.0123
-
-[power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_256x256 = 3.0
-
-# Handshake requests, acknowledges and status levels, each a single flop into a two-flop synchronizer
-[[crossing]]
-scheme = "synchroniser"
-from = ["clear_ack", "commit_ack", "fetch_error", "stream_error", "u_fetch.grid_state", "u_fetch.grid_valid",
-        "u_mbist.state", "u_ring.clear_req", "u_ring.commit_req", "u_ring.grid_req", "u_tap.bist_run"]
-reason = "four-phase req and ack handshakes and quasi-static status bits, as the specification's Crossings section says"
-
-# Reset pins into their own synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_core.u_sync.sync_q"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_reset_ring.u_sync.sync_q"]
-modes = ["func"]
-reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_reset_tap.u_sync.sync_q", "u_mbist.u_sync_tap_reset.sync_q"]
-modes = ["func"]
-reason = "the TAP reset pin is asynchronous and enters through two-flop synchronizers: the TAP's own, and the core's, which holds the BIST run level off while the pin is low"
-
-# Held data, taken only while the synchronized request or acknowledge shows it stable
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.staging", "u_ring.grid_cmd"]
-reason = "grid write data and command, held by the ring from req until ack falls; the core copies them on the rising synchronized req"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fetch.grid_word"]
-reason = "grid read data, held by the core while its ack is high; the ring loads it on the synchronized ack"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.commit_settings"]
-reason = "the committed set, held by the ring while commit_req is high; the core takes it at a frame start while the synchronized req is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.bist_mask"]
-reason = "the BIST mask, held by the TAP while run is high; the core copies it when the synchronized run starts a run"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.fail"]
-reason = "BIST fail bits, held by the core from done until the next start; the TAP captures them only while its synchronized done is high"
