@@ -45,6 +45,17 @@ set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 puts "synth: [llength $gates] clock gate instances"
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The metal revision's tie pairs and their nets stay as the RTL draws them, so that no constant reaches the ID read
+# logic and a metal-only change of one net changes one bit
+set ties [get_cells -hierarchical -filter "ref_name =~ TIE*x1_ASAP7_75t_R" *]
+puts "synth: [llength $ties] revision tie cells"
+if {[llength $ties] != 8} { error "synth: expected 8 revision tie cells (4 bits, a pair each), found [llength $ties]" }
+set_dont_touch $ties
+set revision_nets [get_nets -hierarchical *metal_revision*]
+puts "synth: [llength $revision_nets] revision nets"
+if {[llength $revision_nets] == 0} { error "synth: no metal revision nets found" }
+set_dont_touch $revision_nets
+
 # Spend leakage sparingly so that SLVT stays a small share
 set_layout_estimate -figures {leak_price 0.3}
 
