@@ -88,7 +88,8 @@ endef
 $(eval $(call stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,$(MACRO_TABLE)))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power_grid,power_grid,$(BUILD)/2_2_scan_swap.odb))
-$(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_3_power_grid.odb))
+$(eval $(call stage,2_4_spare_cells,spare_cells,$(BUILD)/2_3_power_grid.odb))
+$(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_4_spare_cells.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,detail_place,$(BUILD)/3_2_scan_stitch.odb))
 
@@ -101,7 +102,7 @@ $(eval $(call stage,6_1_finish,finish,$(BUILD)/5_2_detail_route.odb,$(SDC_SHIFT)
 # ECO on the routed database; with nothing failing it passes the database on as the final one
 $(eval $(call stage,6_final,eco,$(BUILD)/6_1_finish.odb,$(SDC_SHIFT)))
 
-floorplan: $(BUILD)/2_3_power_grid.odb
+floorplan: $(BUILD)/2_4_spare_cells.odb
 place: $(BUILD)/3_3_detail_place.odb
 cts: $(BUILD)/4_1_clock_tree.odb
 route: $(BUILD)/6_1_finish.odb
@@ -164,8 +165,21 @@ $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_FUNC) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_func.log)
 	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_SHIFT) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_shift.log)
 	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+	$(MAKE) --no-print-directory check-floorplan-broken
 	touch $@
 ci-flow: $(BUILD)/ci_checks.ok
+
+# The floorplan check on two bad inputs, each of which it must fail for its own reason: the placement without the
+# spare cluster nearest the core's centre, and with one revision tie moved away from its pair
+check-floorplan-broken: $(BUILD)/3_2_scan_stitch.odb
+	@for broken in "spare_cluster:lie over .* um from a spare" "revision_pair:ties do not abut"; do \
+	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(BUILD)/check_floorplan_$$kind.log; \
+	    if FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_BREAK=$$kind $(call pnr_run,scripts/check_floorplan.tcl,$$log) > /dev/null; then \
+	        echo "FAIL check-floorplan-broken: the check passed the bad input $$kind"; exit 1; fi; \
+	    grep -qE "^check: FAIL .*$$want" $$log || { echo "FAIL check-floorplan-broken: $$kind failed, but not on '$$want' (see $$log)"; exit 1; }; \
+	    echo "check-floorplan-broken: $$kind failed as it should: $$(grep -m1 -E "^check: FAIL .*$$want" $$log)"; \
+	done
+.PHONY: check-floorplan-broken
 
 check-floorplan: $(BUILD)/3_3_detail_place.odb
 	FLOW_STAGE=3_3_detail_place $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_placed.log)

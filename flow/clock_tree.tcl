@@ -72,6 +72,14 @@ dict for {name old_net} $ram_clocks {
               [ord::dbu_to_microns $best_distance]]
 }
 
+# The spare flops are dont_touch from here on, like the other spares since the floorplan: the tree builder has
+# joined their clock pins and the scan stitch their chains. Their chain nets stay open to repair, so that hold in
+# shift can be mended on the wire between two chain flops. Until now no step could size them, because every
+# other scan flop is dont_use, and none could move them, because they are fixed.
+set spare_flops [lmap inst [$block getInsts] { expr {[string match spare_*_flop [$inst getName]] ? $inst : [continue]} }]
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
+step "[llength $spare_flops] spare flops dont_touch"
+
 # Time against the built tree: both modes again, with port budgets from the mean register arrival
 step "constraints after the tree"
 set ::clock_tree_built 1

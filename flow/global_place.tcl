@@ -1,7 +1,7 @@
 # Global placement of xtc
 
 source flow/common.tcl
-open_stage 2_3_power_grid
+open_stage 2_4_spare_cells
 set_dont_use $kit_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

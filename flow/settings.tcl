@@ -27,6 +27,44 @@ set scan_chain_ring 8
 set scan_chain_tap 9
 set scan_enable_fanout 32
 
+# Spare cells for metal-only fixes: one cluster at each point of a checkerboard lattice of spare_pitch over the
+# core, so that no point of the core lies more than spare_pitch (along x plus y) from a lattice point. A point in a
+# macro, its halo or an edge strip moves to the nearest free stretch of a row; one that lands within half a pitch
+# of a cluster already placed is dropped. Where that leaves a stretch of rows farther than spare_fill_distance from
+# every cluster centre, a cluster fills it. Each cluster lies in one row, in this order, 4.48 um long; its gates'
+# inputs go to the cluster's tie cells, their outputs stay open, and the scan flop sits on clk and on a core chain.
+# The specification's Floorplan section derives the pitch and the count.
+set spare_pitch 16.0
+set spare_fill_distance 20.0
+set spare_edge_keepout 3.0
+set spare_distance_limit 25.0
+set spare_kinds {
+    tie_low  TIELOx1_ASAP7_75t_R
+    nand2    NAND2x1_ASAP7_75t_R
+    nor2     NOR2x1_ASAP7_75t_R
+    inv      INVx1_ASAP7_75t_R
+    aoi22    AOI22x1_ASAP7_75t_R
+    flop     SDFHx1_ASAP7_75t_R
+    oai22    OAI22x1_ASAP7_75t_R
+    xor2     XOR2x1_ASAP7_75t_R
+    buf      BUFx2_ASAP7_75t_R
+    tie_high TIEHIx1_ASAP7_75t_R
+}
+# Inputs of each kind and the tie that holds them
+set spare_inputs {
+    nand2 {A tie_low B tie_low}
+    nor2  {A tie_low B tie_low}
+    inv   {A tie_low}
+    aoi22 {A1 tie_high A2 tie_high B1 tie_high B2 tie_high}
+    flop  {D tie_low}
+    oai22 {A1 tie_high A2 tie_high B1 tie_high B2 tie_high}
+    xor2  {A tie_low B tie_low}
+    buf   {A tie_low}
+}
+# The metal revision's tie pairs sit side by side in one row this far below the core's north edge, from this far
+# east of the ring pins' region start
+set revision_offset_y 8.0
+
 # Global placement: the target density sits this far over the share of free rows that the cells fill, so
 # each stage spreads under its own RAMs instead of packing in the middle
 set place_density_margin 0.15
@@ -44,6 +82,7 @@ set ram_strap_pitch 2.7
 # Targets held by the floorplan check: utilization of the final database, the share by which the core chains
 # may differ in length, and the top routing layers
 set utilization_target 0.54
+set utilization_limit 0.545
 set chain_balance 0.05
 set top_signal_layer M7
 set top_supply_layer M9

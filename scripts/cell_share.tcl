@@ -6,6 +6,8 @@ set database $::env(CHECK_DB)
 set slvt_limit_pct 25.0
 set utilization_target_pct 54.0
 set utilization_band_pct 2.0
+# The release's target: 54% as reported, so below 54.5%, spares and revision ties included
+set utilization_limit_pct 54.5
 set aspect_range {1.8 2.2}
 
 set failures {}
@@ -63,6 +65,9 @@ puts [format "cells: utilization %.1f%%, target %.0f%% within %.0f points" $util
 puts [format "cells: aspect %.2f:1, pixels flowing along the width" $aspect]
 if {abs($utilization_pct - $utilization_target_pct) > $utilization_band_pct} {
     fail [format "utilization %.1f%% is more than %.0f points from %.0f%%" $utilization_pct $utilization_band_pct $utilization_target_pct]
+}
+if {$utilization_pct >= $utilization_limit_pct} {
+    fail [format "utilization %.2f%% is not below %.1f%%" $utilization_pct $utilization_limit_pct]
 }
 lassign $aspect_range low high
 if {$aspect < $low || $aspect > $high} { fail [format "aspect %.2f is not about 2:1" $aspect] }

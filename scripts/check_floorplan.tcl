@@ -15,6 +15,41 @@ open_stage $stage
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# A bad input for the check's own test: FLOW_CHECK_BREAK=spare_cluster removes the spare cluster nearest the core's
+# centre, and revision_pair moves one revision tie away from its pair, before anything is checked
+if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
+    switch $::env(FLOW_CHECK_BREAK) {
+        spare_cluster {
+            set nearest ""
+            set nearest_distance 0
+            foreach inst [$block getInsts] {
+                if {![regexp {^(spare_\d+)_flop$} [$inst getName] -> cluster]} continue
+                lassign [inst_center $inst] x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} { set nearest $cluster; set nearest_distance $distance }
+            }
+            set removed 0
+            foreach inst [$block getInsts] {
+                if {[string match ${nearest}_* [$inst getName]]} {
+                    $inst setDoNotTouch 0
+                    odb::dbInst_destroy $inst
+                    incr removed
+                }
+            }
+            puts "check: bad input: removed $removed cells of $nearest"
+        }
+        revision_pair {
+            set inst [$block findInst "u_ring.g_metal_revision\[0\].u_bit.u_high"]
+            set box [$inst getBBox]
+            $inst setLocation [expr {[$box xMin] + [ord::microns_to_dbu 1.08]}] [$box yMin]
+            puts "check: bad input: moved [$inst getName] 1.08 um east"
+        }
+        default { error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster or revision_pair" }
+    }
+}
+
 # Utilization: cells, taps and macros over the core
 step "utilization"
 set cell_area 0
@@ -24,9 +59,9 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {$cell_area / $core_area}]
-puts [format "check: utilization %.1f%% of %.0f um2, target %.0f%% on the final database" \
-          [expr {100 * $utilization}] [expr {$core_area / 1e6}] [expr {100 * $utilization_target}]]
-if {$utilization > $utilization_target} { fail [format "utilization %.1f%% is over the target" [expr {100 * $utilization}]] }
+puts [format "check: utilization %.2f%% of %.0f um2, spares included; target %.0f%% on the final database, below %.1f%%" \
+          [expr {100 * $utilization}] [expr {$core_area / 1e6}] [expr {100 * $utilization_target}] [expr {100 * $utilization_limit}]]
+if {$utilization >= $utilization_limit} { fail [format "utilization %.2f%% is not below %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]] }
 set aspect [expr {double([$core dx]) / [$core dy]}]
 if {$aspect < 1.8 || $aspect > 2.2} { fail [format "core aspect %.2f is not about 2:1" $aspect] }
 
@@ -241,8 +276,177 @@ if {[llength $lengths]} {
     }
 }
 
+# Spare cells: every cluster whole, fixed and dont_touch (the flops from the clock tree on), its gates' inputs on
+# the cluster's ties and their outputs open, its flop on the core clock's tree, on scan_en and on a core chain
+step "spare cells"
+set stage_order {2_4_spare_cells 3_1_global_place 3_2_scan_stitch 3_3_detail_place 4_1_clock_tree 5_1_global_route
+    5_2_detail_route 6_1_finish 6_final}
+set flops_kept [expr {[lsearch $stage_order $stage] >= [lsearch $stage_order 4_1_clock_tree]}]
+set spare_master [dict create {*}$spare_kinds]
+set spare_of {}
+set clusters {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> cluster kind]} continue
+    dict set spare_of [$inst getName] 1
+    dict set clusters $cluster $kind $inst
+}
+if {[dict size $clusters] == 0} { fail "no spare clusters" }
+# Port behind a net, back through the buffers and inverters of a clock or scan enable tree
+proc port_behind {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set next ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        if {$next eq "" || $next eq "NULL"} { return "" }
+        set net $next
+    }
+    return ""
+}
+dict for {cluster cells} $clusters {
+    dict for {kind master_name} $spare_master {
+        if {![dict exists $cells $kind]} { fail "$cluster has no $kind"; continue }
+        set inst [dict get $cells $kind]
+        if {[[$inst getMaster] getName] ne $master_name} { fail "[$inst getName] is [[$inst getMaster] getName], not $master_name" }
+        if {[$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is [$inst getPlacementStatus], not fixed" }
+        if {($kind ne "flop" || $flops_kept) && ![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
+    }
+    if {![dict exists $cells tie_low] || ![dict exists $cells tie_high] || ![dict exists $cells flop]} continue
+    set tie_net(tie_low) [[[dict get $cells tie_low] findITerm L] getNet]
+    set tie_net(tie_high) [[[dict get $cells tie_high] findITerm H] getNet]
+    foreach tie {tie_low tie_high} {
+        if {$tie_net($tie) eq "NULL"} { fail "$cluster: $tie drives no net"; continue }
+        if {![$tie_net($tie) isDoNotTouch]} { fail "$cluster: net [$tie_net($tie) getName] is not dont_touch" }
+        set wanted 0
+        dict for {kind pins} $spare_inputs { foreach {pin from} $pins { if {$from eq $tie} { incr wanted } } }
+        set loads [lmap iterm [$tie_net($tie) getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != $wanted || [llength [$tie_net($tie) getBTerms]]} {
+            fail "$cluster: $tie drives [llength $loads] pins, not the cluster's $wanted"
+        }
+    }
+    dict for {kind pins} $spare_inputs {
+        if {![dict exists $cells $kind]} continue
+        set inst [dict get $cells $kind]
+        foreach {pin tie} $pins {
+            if {[[$inst findITerm $pin] getNet] ne $tie_net($tie)} { fail "[$inst getName]/$pin is not on the cluster's $tie" }
+        }
+        if {$kind eq "flop"} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            if {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
+                fail "[$inst getName]/[[$iterm getMTerm] getName] drives logic; a spare's output stays open"
+            }
+        }
+    }
+    set flop [dict get $cells flop]
+    if {[port_behind [[$flop findITerm CLK] getNet]] ne "clk"} { fail "[$flop getName] is not on the core clock's tree" }
+    if {[port_behind [[$flop findITerm SE] getNet]] ne "scan_en"} { fail "[$flop getName] is not on scan_en" }
+    if {[dict exists $seen [$flop getName]] && [dict get $seen [$flop getName]] >= $scan_chains_core} {
+        fail "[$flop getName] is on chain [dict get $seen [$flop getName]], not a core chain"
+    }
+}
+
+# Distance, along x plus y, from every logic cell to the nearest spare of each kind. Spares are binned by the
+# limit, so the nearest within the limit lies in a cell's bin or the eight around it.
+set bin [ord::microns_to_dbu $spare_distance_limit]
+set limit [ord::microns_to_dbu $spare_distance_limit]
+set spare_bins {}
+dict for {cluster cells} $clusters {
+    dict for {kind inst} $cells {
+        lassign [inst_center $inst] x y
+        dict lappend spare_bins $kind,[expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
+    }
+}
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [dict exists $spare_of [$inst getName]] || [$master getName] in $physical_cells} continue
+    if {[$master getType] ne "CORE"} continue
+    lappend logic $inst
+}
+dict for {kind master_name} $spare_master {
+    set worst 0
+    set worst_cell ""
+    set beyond 0
+    foreach inst $logic {
+        lassign [inst_center $inst] x y
+        set bx [expr {$x / $bin}]
+        set by [expr {$y / $bin}]
+        set best ""
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key $kind,[expr {$bx + $dx}],[expr {$by + $dy}]
+                if {![dict exists $spare_bins $key]} continue
+                foreach point [dict get $spare_bins $key] {
+                    set d [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+                    if {$best eq "" || $d < $best} { set best $d }
+                }
+            }
+        }
+        if {$best eq "" || $best > $limit} {
+            incr beyond
+            if {$best eq ""} { set best [expr {2 * $limit}] }
+        }
+        if {$best > $worst} { set worst $best; set worst_cell [$inst getName] }
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] * [dict size $clusters]}]
+    puts [format "check: spare %-8s %4d cells, %6.2f um2, worst distance %s um (%s)" $kind [dict size $clusters] $area \
+              [expr {$worst > $limit ? "over [format %.2f $spare_distance_limit]" : [format %.2f [ord::dbu_to_microns $worst]]}] $worst_cell]
+    if {$beyond} { fail "$beyond logic cells lie over [format %.1f $spare_distance_limit] um from a spare $kind" }
+}
+set spare_area 0.0
+dict for {cluster cells} $clusters {
+    dict for {kind inst} $cells {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+puts [format "check: %d spare clusters, %d cells, %.2f um2, for %d logic cells (%.2f%%)" [dict size $clusters] [dict size $spare_of] \
+          $spare_area [llength $logic] [expr {100.0 * [dict size $spare_of] / [llength $logic]}]]
+
+# Metal revision: four tie pairs, each a TIELO and a TIEHI that abut in one row, fixed and dont_touch; the tie-low
+# drives the ID read logic and the tie-high's output is open, so that the bit reads 0
+step "metal revision"
+for {set bit 0} {$bit < 4} {incr bit} {
+    set low [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_low"]
+    set high [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_high"]
+    if {$low eq "NULL" || $high eq "NULL"} { fail "revision bit $bit lacks its tie pair"; continue }
+    if {[[$low getMaster] getName] ne "TIELOx1_ASAP7_75t_R" || [[$high getMaster] getName] ne "TIEHIx1_ASAP7_75t_R"} {
+        fail "revision bit $bit is [[$low getMaster] getName] and [[$high getMaster] getName], not a TIELO and TIEHI pair"
+    }
+    set low_box [$low getBBox]
+    set high_box [$high getBBox]
+    if {[$low_box yMin] != [$high_box yMin] || ([$low_box xMax] != [$high_box xMin] && [$high_box xMax] != [$low_box xMin])} {
+        fail "revision bit $bit: its ties do not abut in one row"
+    }
+    foreach inst [list $low $high] {
+        if {[$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is not fixed" }
+        if {![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
+    }
+    set low_net [[$low findITerm L] getNet]
+    set high_net [[$high findITerm H] getNet]
+    if {$low_net eq "NULL"} { fail "revision bit $bit: the tie-low drives nothing"; continue }
+    if {![$low_net isDoNotTouch]} { fail "revision bit $bit: net [$low_net getName] is not dont_touch" }
+    set loads [lmap iterm [$low_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} { fail "revision bit $bit: the tie-low's net reaches no logic" }
+    foreach iterm $loads {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|INV|TIE)} $master] || [dict exists $spare_of [[$iterm getInst] getName]]} {
+            fail "revision bit $bit: the tie-low's net reaches [[$iterm getInst] getName] ($master), not read logic"
+        }
+    }
+    if {$high_net ne "NULL" && ([llength [$high_net getITerms]] > 1 || [llength [$high_net getBTerms]])} {
+        fail "revision bit $bit: the tie-high's output is not open"
+    }
+    puts "check: revision bit $bit reads 0: [$low getName] drives [llength $loads] pins, [$high getName] open"
+}
+
 if {[llength $failures]} {
-    puts "check: [llength $failures] failures"
+    puts "check: [llength $failures] failures\"
     exit 1
 }
 puts "check: floorplan and scan of $stage passed"

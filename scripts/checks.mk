@@ -30,11 +30,11 @@ RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_7
 NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
-.PHONY: checks check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
+.PHONY: checks check-spares check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
     check-power check-power-swapped check-ir power-sources gate-spread
 
 # Every check, each to its verdict, then the count
-CHECK_TARGETS := check-scan check-reset check-bist check-clock check-cells check-power check-ir
+CHECK_TARGETS := check-scan check-reset check-bist check-clock check-cells check-power check-ir check-spares
 checks:
 	@passed=0; failed=0; \
 	for check in $(CHECK_TARGETS); do \
@@ -110,6 +110,11 @@ check-bist: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 check-clock: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	$(call check_layout,scripts/clock_check.tcl,$(CHECKS)/clock.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF))
+
+# Floorplan, scan chains, spare cells and the metal revision's ties on the checks' database
+check-spares: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	$(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,FLOW_STAGE=$(CHECK_LAYOUT_STAGE))
 
 # SLVT share, utilization and aspect
 check-cells: $(CHECK_DB)
