@@ -115,7 +115,7 @@ step [format "RAM inputs before hold repair: %d pins, worst hold slack %.1f ps, 
 
 # Repair setup, then hold in both modes at both corners with a margin kept for routing
 step "repairing setup"
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -22,7 +22,7 @@ global_route -start_incremental
 step "repairing the design"
 repair_design
 step "repairing setup"
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -93,6 +93,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 60
 set hold_margin 10
 
+# Setup repair after the tree and on the global routes aims this far past zero. The sign-off's own extraction
+# read about 6 ps more slack than the routed estimate, and release 1.4 must stay within 5 ps of release 1.3's
+# setup slack at two lanes (+29.0 ps), so paths under 20 ps on the estimate are worked on.
+set setup_margin 20
+
 # Limits of the clock report: insertion at each corner and skew over the core clock's registers
 set clock_insertion_limit 350
 set clock_skew_limit 80

@@ -1,9 +1,4 @@
-# Spare cells and the metal revision's tie pairs of xtc
-#
-# Runs after the power grid and before global placement. Every cell placed here is fixed (FIRM), so placement steps
-# around it, and every spare and revision tie is dont_touch, so that no later repair sizes, buffers, moves or
-# removes it. The spare flops are the exception until their scan input and clock are joined: the scan stitch and
-# the clock tree builder connect them and set dont_touch when they are done.
+# Spare cells and revision ties of xtc
 
 source flow/common.tcl
 open_stage 2_3_power_grid
@@ -197,9 +192,10 @@ proc place_cluster {px py spacing} {
         dict set by_kind $kind $inst
     }
     place_run $insts $x $entry
-    # Tie nets, then the inputs of each gate
-    foreach tie {tie_low tie_high} pin {L H} {
-        set net [odb::dbNet_create $block "${name}_$tie"]
+    # Tie nets, then the inputs of each gate. The nets are named apart from the tie cells, because a parasitics
+    # node of a net that shares an instance's name reads as a pin of that instance.
+    foreach tie {tie_low tie_high} pin {L H} net_name {zero one} {
+        set net [odb::dbNet_create $block "${name}_$net_name"]
         [[dict get $by_kind $tie] findITerm $pin] connect $net
         dict set tie_nets $tie $net
     }
@@ -209,6 +205,8 @@ proc place_cluster {px py spacing} {
     set flop [dict get $by_kind flop]
     [$flop findITerm CLK] connect $clock_net
     [$flop findITerm SE] connect $scan_enable
+    # Fix every cell and keep all but the flop from repair. The flop stays open until the scan stitch and the
+    # clock tree builder have joined it, and the clock tree stage then sets it dont_touch.
     foreach inst $insts {
         $inst setPlacementStatus FIRM
         if {$inst ne $flop} { $inst setDoNotTouch 1 }

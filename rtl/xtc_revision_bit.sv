@@ -1,9 +1,4 @@
 // Metal-programmable revision bit
-//
-// A tie-high and a tie-low cell side by side; the bit's net is driven by one of them and the other's output is
-// left open. A metal-only change moves the net to the other cell, which changes the bit and nothing else. VALUE
-// is the bit of the all-layer tapeout that this RTL describes. Synthesis and every layout stage keep both cells
-// and the net as they are (dont_touch), so that the net is never folded into the logic that reads it.
 
 module xtc_revision_bit #(
   parameter bit VALUE = 1'b0
@@ -14,6 +9,9 @@ module xtc_revision_bit #(
   logic tie_high;
   logic tie_low;
 
+  // Keep both ties and drive the bit from the one that VALUE names. The other's output stays open, so a metal-only
+  // change can move the bit's net onto it. Synthesis and layout hold the cells and the net as dont_touch, which
+  // keeps the constant out of the logic that reads the bit.
   TIEHIx1_ASAP7_75t_R u_high (
     .H (tie_high)
   );
