@@ -975,6 +975,7 @@ module xtc_tb;
     core_reset(asserted, first_cycle);
     following = natural_frame("after the cut frame", 256, 8, line, line, 52);
     queue_frame(following);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
 
     // Check the commit pending over the dropped lines
     dropped_line = 0;
@@ -1013,8 +1014,9 @@ module xtc_tb;
     @(posedge ring_clk);
     u_ring.queue.delete();
     repeat (RESET_SYNC - 1) u_ring.send_flit(0, 0, 0);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the ring reset");
     u_ring.read(REG_STRIPE, value);
-    if (value != STRIPE_RESET) fail($sformatf("first read after the ring reset gives STRIPE %h, expected %h", value, STRIPE_RESET));
+    if (value != STRIPE_RESET) fail($sformatf("STRIPE after the ring reset reads %h, expected %h", value, STRIPE_RESET));
     u_ring.expect_read(REG_GAIN, GAIN_RESET, '1, "GAIN after the ring reset");
     wait_status(COMMIT_PENDING, 0, "commit handshake after the ring reset");
     expect_status(GRID_VALID, 1, "grid after the ring reset");
@@ -1030,6 +1032,7 @@ module xtc_tb;
     queue_frame(frame, first_cycle);
     following = natural_frame("after the dropped frame", 256, 8, line, line, 57);
     queue_frame(following);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
     wait_cycle(frame.sol_cycle[3]);
     expect_status(COMMIT_PENDING, 1, "commit over a dropped frame");
     wait_cycle(following.sol_cycle[1]);
@@ -1051,6 +1054,7 @@ module xtc_tb;
       frame = natural_frame($sformatf("SOL after %0d idle cycles", idle), 256, 6, line, 0, 59 + 2 * n);
       frame.expect_dropped = idle < INPUT_IDLE_OPEN;
       queue_frame(frame, partial.end_cycle + idle + 1);
+      u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
       if (frame.expect_dropped)
         send_frame(natural_frame($sformatf("after the SOL at %0d idle cycles", idle), 256, 6, line, line, 62));
       wait_drain();
@@ -1075,6 +1079,7 @@ module xtc_tb;
     u_tap.step(0, 0, captured[0]);
     u_tap.scan_dr(32'h0, 32, captured);
     if (captured != IDCODE_VALUE) fail($sformatf("IDCODE after the TAP reset reads %h", captured));
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the TAP reset");
     wait_status(BIST_ACTIVE, 0, "BIST stopped by the TAP reset");
     run_ended(stopped, cycle);
     u_tap.scan_ir(IR_MBIST, instruction);
@@ -1098,6 +1103,7 @@ module xtc_tb;
 
     // Reset the core with trst_n still low, which must start no run
     core_reset(asserted, first_cycle);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
     while (cycle < first_cycle + 3000) begin
       read_status(value);
       if (value[BIST_ACTIVE]) begin
@@ -1126,6 +1132,7 @@ module xtc_tb;
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h0, 10, captured);
     if (captured[0]) fail("MBIST done set after a run stopped by trst_n with tck stopped");
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the TAP reset with tck stopped");
     expect_status(BIST_ACTIVE, 0, "BIST after the TAP reset");
     expect_no_errors("resets");
   endtask
@@ -1364,6 +1371,7 @@ module xtc_tb;
     run_bist(9'h1FF, failed, completed);
     if (!completed) fail("BIST did not finish");
     if (failed != 0) fail($sformatf("BIST fail bits %b", failed));
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run");
     expect_status(GRID_VALID, 0, "grid_valid after BIST");
     expect_status(BIST_ACTIVE, 0, "bist_active after BIST");
     output_quiet = 0;
@@ -1418,6 +1426,7 @@ module xtc_tb;
     if (!captured[0]) fail("BIST under traffic did not finish");
     if (captured[9:1] != 0) fail($sformatf("BIST under traffic fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run under traffic");
     wait_drain();
     wait_grid_idle("grid write held over BIST");
 
@@ -1460,6 +1469,7 @@ module xtc_tb;
     @(posedge ring_clk);
     u_ring.queue.delete();
     repeat (RESET_SYNC - 1) u_ring.send_flit(0, 0, 0);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the ring reset during BIST");
     read_status(value);
     if (!value[BIST_ACTIVE]) fail("bench: BIST ended before the ring reset was over");
     if (!value[GRID_BUSY]) fail($sformatf("grid_busy clear after a ring reset with a grid write held (STATUS %h)", value));
@@ -1489,6 +1499,7 @@ module xtc_tb;
     if (!captured[0]) fail("BIST with a held grid write did not finish");
     if (captured[9:1] != 0) fail($sformatf("BIST with a held grid write fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run with a held grid write");
 
     // The held write lands after the run, and the refused one never does
     wait_grid_idle("grid write held over BIST and a ring reset");
@@ -1908,6 +1919,7 @@ module xtc_tb;
     core_reset(asserted, first_cycle);
     following = natural_frame("first after core reset", 64, height, period, period, 302);
     queue_frame(following);
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
     expect_status(COMMIT_PENDING, 1, "commit held over the core reset");
     send_frame(natural_frame("second after core reset", 64, height, period, period, 303));
     wait_status(COMMIT_PENDING, 0, "commit taken by the first frame after the core reset");
@@ -1924,6 +1936,7 @@ module xtc_tb;
     if (!completed) fail("BIST in mid-frame did not finish");
     if (failed != 0) fail($sformatf("BIST in mid-frame fail bits %b", failed));
     if (cycle >= frame.end_cycle - 4 * period) fail("bench: the frame cut by BIST ended before the run");
+    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run");
     expect_status(GRID_VALID, 0, "grid_valid after BIST");
 
     // Stream on while the grid is reloaded. These frames are taken with the grid part written, so none is checked.
