@@ -25,6 +25,7 @@ SIGNOFF_CONFIG := signoff/$(BUILD_NAME).toml
 SIGNOFF_OUT := $(BUILD_ROOT)/signoff
 OUTLINE := flow/outline$(FLOORPLAN_TAG).tcl
 MACRO_TABLE := flow/macros$(FLOORPLAN_TAG).tsv
+PIN_TABLE := doc/pin_table$(FLOORPLAN_TAG).rst
 
 # Sources
 RTL_LIST := rtl/files.f
@@ -32,7 +33,7 @@ BENCH_LIST := tb/files.f
 RTL := $(shell grep -vE '^\s*(\#|//|$$)' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/xtc_func.sdc
 SDC_SHIFT := constraints/xtc_shift.sdc
-FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl $(OUTLINE)
+FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl $(OUTLINE) $(PIN_TABLE)
 KIT_LIB_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
 SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
         OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(KIT_LIB_DIR)/asap7sc7p5t_$(group))) \
@@ -43,6 +44,7 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(BUILD)/synth.v
 export FLOW_OUTLINE := $(OUTLINE)
 export FLOW_MACRO_TABLE := $(MACRO_TABLE)
+export FLOW_PIN_TABLE := $(PIN_TABLE)
 
 .PHONY: all sources synth floorplan place ci-flow equivalence early picture cts route eco gds views clock-skew \
     layout pin-table check-floorplan outline-estimate clean FORCE
@@ -139,7 +141,8 @@ views: $(VIEWS)/views.ok
 # Pin table of the integration notes, from the final database, naming the run that built it
 PIN_RUN ?= local
 pin-table: $(BUILD)/6_final.odb
-	PIN_DB=$< PIN_TABLE=doc/pin_table$(BUILD_TAG).rst PIN_RUN=$(PIN_RUN) $(call pnr_run,scripts/pin_table.tcl,$(BUILD)/pin_table.log)
+	PIN_DB=$< PIN_TABLE=$(BUILD)/pin_table.rst PIN_RUN=$(PIN_RUN) $(call pnr_run,scripts/pin_table.tcl,$(BUILD)/pin_table.log)
+	diff <(tail -n +2 $(PIN_TABLE)) <(tail -n +2 $(BUILD)/pin_table.rst) && echo "pin-table: the final database's pins match $(PIN_TABLE)"
 
 # Insertion and skew of the core clock after the tree and on the final wires
 clock-skew: $(BUILD)/6_final.odb
@@ -169,10 +172,12 @@ $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	touch $@
 ci-flow: $(BUILD)/ci_checks.ok
 
-# The floorplan check on two bad inputs, each of which it must fail for its own reason: the placement without the
-# spare cluster nearest the core's centre, and with one revision tie moved away from its pair
+# The floorplan check on three bad inputs, each of which it must fail for its own reason: the placement without
+# the spare cluster nearest the core's centre, with one revision tie moved away from its pair, and with one pin
+# moved along its edge
 check-floorplan-broken: $(BUILD)/3_2_scan_stitch.odb
-	@for broken in "spare_cluster:lie over .* um from a spare" "revision_pair:ties do not abut"; do \
+	@for broken in "spare_cluster:lie over .* um from a spare" "revision_pair:ties do not abut" \
+	    "pin_moved:not at the pin table's place"; do \
 	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(BUILD)/check_floorplan_$$kind.log; \
 	    if FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_BREAK=$$kind $(call pnr_run,scripts/check_floorplan.tcl,$$log) > /dev/null; then \
 	        echo "FAIL check-floorplan-broken: the check passed the bad input $$kind"; exit 1; fi; \

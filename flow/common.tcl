@@ -106,3 +106,23 @@ proc ram_instances {} {
     }
     return $found
 }
+
+# Pins of the hand-off's pin table: name to layer and centre in um
+proc read_pin_table {path} {
+    set pins {}
+    set fields {}
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s+\* - (.*)$} $line -> value]} {
+            set fields [list [string trim $value]]
+        } elseif {[regexp {^\s+- (.*)$} $line -> value] && [llength $fields]} {
+            lappend fields [string trim $value]
+            if {[llength $fields] == 5 && [regexp {^``(.*)``$} [lindex $fields 0] -> name]} {
+                dict set pins $name [list [lindex $fields 2] [lindex $fields 3] [lindex $fields 4]]
+            }
+        }
+    }
+    close $file
+    if {![dict size $pins]} { error "pin table $path holds no pins" }
+    return $pins
+}

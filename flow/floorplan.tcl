@@ -58,13 +58,14 @@ set tap_master TAPCELL_ASAP7_75t_R
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# Place the pins on their sides
-step "placing pins"
-foreach region $pin_regions {
-    lassign $region names side from to
-    set_io_pin_constraint -pin_names [get_ports $names] \
-        -region "$side:[expr {$core_margin + $from}]-[expr {$core_margin + $to}]"
+# Place every pin where the hand-off's pin table has it, so that the neighbours' floorplan stays as released
+step "placing pins from $::env(FLOW_PIN_TABLE)"
+set pin_table [read_pin_table $::env(FLOW_PIN_TABLE)]
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {![dict exists $pin_table $name]} { error "floorplan: pin $name is not in the pin table" }
+    lassign [dict get $pin_table $name] layer x y
+    place_pin -pin_name $name -layer $layer -location [list $x $y]
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 save_stage 2_1_floorplan

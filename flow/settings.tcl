@@ -29,14 +29,17 @@ set scan_enable_fanout 32
 
 # Spare cells for metal-only fixes: one cluster at each point of a checkerboard lattice of spare_pitch over the
 # core, so that no point of the core lies more than spare_pitch (along x plus y) from a lattice point. A point in a
-# macro, its halo or an edge strip moves to the nearest free stretch of a row; one that lands within half a pitch
-# of a cluster already placed is dropped. Where that leaves a stretch of rows farther than spare_fill_distance from
+# macro, its halo, an edge strip or a pin-access strip moves to the nearest free stretch of a row; one that lands
+# within half a pitch of a cluster already placed is dropped. The pin-access strips run beside each RAM's pin
+# edge and along the core's edge in each pin region. Where that leaves a stretch of rows farther than spare_fill_distance from
 # every cluster centre, a cluster fills it. Each cluster lies in one row, in this order, 4.48 um long; its gates'
 # inputs go to the cluster's tie cells, their outputs stay open, and the scan flop sits on clk and on a core chain.
 # The specification's Floorplan section derives the pitch and the count.
 set spare_pitch 16.0
 set spare_fill_distance 20.0
 set spare_edge_keepout 3.0
+set spare_pin_keepout 6.0
+set spare_ram_pin_keepout 5.0
 set spare_distance_limit 25.0
 set spare_kinds {
     tie_low  TIELOx1_ASAP7_75t_R
@@ -61,9 +64,10 @@ set spare_inputs {
     xor2  {A tie_low B tie_low}
     buf   {A tie_low}
 }
-# The metal revision's tie pairs sit side by side in one row this far below the core's north edge, from this far
-# east of the ring pins' region start
+# The metal revision's tie pairs sit this far below the core's north edge, under the middle of the ring pins'
+# region, each pair this far from the next, so that a metal change of one bit has room to route past the others
 set revision_offset_y 8.0
+set revision_spacing 2.16
 
 # Global placement: the target density sits this far over the share of free rows that the cells fill, so
 # each stage spreads under its own RAMs instead of packing in the middle

@@ -31,6 +31,46 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Keep the clusters out of the strips where pins are reached: beside the pin edge of each RAM, and along the
+# core's edge in each pin region
+proc block_rect {x0 y0 x1 y1} {
+    global rows
+    foreach entry $rows {
+        lassign $entry row_y0 row_y1
+        if {$row_y0 < $y1 && $y0 < $row_y1} { occupy $row_y0 $x0 $x1 }
+    }
+}
+set halo [dbu $macro_halo]
+foreach inst [ram_instances] {
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin_box [$iterm getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pins
+    }
+    set strip [expr {$halo + [dbu $spare_ram_pin_keepout]}]
+    if {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2} {
+        block_rect [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $strip}] [expr {[$box yMax] + $halo}]
+    } else {
+        block_rect [expr {[$box xMin] - $strip}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]
+    }
+}
+set depth [dbu $spare_pin_keepout]
+foreach region $pin_regions {
+    lassign $region names side from to
+    set from [expr {[dbu $from] - [dbu 2.0]}]
+    set to [expr {[dbu $to] + [dbu 2.0]}]
+    switch $side {
+        left   { block_rect [$core xMin] [expr {[$core yMin] + $from}] [expr {[$core xMin] + $depth}] [expr {[$core yMin] + $to}] }
+        right  { block_rect [expr {[$core xMax] - $depth}] [expr {[$core yMin] + $from}] [$core xMax] [expr {[$core yMin] + $to}] }
+        top    { block_rect [expr {[$core xMin] + $from}] [expr {[$core yMax] - $depth}] [expr {[$core xMin] + $to}] [$core yMax] }
+        bottom { block_rect [expr {[$core xMin] + $from}] [$core yMin] [expr {[$core xMin] + $to}] [expr {[$core yMin] + $depth}] }
+    }
+}
+
 # Free stretches of a row, inside the edge keep-out
 set keepout [dbu $spare_edge_keepout]
 proc free_stretches {entry} {
@@ -136,7 +176,7 @@ foreach pair $revision_pairs {
         }
     }
     puts [format "  revision bit %d at (%.3f %.3f)" $bit [um $x] [um [lindex $entry 0]]]
-    set revision_x [expr {$x + $width + 2 * $site_width}]
+    set revision_x [expr {$x + $width + [dbu $revision_spacing]}]
 }
 
 # Lattice points: rows of points spare_pitch apart, each row's points twice the pitch apart and offset by the

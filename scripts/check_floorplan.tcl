@@ -31,6 +31,9 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
                 if {$nearest eq "" || $distance < $nearest_distance} { set nearest $cluster; set nearest_distance $distance }
             }
             set removed 0
+            foreach net [$block getNets] {
+                if {[string match ${nearest}_* [$net getName]]} { $net setDoNotTouch 0 }
+            }
             foreach inst [$block getInsts] {
                 if {[string match ${nearest}_* [$inst getName]]} {
                     $inst setDoNotTouch 0
@@ -43,18 +46,27 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
         revision_pair {
             set inst [$block findInst "u_ring.g_metal_revision\[0\].u_bit.u_high"]
             set box [$inst getBBox]
+            $inst setPlacementStatus PLACED
             $inst setLocation [expr {[$box xMin] + [ord::microns_to_dbu 1.08]}] [$box yMin]
             puts "check: bad input: moved [$inst getName] 1.08 um east"
         }
-        default { error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster or revision_pair" }
+        pin_moved {
+            set box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
+            set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2 + [ord::microns_to_dbu 0.864]}]]
+            set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+            place_pin -pin_name scan_en -layer [[$box getTechLayer] getName] -location [list $x $y]
+            puts "check: bad input: moved pin scan_en 0.864 um along its edge"
+        }
+        default { error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, revision_pair or pin_moved" }
     }
 }
 
-# Utilization: cells, taps and macros over the core
+# Utilization: cells, taps and macros over the core, fill left out
 step "utilization"
 set cell_area 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getName] in $filler_cells} continue
     incr cell_area [expr {[$master getWidth] * [$master getHeight]}]
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
@@ -116,6 +128,26 @@ foreach inst [ram_instances] {
             break
         }
     }
+}
+
+# Pins at the places, on the layers, of the hand-off's pin table
+step "pins against $::env(FLOW_PIN_TABLE)"
+set pin_table [read_pin_table $::env(FLOW_PIN_TABLE)]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {VDD VSS}} continue
+    if {![dict exists $pin_table $name]} { fail "pin $name is not in the pin table"; continue }
+    lassign [dict get $pin_table $name] layer x y
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set at_x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set at_y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[[$box getTechLayer] getName] ne $layer || abs($at_x - $x) > 0.0005 || abs($at_y - $y) > 0.0005} {
+        fail [format "pin %s is on %s at (%.3f %.3f), not at the pin table's place on %s at (%.3f %.3f)" $name \
+                  [[$box getTechLayer] getName] $at_x $at_y $layer $x $y]
+    }
+}
+if {[dict size $pin_table] != [llength [lmap bterm [$block getBTerms] { expr {[$bterm getName] in {VDD VSS} ? [continue] : 1} }]]} {
+    fail "the pin table has [dict size $pin_table] pins, the design another count"
 }
 
 # Pin sides
@@ -446,7 +478,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 if {[llength $failures]} {
-    puts "check: [llength $failures] failures\"
+    puts "check: [llength $failures] failures"
     exit 1
 }
 puts "check: floorplan and scan of $stage passed"
