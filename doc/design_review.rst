@@ -16,8 +16,13 @@ build), read against the requirements, the specification and the interface docum
 written. It found no case that breaks the design, only places where the documents were wrong or silent. The twenty
 cases that it worked through and found to hold (zero blanking at ``W = 64`` and 68 with every ``sy``, back-to-back
 and ``G_min`` frame changes, the commit check at its boundaries, a core reset in mid-frame) are runs of the ECO's
-bench, ``+test=narrow``, ``+test=narrow_changes`` and ``+test=narrow_resets``. The last column names the test or run that covers each row. A run that does not exist yet,
-or does not pass yet, is listed as open in the README and under ``signoff/pending``.
+bench, ``+test=narrow``, ``+test=narrow_changes`` and ``+test=narrow_resets``, which both builds run from release 1.4.
+DR-39 to DR-48 come from the review of release 1.4 (ECO 1 in the RTL of both builds, the metal revision in ``ID`` and
+the spare cells). It read the changes and ran read-only checks on both builds' databases at scan stitch and on the
+final database of trial runs, and it ran no layout, synthesis, sign-off or simulation. The last column names the test
+or run that covers each row. A run that does not exist yet, or does not pass yet, is listed as open in the README
+and under ``signoff/pending``. The rows of release 1.4 give their state in the fix column, and the release notes
+list what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +352,94 @@ or does not pass yet, is listed as open in the README and under ``signoff/pendin
      - ``+test=narrow`` at both lane counts: the commit matrix (widths, ``sx`` and ``sy`` out of range, a second
        commit while one is pending), ``sx = 4`` at ``W = 64``, 68, 128 and 252 accepted at one lane and refused
        at two lanes, ``W = 256`` accepted at both.
+   * - DR-39
+     - CI at scan stitch: both bad inputs of the floorplan check stopped before anything was checked. Removing a
+       spare cluster cleared the cells' dont_touch but not the tie nets', so the database refused to disconnect
+       them, and moving a revision tie hit a fixed instance. Both runs ended in a script error, so ``ci-flow``
+       failed in both builds and the distance measure had never been seen to fail.
+     - critical
+     - Fixed. The bad inputs clear the tie nets' dont_touch before the cluster is removed and set the tie to placed
+       before it is moved, so they reach the checks, and a third bad input moves one pin.
+     - ``make check-floorplan-broken`` in CI for both builds: each bad input must fail on its own reason.
+   * - DR-40
+     - On the final database the floorplan check counted fill in the utilization (95.51% at two lanes and 94.93%
+       at one lane, against 54.5%), so ``check-spares`` failed in ``make checks`` of both builds, and the distance
+       target, which is measured on the final database, could not pass. The line that counts the failures also
+       ended in a script error.
+     - high
+     - Fixed. Fill is left out of the utilization, and the failure count prints.
+     - ``check-spares`` in ``make checks`` on the final database of each build.
+   * - DR-41
+     - The pins moved against release 1.2 in both builds, 141 of 157 at two lanes and 147 of 157 at one lane
+       (``pix_in_data[15]`` from y = 20.076 to 17.388 um at two lanes), in a new order on every edge, because the
+       floorplan placed the pins afresh on the new netlist. Each pin stayed in its region, so the floorplan check
+       passed.
+     - high
+     - Fixed. The floorplan places every pin from the hand-off's pin table of release 1.2, and the floorplan check
+       compares every pin with it.
+     - The floorplan check in CI, with its bad input that moves one pin, and ``make pin-table`` on the final
+       database of each build.
+   * - DR-42
+     - The documents were wrong after the change. The register map gave ``ID`` as 0x58544301 without fields, the
+       commit rules said that both builds give the same ``ID``, the chain lengths were release 1.3's, the
+       specification said nothing of the spares or the metal revision, and the integration notes named the
+       one-lane ECO 1 database as the product. The bench built ``ID`` from its fields as the RTL does, so a
+       field-order fault in the RTL would pass.
+     - high
+     - Fixed by this documentation (the fields and value of ``ID`` in each build, the commit rule of each build,
+       the chain lengths, the spare cells and revision ties in the Floorplan section, and the product of release
+       1.4) and by ``ID`` values typed out per build in the bench.
+     - The bench's ``ID`` reads after each reset in ``+test=resets``, ``+test=bist`` and ``+test=narrow_resets``,
+       against 0x58544350 at one lane and 0x58544390 at two lanes.
+   * - DR-43
+     - A flip of a revision bit took more than one layer. The four pairs abutted, because the placement took the
+       next pair's place as a centre and clamped it to the free stretch. Each bit's net reached only the tie-low
+       (a V1 and M2), the tie-high had no metal, and bit 1's M2 ran across tie-high 0 and its pin, so flipping bit
+       0 needed a new via, M2 on another track and a jog.
+     - medium-high
+     - Open in part. The pairs now stand about 2 um apart, so each flip has room beside its pair, but a flip
+       still changes a via and M2. Nothing routes both tie outputs to one layer in advance.
+     - The floorplan check's revision section (each pair abuts, fixed and dont_touch, its tie-high open). No trial
+       flip on a copy of a final database has been made.
+   * - DR-44
+     - Spare clusters piled up where pins are reached. At two lanes 22 of 91 clusters lay within 7.5 um of a RAM
+       pin edge, six of them in a column along the grid RAM's east pin edge, three lay within the pixel input pins
+       and five under the ring pins, and hold buffers stood about 1.4 times as dense as elsewhere within 5 um of a
+       cluster. A fix that takes these spares would route through the densest pin and hold wiring.
+     - medium
+     - Fixed. Pin-access strips keep the clusters out: 5 um past the halo beside each RAM's pin edge, and 6 um deep
+       along the core edge in each pin region.
+     - The spare stage and the floorplan check's distance measure (a trial run at scan stitch: 88 clusters at two
+       lanes and 73 at one lane, worst distance 22.90 and 22.85 um). No check fails a cluster inside a strip.
+   * - DR-45
+     - The sign-off configurations did not describe the spares. Each final netlist holds scan flops that neither
+       the RTL nor the synthesized netlist has, with ``D`` tied low, gates with constant inputs and open outputs,
+       and open tie-high outputs, and it was not known whether the structure and equivalence checks accept them
+       without an entry.
+     - medium
+     - To be shown by the release sign-off. On a trial run the structure and equivalence checks passed with no
+       entry.
+     - The release sign-off of both builds.
+   * - DR-46
+     - On a trial final database the one-lane utilization was 54.40% against the bound of 54.5%, room for about
+       35 um2 or three spare clusters, and the cell check printed it to one decimal, so 54.4% read as a pass.
+     - medium
+     - Watched. The floorplan check and the cell check both fail at 54.5%, and the floorplan check prints the
+       figure to two decimals.
+     - ``check-spares`` and ``check-cells`` in ``make checks`` on the final database of each build.
+   * - DR-47
+     - Two-lane setup against release 1.3: on a trial database the flow's estimate was +16.5 ps, and the
+       sign-off's extraction read 6.6 ps under release 1.3's +29.0 ps, beyond the 5 ps that release 1.4 allows.
+     - medium
+     - To be shown by the release sign-off. Setup repair after the clock tree and on the global routes aims 20 ps
+       past zero (the specification's Timing repair section).
+     - The release sign-off's setup slack at SS and hold at FF in function mode, against +29.0 and +9.4 ps at two
+       lanes and +22.4 and +9.3 ps at one lane.
+   * - DR-48
+     - Synthesis could not attach dont_touch to the revision nets, which reach the netlist under other names. The
+       nets survive only because their tie cells are dont_touch, and nothing after synthesis shows that each bit
+       still reads through to ``ID``, since the floorplan check only requires that the tie-low drive some logic.
+     - low
+     - To be covered by ``check-revision``, a new check that is being written.
+     - ``check-revision``: a copy of the netlist with the revision nets moved to their tie-highs must read the
+       moved bits as 1 in ``ID``.

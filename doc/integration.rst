@@ -18,7 +18,9 @@ Bring-up sequence
 3. Load the calibration grid, one node word at a time: write ``GRID_DATA0`` to ``GRID_DATA7`` and then ``GRID_CMD``
    with the word address and bit 8 set, and wait for ``grid_busy`` to clear. The 192 node words must all be
    written after a BIST run, since BIST leaves the grid undefined.
-4. Write ``STRIPE`` and ``GAIN`` and then ``COMMIT``. Check that ``commit_refused`` is clear.
+4. Write ``STRIPE`` and ``GAIN`` and then ``COMMIT``. Check that ``commit_refused`` is clear. If your software
+   serves both builds, read ``ID`` first: its bits 7:6 give the lane count, which decides whether ``sx = 4`` is legal
+   below ``W = 256``.
 5. Start the stream. After a core reset or a BIST run the input opens at an EOF or after 4,096 cycles without a
    beat, so the first frame is taken if it starts at least that long after the reset or run ended (steps 3 and 4
    take far longer). The first frame that is taken takes the committed settings at its first SOL, and
@@ -49,21 +51,25 @@ Test
 
 Scan shift runs at 100 MHz on all three clocks with ``scan_en`` and ``test_mode`` high. There are ten chains:
 chains 0 to 7 on ``clk``, chain 8 on ``ring_clk`` and chain 9 on ``tck``. Chains invert, because the scan flop has
-only an inverted output. Scan outputs are low outside test mode.
+only an inverted output. Scan outputs are low outside test mode. Chains 0 to 7 also carry the spare flops (see
+Metal-only changes).
 
 Physical and timing hand-off
 ----------------------------
 
-The block comes in two builds from the same RTL: the one-lane build (one pixel a cycle, built with the define
-``XTC_ONE_LANE``, the specification's product build) and the two-lane build (two pixels a cycle). Their ports,
-clocks, modes and pin edges are the same, and they differ in outline and timing. From release 1.3 the product is
-the one-lane build with ECO 1, which makes ``sx = 4`` legal at every width. The ECO changes two cells of the
-register-ring client on the released one-lane database and keeps its ports, pins, pin order, outline, clock tree
-and every other cell's place, so the outline, pin, bump and clock figures below hold for it unchanged. Figures for
-the one-lane build come from the ECO 1 database of the run ``release-1.3`` and, where the ECO cannot move them, from
-the release 1.2 database of the run ``r12-one``. Figures for the two-lane build come from the run ``r12-two``
-(release 1.2), whose database ``release-1.3`` rebuilt and signed off again unchanged. Each comes with the project's
-own checks on the same database. A later layout must be measured again.
+The block comes in two builds: the one-lane build (one pixel a cycle, built with the define ``XTC_ONE_LANE``, the
+specification's product build) and the two-lane build (two pixels a cycle). Their ports, clocks, modes and pin edges
+are the same, and they differ in outline and timing. The product of release 1.4 is both builds, each built from the
+same RTL and scripts, and each with its own rule for ``sx = 4`` in its RTL (legal at every width at one lane, from
+``W = 256`` at two lanes). Release 1.3 delivered the one-lane build as ECO 1 on the release 1.2 database instead,
+and that delivery stays buildable from tag ``v1.3``.
+
+The outline, pin places, bumps and supply grid of both builds are those of release 1.2, so the tables of outline,
+pins, metal use and bumps below hold unchanged. The drop and insertion figures come from the databases of release
+1.3: for one lane the ECO 1 database of the run ``release-1.3``, and for two lanes the release 1.2 database of the
+run ``r12-two``, which ``release-1.3`` rebuilt and signed off again unchanged. Each comes with the project's own
+checks on the same database. Release 1.4 adds the spare cells and a setup margin to both layouts and is not signed
+off yet, so these figures will be measured again on its databases.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -89,7 +95,9 @@ with the pixel input facing defect correction on the west, the output facing dem
 on the north edge and the test ports on the south edge.
 
 Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin tables
-below, which ``make pin-table`` writes from each build's final database (``BUILD_NAME=xtc_one_lane`` for one lane).
+below. These are the pins of release 1.2 (runs ``r12-one`` and ``r12-two``), and release 1.4 keeps them. The
+floorplan places each pin from its table, the floorplan check compares every pin with it, and ``make pin-table``
+compares the final database with it (``BUILD_NAME=xtc_one_lane`` for one lane).
 
 One-lane build:
 
@@ -224,10 +232,9 @@ after it at one lane and 29 ps at two lanes.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the views from the final database into ``build/xtc/views/``. The product's views come from
-the ECO 1 database: ``make views BUILD_NAME=xtc_one_lane_eco1`` builds the released one-lane database, applies the
-ECO and writes them into ``build/xtc_one_lane_eco1/views/``. ``make views BUILD_NAME=xtc_one_lane`` still writes the
-release 1.2 one-lane views into ``build/xtc_one_lane/views/``. The file names are the same in all three.
+``make views`` builds the two-lane views from the final database into ``build/xtc/views/``, and
+``make views BUILD_NAME=xtc_one_lane`` the one-lane views into ``build/xtc_one_lane/views/``. The file names are the
+same in both. The netlist view holds the spare cells and the revision ties (see Metal-only changes).
 
 .. list-table::
    :header-rows: 1
@@ -265,3 +272,37 @@ release 1.2 one-lane views into ``build/xtc_one_lane/views/``. The file names ar
 
 The register-ring map, with every register's index, fields and reset value, is part of the hand-off and stands in
 the interface document's Register map section.
+
+Metal-only changes
+------------------
+
+A fix made after the base layers are frozen can change only metal and vias, so each build carries spare cells and
+a metal revision in ``ID`` for it. The specification's Floorplan section (Spare cells and revision ties) gives where
+they stand and how every pin is connected.
+
+The layout writes ``spare_clusters.txt`` into each build's folder, with the name and centre of every cluster. Cluster
+``spare_N`` holds the cells ``spare_N_tie_low``, ``_nand2``, ``_nor2``, ``_inv``, ``_aoi22``, ``_flop``, ``_oai22``,
+``_xor2``, ``_buf`` and ``_tie_high``, and its tie nets are ``spare_N_zero`` and ``spare_N_one``. A spare of each
+kind lies within 25 um (x plus y) of every logic cell.
+
+To use a spare gate, move the inputs that your fix needs from the cluster's tie net onto the fix's nets, and connect
+the gate's output. Inputs that the fix does not need stay on their tie. The spares and their tie nets are dont_touch,
+and the database refuses to disconnect a pin from a dont_touch net, so clear the flag on the net and the cell before
+you rewire them and set it again afterwards.
+
+A spare flop needs no new clock or chain. Its ``CLK`` is already on the ``clk`` tree, its ``SE`` on ``scan_en``, and
+its ``SI`` and ``QN`` in a core chain. To use it, move ``D`` from the tie-low to your logic and take the value from
+``QN``, which is inverted and still drives the next flop's ``SI``. The flop has no reset. Spare flops exist only in
+the ``clk`` domain, so a fix in the ``ring_clk`` or ``tck`` domain has no spare flop.
+
+Each metal-only release should set a new metal revision in ``ID`` bits 3:0, so that software can tell it from the
+database before it. To flip bit ``n``, move the net ``u_ring.g_metal_revision[n].u_bit.tie_low`` from the ``L`` pin
+of ``u_ring.g_metal_revision[n].u_bit.u_low`` to the ``H`` pin of ``u_high`` beside it. That changes the via to the
+tie output and a short M2 wire near the pair, and no cell. It still takes both a via and M2, not one mask layer. A
+flip of bit 0 makes ``ID`` read 0x58544351 at one lane and 0x58544391 at two lanes. Set the same value in the RTL's
+metal revision and in the bench's ``ID`` values, so that the equivalence check and the bench agree with the changed
+database.
+
+Make the change as a script on the released database, which make rebuilds unchanged. Give it a sign-off
+configuration of its own with the limits of its build and a frozen check against the released database that keeps
+the base layers, so that no cell is added, removed or moved.

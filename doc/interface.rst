@@ -167,8 +167,8 @@ Register map
    * - 0x00
      - ``ID``
      - R
-     - 0x58544301
-     - block identifier
+     - 0x58544350 (one lane), 0x58544390 (two lanes)
+     - block identifier, lane count and revisions, see below
    * - 0x01
      - ``STRIPE``
      - RW
@@ -246,17 +246,56 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
 
 Bits 8 to 11 come from the core through synchronizers, so they lag the core by two or three ``ring_clk`` cycles.
 
+Identification
+~~~~~~~~~~~~~~
+
+.. list-table:: ID
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value in release 1.4
+   * - 31:8
+     - block identifier
+     - 0x585443
+   * - 7:6
+     - lane count
+     - 1 in the one-lane build, 2 in the two-lane build
+   * - 5:4
+     - all-layer revision
+     - 1, set by the RTL
+   * - 3:0
+     - metal revision
+     - 0, one bit from each of four tie pairs that a metal-only change can flip
+
+.. list-table:: ID by build and release
+   :header-rows: 1
+
+   * - Build
+     - Release 1.4
+     - Releases 1.0 to 1.3
+   * - one lane
+     - 0x58544350
+     - 0x58544301
+   * - two lanes
+     - 0x58544390
+     - 0x58544301
+
+Software tells the builds apart by bits 7:6, which decide the commit rule for ``sx = 4`` below. An ``ID`` of
+0x58544301 has 0 in those bits and comes from release 1.3 or earlier, where both builds read alike. A metal-only
+change of a later release sets bits 3:0 and leaves every other bit as it was, so one that flips bit 0 reads
+0x58544351 at one lane and 0x58544391 at two lanes.
+
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
 
 ``STRIPE`` and ``GAIN`` write the shadow, which the core never reads. A write to ``COMMIT`` checks the shadow and,
 if it is legal and no commit is pending, copies it into the committed set and sets ``commit_pending``. The shadow is
 legal when ``W`` is a multiple of 4 from 64 to 1,024, ``sx`` is 4 to 6 and ``sy`` is 4 to 9. At two lanes an ``sx``
-of 4 also needs ``W`` of 256 or more, and at one lane it is legal at every width (from release 1.3). Both builds
-give the same ``ID``, so software that sets ``sx = 4`` below ``W = 256`` reads ``commit_refused`` in ``STATUS`` after
-the commit. The core takes
-the committed set at its next frame start (the first SOL of a frame), and ``commit_pending`` clears a few cycles
-later. The frame that starts on that SOL is the first to use it.
+of 4 also needs ``W`` of 256 or more, and at one lane it is legal at every width. Both builds check their own rule in
+the RTL. Read the lane count in ``ID`` to choose the settings, and read ``commit_refused`` in ``STATUS`` after a
+commit to see whether it was taken. The core takes the committed set at its next frame start (the first SOL of a
+frame), and ``commit_pending`` clears a few cycles later. The frame that starts on that SOL is the first to use it.
 
 These cases can meet on the committed set:
 

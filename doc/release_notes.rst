@@ -1,6 +1,60 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is in progress and not signed off yet. It builds both lane counts from one RTL and one set of scripts
+again, with the commit rule that ECO 1 brought to the one-lane build now in the RTL, and it prepares both layouts for
+metal-only fixes: spare cells over the core and a metal revision in ``ID``. Every output pixel, the latency and the
+stream rules are as in release 1.3.
+
+Changes from release 1.3:
+
+- ECO 1 is in the RTL of both builds. A commit with ``sx = 4`` is accepted at every width at one lane and needs
+  ``W`` of 256 or more at two lanes, in the ring client's commit check and in the reference model's lane rules. The
+  ``narrow``, ``narrow_changes`` and ``narrow_resets`` runs are part of both builds' bench. ECO 1's patch, script and
+  sign-off configuration have left the main line, and release 1.3 stays buildable from tag ``v1.3``.
+- ``ID`` has fields: the block identifier in bits 31:8, the lane count in 7:6, the all-layer revision (1) in 5:4
+  and the metal revision (0) in 3:0. It reads 0x58544350 at one lane and 0x58544390 at two lanes, where releases
+  1.0 to 1.3 read 0x58544301 in both builds, so software can tell the builds apart. The bench checks the value of
+  each build, typed out from the interface document.
+- Each metal revision bit comes from a tie-high and tie-low pair in the ring client, with the bit's net on the
+  tie-low. A metal-only change moves the net onto the tie-high and changes that bit alone.
+- Clusters of ten spare cells (ties, NAND2, NOR2, INV, AOI22, OAI22, XOR2, BUF and a scan flop) stand on a
+  checkerboard lattice of 16 um, with a fill pass where macros and pin-access strips push them aside, so that a
+  spare of each kind lies within 25 um of every logic cell. The spare flops sit on ``clk``, ``scan_en`` and the core
+  chains. A trial run at scan stitch placed 88 clusters at two lanes and 73 at one lane, about 1.2% of the logic
+  cells and about 0.3 point of utilization.
+- The floorplan places every pin where the pin table of release 1.2 has it. The outline, bumps and power grid are
+  those of release 1.2, so the integration notes' outline, pin and bump tables hold unchanged.
+- Setup repair after the clock tree and on the global routes aims 20 ps past zero, so that the setup slack stays
+  within 5 ps of release 1.3's.
+- The floorplan check gains the spare and revision sections and compares every pin with the pin table. CI runs it
+  at scan stitch with three bad inputs that it must fail (a cluster removed, a revision tie moved, a pin moved), and
+  ``make checks`` runs it on the final database (``check-spares``). ``make pin-table`` compares the final database's
+  pins with the pin table.
+
+The hand-off views come from each build's own final database, with ``make views`` for two lanes and
+``make views BUILD_NAME=xtc_one_lane`` for one lane.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Nothing yet. The sign-off of both builds is pending, and the spare figures in the specification come from a trial
+run at scan stitch.
+
+What is open
+~~~~~~~~~~~~
+
+- The sign-off of both builds, which must also show that the sign-off configurations need no entry for the spares
+  (DR-45) and that setup stays within 5 ps of release 1.3 (DR-47).
+- There is no spare flop in the ``ring_clk`` or ``tck`` domain, so a fix in either has no spare flop.
+- A flip of a revision bit still changes a via and M2, not one mask layer (DR-43).
+- The check that reads moved revision bits through ``ID`` (DR-48) is being written.
+- What release 1.3 left open stays open: both builds are larger than the planned 50,000 placed cells, RAM figures
+  are estimates, DRC is sampled, and mutants survive in each build.
+
 Release 1.3
 -----------
 

@@ -226,7 +226,9 @@ A commit that breaks any of these rules is refused. At two lanes a commit with `
 which keeps the three stages' node reads within 75% of the grid RAM's cycles over every line and every node interval
 (see the kernel fetch below). At one lane a line has twice the cycles, so ``sx = 4`` is legal at every width. The
 load then stays within 53% of the cycles (``W = 68``), and each column is still filled in time (see the kernel
-fetch). Release 1.2 and earlier kept the two-lane bound at one lane too.
+fetch). The RTL of both builds holds its own rule, in the ring client's commit check and in the reference model's
+lane rules, and software reads the lane count from ``ID`` (see the interface document). Releases 1.0 to 1.2 kept
+the two-lane bound at one lane too.
 
 Settings are written to a shadow in the ring domain. A commit copies the shadow into a committed set that is held
 until the core takes it, and is shown as ``commit_pending`` meanwhile. The core takes the committed set at the next
@@ -637,10 +639,32 @@ start, and the old acknowledge would then complete a command that never ran.
 Test
 ----
 
-Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain (1,838 or
-1,839 flops each in the two-lane build, 1,541 or 1,542 in the one-lane build), chain 8 the ``ring_clk`` domain and
-chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func`` (``scan_en = 0``, ``test_mode = 0``)
-and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan outputs are held low outside test mode.
+Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain, chain 8
+the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func``
+(``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan outputs are held low
+outside test mode. The core chains also carry the spare flops (see Spare cells and revision ties), which the stitch
+takes like any other scan flop.
+
+.. list-table:: Scan chain lengths at scan stitch, trial run of release 1.4, spare flops included
+   :header-rows: 1
+
+   * - Chains
+     - Two lanes
+     - One lane
+   * - 0 to 7, ``clk``
+     - 1,849 or 1,850 flops each
+     - 1,550 or 1,551 flops each
+   * - Spare flops among them, in all
+     - 88
+     - 73
+   * - 8, ``ring_clk``
+     - 451
+     - 451
+   * - 9, ``tck``
+     - 59
+     - 59
+
+Without the spares the core chains hold 14,707 and 12,329 flops, the ``clk`` register counts of release 1.3.
 
 Clock gates are ICGx1 cells with their test enable on ``scan_en``, so that every gate passes the clock in scan
 shift. Every gate in front of registers with a reset is open while its domain's synchronized reset is asserted, so
@@ -700,8 +724,8 @@ gone. It is still about 1.26 times the plan. The interpolators keep four node co
 so their flops and slot reads stay, and the tap arrays are unchanged.
 
 The tables below come from ``make synth-units``, a synthesis that keeps the nine units as modules of their own.
-Its totals differ from the flat counts by about 1 to 2%. Release 1.1 is commit ``67b00fc`` and release 1.2 the
-RTL of this release.
+Its totals differ from the flat counts by about 1 to 2%. Release 1.1 is commit ``67b00fc`` and release 1.2 is tag
+``v1.2``.
 
 .. list-table:: Cells by unit, all instances, synthesis with the units kept as modules
    :header-rows: 1
@@ -948,7 +972,7 @@ share.
      - Routed cells, estimate
      - Core
      - Die
-     - Utilization, final database
+     - Utilization, final database of run ``release-1.3``
    * - one lane
      - 8,766 um2
      - 10,204 um2
@@ -961,6 +985,9 @@ share.
      - 279.774 x 140.40 um (5,181 sites, 520 rows), 1.99:1
      - 284.094 x 144.72 um, 41,114 um2
      - 53.8%
+
+Release 1.4 keeps both outlines. Its spare cells add about 0.3 point of utilization (see Spare cells and revision
+ties), and the floorplan check fails a final database at 54.5% or more.
 
 The macro table follows the data flow, and the same places serve both builds at their own sizes.
 
@@ -1044,8 +1071,193 @@ between the RAM pairs of stages 1 and 2.
      - 112 to 130
      - 118 to 141
 
+Within its region every pin stands where the hand-off's pin table of release 1.2 puts it (the integration notes,
+Outline and pins). The floorplan places each pin from that table, and the floorplan check compares every pin with
+it, so the neighbours' floorplans do not move. The outline, the bumps and the power grid are those of release 1.2
+as well.
+
 The bumps keep the 50 um pitch, six columns by three rows centred on each die. The first column and row lie at
 6.81 and 15.88 um from the core's lower-left corner at one lane, and at 14.89 and 20.20 um at two lanes.
+
+Spare cells and revision ties
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix made after the base layers are frozen can change only metal and vias, so the layout leaves spare cells over
+the core for it and draws the metal revision of ``ID`` from tie cells that a metal change can swap. Both are placed
+after the power grid and before global placement.
+
+A spare cluster is ten RVT cells side by side in one row, 4.482 um long, in the order of the table below.
+
+.. list-table:: Cells of a spare cluster, in row order
+   :header-rows: 1
+
+   * - Position
+     - Cell
+     - Width (um)
+     - Area (um2)
+   * - 1
+     - TIELOx1
+     - 0.162
+     - 0.0437
+   * - 2
+     - NAND2x1
+     - 0.324
+     - 0.0875
+   * - 3
+     - NOR2x1
+     - 0.324
+     - 0.0875
+   * - 4
+     - INVx1
+     - 0.162
+     - 0.0437
+   * - 5
+     - AOI22x1
+     - 0.540
+     - 0.1458
+   * - 6
+     - SDFHx1 (scan flop)
+     - 1.350
+     - 0.3645
+   * - 7
+     - OAI22x1
+     - 0.540
+     - 0.1458
+   * - 8
+     - XOR2x1
+     - 0.648
+     - 0.1750
+   * - 9
+     - BUFx2
+     - 0.270
+     - 0.0729
+   * - 10
+     - TIEHIx1
+     - 0.162
+     - 0.0437
+   * - Cluster
+     -
+     - 4.482
+     - 1.2101
+
+.. list-table:: Pins of a spare cluster
+   :header-rows: 1
+   :widths: 22 14 24 40
+
+   * - Cell
+     - Pin
+     - Connected to
+     - Reason
+   * - TIELOx1
+     - L
+     - the cluster's tie-low net (``spare_N_zero``)
+     - holds the inputs below low
+   * - NAND2x1, NOR2x1, INVx1, XOR2x1, BUFx2
+     - every input
+     - the cluster's tie-low
+     - no input floats, so the gate draws no crossover current and its output is known
+   * - AOI22x1, OAI22x1
+     - every input
+     - the cluster's tie-high
+     - the same, and with these inputs on it the tie-high net also runs along the cluster, so a fix can take
+       either constant beside the spare it uses
+   * - every gate
+     - output
+     - open
+     - a spare drives nothing, so it adds no load and no function
+   * - SDFHx1
+     - D
+     - the cluster's tie-low
+     - the flop holds a known value in function mode
+   * - SDFHx1
+     - CLK
+     - ``clk``
+     - it hangs on the core clock tree after clock tree synthesis, so a fix that uses it needs no new clock net
+   * - SDFHx1
+     - SE
+     - ``scan_en``, through its buffer tree
+     - it shifts with every other scan flop
+   * - SDFHx1
+     - SI, QN
+     - its neighbours in a core chain
+     - the scan stitch takes it like any other scan flop, so the flop is tested and a fix needs no new chain
+   * - TIEHIx1
+     - H
+     - the cluster's tie-high net (``spare_N_one``)
+     - holds the AOI22x1 and OAI22x1 inputs high
+   * - every cell
+     - VDD, VSS
+     - the rails
+     - as for any cell
+
+The clusters stand on a checkerboard lattice of pitch ``p = 16`` um: rows of points ``p`` apart, points in a row
+``2p = 32`` um apart, and alternate rows offset by ``p``. These are the points of a square grid of pitch ``p`` whose
+two indices add up to an even number, so the diamonds of radius ``p`` (x plus y) around them tile the plane, and no
+point of an open row lies more than 16 um (x plus y) from a lattice point. One point covers ``2p^2 = 512`` um2, about
+77 points over the two-lane core and 68 over the one-lane core. The lattice starts half a pitch inside the core's
+lower-left corner, and its points past an edge move onto the edge, which makes 100 and 81 points.
+
+A point inside a macro, its 2 um halo, the 3 um strip along the core edge or a pin-access strip moves to the nearest
+free stretch of a row, and it is dropped if it lands within 8 um (half a pitch) of a cluster already placed. The
+pin-access strips keep clusters out of the wiring that reaches pins. One runs 5 um past the halo beside the pin edge
+of each RAM, and one runs 6 um deep along the core edge over each pin region, 2 um past its ends. Where macros and
+strips have pushed clusters aside, a fill pass samples every fourth row at every micron. It places a cluster at the
+free place nearest the sample that lies farthest from all clusters, until no sample lies more than 20 um from a
+cluster centre.
+
+A spare of each kind must lie within 25 um (x plus y) of every logic cell. A logic cell lies within 0.5 um in x and
+two rows (0.54 um) in y of a sample, so within ``20 + 0.5 + 0.54 = 21.04`` um of a cluster centre, and no cell of a
+cluster lies more than half its length (2.24 um) from that centre. Every logic cell therefore lies within about
+23.3 um of a spare of each kind. The bound is not exact at the ends of row stretches and in the top rows, which lie a
+little farther from their nearest sample, so the floorplan check measures the distance from every logic cell to the
+nearest spare of each kind and fails beyond 25 um.
+
+A cluster takes 1.2101 um2. The 88 clusters of the two-lane trial below add ``106.49 / 39,280``, or 0.27 point of
+utilization, and the 73 of the one-lane trial ``88.34 / 34,736``, or 0.25 point, about 0.3 point in either build. At
+one lane, release 1.3's 54.1% and these 0.25 point leave about 0.15 point under the limit of 54.5%.
+
+.. list-table:: Spare cells in a trial run at scan stitch, to be replaced by the release run's figures
+   :header-rows: 1
+
+   * - Figure
+     - Two lanes
+     - One lane
+   * - Clusters (on the lattice, to fill)
+     - 88 (84, 4)
+     - 73 (72, 1)
+   * - Cells, and their share of the logic cells
+     - 880, 1.19% of 74,140
+     - 730, 1.22% of 60,013
+   * - Area
+     - 106.49 um2
+     - 88.34 um2
+   * - Worst distance from a logic cell to a spare of one kind
+     - 22.90 um (BUFx2)
+     - 22.85 um (AOI22x1)
+   * - Utilization, spares included
+     - 53.06%
+     - 53.29%
+
+Every spare is fixed. The gates and ties are dont_touch from the floorplan on, and the flops from the clock tree
+stage on, because the tree builder must reconnect their clock pins. Until then no step can size the flops, since
+every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
+repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
+has no entry for the spares. Its structure and equivalence checks passed without one on a trial run, and the
+release sign-off has yet to show the other checks.
+
+Bits 3:0 of ``ID``, the metal revision, come from four tie pairs in the ring client (``xtc_revision_bit``). Each
+pair is a TIELOx1 and a TIEHIx1 that abut in one row. The bit's net is on the tie-low and the tie-high's output is
+open, so each bit reads 0. A metal-only change moves the net onto the tie-high, which changes the via to the tie
+output and a short M2 wire near the pair, and changes that ``ID`` bit and nothing else. The pairs sit 8 um below the
+core's north edge under the middle of the ring pins' region, near the ring client's read logic, with about 2 um of
+row between one pair and the next. Synthesis and every layout stage keep them (dont_touch, fixed).
+
+The floorplan check holds these rules. Every cluster must be whole with its own masters, fixed and dont_touch, its
+ties must drive exactly the cluster's inputs, its gate outputs must be open, and its flop must sit on the ``clk``
+tree, on ``scan_en`` and on a core chain. Each revision pair must abut in one row, fixed and dont_touch, with its
+tie-low driving logic other than buffers and ties and its tie-high open. The check runs in CI at scan stitch, where
+it must also fail on three bad inputs (a cluster removed, a revision tie moved and a pin moved), and in
+``make checks`` on the final database.
 
 Power grid
 ----------
@@ -1073,3 +1285,12 @@ The clock enters near the middle of the north edge and runs as a trunk on M6 and
 SLVT clock buffers, so that insertion stays within 350 ps at SS. Skew is measured over the core clock's registers and
 must stay within 80 ps at each corner, which matches the neighbours' port flops without retiming. The RAMs' clock
 pins hang on the register tree, not on a separate macro tree.
+
+Timing repair
+-------------
+
+Setup repair after the clock tree and on the global routes aims 20 ps past zero. Release 1.4 must keep the setup
+slack of function mode at SS within 5 ps of release 1.3's (run ``release-1.3``: +29.0 ps at two lanes and +22.4 ps
+at one lane), so the sign-off must read at least +24.0 and +17.4 ps. On a trial run of release 1.4 the sign-off's
+extraction read about 6 ps more slack than the flow's routed estimate. An estimate of 18 ps at two lanes is therefore
+the least that passes, and the margin of 20 ps leaves about 2 ps in case that offset is smaller on the release run.
