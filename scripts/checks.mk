@@ -31,10 +31,10 @@ NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
 .PHONY: checks check-spares check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
-    check-power check-power-swapped check-ir power-sources gate-spread
+    check-power check-power-swapped check-ir check-revision power-sources gate-spread
 
 # Every check, each to its verdict, then the count
-CHECK_TARGETS := check-scan check-reset check-bist check-clock check-cells check-power check-ir check-spares
+CHECK_TARGETS := check-scan check-reset check-bist check-revision check-clock check-cells check-power check-ir check-spares
 checks:
 	@passed=0; failed=0; \
 	for check in $(CHECK_TARGETS); do \
@@ -150,6 +150,34 @@ check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_D
 	$(call check_layout,scripts/power_compare.tcl,$(CHECKS)/power_swapped.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) \
 	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif \
 	    CHECK_SPLIT=$(CHECKS)/power_swapped_split.csv)
+
+# Copies of the netlist at metal revisions 0x5 and 0xA, with the nets of bits 0 and 2, or 1 and 3, moved from
+# their TIELO to their TIEHI. The ring run must pass on each copy against its own ID, and fail on ID reads alone
+# on the 0x5 copy against the ID of 0xA.
+REVISION := $(CHECKS)/revision
+REVISION_RUN := +test=ring +node=5 $(SIM_RUN_OPTIONS)
+
+$(REVISION)/netlist_%.v: $(CHECK_NETLIST) scripts/revision_netlist.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/revision_netlist.tcl $(CHECK_NETLIST) $* $@ || { echo "FAIL revision: no copy at metal revision 0x$*"; exit 1; }
+
+$(REVISION)/obj_%/xtc_revision: $(REVISION)/netlist_%.v rtl/xtc_pkg.sv $(BENCH_SOURCES) $(RAM_MODELS) $(NETLIST_CELLS)
+	@rm -rf $(@D)
+	@echo "revision: building the bench on the 0x$* copy"
+	@$(call sim_verilate,$(@D),xtc_revision,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) $< $(RAM_MODELS),$(NETLIST_CELLS)) \
+	    > $(REVISION)/build_$*.log 2>&1 || { tail -n 20 $(REVISION)/build_$*.log; echo "FAIL revision: the bench did not build on the 0x$* copy"; exit 1; }
+
+.PRECIOUS: $(REVISION)/netlist_%.v $(REVISION)/obj_%/xtc_revision
+check-revision: $(REVISION)/obj_5/xtc_revision $(REVISION)/obj_A/xtc_revision
+	@for run in 5:5 A:A 5:A; do \
+	    netlist=$${run%:*}; expected=$${run#*:}; log=$(REVISION)/netlist_$${netlist}_id_$${expected}.log; \
+	    echo "revision: ring run on the 0x$$netlist copy, ID expected at metal revision 0x$$expected"; \
+	    stdbuf -oL $(REVISION)/obj_$$netlist/xtc_revision $(REVISION_RUN) +metal_revision=$$expected 2>&1 | tee $$log | \
+	        grep --line-buffered -E '^(BENCH|\[[0-9]+\] metal revision)'; \
+	    echo "simulator exit $${PIPESTATUS[0]}" >> $$log; \
+	done
+	tclsh scripts/revision_check.tcl $(REVISION)/netlist_5_id_5.log pass $(REVISION)/netlist_A_id_A.log pass \
+	    $(REVISION)/netlist_5_id_A.log fail
 
 # Distance from each clock gate that synthesis placed to its registers, a figure for the run records
 gate-spread: $(CHECK_DB)

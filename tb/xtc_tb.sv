@@ -15,6 +15,7 @@ module xtc_tb;
   real period_ns = 0.943;
   string test_name = "sustained";
   int node_id = 3;
+  logic [31:0] id_value = ID_VALUE;
   logic clk = 0;
   logic ring_clk = 0;
   logic tck = 0;
@@ -23,9 +24,14 @@ module xtc_tb;
 
   initial begin
     string text;
+    int revision;
     if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("node=%d", node_id)) ;
+
+    // Take the low four ID bits from +metal_revision=N (hex) for a netlist whose revision ties were moved in metal
+    if ($value$plusargs("metal_revision=%h", revision)) id_value[3:0] = 4'(revision);
+
     #0.3;
     forever #(period_ns / 2.0) clk = ~clk;
   end
@@ -673,7 +679,7 @@ module xtc_tb;
       default: grid = plausible_grid(5);
     endcase
     power_up();
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after reset");
     if (test_name != "ring") begin
       load_grid(grid, last_row);
       commit(settings);
@@ -975,7 +981,7 @@ module xtc_tb;
     core_reset(asserted, first_cycle);
     following = natural_frame("after the cut frame", 256, 8, line, line, 52);
     queue_frame(following);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the core reset");
 
     // Check the commit pending over the dropped lines
     dropped_line = 0;
@@ -1014,7 +1020,7 @@ module xtc_tb;
     @(posedge ring_clk);
     u_ring.queue.delete();
     repeat (RESET_SYNC - 1) u_ring.send_flit(0, 0, 0);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the ring reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the ring reset");
     u_ring.read(REG_STRIPE, value);
     if (value != STRIPE_RESET) fail($sformatf("STRIPE after the ring reset reads %h, expected %h", value, STRIPE_RESET));
     u_ring.expect_read(REG_GAIN, GAIN_RESET, '1, "GAIN after the ring reset");
@@ -1032,7 +1038,7 @@ module xtc_tb;
     queue_frame(frame, first_cycle);
     following = natural_frame("after the dropped frame", 256, 8, line, line, 57);
     queue_frame(following);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the core reset");
     wait_cycle(frame.sol_cycle[3]);
     expect_status(COMMIT_PENDING, 1, "commit over a dropped frame");
     wait_cycle(following.sol_cycle[1]);
@@ -1054,7 +1060,7 @@ module xtc_tb;
       frame = natural_frame($sformatf("SOL after %0d idle cycles", idle), 256, 6, line, 0, 59 + 2 * n);
       frame.expect_dropped = idle < INPUT_IDLE_OPEN;
       queue_frame(frame, partial.end_cycle + idle + 1);
-      u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
+      u_ring.expect_read(REG_ID, id_value, '1, "ID after the core reset");
       if (frame.expect_dropped)
         send_frame(natural_frame($sformatf("after the SOL at %0d idle cycles", idle), 256, 6, line, line, 62));
       wait_drain();
@@ -1079,7 +1085,7 @@ module xtc_tb;
     u_tap.step(0, 0, captured[0]);
     u_tap.scan_dr(32'h0, 32, captured);
     if (captured != IDCODE_VALUE) fail($sformatf("IDCODE after the TAP reset reads %h", captured));
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the TAP reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the TAP reset");
     wait_status(BIST_ACTIVE, 0, "BIST stopped by the TAP reset");
     run_ended(stopped, cycle);
     u_tap.scan_ir(IR_MBIST, instruction);
@@ -1103,7 +1109,7 @@ module xtc_tb;
 
     // Reset the core with trst_n still low, which must start no run
     core_reset(asserted, first_cycle);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the core reset");
     while (cycle < first_cycle + 3000) begin
       read_status(value);
       if (value[BIST_ACTIVE]) begin
@@ -1132,7 +1138,7 @@ module xtc_tb;
     u_tap.scan_ir(IR_MBIST, instruction);
     u_tap.scan_dr(32'h0, 10, captured);
     if (captured[0]) fail("MBIST done set after a run stopped by trst_n with tck stopped");
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the TAP reset with tck stopped");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the TAP reset with tck stopped");
     expect_status(BIST_ACTIVE, 0, "BIST after the TAP reset");
     expect_no_errors("resets");
   endtask
@@ -1153,7 +1159,7 @@ module xtc_tb;
 
     // Identity and reset values
     note("register reset values");
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID");
     u_ring.expect_read(REG_STRIPE, STRIPE_RESET, '1, "STRIPE reset");
     u_ring.expect_read(REG_GAIN, GAIN_RESET, '1, "GAIN reset");
     u_ring.expect_read(REG_STATUS, 32'h0, '1, "STATUS reset");
@@ -1172,7 +1178,7 @@ module xtc_tb;
     u_ring.write(REG_GAIN, 32'hFFFF_FFFF);
     u_ring.expect_read(REG_GAIN, 32'h00FF_FFFF, '1, "GAIN unused bits");
     u_ring.write(REG_ID, 32'h0);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after a write");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after a write");
     u_ring.write(8'h06, 32'hFFFF_FFFF);
     u_ring.expect_read(8'h06, 32'h0, '1, "unused index after a write");
 
@@ -1371,7 +1377,7 @@ module xtc_tb;
     run_bist(9'h1FF, failed, completed);
     if (!completed) fail("BIST did not finish");
     if (failed != 0) fail($sformatf("BIST fail bits %b", failed));
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the BIST run");
     expect_status(GRID_VALID, 0, "grid_valid after BIST");
     expect_status(BIST_ACTIVE, 0, "bist_active after BIST");
     output_quiet = 0;
@@ -1426,7 +1432,7 @@ module xtc_tb;
     if (!captured[0]) fail("BIST under traffic did not finish");
     if (captured[9:1] != 0) fail($sformatf("BIST under traffic fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run under traffic");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the BIST run under traffic");
     wait_drain();
     wait_grid_idle("grid write held over BIST");
 
@@ -1469,7 +1475,7 @@ module xtc_tb;
     @(posedge ring_clk);
     u_ring.queue.delete();
     repeat (RESET_SYNC - 1) u_ring.send_flit(0, 0, 0);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the ring reset during BIST");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the ring reset during BIST");
     read_status(value);
     if (!value[BIST_ACTIVE]) fail("bench: BIST ended before the ring reset was over");
     if (!value[GRID_BUSY]) fail($sformatf("grid_busy clear after a ring reset with a grid write held (STATUS %h)", value));
@@ -1499,7 +1505,7 @@ module xtc_tb;
     if (!captured[0]) fail("BIST with a held grid write did not finish");
     if (captured[9:1] != 0) fail($sformatf("BIST with a held grid write fail bits %b", captured[9:1]));
     u_tap.scan_dr(32'h0, 10, captured);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run with a held grid write");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the BIST run with a held grid write");
 
     // The held write lands after the run, and the refused one never does
     wait_grid_idle("grid write held over BIST and a ring reset");
@@ -1919,7 +1925,7 @@ module xtc_tb;
     core_reset(asserted, first_cycle);
     following = natural_frame("first after core reset", 64, height, period, period, 302);
     queue_frame(following);
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the core reset");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the core reset");
     expect_status(COMMIT_PENDING, 1, "commit held over the core reset");
     send_frame(natural_frame("second after core reset", 64, height, period, period, 303));
     wait_status(COMMIT_PENDING, 0, "commit taken by the first frame after the core reset");
@@ -1936,7 +1942,7 @@ module xtc_tb;
     if (!completed) fail("BIST in mid-frame did not finish");
     if (failed != 0) fail($sformatf("BIST in mid-frame fail bits %b", failed));
     if (cycle >= frame.end_cycle - 4 * period) fail("bench: the frame cut by BIST ended before the run");
-    u_ring.expect_read(REG_ID, ID_VALUE, '1, "ID after the BIST run");
+    u_ring.expect_read(REG_ID, id_value, '1, "ID after the BIST run");
     expect_status(GRID_VALID, 0, "grid_valid after BIST");
 
     // Stream on while the grid is reloaded. These frames are taken with the grid part written, so none is checked.
@@ -2073,6 +2079,7 @@ module xtc_tb;
     grid_model.forget();
     #1;
     note($sformatf("test %s, clk period %0.3f ns, ring node %0d", test_name, period_ns, node_id));
+    if ($test$plusargs("metal_revision=")) note($sformatf("metal revision %h, ID expected as %h", id_value[3:0], id_value));
     model_errors = check_model();
     errors += model_errors;
     note($sformatf("model worked examples: %0d errors", model_errors));
