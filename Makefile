@@ -155,8 +155,14 @@ doc/layout$(BUILD_TAG).png: $(STAMPS)/layout_picture.hash
 	FLOW_PICTURE_DEF=$(BUILD)/6_final.def FLOW_PICTURE=$@ FLOW_PICTURE_ROUTES=1 FLOW_PICTURE_RESOLUTION=0.4 \
 	    $(PICTURE) flow/picture.tcl
 
-# The layout from synthesis through the GDS, with its views and picture
-layout: gds views doc/layout$(BUILD_TAG).png
+# Where the spare cells and revision ties lie: the final DEF with only them and the RAMs, without wires
+$(STAMPS)/spare_picture.hash: $(BUILD)/6_final.odb flow/spare_picture.py flow/picture.tcl
+doc/spares$(BUILD_TAG).png: $(STAMPS)/spare_picture.hash
+	python3 flow/spare_picture.py $(BUILD)/6_final.def $(BUILD)/spares.def
+	FLOW_PICTURE_DEF=$(BUILD)/spares.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl
+
+# The layout from synthesis through the GDS, with its views and pictures
+layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png
 
 # CI: through global placement and the scan chains, then the clock gate, layout and floorplan checks
 $(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.v scripts/gate_check.py scripts/check_layout.tcl \
