@@ -65,7 +65,8 @@ set spare_inputs {
     buf   {A tie_low}
 }
 # The metal revision's tie pairs sit this far below the core's north edge, under the middle of the ring pins'
-# region, each pair this far from the next, so that a metal change of one bit has room to route past the others
+# region, each pair centred this far past the end of the one before (about 2 um of row between pairs), so that a
+# metal change of one bit has room to route past the others
 set revision_offset_y 8.0
 set revision_spacing 2.16
 

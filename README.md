@@ -132,15 +132,14 @@ The test command, which continuous integration runs, is
 
 For each build in turn, two lanes and then one lane, it runs the sign-off command's lock, design and bench checks
 (with coverage and mutants for the two-lane build), synthesis and the layout through global placement and scan
-stitching with the clock gate, floorplan and layout checks, equivalence of that netlist with the RTL, and the early
-sign-off of the placed design. It then applies ECO 1's patch to a copy of the sources and runs the lock, design and
-bench checks on that copy at one lane and at two lanes. From a clean clone of commit `cc97da4`, with an empty home
-folder, it passed 9 of 9 steps in 9 minutes 32 seconds on 15 cores.
+stitching with the clock gate, floorplan and layout checks, the floorplan check on three bad inputs that it must
+fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
+RTL, and the early sign-off of the placed design. From a clean clone of commit `a35fecc`, with an empty home folder,
+it passed 8 of 8 steps in 11 minutes 18 seconds on 15 cores.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to
-`build/xtc_one_lane/` in place of `build/xtc/`. The two-lane build is the default. `BUILD_NAME=xtc_one_lane_eco1`
-is ECO 1: `make sources` applies the patch to `build/xtc_one_lane_eco1/src`, `make synth` synthesizes that copy, and
-`make eco`, `make layout` and `make views` build the one-lane database first and then edit it.
+`build/xtc_one_lane/` in place of `build/xtc/`. The two-lane build is the default. Release 1.3's ECO 1 database is
+built from its tag: check out `v1.3` (commit `2a8768f`) and run `make eco BUILD_NAME=xtc_one_lane_eco1` there.
 
 Other targets:
 
@@ -149,12 +148,12 @@ Other targets:
 | `make synth` | the synthesized netlist `build/xtc/synth.v` |
 | `make synth-units` | a synthesis with the nine units kept as modules, and its cells by unit and by kind in `build/xtc/units/cell_kinds.txt` |
 | `make place`, `make cts`, `make route`, `make eco` | the layout stages, each saving its database and DEF under `build/xtc/` |
-| `make layout` | everything through the GDS `build/xtc/xtc.gds` |
+| `make layout` | everything through the GDS `build/xtc/xtc.gds`, with the layout picture and the picture of the spare cells (`doc/layout.png`, `doc/spares.png`) |
 | `make views` | the hand-off views in `build/xtc/views/`: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF and both SDC files |
-| `make pin-table` | the integration notes' pin table `doc/pin_table.rst` (`doc/pin_table_one_lane.rst` at one lane), from the final database (`PIN_RUN=` names the run) |
+| `make pin-table` | the pin table of the final database in `build/xtc/pin_table.rst`, compared with the hand-off's `doc/pin_table.rst` (`doc/pin_table_one_lane.rst` at one lane), from which the floorplan places every pin |
 | `make outline-estimate` | a core size, RAM places and bump offsets from the synthesized cell area |
-| `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, clock tree, cell share, power with its split by group and unit, IR) |
-| `make signoff` | for the two builds and ECO 1 side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
+| `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, metal revision, clock tree, cell share, power with its split by group and unit, IR, floorplan with spare cells) |
+| `make signoff` | for the two builds side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
 
 A stage runs again only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain folder serves.
@@ -173,7 +172,7 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 - [Interface](doc/interface.rst): ports, pixel stream, register ring and its map, TAP
 - [Integration notes](doc/integration.rst): bring-up, timing at the ports, test, and the physical and timing hand-off
   (outline, pins, metal, bumps and drop budget, clock insertion, views)
-- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.3 contain, their views, what is signed off
+- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.4 contain, their views, what is signed off
   and what is open
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.csv): every layout and sign-off run, with a record of each that decided something
@@ -189,7 +188,6 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 | `constraints/` | the SDC of the function and scan shift modes |
 | `flow/` | the layout stages and their settings |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration of each build and of ECO 1, the locked limits and the bump feed points |
-| `eco/` | ECO 1: the patch of the RTL, model and bench, and the script that edits the one-lane database |
+| `signoff/` | the sign-off configuration of each build, the locked limits and the bump feed points |
 | `tools/` | the tool layer |
 | `doc/`, `runs/` | documents and run records |
