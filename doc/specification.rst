@@ -645,7 +645,7 @@ the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clock
 outside test mode. The core chains also carry the spare flops (see Spare cells and revision ties), which the stitch
 takes like any other scan flop.
 
-.. list-table:: Scan chain lengths at scan stitch, trial run of release 1.4, spare flops included
+.. list-table:: Scan chain lengths on the final databases of run r14-record, spare flops included
    :header-rows: 1
 
    * - Chains
@@ -972,19 +972,19 @@ share.
      - Routed cells, estimate
      - Core
      - Die
-     - Utilization, final database of run ``release-1.3``
+     - Utilization, final database of run ``r14-record`` (``release-1.3``)
    * - one lane
      - 8,766 um2
      - 10,204 um2
      - 263.628 x 131.76 um (4,882 sites, 488 rows), 2.00:1
      - 267.948 x 136.08 um, 36,462 um2
-     - 54.1%
+     - 54.25% (54.1%)
    * - two lanes
      - 10,858 um2
      - 12,638 um2
      - 279.774 x 140.40 um (5,181 sites, 520 rows), 1.99:1
      - 284.094 x 144.72 um, 41,114 um2
-     - 53.8%
+     - 54.01% (53.8%)
 
 Release 1.4 keeps both outlines. Its spare cells add about 0.3 point of utilization (see Spare cells and revision
 ties), and the floorplan check fails a final database at 54.5% or more.
@@ -1212,11 +1212,11 @@ cluster lies more than half its length (2.24 um) from that centre. Every logic c
 little farther from their nearest sample, so the floorplan check measures the distance from every logic cell to the
 nearest spare of each kind and fails beyond 25 um.
 
-A cluster takes 1.2101 um2. The 88 clusters of the two-lane trial below add ``106.49 / 39,280``, or 0.27 point of
-utilization, and the 73 of the one-lane trial ``88.34 / 34,736``, or 0.25 point, about 0.3 point in either build. At
+A cluster takes 1.2101 um2. The 88 clusters of the two-lane build add ``106.49 / 39,280``, or 0.27 point of
+utilization, and the 73 of the one-lane build ``88.34 / 34,736``, or 0.25 point, about 0.3 point in either build. At
 one lane, release 1.3's 54.1% and these 0.25 point leave about 0.15 point under the limit of 54.5%.
 
-.. list-table:: Spare cells in a trial run at scan stitch, to be replaced by the release run's figures
+.. list-table:: Spare cells on the final databases of run r14-record
    :header-rows: 1
 
    * - Figure
@@ -1226,24 +1226,23 @@ one lane, release 1.3's 54.1% and these 0.25 point leave about 0.15 point under 
      - 88 (84, 4)
      - 73 (72, 1)
    * - Cells, and their share of the logic cells
-     - 880, 1.19% of 74,140
-     - 730, 1.22% of 60,013
+     - 880, 1.14% of 77,271
+     - 730, 1.16% of 62,769
    * - Area
      - 106.49 um2
      - 88.34 um2
    * - Worst distance from a logic cell to a spare of one kind
-     - 22.90 um (BUFx2)
-     - 22.85 um (AOI22x1)
+     - 19.93 um (TIELOx1)
+     - 21.65 um (TIELOx1)
    * - Utilization, spares included
-     - 53.06%
-     - 53.29%
+     - 54.01%
+     - 54.25%
 
 Every spare is fixed. The gates and ties are dont_touch from the floorplan on, and the flops from the clock tree
 stage on, because the tree builder must reconnect their clock pins. Until then no step can size the flops, since
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
-has no entry for the spares. Its structure and equivalence checks passed without one on a trial run, and the
-release sign-off has yet to show the other checks.
+has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``.
 
 Bits 3:0 of ``ID``, the metal revision, come from four tie pairs in the ring client (``xtc_revision_bit``). Each
 pair is a TIELOx1 and a TIEHIx1 that abut in one row. The bit's net is on the tie-low and the tie-high's output is
@@ -1294,3 +1293,4 @@ slack of function mode at SS within 5 ps of release 1.3's (run ``release-1.3``: 
 at one lane), so the sign-off must read at least +24.0 and +17.4 ps. On a trial run of release 1.4 the sign-off's
 extraction read about 6 ps more slack than the flow's routed estimate. An estimate of 18 ps at two lanes is therefore
 the least that passes, and the margin of 20 ps leaves about 2 ps in case that offset is smaller on the release run.
+Run ``r14-record`` read +33.7 ps at two lanes and +41.1 ps at one lane.
