@@ -409,17 +409,18 @@ list what stays open.
      - medium
      - Fixed. Pin-access strips keep the clusters out: 5 um past the halo beside each RAM's pin edge, and 6 um deep
        along the core edge in each pin region.
-     - The spare stage and the floorplan check's distance measure (a trial run at scan stitch: 88 clusters at two
-       lanes and 73 at one lane, worst distance 22.90 and 22.85 um). No check fails a cluster inside a strip.
+     - The spare stage and the floorplan check's distance measure (run ``r14-record`` on the final databases: 88
+       clusters at two lanes and 73 at one lane, worst distance 19.93 and 21.65 um). No check fails a cluster
+       inside a strip.
    * - DR-45
      - The sign-off configurations did not describe the spares. Each final netlist holds scan flops that neither
        the RTL nor the synthesized netlist has, with ``D`` tied low, gates with constant inputs and open outputs,
        and open tie-high outputs, and it was not known whether the structure and equivalence checks accept them
        without an entry.
      - medium
-     - To be shown by the release sign-off. On a trial run the structure and equivalence checks passed with no
-       entry.
-     - The release sign-off of both builds.
+     - Closed. Every check of the whole sign-off, structure, equivalence, the RTL comparison, gate-level
+       simulation and power among them, passed with no entry in run ``r14-record``.
+     - The whole sign-off of both builds (runs ``r14-record`` and ``release-1.4``).
    * - DR-46
      - On a trial final database the one-lane utilization was 54.40% against the bound of 54.5%, room for about
        35 um2 or three spare clusters, and the cell check printed it to one decimal, so 54.4% read as a pass.
@@ -431,8 +432,9 @@ list what stays open.
      - Two-lane setup against release 1.3: on a trial database the flow's estimate was +16.5 ps, and the
        sign-off's extraction read 6.6 ps under release 1.3's +29.0 ps, beyond the 5 ps that release 1.4 allows.
      - medium
-     - To be shown by the release sign-off. Setup repair after the clock tree and on the global routes aims 20 ps
-       past zero (the specification's Timing repair section).
+     - Closed. Setup repair after the clock tree and on the global routes aims 20 ps past zero (the
+       specification's Timing repair section). Run ``r14-record`` read setup +33.7 ps and hold +9.8 ps at two
+       lanes, and +41.1 and +10.3 ps at one lane.
      - The release sign-off's setup slack at SS and hold at FF in function mode, against +29.0 and +9.4 ps at two
        lanes and +22.4 and +9.3 ps at one lane.
    * - DR-48
@@ -440,6 +442,8 @@ list what stays open.
        nets survive only because their tie cells are dont_touch, and nothing after synthesis shows that each bit
        still reads through to ``ID``, since the floorplan check only requires that the tie-low drive some logic.
      - low
-     - To be covered by ``check-revision``, a new check that is being written.
-     - ``check-revision``: a copy of the netlist with the revision nets moved to their tie-highs must read the
-       moved bits as 1 in ``ID``.
+     - Covered by ``check-revision``. Copies of the layout netlist with the nets of bits 0 and 2, or 1 and 3,
+       moved to their tie-highs read 0x...5 and 0x...A in ``ID`` in the bench's ring run, and the 0x5 copy fails
+       only its ``ID`` reads when it expects 0xA.
+     - ``check-revision`` in ``make checks``, at scan stitch in both builds and on the final databases of the
+       release run.

@@ -65,11 +65,8 @@ same RTL and scripts, and each with its own rule for ``sx = 4`` in its RTL (lega
 and that delivery stays buildable from tag ``v1.3``.
 
 The outline, pin places, bumps and supply grid of both builds are those of release 1.2, so the tables of outline,
-pins, metal use and bumps below hold unchanged. The drop and insertion figures come from the databases of release
-1.3: for one lane the ECO 1 database of the run ``release-1.3``, and for two lanes the release 1.2 database of the
-run ``r12-two``, which ``release-1.3`` rebuilt and signed off again unchanged. Each comes with the project's own
-checks on the same database. Release 1.4 adds the spare cells and a setup margin to both layouts and is not signed
-off yet, so these figures will be measured again on its databases.
+pins, metal use and bumps below hold unchanged. The drop and insertion figures come from the final databases of run
+``r14-record``, each with the project's own checks on the same database.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -160,22 +157,22 @@ chip, because their drops add. The block's own share, from the bumps down to the
      - Left for the chip above M9 and in the bumps
    * - one lane
      - VDD
-     - 1.53%
-     - 1.47%
+     - 1.40%
+     - 1.60%
    * - one lane
      - VSS
-     - 1.66%
-     - 1.34%
+     - 1.35%
+     - 1.65%
    * - two lanes
      - VDD
-     - 1.56%
-     - 1.44%
+     - 1.46%
+     - 1.54%
    * - two lanes
      - VSS
-     - 1.60%
      - 1.40%
+     - 1.60%
 
-At the power-virus power itself the sign-off analysis reads 1.43% (one lane) and 1.45% (two lanes)
+At the power-virus power itself the sign-off analysis reads 1.43% (one lane) and 1.46% (two lanes)
 of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
 estimates.
 
@@ -195,39 +192,39 @@ at about the mean.
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
    * - one lane
-     - ``clk``, 12,329 registers
-     - 243.1 to 270.5, mean 253.9
-     - 182.5 to 204.8, mean 190.0
-     - 148.3 to 169.2, mean 156.0
+     - ``clk``, 12,402 registers
+     - 221.7 to 247.7, mean 234.1
+     - 165.3 to 188.4, mean 174.9
+     - 133.7 to 157.4, mean 143.9
    * - one lane
      - ``ring_clk``, 451 registers
-     - 141.1 to 145.9, mean 143.8
-     - 105.0 to 110.6, mean 107.6
-     - 85.8 to 92.0, mean 88.5
+     - 129.8 to 134.5, mean 132.8
+     - 96.2 to 101.6, mean 99.2
+     - 78.2 to 84.3, mean 81.5
    * - one lane
      - ``tck``, 59 registers
-     - 101.2 to 103.7, mean 102.6
-     - 74.8 to 77.5, mean 76.4
-     - 61.3 to 64.3, mean 63.1
+     - 83.6 to 87.0, mean 85.8
+     - 61.7 to 63.8, mean 63.0
+     - 50.5 to 51.9, mean 51.3
    * - two lanes
-     - ``clk``, 14,707 registers
-     - 234.0 to 257.6, mean 245.0
-     - 175.6 to 193.7, mean 184.3
-     - 143.0 to 161.5, mean 152.1
+     - ``clk``, 14,795 registers
+     - 226.9 to 251.5, mean 239.4
+     - 171.8 to 187.9, mean 179.6
+     - 139.8 to 156.1, mean 148.3
    * - two lanes
      - ``ring_clk``, 451 registers
-     - 141.6 to 144.7, mean 143.3
-     - 105.0 to 109.2, mean 107.2
-     - 85.7 to 90.4, mean 88.2
+     - 138.3 to 144.2, mean 141.9
+     - 102.3 to 108.8, mean 106.2
+     - 83.2 to 90.1, mean 87.3
    * - two lanes
      - ``tck``, 59 registers
-     - 85.9 to 88.5, mean 87.6
-     - 64.0 to 65.4, mean 64.6
-     - 51.9 to 54.2, mean 53.0
+     - 90.5 to 94.6, mean 93.8
+     - 67.7 to 70.0, mean 69.4
+     - 55.6 to 57.3, mean 56.8
 
 Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
-register tree. At SS the line and raw RAMs are clocked 9 to 21 ps after the registers' mean, and the grid RAM 39 ps
-after it at one lane and 29 ps at two lanes.
+register tree. At SS the line and raw RAMs are clocked 1 to 20 ps after the registers' mean, and the grid RAM 17 ps
+after it at one lane and 26 ps at two lanes. The ``clk`` registers include the spare flops.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -4,7 +4,7 @@ Ophiuroid-XTC release notes
 Release 1.4
 -----------
 
-Release 1.4 is in progress and not signed off yet. It builds both lane counts from one RTL and one set of scripts
+Release 1.4 builds both lane counts from one RTL and one set of scripts
 again, with the commit rule that ECO 1 brought to the one-lane build now in the RTL, and it prepares both layouts for
 metal-only fixes: spare cells over the core and a metal revision in ``ID``. Every output pixel, the latency and the
 stream rules are as in release 1.3.
@@ -24,8 +24,9 @@ Changes from release 1.3:
 - Clusters of ten spare cells (ties, NAND2, NOR2, INV, AOI22, OAI22, XOR2, BUF and a scan flop) stand on a
   checkerboard lattice of 16 um, with a fill pass where macros and pin-access strips push them aside, so that a
   spare of each kind lies within 25 um of every logic cell. The spare flops sit on ``clk``, ``scan_en`` and the core
-  chains. A trial run at scan stitch placed 88 clusters at two lanes and 73 at one lane, about 1.2% of the logic
-  cells and about 0.3 point of utilization.
+  chains. Run ``r14-record`` placed 88 clusters at two lanes and 73 at one lane (1.14% and 1.16% of the logic
+  cells, about 0.3 point of utilization), and the worst distance from a logic cell to a spare of a kind is 19.93
+  and 21.65 um.
 - The floorplan places every pin where the pin table of release 1.2 has it. The outline, bumps and power grid are
   those of release 1.2, so the integration notes' outline, pin and bump tables hold unchanged.
 - Setup repair after the clock tree and on the global routes aims 20 ps past zero, so that the setup slack stays
@@ -41,17 +42,21 @@ The hand-off views come from each build's own final database, with ``make views`
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Nothing yet. The sign-off of both builds is pending, and the spare figures in the specification come from a trial
-run at scan stitch.
+Each build's whole sign-off gave SIGNOFF PASS with ``--record`` in a clean clone of commit ``281843a`` (run
+``r14-record``, 28 checks passed each), and the project's own checks passed 8 of 8 on each final database. Setup
+at SS and hold at FF in function mode read +41.1 and +10.3 ps at one lane and +33.7 and +9.8 ps at two lanes,
+against release 1.3's +22.4 and +9.3 ps and +29.0 and +9.4 ps. The sustained workload at one lane takes 23.00 mW
+of standard-cell power at TT, with the power virus at 25.67 mW. RELEASE_NOTES_RUN
 
 What is open
 ~~~~~~~~~~~~
 
-- The sign-off of both builds, which must also show that the sign-off configurations need no entry for the spares
-  (DR-45) and that setup stays within 5 ps of release 1.3 (DR-47).
 - There is no spare flop in the ``ring_clk`` or ``tck`` domain, so a fix in either has no spare flop.
-- A flip of a revision bit still changes a via and M2, not one mask layer (DR-43).
-- The check that reads moved revision bits through ``ID`` (DR-48) is being written.
+- A flip of a revision bit still changes a via and M2, not one mask layer, and no trial flip on a copy of a final
+  database has been made (DR-43).
+- No check fails a spare cluster that lies inside a pin-access strip. The spare stage keeps them out (DR-44).
+- Scan-shift hold at FF fell from +9.3 and +9.4 ps to +6.6 and +6.7 ps. The margin target covers function mode
+  only, and shift hold passes.
 - What release 1.3 left open stays open: both builds are larger than the planned 50,000 placed cells, RAM figures
   are estimates, DRC is sampled, and mutants survive in each build.
 
