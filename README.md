@@ -67,7 +67,7 @@ Closed on the final layout of each build:
   BIST on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
   insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at 1.25 times the power virus, the power
   of the two workloads with its split by group and by unit, and the floorplan check with the spare cells and the pin
-  table. The IR maps of release 1.4 are `doc/ir_r14_*.png`; `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are
+  table. The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`; `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are
   release 1.2's, and `doc/ir_before_*.png` is from before the hot-spot work on the release 1.0 grid.
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
   lane, and both builds within the release 1.2 outlines that the locked die-area limits hold.
