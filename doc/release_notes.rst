@@ -46,7 +46,10 @@ Each build's whole sign-off gave SIGNOFF PASS with ``--record`` in a clean clone
 ``r14-record``, 28 checks passed each), and the project's own checks passed 8 of 8 on each final database. Setup
 at SS and hold at FF in function mode read +41.1 and +10.3 ps at one lane and +33.7 and +9.8 ps at two lanes,
 against release 1.3's +22.4 and +9.3 ps and +29.0 and +9.4 ps. The sustained workload at one lane takes 23.00 mW
-of standard-cell power at TT, with the power virus at 25.67 mW. RELEASE_NOTES_RUN
+of standard-cell power at TT, with the power virus at 25.67 mW. One clean clone of the release commit ``ed675b4``
+(tag ``v1.4``) then ran ``make signoff SIGNOFF_OPTIONS=--release`` for both builds as one command (run
+``release-1.4``): SIGNOFF PASS for each with 29 checks passed and the record unchanged, and the own checks, now
+with ``check-revision``, 9 of 9 on each.
 
 What is open
 ~~~~~~~~~~~~

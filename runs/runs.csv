@@ -42,3 +42,5 @@ release-1.3/xtc_one_lane,signoff,22.4,0.0,9.3,3,0,10251,54.1
 release-1.3/xtc_one_lane_eco1,signoff,22.4,0.0,9.3,,0,10251,54.1
 r14-record/xtc,signoff,33.7,0.0,9.8,1,0,12669,54.0
 r14-record/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
+release-1.4/xtc,signoff,33.7,0.0,9.8,1,0,12669,54.0
+release-1.4/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2

@@ -17,7 +17,10 @@ spare cells stand on a checkerboard lattice of 16 um over the core (88 clusters 
 1.2% of the logic cells), so that a spare of each kind lies within 25 um of every logic cell. Pins, outline, bumps
 and power grid are those of release 1.2. Each build's whole sign-off gave SIGNOFF PASS with `--record` in a clean
 clone of commit `281843a` (run `r14-record`, 28 checks passed each), and the project's own checks passed 8 of 8 on
-each final database. The run with the release bars is still open at this commit. The spare cells' places are drawn in `doc/spares.png` and
+each final database. One clean clone of the release commit `ed675b4` (tag `v1.4`) then ran `make signoff
+SIGNOFF_OPTIONS=--release` for both builds as one command (run `release-1.4`, 105 minutes): SIGNOFF PASS for each
+with 29 checks passed and the record unchanged, and the own checks 9 of 9 on each, with the final databases equal
+to those of `r14-record`. The spare cells' places are drawn in `doc/spares.png` and
 `doc/spares_one_lane.png`.
 
 Release 1.3 (commit `2a8768f`, tag `v1.3`) was ECO 1 on the release 1.2 one-lane database, release 1.2 (commit
@@ -28,7 +31,9 @@ and release 1.0 commit `2cf0450`. The release notes give each release's content 
 
 Figures come from run `r14-record`: for each build a rebuild from synthesis in a clean clone of commit `281843a`,
 the whole sign-off with `--record`, and the project's own checks on its final database, with the bench's figures from
-that sign-off. The last column names the check or target. The release 1.3 column gives the
+that sign-off. Run `release-1.4`, a clean clone of the release commit `ed675b4`, rebuilt the same final databases
+byte for byte and passed with the release bars, and its `make check-revision` gave the `ID` row's metal change.
+The last column names the check or target. The release 1.3 column gives the
 figures that the margin targets compare against. Records of each run are in `runs/`.
 
 | Target | Limit | One lane (product build) | Two lanes | Release 1.3 (one lane, two lanes) | Source |
@@ -65,10 +70,11 @@ Closed on the final layout of each build:
   and 5% OCV.
 - The project's own checks on each final database: scan shift through all ten chains, the four-state reset check,
   BIST on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
-  insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at 1.25 times the power virus, the power
-  of the two workloads with its split by group and by unit, and the floorplan check with the spare cells and the pin
-  table. The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`; `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are
-  release 1.2's, and `doc/ir_before_*.png` is from before the hot-spot work on the release 1.0 grid.
+  insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at 1.25 times the power virus, the
+  power of the two workloads with its split by group and by unit, and the floorplan check with the spare cells and
+  the pin table. The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`;
+  `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are release 1.2's, and `doc/ir_before_*.png` is from before the
+  hot-spot work on the release 1.0 grid.
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
   lane, and both builds within the release 1.2 outlines that the locked die-area limits hold.
 - The sign-off configurations need no entry for the spare cells and revision ties: structure, equivalence, the RTL
