@@ -131,8 +131,8 @@ For each build in turn, two lanes and then one lane, it runs the sign-off comman
 (with coverage and mutants for the two-lane build), synthesis and the layout through global placement and scan
 stitching with the clock gate, floorplan and layout checks, the floorplan check on three bad inputs that it must
 fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
-RTL, and the early sign-off of the placed design. From a clean clone of commit `a35fecc`, with an empty home folder,
-it passed 8 of 8 steps in 11 minutes 18 seconds on 15 cores.
+RTL, and the early sign-off of the placed design. From a clean clone of commit `323009e`, with an empty home folder,
+it passed 8 of 8 steps in 10 minutes 23 seconds on 15 cores.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to
 `build/xtc_one_lane/` in place of `build/xtc/`. The two-lane build is the default. Release 1.3's ECO 1 database is
