@@ -24,6 +24,14 @@ or run that covers each row. A run that does not exist yet, or does not pass yet
 and under ``signoff/pending``. The rows of release 1.4 give their state in the fix column, and the release notes
 list what stays open.
 
+DR-49 to DR-62 come from the review of ECO 2, which makes every write to ``ERROR_CLEAR`` in the one-lane build also
+clear ``commit_refused`` and ``grid_refused`` and sets metal revision 1, with spare gates and revision bit 0 on the
+routed release 1.4 database. The review came before the patch and the ECO script were written. It read the
+requirements, the specification, the interface document, the integration notes, the ring client's RTL and bench, and
+the netlist and DEF of a one-lane final database whose logic cells and spare distances equal run ``r14-record``'s, and
+it made one trial synthesis at metal revision 1 and netlist copies with the revision script, but no layout, sign-off
+or simulation. Every row is open until the run in its last column has passed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
@@ -447,3 +455,183 @@ list what stays open.
        only its ``ID`` reads when it expects 0xA.
      - ``check-revision`` in ``make checks``, at scan stitch in both builds and on the final databases of the
        release run.
+   * - DR-49
+     - A ``COMMIT`` that is refused because a commit is pending, then an ``ERROR_CLEAR`` in the next packet, or the two
+       in the other order. The ring client acts on one write a packet, on its data flit, and the indices 0x03, 0x05,
+       0x08 to 0x0F and 0x10 decode apart, so the two writes never meet in one ring cycle and the later packet decides
+       the flag. The interface document gives no outcome for these cases, although every pair of requests that can meet
+       on one resource needs one. Its Error clear section says that writes during ``clear_busy`` are ignored, which no
+       longer holds for the flags.
+     - medium
+     - Open. The interface document gets the cases. An ``ERROR_CLEAR`` after a refused command clears its flag, and a
+       refused command after it sets the flag again. One during ``clear_busy``, ``commit_pending`` or ``grid_busy``
+       clears both flags and changes nothing else, so no second error clear starts and the pending commit or grid
+       command goes on.
+     - A new ring run of the ECO's bench, ``+test=error_clear``, at one lane: each case in back-to-back packets, with
+       ``STATUS`` read in the next packet.
+   * - DR-50
+     - The plan does not say which net clears the flags. In the released netlist the write decode of ``ERROR_CLEAR``
+       (``write_strobe`` with ``hit_index`` 0x05) exists only as the AND4 output that enters ``clear_req``'s next-state
+       gate (``_048200_`` from ``_094936_``), beside ``clear_req``'s own feedback and ``!clear_ack_sync``. Taken from
+       the set term ``clear_write && !clear_busy``, an ``ERROR_CLEAR`` during ``clear_busy`` leaves a refused flag set.
+       Taken from ``clear_req``'s D or output, the flags are held clear for the whole handshake, so an illegal
+       ``COMMIT`` in the packet after the clear reads as taken.
+     - high
+     - Open. Each flag's new next state is its released next state AND NOT the write decode alone. The set and clear
+       decodes of both flags exclude index 0x05, so this equals the RTL with a last branch ``else if (clear_write)``
+       that clears the flag, and the order of the branches does not matter.
+     - ``+test=error_clear``: an ``ERROR_CLEAR`` during ``clear_busy`` with both flags set (both clear), then an illegal
+       ``COMMIT`` and a ``GRID_DATA`` write during ``grid_busy`` in the packets right after another ``ERROR_CLEAR``
+       (both set). The run must fail on RTL copies with either wrong term, and the equivalence check against the
+       synthesized patched copy must prove both flags.
+   * - DR-51
+     - A driver writes ``ERROR_CLEAR`` and reads ``STATUS`` in the next packet. The refused flags already read 0, but
+       ``stream_error`` and ``fetch_error`` still read 1, because they clear in the core after ``clear_req`` has passed
+       two ``clk`` flops and come back through two ``ring_clk`` flops. The register map says that any write clears the
+       error bits and gives no time for it, so a driver that takes that one read as the result of the clear sees a stale
+       error.
+     - low
+     - Open. The interface document says that the refused flags clear with the write, so a read in the next packet shows
+       them clear, and that the error bits are clear once ``clear_busy`` has fallen.
+     - ``+test=error_clear``: ``STATUS`` in the packet after the write reads both flags 0 with ``clear_busy`` and
+       ``stream_error`` 1, and ``stream_error`` reads 0 once ``clear_busy`` has fallen.
+   * - DR-52
+     - A commit is pending when a driver writes a second ``COMMIT``, which is refused. Before the driver reads
+       ``STATUS``, another handler writes ``ERROR_CLEAR`` after a stream error. The driver then reads ``commit_pending``
+       1 and ``commit_refused`` 0 and takes its second set as committed, while the next frame runs with the first. A
+       ``GRID_DATA`` write refused during ``grid_busy`` is lost the same way, and the next command writes the node with
+       the old staging word. In release 1.4 only the driver's own next command could clear a flag.
+     - medium
+     - Open. The interface document's commit and grid sections say that a refusal must be read before anything writes
+       ``ERROR_CLEAR``, so a driver that shares the ring with an error handler reads ``STATUS`` after each ``COMMIT``
+       and each grid command.
+     - ``+test=error_clear``: this sequence, with ``commit_pending`` 1 and ``commit_refused`` 0 after the clear and the
+       next frame exact with the first set.
+   * - DR-53
+     - An ``ERROR_CLEAR`` whose data flit is registered in the last cycle before the synchronized ring reset acts gives
+       ``write_strobe`` 1 in the first reset cycle, since ``flit_valid`` and ``hit_write`` clear only at the next edge.
+       The flags end at 0 only if the new term ANDs the released next state, which carries the reset, and does not
+       replace it. No run reads the flags after a ring reset in mid-traffic. The resets run reads ``ID``, ``STRIPE``,
+       ``GAIN``, ``commit_pending`` and ``grid_valid`` after it, and ``STATUS`` is read whole only after power up. The
+       first read after every reset is ``ID``, which the ECO changes to 0x58544351.
+     - low
+     - Open. The new term ANDs the released next state, so the reset still wins. The one-lane ``ID`` that the bench
+       types becomes 0x58544351.
+     - ``+test=error_clear``: both flags set, an ``ERROR_CLEAR`` packet across the assertion of ``ring_rst_n``, and
+       ``ID`` then ``STATUS`` as the first reads after the two synchronizer edges (0x58544351, bits 1 and 3 clear), then
+       a refused ``COMMIT`` that sets its flag again. ``+test=resets`` and the four-state reset check on the ECO's final
+       netlist.
+   * - DR-54
+     - The cluster nearest the flags, ``spare_51`` at (58.19, 106.25) um, lies 2.1 to 3.9 um from ``commit_refused``,
+       ``grid_refused`` and the write decode, and its SDFHx1 is clocked from a ``clk`` leaf and sits on a core chain.
+       The plan lists that flop among the cells to rewire. A flag rebuilt in it would be a ``clk`` register in a
+       ``ring_clk`` path without a synchronizer and would move a ``STATUS`` bit off chain 8. No spare flop exists in the
+       ring domain.
+     - low
+     - Open. Only spare gates are used. The flags stay the released SDFHx1 registers on ``ring_clk`` and chain 8, and
+       the new logic stands in front of their D pins.
+     - The crossings check of the ECO's sign-off, ``make check-scan`` on the ECO's final netlist (chain 8 still 451
+       flops), and an ECO script step that prints every spare it takes and stops on a flop.
+   * - DR-55
+     - ``spare_51_zero`` runs along the cluster on M2, with short M3 jogs, and drops a V1 on every pin it feeds: the
+       TIELOx1 at its west end, the NAND2, NOR2 and INV inputs, and beyond them the flop's D, the XOR2 and the BUF.
+       Disconnecting the NAND2, NOR2 or INV inputs in the database leaves those V1 cuts on the pins and shorts the new
+       nets to the tie, and cutting the run there would leave the flop, XOR2 and BUF undriven. A gate that keeps an
+       input on a controlling tie has a constant output: a NAND2 with one input on the tie-low (1), an AOI22 with a
+       whole pair on the tie-high (0), and an OAI22 with one input of each pair on the tie-high (0).
+     - medium
+     - Open. The tie nets of every cluster that the ECO takes lose their wires and are routed again to the cluster's
+       remaining pins. Inputs stay on a tie only where it does not control: a NOR2 with one input on the tie-low is an
+       inverter, an AOI22 with A2 and B2 on the tie-high is a NOR2, an OAI22 with both B inputs on the tie-high is a
+       NOR2, and a XOR2 with one input on the tie-low is a buffer. No input is left open.
+     - The routing check (no open or short) and LVS of the ECO's sign-off, the structure check (no constant output) and
+       equivalence, and an ECO script step that lists every pin of each cluster it takes with its net before and after.
+   * - DR-56
+     - Bit 1's revision net runs on M2 at y = 125.865 um from x = 78.201 to 80.433 um, with a V2 at 78.201 um, straight
+       across tie-high 0 (x = 78.138 to 78.300 um), whose H pin lies at x = 78.205 to 78.282 um and from y = 125.890 um
+       up. Bit 0's own M2 ends at 78.111 um on the same track, on the tie-low's L pin. Bit 0 therefore cannot reach H
+       along its track, and the flip needs a jog onto another track beside bit 1's V2, or a move of bit 1's wire, which
+       is more than the one via and short M2 that the integration notes promise. Of the four tie-highs only this one has
+       another net over it, so DR-43's spacing did not clear it. The move also leaves tie-high 0's own net
+       (``_014833_``) with no pin.
+     - medium
+     - Open. The ECO script makes the flip as a fixed edit beside the pair, or routes bit 0's net alone with bit 1's
+       wire held, and removes the empty net. The integration notes describe the flip as this database needs it.
+     - An ECO script step that prints the wires of all four revision nets before and after, bits 1 to 3 unchanged, DRC
+       and LVS of the ECO's sign-off, and the bench's ``ID`` reads of 0x58544351 on the ECO's final netlist.
+   * - DR-57
+     - Wires on M5 and above must stay as released, but the write decode's net is routed on M1 to M5 (an M5 jumper
+       between two V4 cuts at x = 62.268 um), and 97 of the 431 nets with wires in the 12 by 9 um around ``spare_51``
+       and the flags have wires or vias on M5 or above. Routing as ECO 1 did, with the wires taken off every touched net
+       and routed again, and any repair of neighbours that the router makes, can change M5. ECO 1's frozen table froze
+       no wire, and ECO 1 also took the fill out and filled again, which a check of the base layers counts.
+     - high
+     - Open. The frozen table keeps ``base_layers`` and the layers V4 to M9 besides what ECO 1 kept, with no cell added,
+       removed, resized or moved. The ECO script routes new wires on M1 to M4 only, keeps the write decode's present
+       wires and adds its new branches, leaves the fill alone, and stops if a net whose wires it would take off, the
+       nets of a pin-access failure of the router among them, has any on M5 or above.
+     - The frozen check of the ECO's sign-off with those layers and its figures (``cells_added``, ``cells_removed``,
+       ``cells_resized`` and ``cells_moved`` at 0, ``nets_rerouted`` against the planned count), and an ECO script step
+       that prints each touched net's layers before and after.
+   * - DR-58
+     - The project's own checks fail on the ECO database by construction. The floorplan check's spare section wants
+       every tie to drive exactly its cluster's inputs and every gate output open, so ``spare_51`` fails, and its
+       revision section wants each tie-low to drive read logic, so bit 0 fails with "the tie-low drives nothing".
+       ``scripts/revision_netlist.tcl`` reads all four pairs first and stops on a copy at metal revision 1 with "bit 0:
+       u_low drives no net", for the 0x5 and the 0xA copy alike, so ``check-revision`` cannot run. The distance measure
+       would also count used gates as spares.
+     - medium
+     - Open. Both checks take the ECO's list of used spares and its metal revision. Used spares leave the distance
+       measure. With the whole of ``spare_51`` used, the other spares of each kind still lie within 22.84 um of every
+       logic cell, against 25 um. ``check-revision`` moves only bits that are still on their tie-lows.
+     - ``make checks`` on the ECO's final database (``check-spares`` and ``check-revision`` among them), with the
+       floorplan check's three bad inputs still failing for their own reasons.
+   * - DR-59
+     - The RTL gives both builds one metal revision (``ID_METAL_REVISION``) and one flag logic, and the bench types
+       ``ID`` by lane count alone. A two-lane check of the patched copy, as ECO 1 made, reads 0x58544391 and clears the
+       flags on ``ERROR_CLEAR``, while the two-lane product of release 1.5 is the release 1.4 database, which reads
+       0x58544390 and keeps them. Software that serves both builds cannot tell from the lane count whether
+       ``ERROR_CLEAR`` clears the flags, and the interface document says that a flip of bit 0 reads 0x58544391 at two
+       lanes.
+     - medium
+     - Open. The patch gives metal revision 1 and the clear to the one-lane build only, or the copy gets no two-lane
+       check. The interface document states the rule by ``ID``: the flags clear on ``ERROR_CLEAR`` where ``ID`` reads
+       0x58544351, and stay until the next accepted command where it reads 0x58544350 or 0x58544390.
+     - ``+test=error_clear`` at two lanes on the release 1.4 two-lane netlists, with the flags kept over an
+       ``ERROR_CLEAR``, a case that the bench lacks today.
+   * - DR-60
+     - The documents are wrong after the change. In the interface document the register map says that ``ERROR_CLEAR``
+       clears the two error bits and gives the one-lane ``ID`` as 0x58544350, the ``STATUS`` table says that only the
+       next accepted command clears bits 1 and 3, the Error clear section says that writes during ``clear_busy`` are
+       ignored, and the Identification tables stop at release 1.4. The specification says that every revision bit reads
+       0 and that each spare tie drives exactly its cluster's inputs. The integration notes name both release 1.4
+       databases as the product and describe the flip of bit 0 as one via and a short M2. The release notes and the
+       README's ``ID`` row give 0x58544350. The bring-up sequence stays right as written.
+     - medium
+     - Open. Release 1.5's one-lane product is the ECO 2 database and its two-lane product the release 1.4 database.
+       Each place above gives the release 1.5 behaviour and values by build.
+     - ``+test=ring``, ``+test=resets`` and ``+test=error_clear`` on the ECO's final netlist, against the register map
+       and the ``STATUS`` table as amended.
+   * - DR-61
+     - The new logic puts two gates in front of each flag's D and two more loads, about 4 um away, on the write decode's
+       AND4x1, which drives one load today. Setup at SS in function mode is not at risk on a 10 ns ring clock (ECO 1's
+       record read +9,440 ps into ``commit_refused``'s D on release 1.2), and every path into the two D pins becomes
+       longer, so hold there only gains. What can move is what the router repairs around ``spare_51``: the flags' chain
+       hops (``grid_refused`` QN to ``commit_refused`` SI to ``read_return_pending`` SI) for hold at FF in shift mode,
+       and ``clk`` paths of stage 1's interpolator, whose cells lie within 10 um, for setup at SS.
+     - low
+     - Open. The ECO script reports the paths into both flags' D and SI pins and out of their QN at SS and FF in both
+       modes before and after the edit, as ECO 1's did for the commit registers.
+     - The slack check of the ECO's sign-off in every mode at every corner, and goals that hold release 1.4's one-lane
+       worst slacks (setup +41.1 ps at SS, hold +10.3 ps at FF, function mode) within 3 ps.
+   * - DR-62
+     - The commit task checks ``commit_refused`` after every commit that it expects refused, but the flag is sticky, so
+       each refusal after the first of a row is checked against a flag that was already set (eight in a row in the ring
+       run at one lane, sixteen in the narrow run's commit matrix). A design that set the flag only on the first refusal
+       passes. No run writes ``ERROR_CLEAR`` with a refused flag set, so no run yet tells the ECO from release 1.4.
+     - low
+     - Open. In the one-lane ECO's bench the commit task writes ``ERROR_CLEAR`` and reads both flags clear before each
+       commit that it expects refused.
+     - The gate-level check of the patched bench on the release 1.4 one-lane netlists, synthesized and final, as ECO 1's
+       ``eco1-on-r12``: only runs that clear a set flag may fail. Mutants of the patched RTL with the new term removed
+       from either flag must be killed.
