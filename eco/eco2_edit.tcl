@@ -207,26 +207,77 @@ proc distance {first second} {
     expr {(abs($x1 - $x2) + abs($y1 - $y2)) / double($dbu)}
 }
 
-# Take the free spare of a kind nearest a register; only gates serve, since the spare flops run on clk
-set taken {}
-proc take_spare {kind master_pattern flop} {
-    global taken
-    set best NULL
-    set best_distance 0
-    foreach inst [free_spares $kind] {
-        if {[lsearch -exact $taken [$inst getName]] >= 0} { continue }
-        set here [distance $inst $flop]
-        if {$best eq "NULL" || $here < $best_distance} {
-            set best $inst
-            set best_distance $here
+# Logic cells, for the spare cover: core cells but fill, taps and spares that no fix has taken
+set logic_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master getName] in $physical_cells} { continue }
+    if {[regexp {^spare_\d+_} [$inst getName]]} { continue }
+    lappend logic_cells $inst
+}
+
+# Whether every logic cell, and every spare taken, still lies within the limit of a free spare of a kind once one
+# more is taken. Only cells within twice the limit of the spare can lose their nearest one.
+proc keeps_cover {candidate kind} {
+    global logic_cells taken block spare_distance_limit dbu
+    set limit [expr {$spare_distance_limit * $dbu}]
+    set free {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^spare_\\d+_$kind\$" [$inst getName]] && [$inst getName] ni $taken && $inst ne $candidate} {
+            lappend free [inst_center $inst]
         }
     }
-    if {$best eq "NULL"} { error "ECO: no free spare $kind" }
-    if {![regexp $master_pattern [[$best getMaster] getName]] || [is_register $best]} {
-        error "ECO: spare [$best getName] is a [[$best getMaster] getName], not a $kind gate"
+    lassign [inst_center $candidate] cx cy
+    set beyond 0
+    foreach inst [concat $logic_cells [lmap name $taken { $block findInst $name }] [list $candidate]] {
+        lassign [inst_center $inst] x y
+        if {abs($x - $cx) + abs($y - $cy) > 2 * $limit} { continue }
+        set covered 0
+        foreach point $free {
+            if {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y) <= $limit} { set covered 1; break }
+        }
+        if {!$covered} { incr beyond }
     }
-    lappend taken [$best getName]
-    return $best
+    return $beyond
+}
+
+# Gates that can serve each role of the fix, and the pins that take the role's inputs. The other inputs stay on
+# their tie, where they do not control the output: an AOI22 with A2 and B2 high is a NOR2 of A1 and B1.
+set roles {
+    inverter {inv {A in} nand2 {A in B in}}
+    nor2 {nor2 {A a B b} aoi22 {A1 a B1 b}}
+}
+
+# Take the free gate nearest a register that serves a role and keeps the cover; only gates serve, since the spare
+# flops run on clk. Returns the gate and its pins for the role's inputs.
+set taken {}
+proc take_spare {role flop} {
+    global taken spare_distance_limit roles
+    set candidates {}
+    set order 0
+    dict for {kind pins} [dict get $roles $role] {
+        foreach inst [free_spares $kind] {
+            if {[lsearch -exact $taken [$inst getName]] < 0} {
+                lappend candidates [list [distance $inst $flop] $order $inst $kind $pins]
+            }
+        }
+        incr order
+    }
+    foreach entry [lsort -real -index 0 [lsort -integer -index 1 $candidates]] {
+        lassign $entry here - inst kind pins
+        if {[is_register $inst] || [[$inst getMaster] getName] eq "SDFHx1_ASAP7_75t_R"} {
+            error "ECO: spare [$inst getName] is a register"
+        }
+        set beyond [keeps_cover $inst $kind]
+        if {$beyond} {
+            step [format "%s: passed over %s, %.2f um away: taking it leaves %d cells over %.1f um from a free spare %s" \
+                [$flop getName] [$inst getName] $here $beyond $spare_distance_limit $kind]
+            continue
+        }
+        lappend taken [$inst getName]
+        return [list $inst $pins]
+    }
+    error "ECO: no free spare for the $role keeps every logic cell within $spare_distance_limit um of another"
 }
 
 # Print each pin of a cluster with its net
@@ -250,17 +301,18 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# The new next state of each flag is its released next state AND NOT the decode: an INV of the released next
+# The new next state of each flag is its released next state AND NOT the decode: an inverter of the released next
 # state into a NOR2 with the decode
 set plan {}
 foreach flag {commit_refused grid_refused} flop [list $commit_refused $grid_refused] {
-    set inverter [take_spare inv {^INVx} $flop]
-    set nor [take_spare nor2 {^NOR2x} $flop]
+    set inverter [take_spare inverter $flop]
+    set nor [take_spare nor2 $flop]
     dict set plan $flag [list $flop $inverter $nor]
-    foreach spare [list $inverter $nor] {
-        step [format "%s: spare %s (%s), %.2f um from the flag, %.2f um from the decode's driver, %.2f um from the\
-            released next state's driver" $flag [$spare getName] [[$spare getMaster] getName] [distance $spare $flop] \
-            [distance $spare [$decode_driver getInst]] [distance $spare [[net_driver [pin_net $flop D]] getInst]]]
+    foreach spare [list [lindex $inverter 0] [lindex $nor 0]] role {inverter NOR2} {
+        step [format "%s: %s from spare %s (%s), %.2f um from the flag, %.2f um from the decode's driver, %.2f um from\
+            the released next state's driver" $flag $role [$spare getName] [[$spare getMaster] getName] \
+            [distance $spare $flop] [distance $spare [$decode_driver getInst]] \
+            [distance $spare [[net_driver [pin_net $flop D]] getInst]]]
     }
 }
 
@@ -290,10 +342,9 @@ set created {}
 dict for {flag cells} $plan {
     lassign $cells flop inverter nor
     lappend rerouted [[pin_net $flop D] getName]
-    foreach spare [list $inverter $nor] {
-        foreach iterm [$spare getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend rerouted [[$iterm getNet] getName] }
-        }
+    foreach role [list $inverter $nor] {
+        lassign $role spare pins
+        dict for {pin input} $pins { lappend rerouted [[pin_net $spare $pin] getName] }
     }
 }
 lappend rerouted [$revision_net getName]
@@ -319,11 +370,15 @@ foreach object [concat [lmap name $taken { $block findInst $name }] [list $revis
 # Rewire the flags' next states
 dict for {flag cells} $plan {
     lassign $cells flop inverter nor
+    lassign $inverter inverter inverter_pins
+    lassign $nor nor nor_pins
     set released [pin_net $flop D]
     set inverted [odb::dbNet_create $block "eco2_${flag}_released_n"]
     set next [odb::dbNet_create $block "eco2_${flag}_next"]
-    foreach {spare pin net} [list $inverter A $released $inverter Y $inverted $nor A $inverted $nor B $decode \
-            $nor Y $next] {
+    set wiring [list $inverter Y $inverted $nor Y $next]
+    dict for {pin input} $inverter_pins { lappend wiring $inverter $pin $released }
+    dict for {pin input} $nor_pins { lappend wiring $nor $pin [expr {$input eq "a" ? $inverted : $decode}] }
+    foreach {spare pin net} $wiring {
         set iterm [$spare findITerm $pin]
         if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
         $iterm connect $net
