@@ -15,8 +15,30 @@ open_stage $stage
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Read the spares and revision bits that an ECO used, from its list (lines "spare NAME" and "revision BIT")
+set eco_spares {}
+set eco_bits {}
+if {[info exists ::env(FLOW_CHECK_ECO_LIST)] && $::env(FLOW_CHECK_ECO_LIST) ne ""} {
+    set listing [open $::env(FLOW_CHECK_ECO_LIST)]
+    foreach line [split [read $listing] "\n"] {
+        if {[string trim $line] eq ""} continue
+        if {[regexp {^spare\s+(\S+)\s*$} $line -> name]} {
+            lappend eco_spares $name
+        } elseif {[regexp {^revision\s+([0-3])\s*$} $line -> bit]} {
+            lappend eco_bits $bit
+        } else {
+            fail "ECO list line \"$line\" names no spare and no revision bit"
+        }
+    }
+    close $listing
+    puts "check: ECO list $::env(FLOW_CHECK_ECO_LIST): spares [expr {[llength $eco_spares] ? $eco_spares : "none"}],\
+        revision bits [expr {[llength $eco_bits] ? $eco_bits : "none"}]"
+}
+
 # A bad input for the check's own test: FLOW_CHECK_BREAK=spare_cluster removes the spare cluster nearest the core's
-# centre, and revision_pair moves one revision tie away from its pair, before anything is checked
+# centre, revision_pair moves one revision tie away from its pair, eco_unused adds to the ECO list the free spare
+# inverter nearest the core's centre, and eco_tied moves the tied inputs of the first ECO spare that has any to its
+# cluster's other tie, before anything is checked
 if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
     set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -57,7 +79,44 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
             place_pin -pin_name scan_en -layer [[$box getTechLayer] getName] -location [list $x $y]
             puts "check: bad input: moved pin scan_en 0.864 um along its edge"
         }
-        default { error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, revision_pair or pin_moved" }
+        eco_unused {
+            set nearest ""
+            set nearest_distance 0
+            foreach inst [$block getInsts] {
+                if {![regexp {^spare_\d+_inv$} [$inst getName]] || [$inst getName] in $eco_spares} continue
+                lassign [inst_center $inst] x y
+                set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+                if {$nearest eq "" || $distance < $nearest_distance} { set nearest [$inst getName]; set nearest_distance $distance }
+            }
+            lappend eco_spares $nearest
+            puts "check: bad input: ECO list with $nearest added"
+        }
+        eco_tied {
+            set broken ""
+            foreach name $eco_spares {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || ![regexp {^(spare_\d+)_} $name -> cluster]} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+                    if {![regexp "^${cluster}_(zero|one)\$" [$net getName] -> value]} continue
+                    set other [$block findNet "${cluster}_[expr {$value eq "zero" ? "one" : "zero"}]"]
+                    foreach object [list $inst $net $other] { $object setDoNotTouch 0 }
+                    $iterm disconnect
+                    $iterm connect $other
+                    lappend broken "[[$iterm getMTerm] getName] to [$other getName]"
+                }
+                if {[llength $broken]} {
+                    puts "check: bad input: moved the tied inputs of $name to the other tie: [join $broken {, }]"
+                    break
+                }
+            }
+            if {![llength $broken]} { error "check: eco_tied found no ECO spare with an input on a tie" }
+        }
+        default {
+            error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, revision_pair, pin_moved,\
+                eco_unused or eco_tied"
+        }
     }
 }
 
@@ -309,7 +368,9 @@ if {[llength $lengths]} {
 }
 
 # Spare cells: every cluster whole, fixed and dont_touch (the flops from the clock tree on), its gates' inputs on
-# the cluster's ties and their outputs open, its flop on the core clock's tree, on scan_en and on a core chain
+# the cluster's ties and their outputs open, its flop on the core clock's tree, on scan_en and on a core chain. A
+# spare on the ECO list has instead its output on a net with loads, and an input left on a tie only where the tie
+# does not hold the output constant.
 step "spare cells"
 set stage_order {2_4_spare_cells 3_1_global_place 3_2_scan_stitch 3_3_detail_place 4_1_clock_tree 5_1_global_route
     5_2_detail_route 6_1_finish 6_final}
@@ -323,6 +384,14 @@ foreach inst [$block getInsts] {
     dict set clusters $cluster $kind $inst
 }
 if {[dict size $clusters] == 0} { fail "no spare clusters" }
+set used_of {}
+foreach name $eco_spares {
+    if {![dict exists $spare_of $name] || [regexp {_tie_(low|high)$} $name]} {
+        fail "the ECO list names $name, which is no spare gate or flop"
+        continue
+    }
+    dict set used_of $name 1
+}
 # Port behind a net, back through the buffers and inverters of a clock or scan enable tree
 proc port_behind {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -353,7 +422,14 @@ dict for {cluster cells} $clusters {
         if {$tie_net($tie) eq "NULL"} { fail "$cluster: $tie drives no net"; continue }
         if {![$tie_net($tie) isDoNotTouch]} { fail "$cluster: net [$tie_net($tie) getName] is not dont_touch" }
         set wanted 0
-        dict for {kind pins} $spare_inputs { foreach {pin from} $pins { if {$from eq $tie} { incr wanted } } }
+        dict for {kind pins} $spare_inputs {
+            set used [expr {[dict exists $cells $kind] && [dict exists $used_of [[dict get $cells $kind] getName]]}]
+            foreach {pin from} $pins {
+                if {$from ne $tie} continue
+                if {$used && [[[dict get $cells $kind] findITerm $pin] getNet] ne $tie_net($tie)} continue
+                incr wanted
+            }
+        }
         set loads [lmap iterm [$tie_net($tie) getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         if {[llength $loads] != $wanted || [llength [$tie_net($tie) getBTerms]]} {
             fail "$cluster: $tie drives [llength $loads] pins, not the cluster's $wanted"
@@ -362,6 +438,54 @@ dict for {cluster cells} $clusters {
     dict for {kind pins} $spare_inputs {
         if {![dict exists $cells $kind]} continue
         set inst [dict get $cells $kind]
+        if {[dict exists $used_of [$inst getName]]} {
+            set inputs {}
+            set tied {}
+            foreach {pin tie} $pins {
+                set net [[$inst findITerm $pin] getNet]
+                if {$net eq "NULL"} {
+                    fail "[$inst getName]/$pin is open"
+                } elseif {$net eq $tie_net(tie_low)} {
+                    dict set tied $pin 0
+                    lappend inputs "$pin tie-low"
+                } elseif {$net eq $tie_net(tie_high)} {
+                    dict set tied $pin 1
+                    lappend inputs "$pin tie-high"
+                } else {
+                    lappend inputs "$pin [$net getName]"
+                }
+            }
+            # An input may stay on a tie only where the tie does not control the output
+            set moved [lmap {pin tie} $pins { expr {[dict exists $tied $pin] ? [continue] : $pin} }]
+            if {![llength $moved]} {
+                fail "[$inst getName] is on the ECO list, but every input is still on the cluster's ties"
+            } elseif {[dict size $tied]} {
+                set lib_pin [lindex [get_lib_pins */[[$inst getMaster] getName]/Y] 0]
+                set function [string map {* & + | ! ~} [get_property $lib_pin function]]
+                set values {}
+                for {set pattern 0} {$pattern < (1 << [llength $moved])} {incr pattern} {
+                    set value $tied
+                    foreach pin $moved index [lsearch -all $moved *] { dict set value $pin [expr {($pattern >> $index) & 1}] }
+                    lappend values [expr "([regsub -all {[A-Za-z_][A-Za-z0-9_]*} $function {[dict get $value &]}]) & 1"]
+                }
+                if {[llength [lsort -unique $values]] < 2} {
+                    fail "[$inst getName] is on the ECO list, but its ties hold its output at [lindex $values 0]"
+                }
+            }
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+                if {!$loads} {
+                    fail "[$inst getName] is on the ECO list, but its [[$iterm getMTerm] getName] drives no load"
+                } else {
+                    lappend outputs "[[$iterm getMTerm] getName] [$net getName] ($loads loads)"
+                }
+            }
+            puts "check: [$inst getName] used by the ECO: [join [concat $inputs $outputs] {, }]"
+            continue
+        }
         foreach {pin tie} $pins {
             if {[[$inst findITerm $pin] getNet] ne $tie_net($tie)} { fail "[$inst getName]/$pin is not on the cluster's $tie" }
         }
@@ -381,13 +505,18 @@ dict for {cluster cells} $clusters {
     }
 }
 
-# Distance, along x plus y, from every logic cell to the nearest spare of each kind. Spares are binned by the
-# limit, so the nearest within the limit lies in a cell's bin or the eight around it.
+if {[dict size $used_of]} { puts "check: spares used by the ECO: [dict keys $used_of]" }
+
+# Distance, along x plus y, from every logic cell to the nearest free spare of each kind. Spares are binned by the
+# limit, so the nearest within the limit lies in a cell's bin or the eight around it. A spare that an ECO used
+# counts as a logic cell.
 set bin [ord::microns_to_dbu $spare_distance_limit]
 set limit [ord::microns_to_dbu $spare_distance_limit]
 set spare_bins {}
+set used_kinds {}
 dict for {cluster cells} $clusters {
     dict for {kind inst} $cells {
+        if {[dict exists $used_of [$inst getName]]} { dict incr used_kinds $kind; continue }
         lassign [inst_center $inst] x y
         dict lappend spare_bins $kind,[expr {$x / $bin}],[expr {$y / $bin}] [list $x $y]
     }
@@ -395,7 +524,8 @@ dict for {cluster cells} $clusters {
 set logic {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [dict exists $spare_of [$inst getName]] || [$master getName] in $physical_cells} continue
+    set free_spare [expr {[dict exists $spare_of [$inst getName]] && ![dict exists $used_of [$inst getName]]}]
+    if {[$master isBlock] || $free_spare || [$master getName] in $physical_cells} continue
     if {[$master getType] ne "CORE"} continue
     lappend logic $inst
 }
@@ -426,22 +556,28 @@ dict for {kind master_name} $spare_master {
     }
     set master [[ord::get_db] findMaster $master_name]
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] * [dict size $clusters]}]
-    puts [format "check: spare %-8s %4d cells, %6.2f um2, worst distance %s um (%s)" $kind [dict size $clusters] $area \
-              [expr {$worst > $limit ? "over [format %.2f $spare_distance_limit]" : [format %.2f [ord::dbu_to_microns $worst]]}] $worst_cell]
+    set used_text [expr {[dict exists $used_kinds $kind] ? ", [dict get $used_kinds $kind] used by the ECO" : ""}]
+    puts [format "check: spare %-8s %4d cells, %6.2f um2, worst distance %s um (%s)%s" $kind [dict size $clusters] $area \
+              [expr {$worst > $limit ? "over [format %.2f $spare_distance_limit]" : [format %.2f [ord::dbu_to_microns $worst]]}] \
+              $worst_cell $used_text]
     if {$beyond} { fail "$beyond logic cells lie over [format %.1f $spare_distance_limit] um from a spare $kind" }
 }
 set spare_area 0.0
 dict for {cluster cells} $clusters {
     dict for {kind inst} $cells {
+        if {[dict exists $used_of [$inst getName]]} continue
         set master [$inst getMaster]
         set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
 }
-puts [format "check: %d spare clusters, %d cells, %.2f um2, for %d logic cells (%.2f%%)" [dict size $clusters] [dict size $spare_of] \
-          $spare_area [llength $logic] [expr {100.0 * [dict size $spare_of] / [llength $logic]}]]
+set free_cells [expr {[dict size $spare_of] - [dict size $used_of]}]
+puts [format "check: %d spare clusters, %d cells%s, %.2f um2, for %d logic cells (%.2f%%)" [dict size $clusters] $free_cells \
+          [expr {[dict size $used_of] ? " free and [dict size $used_of] used by the ECO" : ""}] $spare_area [llength $logic] \
+          [expr {100.0 * $free_cells / [llength $logic]}]]
 
-# Metal revision: four tie pairs, each a TIELO and a TIEHI that abut in one row, fixed and dont_touch; the tie-low
-# drives the ID read logic and the tie-high's output is open, so that the bit reads 0
+# Metal revision: four tie pairs, each a TIELO and a TIEHI that abut in one row, fixed and dont_touch. A bit reads
+# 0 with the tie-low driving the ID read logic and the tie-high's output open. A bit on the ECO list reads 1, with
+# the tie-high driving that logic and the tie-low on a net that nothing reads.
 step "metal revision"
 for {set bit 0} {$bit < 4} {incr bit} {
     set low [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_low"]
@@ -459,22 +595,41 @@ for {set bit 0} {$bit < 4} {incr bit} {
         if {[$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is not fixed" }
         if {![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
     }
+
+    # Pick the tie that drives the bit and the one left open
     set low_net [[$low findITerm L] getNet]
     set high_net [[$high findITerm H] getNet]
-    if {$low_net eq "NULL"} { fail "revision bit $bit: the tie-low drives nothing"; continue }
-    if {![$low_net isDoNotTouch]} { fail "revision bit $bit: net [$low_net getName] is not dont_touch" }
-    set loads [lmap iterm [$low_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {![llength $loads]} { fail "revision bit $bit: the tie-low's net reaches no logic" }
+    if {$bit in $eco_bits} {
+        set value 1
+        lassign [list tie-high $high $high_net tie-low $low $low_net] driver_name driver bit_net open_name open open_net
+        if {$low_net ne "NULL" && ([llength [$low_net getITerms]] > 1 || [llength [$low_net getBTerms]])} {
+            fail "revision bit $bit is on the ECO list, but its tie-low still drives [$low_net getName]"
+        }
+    } else {
+        set value 0
+        lassign [list tie-low $low $low_net tie-high $high $high_net] driver_name driver bit_net open_name open open_net
+    }
+
+    # Check the bit's net and the open tie
+    if {$bit_net eq "NULL"} { fail "revision bit $bit: the $driver_name drives nothing"; continue }
+    if {![$bit_net isDoNotTouch]} { fail "revision bit $bit: net [$bit_net getName] is not dont_touch" }
+    set loads [lmap iterm [$bit_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {![llength $loads]} { fail "revision bit $bit: the $driver_name's net reaches no logic" }
     foreach iterm $loads {
         set master [[[$iterm getInst] getMaster] getName]
         if {[regexp {^(BUF|INV|TIE)} $master] || [dict exists $spare_of [[$iterm getInst] getName]]} {
-            fail "revision bit $bit: the tie-low's net reaches [[$iterm getInst] getName] ($master), not read logic"
+            fail "revision bit $bit: the $driver_name's net reaches [[$iterm getInst] getName] ($master), not read logic"
         }
     }
-    if {$high_net ne "NULL" && ([llength [$high_net getITerms]] > 1 || [llength [$high_net getBTerms]])} {
-        fail "revision bit $bit: the tie-high's output is not open"
+    if {$open_net ne "NULL" && ([llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]])} {
+        fail "revision bit $bit: the $open_name's output is not open"
     }
-    puts "check: revision bit $bit reads 0: [$low getName] drives [llength $loads] pins, [$high getName] open"
+    if {$value} {
+        puts "check: revision bit $bit reads 1, moved by the ECO: [$driver getName] drives [llength $loads] pins,\
+            [$open getName] [expr {$open_net eq "NULL" ? "open" : "on [$open_net getName] with no load"}]"
+    } else {
+        puts "check: revision bit $bit reads 0: [$driver getName] drives [llength $loads] pins, [$open getName] open"
+    }
 }
 
 if {[llength $failures]} {

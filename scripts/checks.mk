@@ -30,8 +30,8 @@ RTL_SOURCES := $(call sim_file_list,$(RTL_LIST)) $(RAM_MODELS) sim/ICGx1_ASAP7_7
 NETLIST_CELLS := $(CELL_MODELS) $(CHECKS)/cell_flavours.v
 NETLIST_SOURCES = $(CHECK_NETLIST) $(RAM_MODELS) $(call sim_library,$(NETLIST_CELLS))
 
-.PHONY: checks check-spares check-scan check-scan-broken check-reset check-reset-tap check-bist check-clock check-cells \
-    check-power check-power-swapped check-ir check-revision power-sources gate-spread
+.PHONY: checks check-spares check-spares-broken check-scan check-scan-broken check-reset check-reset-tap check-bist \
+    check-clock check-cells check-power check-power-swapped check-ir check-revision power-sources gate-spread
 
 # Every check, each to its verdict, then the count
 CHECK_TARGETS := check-scan check-reset check-bist check-revision check-clock check-cells check-power check-ir check-spares
@@ -111,10 +111,27 @@ check-clock: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	$(call check_layout,scripts/clock_check.tcl,$(CHECKS)/clock.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF))
 
-# Floorplan, scan chains, spare cells and the metal revision's ties on the checks' database
+# Floorplan, scan chains, spare cells and the metal revision's ties on the checks' database. On the ECO build the
+# check takes the edit's list of the spares and revision bits that it used.
+CHECK_ECO_LIST := $(if $(filter xtc_one_lane_eco2,$(BUILD_NAME)),$(BUILD)/eco2_spares.txt)
+CHECK_FLOORPLAN_ENV := FLOW_STAGE=$(CHECK_LAYOUT_STAGE)$(if $(CHECK_ECO_LIST), FLOW_CHECK_ECO_LIST=$(CHECK_ECO_LIST))
 check-spares: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
-	$(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,FLOW_STAGE=$(CHECK_LAYOUT_STAGE))
+	$(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,$(CHECK_FLOORPLAN_ENV))
+
+# The same check on two bad inputs, each of which it must fail for its own reason: the free spare inverter nearest
+# the core's centre added to the list, as if the ECO had used it, and the tied inputs of an ECO spare moved to the
+# other tie, which holds its output constant
+check-spares-broken: $(CHECK_DB)
+	@mkdir -p $(CHECKS)
+	@for broken in "eco_unused:is on the ECO list, but its" "eco_tied:ties hold its output"; do \
+	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(CHECKS)/floorplan_$$kind.log; \
+	    if { FLOW_THREADS=$(CHECK_THREADS) FLOW_CHECK_BREAK=$$kind $(CHECK_FLOORPLAN_ENV) \
+	        $(call pnr_run,scripts/check_floorplan.tcl,$$log); } > /dev/null; then \
+	        echo "FAIL check-spares-broken: the check passed the bad input $$kind"; exit 1; fi; \
+	    grep -qE "^check: FAIL .*$$want" $$log || { echo "FAIL check-spares-broken: $$kind failed, but not on '$$want' (see $$log)"; exit 1; }; \
+	    echo "check-spares-broken: $$kind failed as it should: $$(grep -m1 -E "^check: FAIL .*$$want" $$log)"; \
+	done
 
 # SLVT share, utilization and aspect
 check-cells: $(CHECK_DB)
@@ -151,33 +168,40 @@ check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_D
 	    CHECK_ACTIVITY_SCOPE=$(ACTIVITY_SCOPE) CHECK_SUSTAINED=$(POWER)/power_virus.saif CHECK_VIRUS=$(POWER)/sustained.saif \
 	    CHECK_SPLIT=$(CHECKS)/power_swapped_split.csv)
 
-# Copies of the netlist at metal revisions 0x5 and 0xA, with the nets of bits 0 and 2, or 1 and 3, moved from
-# their TIELO to their TIEHI. The ring run must pass on each copy against its own ID, and fail on ID reads alone
-# on the 0x5 copy against the ID of 0xA.
+# Copies of the netlist at two metal revisions, each bit's net moved to the tie of its value. The ring run must
+# pass on each copy against its own ID, and fail on ID reads alone on the first copy against the second's ID. A
+# release netlist reads 0, so 0x5 and 0xA see every bit both ways. The ECO build's netlist reads 1, so it takes 0x4
+# and 0xB, which move bit 0 back to its TIELO in one copy.
 REVISION := $(CHECKS)/revision
 REVISION_RUN := +test=ring +node=5 $(SIM_RUN_OPTIONS)
+ifeq ($(BUILD_NAME),xtc_one_lane_eco2)
+REVISION_COPIES := 4 B
+else
+REVISION_COPIES := 5 A
+endif
+REVISION_WRONG := $(word 1,$(REVISION_COPIES)):$(word 2,$(REVISION_COPIES))
 
 $(REVISION)/netlist_%.v: $(CHECK_NETLIST) scripts/revision_netlist.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/revision_netlist.tcl $(CHECK_NETLIST) $* $@ || { echo "FAIL revision: no copy at metal revision 0x$*"; exit 1; }
 
-$(REVISION)/obj_%/xtc_revision: $(REVISION)/netlist_%.v rtl/xtc_pkg.sv $(BENCH_SOURCES) $(RAM_MODELS) $(NETLIST_CELLS)
+$(REVISION)/obj_%/xtc_revision: $(REVISION)/netlist_%.v $(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) $(RAM_MODELS) $(NETLIST_CELLS)
 	@rm -rf $(@D)
 	@echo "revision: building the bench on the 0x$* copy"
-	@$(call sim_verilate,$(@D),xtc_revision,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) $< $(RAM_MODELS),$(NETLIST_CELLS)) \
+	@$(call sim_verilate,$(@D),xtc_revision,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) $< $(RAM_MODELS),$(NETLIST_CELLS)) \
 	    > $(REVISION)/build_$*.log 2>&1 || { tail -n 20 $(REVISION)/build_$*.log; echo "FAIL revision: the bench did not build on the 0x$* copy"; exit 1; }
 
 .PRECIOUS: $(REVISION)/netlist_%.v $(REVISION)/obj_%/xtc_revision
-check-revision: $(REVISION)/obj_5/xtc_revision $(REVISION)/obj_A/xtc_revision
-	@for run in 5:5 A:A 5:A; do \
+check-revision: $(foreach copy,$(REVISION_COPIES),$(REVISION)/obj_$(copy)/xtc_revision)
+	@for run in $(foreach copy,$(REVISION_COPIES),$(copy):$(copy)) $(REVISION_WRONG); do \
 	    netlist=$${run%:*}; expected=$${run#*:}; log=$(REVISION)/netlist_$${netlist}_id_$${expected}.log; \
 	    echo "revision: ring run on the 0x$$netlist copy, ID expected at metal revision 0x$$expected"; \
 	    stdbuf -oL $(REVISION)/obj_$$netlist/xtc_revision $(REVISION_RUN) +metal_revision=$$expected 2>&1 | tee $$log | \
 	        grep --line-buffered -E '^(BENCH|\[[0-9]+\] metal revision)'; \
 	    echo "simulator exit $${PIPESTATUS[0]}" >> $$log; \
 	done
-	tclsh scripts/revision_check.tcl $(REVISION)/netlist_5_id_5.log pass $(REVISION)/netlist_A_id_A.log pass \
-	    $(REVISION)/netlist_5_id_A.log fail
+	tclsh scripts/revision_check.tcl $(foreach copy,$(REVISION_COPIES),$(REVISION)/netlist_$(copy)_id_$(copy).log pass) \
+	    $(REVISION)/netlist_$(subst :,_id_,$(REVISION_WRONG)).log fail
 
 # Distance from each clock gate that synthesis placed to its registers, a figure for the run records
 gate-spread: $(CHECK_DB)

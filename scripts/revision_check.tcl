@@ -10,8 +10,10 @@ proc fail {text} {
 }
 if {![llength $argv] || [llength $argv] % 2} { fail "arguments must be pairs of a log and pass or fail" }
 
+set copies {}
 foreach {log_file wanted} $argv {
     set run [file rootname [file tail $log_file]]
+    if {[regexp {^netlist_([0-9a-fA-F])_id_} $run -> copy] && "0x$copy" ni $copies} { lappend copies "0x$copy" }
     if {![file readable $log_file]} { fail "$run: $log_file is missing"; continue }
     set channel [open $log_file]
     set text [read $channel]
@@ -45,7 +47,7 @@ foreach {log_file wanted} $argv {
     lappend figures $figure
 }
 
-set figure "ring run on copies at metal revision 0x5 and 0xA: [expr {[llength $figures] ? [join $figures {; }] : "no run as expected"}]"
+set figure "ring run on copies at metal revision [join $copies { and }]: [expr {[llength $figures] ? [join $figures {; }] : "no run as expected"}]"
 if {[llength $failures]} {
     puts "FAIL revision: [llength $failures] faults, $figure"
     exit 1

@@ -1,7 +1,8 @@
 # Metal revision in a netlist copy
 
-# Each revision bit's net is driven by its TIELO (u_low, pin L), with the TIEHI beside it (u_high, pin H) open
-# or on a net that nothing reads. A metal-only revision moves a bit's net from L to H and leaves L open.
+# Each revision bit's net is driven by one tie of its pair, the TIELO (u_low, pin L) for 0 or the TIEHI (u_high,
+# pin H) for 1, and the other tie is open or on a net that nothing reads. A metal-only revision swaps the two
+# ties' nets on every bit whose value changes.
 if {[llength $argv] != 3} {
     puts stderr "usage: tclsh revision_netlist.tcl NETLIST REVISION_HEX OUTPUT"
     exit 2
@@ -38,6 +39,12 @@ proc instance_pattern {bit side} {
     return "(\\\\u_ring\\.g_metal_revision\\\[$bit\\\]\\.u_bit\\.$side\\s+)\\((\[^;\]*)\\)(\\s*;)"
 }
 
+# Cells that read a net: every mention but its declaration and the tie that drives it
+proc net_readers {text net} {
+    set declarations [regexp -all -- "\\mwire\\s+[quote [net_text $net]]\\s*;" $text]
+    return [expr {[net_mentions $text $net] - $declarations - 1}]
+}
+
 set handle [open $source_path r]
 set text [read $handle]
 close $handle
@@ -47,54 +54,66 @@ for {set bit 0} {$bit < 4} {incr bit} {
     set low_pattern [instance_pattern $bit u_low]
     set high_pattern [instance_pattern $bit u_high]
 
-    # Find the bit's pair
+    # Find the bit's pair and each tie's net
     if {[regexp -all -- $low_pattern $text] != 1 || [regexp -all -- $high_pattern $text] != 1} {
         stop "bit $bit: the netlist has no single u_low and u_high of the bit"
     }
     regexp -- $low_pattern $text -> - low_pins
     regexp -- $high_pattern $text -> - high_pins
-    if {![regexp -- {^\s*\.L\(\s*([^()]*?)\s*\)\s*$} $low_pins -> bit_net] || $bit_net eq ""} {
-        stop "bit $bit: u_low drives no net ($low_pins)"
-    }
+    set low_net ""
     set high_net ""
+    if {[string trim $low_pins] ne "" && ![regexp -- {^\s*\.L\(\s*([^()]*?)\s*\)\s*$} $low_pins -> low_net]} {
+        stop "bit $bit: u_low has pins other than L ($low_pins)"
+    }
     if {[string trim $high_pins] ne "" && ![regexp -- {^\s*\.H\(\s*([^()]*?)\s*\)\s*$} $high_pins -> high_net]} {
         stop "bit $bit: u_high has pins other than H ($high_pins)"
     }
+    if {$low_net ne "" && $low_net eq $high_net} { stop "bit $bit: u_low and u_high both drive $low_net" }
+
+    # Take the tie whose net is read as the bit's driver
+    set low_readers [expr {$low_net eq "" ? 0 : [net_readers $text $low_net]}]
+    set high_readers [expr {$high_net eq "" ? 0 : [net_readers $text $high_net]}]
+    if {$low_readers && $high_readers} {
+        stop "bit $bit: both ties drive read nets, u_low $low_net ($low_readers) and u_high $high_net ($high_readers)"
+    }
+    if {!$low_readers && !$high_readers} {
+        stop "bit $bit: neither tie drives a read net (L ($low_pins), H ($high_pins))"
+    }
+    set value [expr {$high_readers ? 1 : 0}]
+    set bit_net [expr {$value ? $high_net : $low_net}]
+    set open_net [expr {$value ? $low_net : $high_net}]
     set bit_nets($bit) $bit_net
-    set low_before($bit) $low_pins
-    if {!($revision >> $bit & 1)} {
-        puts "revision: bit $bit stays on u_low ($bit_net)"
+    set open_nets($bit) $open_net
+    set wanted [expr {$revision >> $bit & 1}]
+    if {$value == $wanted} {
+        puts "revision: bit $bit stays $value on [expr {$value ? "u_high" : "u_low"}] ($bit_net)"
         continue
     }
 
-    # Check that no cell reads the TIEHI's own net, which the move leaves undriven
-    if {$high_net ne ""} {
-        set declarations [regexp -all -- "\\mwire\\s+[quote [net_text $high_net]]\\s*;" $text]
-        set readers [expr {[net_mentions $text $high_net] - $declarations - 1}]
-        if {$readers != 0} {
-            stop "bit $bit: $readers other mentions of u_high's net $high_net"
-        }
-    }
-
-    # Move the net from L to H
-    set low_new "(.L())"
-    set high_new "(.H([net_text $bit_net]))"
+    # Swap the ties' nets
+    set low_new [expr {$wanted ? "(.L([net_text $open_net]))" : "(.L([net_text $bit_net]))"}]
+    set high_new [expr {$wanted ? "(.H([net_text $bit_net]))" : "(.H([net_text $open_net]))"}]
     set text [regsub -- $low_pattern $text "\\1[string map {\\ \\\\ & \\&} $low_new]\\3"]
     set text [regsub -- $high_pattern $text "\\1[string map {\\ \\\\ & \\&} $high_new]\\3"]
-    puts "revision: bit $bit moved to u_high ($bit_net)[expr {$high_net eq "" ? "" : ", its own net $high_net left undriven"}]"
+    set route [expr {$wanted ? "u_low to u_high" : "u_high to u_low"}]
+    set other_text [expr {$open_net eq "" ? ", the other tie open" : ", the other tie now on $open_net"}]
+    puts "revision: bit $bit moved from $route ($bit_net)$other_text"
 }
 
 # Read the pairs back from the copy
 for {set bit 0} {$bit < 4} {incr bit} {
     regexp -- [instance_pattern $bit u_low] $text -> - low_pins
     regexp -- [instance_pattern $bit u_high] $text -> - high_pins
+    if {[string trim $low_pins] eq ""} { set low_pins ".L()" }
+    if {[string trim $high_pins] eq ""} { set high_pins ".H()" }
     set net [net_text $bit_nets($bit)]
+    set other [expr {$open_nets($bit) eq "" ? "" : [net_text $open_nets($bit)]}]
     if {$revision >> $bit & 1} {
-        set wanted [expr {$low_pins eq ".L()" && $high_pins eq ".H($net)"}]
+        set right [expr {$low_pins eq ".L($other)" && $high_pins eq ".H($net)"}]
     } else {
-        set wanted [expr {$low_pins eq $low_before($bit)}]
+        set right [expr {$low_pins eq ".L($net)" && $high_pins eq ".H($other)"}]
     }
-    if {!$wanted} {
+    if {!$right} {
         stop "bit $bit: the copy has L ($low_pins) and H ($high_pins)"
     }
 }
