@@ -137,6 +137,11 @@ doc/eco2_edit.png: $(STAMPS)/eco_picture.hash
 	python3 eco/eco2_picture.py $(BUILD)/6_final.def $(BUILD)/eco2_touched.txt $(BUILD)/eco2_picture.def
 	FLOW_PICTURE_DEF=$(BUILD)/eco2_picture.def FLOW_PICTURE=$@ $(PICTURE) eco/eco2_picture.tcl
 ECO_PICTURES := doc/eco2_edit.png
+
+# Masks that the edit changed: signal wires and vias by layer against the start, and the sections that must be equal
+eco-layers: $(BUILD)/6_final.odb
+	python3 eco/eco2_layers.py $(ECO_START)/6_final.def $(BUILD)/6_final.def | tee $(BUILD)/eco2_layers.txt
+.PHONY: eco-layers
 eco: $(BUILD)/6_final.odb
 else
 # Layout stages: name, script, input
