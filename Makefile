@@ -138,6 +138,23 @@ doc/eco2_edit.png: $(STAMPS)/eco_picture.hash
 	FLOW_PICTURE_DEF=$(BUILD)/eco2_picture.def FLOW_PICTURE=$@ $(PICTURE) eco/eco2_picture.tcl
 ECO_PICTURES := doc/eco2_edit.png
 
+# The patched bench on the start's final netlist, with ID read at the start's metal revision so that the ID reads
+# pass: the runs that write ERROR_CLEAR with a refused flag set must fail there, on the flags alone
+ECO_NEGATIVE := $(BUILD)/negative
+eco-negative: $(ECO_START)/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell_flavours.v
+	@mkdir -p $(ECO_NEGATIVE)
+	@for run in "error_clear:STATUS is .*commit_refused should be" "ring +node=5:refused flags not cleared by ERROR_CLEAR"; do \
+	    test=$${run%%:*}; want=$${run#*:}; log=$(ECO_NEGATIVE)/$${test%% *}.log; \
+	    echo "eco-negative: +test=$$test on $(ECO_START)/6_final.v"; \
+	    $(call sim_run,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv -f $(BENCH_LIST) $(ECO_START)/6_final.v $(RAM_MODELS) \
+	        $(call sim_library,$(NETLIST_CELLS)) +test=$$test +metal_revision=0) > $$log 2>&1 && \
+	        { echo "FAIL eco-negative: +test=$$test passed on the start's netlist"; exit 1; }; \
+	    grep -q 'ID after reset' $$log && { echo "FAIL eco-negative: +test=$$test failed an ID read (see $$log)"; exit 1; }; \
+	    grep -qE "BENCH FAIL.*$$want" $$log || { echo "FAIL eco-negative: +test=$$test failed, but not on '$$want' (see $$log)"; exit 1; }; \
+	    echo "eco-negative: +test=$$test failed as it should, $$(grep -c 'BENCH FAIL' $$log) failures, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	done
+.PHONY: eco-negative
+
 # Masks that the edit changed: signal wires and vias by layer against the start, and the sections that must be equal
 eco-layers: $(BUILD)/6_final.odb
 	python3 eco/eco2_layers.py $(ECO_START)/6_final.def $(BUILD)/6_final.def | tee $(BUILD)/eco2_layers.txt
