@@ -155,6 +155,17 @@ eco-negative: $(ECO_START)/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell
 	done
 .PHONY: eco-negative
 
+# The patched bench at two lanes on the release 1.4 two-lane final netlist, which the ECO leaves as the two-lane
+# product: +test=error_clear expects the flags kept over ERROR_CLEAR there, and must pass
+eco-two-lane: RTL_DEFINES :=
+eco-two-lane: $(BUILD_ROOT)/xtc/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell_flavours.v
+	@mkdir -p $(ECO_NEGATIVE)
+	$(call sim_run,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv -f $(BENCH_LIST) $(BUILD_ROOT)/xtc/6_final.v $(RAM_MODELS) \
+	    $(call sim_library,$(NETLIST_CELLS)) +test=error_clear) > $(ECO_NEGATIVE)/two_lane_error_clear.log 2>&1 || \
+	    { echo "FAIL eco-two-lane: see $(ECO_NEGATIVE)/two_lane_error_clear.log"; exit 1; }
+	@grep -E 'ERROR_CLEAR keeps|^BENCH' $(ECO_NEGATIVE)/two_lane_error_clear.log
+.PHONY: eco-two-lane
+
 # Masks that the edit changed: signal wires and vias by layer against the start, and the sections that must be equal
 eco-layers: $(BUILD)/6_final.odb
 	python3 eco/eco2_layers.py $(ECO_START)/6_final.def $(BUILD)/6_final.def | tee $(BUILD)/eco2_layers.txt
