@@ -139,19 +139,29 @@ doc/eco2_edit.png: $(STAMPS)/eco_picture.hash
 ECO_PICTURES := doc/eco2_edit.png
 
 # The patched bench on the start's final netlist, with ID read at the start's metal revision so that the ID reads
-# pass: the runs that write ERROR_CLEAR with a refused flag set must fail there, on the flags alone
+# pass: the runs that write ERROR_CLEAR with a refused flag set must fail there, on the flags alone, and the others
+# must pass
 ECO_NEGATIVE := $(BUILD)/negative
+ECO_NEGATIVE_RUNS := sustained power_virus frames fetch resets ring bist errors narrow narrow_changes narrow_resets \
+    error_clear
+ECO_NEGATIVE_FAILS := ring narrow error_clear
 eco-negative: $(ECO_START)/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell_flavours.v
 	@mkdir -p $(ECO_NEGATIVE)
-	@for run in "error_clear:STATUS is .*commit_refused should be" "ring +node=5:refused flags not cleared by ERROR_CLEAR"; do \
-	    test=$${run%%:*}; want=$${run#*:}; log=$(ECO_NEGATIVE)/$${test%% *}.log; \
-	    echo "eco-negative: +test=$$test on $(ECO_START)/6_final.v"; \
+	@for test in $(ECO_NEGATIVE_RUNS); do \
+	    log=$(ECO_NEGATIVE)/$$test.log; plusargs="+test=$$test"; [ $$test = ring ] && plusargs="$$plusargs +node=5"; \
 	    $(call sim_run,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv -f $(BENCH_LIST) $(ECO_START)/6_final.v $(RAM_MODELS) \
-	        $(call sim_library,$(NETLIST_CELLS)) +test=$$test +metal_revision=0) > $$log 2>&1 && \
-	        { echo "FAIL eco-negative: +test=$$test passed on the start's netlist"; exit 1; }; \
-	    grep -q 'ID after reset' $$log && { echo "FAIL eco-negative: +test=$$test failed an ID read (see $$log)"; exit 1; }; \
-	    grep -qE "BENCH FAIL.*$$want" $$log || { echo "FAIL eco-negative: +test=$$test failed, but not on '$$want' (see $$log)"; exit 1; }; \
-	    echo "eco-negative: +test=$$test failed as it should, $$(grep -c 'BENCH FAIL' $$log) failures, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	        $(call sim_library,$(NETLIST_CELLS)) $$plusargs +metal_revision=0) > $$log 2>&1; status=$$?; \
+	    failures=$$(grep -c 'BENCH FAIL' $$log); \
+	    if echo " $(ECO_NEGATIVE_FAILS) " | grep -q " $$test "; then \
+	        [ $$status -ne 0 ] || { echo "FAIL eco-negative: +test=$$test passed on the start's netlist"; exit 1; }; \
+	        grep -q 'ID after reset' $$log && { echo "FAIL eco-negative: +test=$$test failed an ID read (see $$log)"; exit 1; }; \
+	        grep -qE 'BENCH FAIL.*(refused flags not cleared|commit_refused should be)' $$log || \
+	            { echo "FAIL eco-negative: +test=$$test failed, but not on the flags (see $$log)"; exit 1; }; \
+	        echo "eco-negative: +test=$$test failed as it should, $$failures failures, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	    else \
+	        [ $$status -eq 0 ] || { echo "FAIL eco-negative: +test=$$test failed on the start's netlist (see $$log)"; exit 1; }; \
+	        echo "eco-negative: +test=$$test passed"; \
+	    fi; \
 	done
 .PHONY: eco-negative
 
