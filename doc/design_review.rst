@@ -463,10 +463,11 @@ or simulation. Every row is open until the run in its last column has passed.
        on one resource needs one. Its Error clear section says that writes during ``clear_busy`` are ignored, which no
        longer holds for the flags.
      - medium
-     - Open. The interface document gets the cases. An ``ERROR_CLEAR`` after a refused command clears its flag, and a
-       refused command after it sets the flag again. One during ``clear_busy``, ``commit_pending`` or ``grid_busy``
-       clears both flags and changes nothing else, so no second error clear starts and the pending commit or grid
-       command goes on.
+     - Fixed in the interface document (Settings and commit, Grid access, Error clear). ``+test=error_clear`` passes at
+       both lane counts in the ECO's sign-off and CI. The fix as planned before the change: the interface document gets
+       the cases. An ``ERROR_CLEAR`` after a refused command clears its flag, and a refused command after it sets the
+       flag again. One during ``clear_busy``, ``commit_pending`` or ``grid_busy`` clears both flags and changes nothing
+       else, so no second error clear starts and the pending commit or grid command goes on.
      - A new ring run of the ECO's bench, ``+test=error_clear``, at one lane: each case in back-to-back packets, with
        ``STATUS`` read in the next packet.
    * - DR-50
@@ -477,9 +478,11 @@ or simulation. Every row is open until the run in its last column has passed.
        Taken from ``clear_req``'s D or output, the flags are held clear for the whole handshake, so an illegal
        ``COMMIT`` in the packet after the clear reads as taken.
      - high
-     - Open. Each flag's new next state is its released next state AND NOT the write decode alone. The set and clear
-       decodes of both flags exclude index 0x05, so this equals the RTL with a last branch ``else if (clear_write)``
-       that clears the flag, and the order of the branches does not matter.
+     - Fixed in ECO 2 as planned. The equivalence check of run ``eco2-record`` proves both flags against the synthesized
+       patched copy, and ``+test=error_clear`` fails on both wrong terms. The fix as planned before the change: each
+       flag's new next state is its released next state AND NOT the write decode alone. The set and clear decodes of
+       both flags exclude index 0x05, so this equals the RTL with a last branch ``else if (clear_write)`` that clears
+       the flag, and the order of the branches does not matter.
      - ``+test=error_clear``: an ``ERROR_CLEAR`` during ``clear_busy`` with both flags set (both clear), then an illegal
        ``COMMIT`` and a ``GRID_DATA`` write during ``grid_busy`` in the packets right after another ``ERROR_CLEAR``
        (both set). The run must fail on RTL copies with either wrong term, and the equivalence check against the
@@ -491,8 +494,9 @@ or simulation. Every row is open until the run in its last column has passed.
        error bits and gives no time for it, so a driver that takes that one read as the result of the clear sees a stale
        error.
      - low
-     - Open. The interface document says that the refused flags clear with the write, so a read in the next packet shows
-       them clear, and that the error bits are clear once ``clear_busy`` has fallen.
+     - Fixed in the interface document (Error clear), and checked by ``+test=error_clear``. The fix as planned before
+       the change: the interface document says that the refused flags clear with the write, so a read in the next packet
+       shows them clear, and that the error bits are clear once ``clear_busy`` has fallen.
      - ``+test=error_clear``: ``STATUS`` in the packet after the write reads both flags 0 with ``clear_busy`` and
        ``stream_error`` 1, and ``stream_error`` reads 0 once ``clear_busy`` has fallen.
    * - DR-52
@@ -502,7 +506,8 @@ or simulation. Every row is open until the run in its last column has passed.
        ``GRID_DATA`` write refused during ``grid_busy`` is lost the same way, and the next command writes the node with
        the old staging word. In release 1.4 only the driver's own next command could clear a flag.
      - medium
-     - Open. The interface document's commit and grid sections say that a refusal must be read before anything writes
+     - Fixed in the interface document (Settings and commit, Grid access), and checked by ``+test=error_clear``. The
+       plan: The interface document's commit and grid sections say that a refusal must be read before anything writes
        ``ERROR_CLEAR``, so a driver that shares the ring with an error handler reads ``STATUS`` after each ``COMMIT``
        and each grid command.
      - ``+test=error_clear``: this sequence, with ``commit_pending`` 1 and ``commit_refused`` 0 after the clear and the
@@ -515,8 +520,10 @@ or simulation. Every row is open until the run in its last column has passed.
        ``GAIN``, ``commit_pending`` and ``grid_valid`` after it, and ``STATUS`` is read whole only after power up. The
        first read after every reset is ``ID``, which the ECO changes to 0x58544351.
      - low
-     - Open. The new term ANDs the released next state, so the reset still wins. The one-lane ``ID`` that the bench
-       types becomes 0x58544351.
+     - Fixed in ECO 2 as planned. ``+test=error_clear`` sends the ``ERROR_CLEAR`` packet across ``ring_rst_n`` at six
+       pin offsets, the first of which acts in the first reset cycle. The fix as planned before the change: the new term
+       ANDs the released next state, so the reset still wins. The one-lane ``ID`` that the bench types becomes
+       0x58544351.
      - ``+test=error_clear``: both flags set, an ``ERROR_CLEAR`` packet across the assertion of ``ring_rst_n``, and
        ``ID`` then ``STATUS`` as the first reads after the two synchronizer edges (0x58544351, bits 1 and 3 clear), then
        a refused ``COMMIT`` that sets its flag again. ``+test=resets`` and the four-state reset check on the ECO's final
@@ -528,8 +535,10 @@ or simulation. Every row is open until the run in its last column has passed.
        ``ring_clk`` path without a synchronizer and would move a ``STATUS`` bit off chain 8. No spare flop exists in the
        ring domain.
      - low
-     - Open. Only spare gates are used. The flags stay the released SDFHx1 registers on ``ring_clk`` and chain 8, and
-       the new logic stands in front of their D pins.
+     - Fixed in ECO 2 as planned. The script takes gates only and stops on a register; the crossings check of run
+       ``eco2-record`` passes and chain 8 keeps 451 flops. The fix as planned before the change: only spare gates are
+       used. The flags stay the released SDFHx1 registers on ``ring_clk`` and chain 8, and the new logic stands in front
+       of their D pins.
      - The crossings check of the ECO's sign-off, ``make check-scan`` on the ECO's final netlist (chain 8 still 451
        flops), and an ECO script step that prints every spare it takes and stops on a flop.
    * - DR-55
@@ -540,10 +549,12 @@ or simulation. Every row is open until the run in its last column has passed.
        input on a controlling tie has a constant output: a NAND2 with one input on the tie-low (1), an AOI22 with a
        whole pair on the tie-high (0), and an OAI22 with one input of each pair on the tie-high (0).
      - medium
-     - Open. The tie nets of every cluster that the ECO takes lose their wires and are routed again to the cluster's
-       remaining pins. Inputs stay on a tie only where it does not control: a NOR2 with one input on the tie-low is an
-       inverter, an AOI22 with A2 and B2 on the tie-high is a NOR2, an OAI22 with both B inputs on the tie-high is a
-       NOR2, and a XOR2 with one input on the tie-low is a buffer. No input is left open.
+     - Fixed in ECO 2. The cluster's tie-low and tie-high nets are routed again; the AOI22 that serves as a NOR2 keeps
+       ``A2`` and ``B2`` on the tie-high, and the floorplan check fails a used gate whose ties hold its output constant.
+       The fix as planned before the change: the tie nets of every cluster that the ECO takes lose their wires and are
+       routed again to the cluster's remaining pins. Inputs stay on a tie only where it does not control: a NOR2 with
+       one input on the tie-low is an inverter, an AOI22 with A2 and B2 on the tie-high is a NOR2, an OAI22 with both B
+       inputs on the tie-high is a NOR2, and a XOR2 with one input on the tie-low is a buffer. No input is left open.
      - The routing check (no open or short) and LVS of the ECO's sign-off, the structure check (no constant output) and
        equivalence, and an ECO script step that lists every pin of each cluster it takes with its net before and after.
    * - DR-56
@@ -555,8 +566,10 @@ or simulation. Every row is open until the run in its last column has passed.
        another net over it, so DR-43's spacing did not clear it. The move also leaves tie-high 0's own net
        (``_014833_``) with no pin.
      - medium
-     - Open. The ECO script makes the flip as a fixed edit beside the pair, or routes bit 0's net alone with bit 1's
-       wire held, and removes the empty net. The integration notes describe the flip as this database needs it.
+     - Fixed in ECO 2 by routing bit 0's net again on M1 to M4 with bit 1's wire held. ``make eco-layers`` shows bits 1
+       to 3 unchanged. The fix as planned before the change: the ECO script makes the flip as a fixed edit beside the
+       pair, or routes bit 0's net alone with bit 1's wire held, and removes the empty net. The integration notes
+       describe the flip as this database needs it.
      - An ECO script step that prints the wires of all four revision nets before and after, bits 1 to 3 unchanged, DRC
        and LVS of the ECO's sign-off, and the bench's ``ID`` reads of 0x58544351 on the ECO's final netlist.
    * - DR-57
@@ -566,10 +579,12 @@ or simulation. Every row is open until the run in its last column has passed.
        and routed again, and any repair of neighbours that the router makes, can change M5. ECO 1's frozen table froze
        no wire, and ECO 1 also took the fill out and filled again, which a check of the base layers counts.
      - high
-     - Open. The frozen table keeps ``base_layers`` and the layers V4 to M9 besides what ECO 1 kept, with no cell added,
-       removed, resized or moved. The ECO script routes new wires on M1 to M4 only, keeps the write decode's present
-       wires and adds its new branches, leaves the fill alone, and stops if a net whose wires it would take off, the
-       nets of a pin-access failure of the router among them, has any on M5 or above.
+     - Fixed in ECO 2 as planned. The frozen check of run ``eco2-record`` passes with V4 to M9 unchanged, 0 cells added,
+       removed, resized or moved and 10 nets rerouted. The fix as planned before the change: the frozen table keeps
+       ``base_layers`` and the layers V4 to M9 besides what ECO 1 kept, with no cell added, removed, resized or moved.
+       The ECO script routes new wires on M1 to M4 only, keeps the write decode's present wires and adds its new
+       branches, leaves the fill alone, and stops if a net whose wires it would take off, the nets of a pin-access
+       failure of the router among them, has any on M5 or above.
      - The frozen check of the ECO's sign-off with those layers and its figures (``cells_added``, ``cells_removed``,
        ``cells_resized`` and ``cells_moved`` at 0, ``nets_rerouted`` against the planned count), and an ECO script step
        that prints each touched net's layers before and after.
@@ -581,9 +596,11 @@ or simulation. Every row is open until the run in its last column has passed.
        u_low drives no net", for the 0x5 and the 0xA copy alike, so ``check-revision`` cannot run. The distance measure
        would also count used gates as spares.
      - medium
-     - Open. Both checks take the ECO's list of used spares and its metal revision. Used spares leave the distance
-       measure. With the whole of ``spare_51`` used, the other spares of each kind still lie within 22.84 um of every
-       logic cell, against 25 um. ``check-revision`` moves only bits that are still on their tie-lows.
+     - Fixed. Both checks take the ECO's list. The edit keeps the cover when it takes spares, and all four come from
+       ``spare_51`` (worst distance 22.84 um on the ECO database). The fix as planned before the change: both checks
+       take the ECO's list of used spares and its metal revision. Used spares leave the distance measure. With the whole
+       of ``spare_51`` used, the other spares of each kind still lie within 22.84 um of every logic cell, against 25 um.
+       ``check-revision`` moves only bits that are still on their tie-lows.
      - ``make checks`` on the ECO's final database (``check-spares`` and ``check-revision`` among them), with the
        floorplan check's three bad inputs still failing for their own reasons.
    * - DR-59
@@ -594,7 +611,9 @@ or simulation. Every row is open until the run in its last column has passed.
        ``ERROR_CLEAR`` clears the flags, and the interface document says that a flip of bit 0 reads 0x58544391 at two
        lanes.
      - medium
-     - Open. The patch gives metal revision 1 and the clear to the one-lane build only, or the copy gets no two-lane
+     - Fixed as planned: the patch gives the clear and metal revision 1 to the one-lane build only, and ``make
+       eco-two-lane`` passes ``+test=error_clear`` on the release 1.4 two-lane final netlist with the flags kept. The
+       plan: The patch gives metal revision 1 and the clear to the one-lane build only, or the copy gets no two-lane
        check. The interface document states the rule by ``ID``: the flags clear on ``ERROR_CLEAR`` where ``ID`` reads
        0x58544351, and stay until the next accepted command where it reads 0x58544350 or 0x58544390.
      - ``+test=error_clear`` at two lanes on the release 1.4 two-lane netlists, with the flags kept over an
@@ -608,8 +627,9 @@ or simulation. Every row is open until the run in its last column has passed.
        databases as the product and describe the flip of bit 0 as one via and a short M2. The release notes and the
        README's ``ID`` row give 0x58544350. The bring-up sequence stays right as written.
      - medium
-     - Open. Release 1.5's one-lane product is the ECO 2 database and its two-lane product the release 1.4 database.
-       Each place above gives the release 1.5 behaviour and values by build.
+     - Fixed in the interface document, the specification, the integration notes, the release notes and the README of
+       release 1.5. The fix as planned before the change: release 1.5's one-lane product is the ECO 2 database and its
+       two-lane product the release 1.4 database. Each place above gives the release 1.5 behaviour and values by build.
      - ``+test=ring``, ``+test=resets`` and ``+test=error_clear`` on the ECO's final netlist, against the register map
        and the ``STATUS`` table as amended.
    * - DR-61
@@ -620,8 +640,10 @@ or simulation. Every row is open until the run in its last column has passed.
        hops (``grid_refused`` QN to ``commit_refused`` SI to ``read_return_pending`` SI) for hold at FF in shift mode,
        and ``clk`` paths of stage 1's interpolator, whose cells lie within 10 um, for setup at SS.
      - low
-     - Open. The ECO script reports the paths into both flags' D and SI pins and out of their QN at SS and FF in both
-       modes before and after the edit, as ECO 1's did for the commit registers.
+     - Done. The ECO script writes the paths before and after; the ECO's goals hold the figures of ``clk`` within 3 ps,
+       and run ``eco2-record`` passes them. The fix as planned before the change: the ECO script reports the paths into
+       both flags' D and SI pins and out of their QN at SS and FF in both modes before and after the edit, as ECO 1's
+       did for the commit registers.
      - The slack check of the ECO's sign-off in every mode at every corner, and goals that hold release 1.4's one-lane
        worst slacks (setup +41.1 ps at SS, hold +10.3 ps at FF, function mode) within 3 ps.
    * - DR-62
@@ -630,8 +652,10 @@ or simulation. Every row is open until the run in its last column has passed.
        run at one lane, sixteen in the narrow run's commit matrix). A design that set the flag only on the first refusal
        passes. No run writes ``ERROR_CLEAR`` with a refused flag set, so no run yet tells the ECO from release 1.4.
      - low
-     - Open. In the one-lane ECO's bench the commit task writes ``ERROR_CLEAR`` and reads both flags clear before each
-       commit that it expects refused.
+     - Fixed in the ECO's bench as planned. ``make eco-negative`` fails the ring run and ``+test=error_clear`` on the
+       release 1.4 one-lane final netlist on the flags alone. The fix as planned before the change: in the one-lane
+       ECO's bench the commit task writes ``ERROR_CLEAR`` and reads both flags clear before each commit that it expects
+       refused.
      - The gate-level check of the patched bench on the release 1.4 one-lane netlists, synthesized and final, as ECO 1's
        ``eco1-on-r12``: only runs that clear a set flag may fail. Mutants of the patched RTL with the new term removed
        from either flag must be killed.

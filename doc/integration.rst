@@ -16,11 +16,12 @@ Bring-up sequence
    the instruction ``MBIST`` and write ``run`` with the mask ``0x1FF``, wait for ``done``, check that every fail
    bit is 0, and write ``run`` back to 0. Then drive ``trst_n`` low again before you stop ``tck``.
 3. Load the calibration grid, one node word at a time: write ``GRID_DATA0`` to ``GRID_DATA7`` and then ``GRID_CMD``
-   with the word address and bit 8 set, and wait for ``grid_busy`` to clear. The 192 node words must all be
-   written after a BIST run, since BIST leaves the grid undefined.
-4. Write ``STRIPE`` and ``GAIN`` and then ``COMMIT``. Check that ``commit_refused`` is clear. If your software
-   serves both builds, read ``ID`` first: its bits 7:6 give the lane count, which decides whether ``sx = 4`` is legal
-   below ``W = 256``.
+   with the word address and bit 8 set. Read ``STATUS`` after each command, check that ``grid_refused`` is clear,
+   and wait for ``grid_busy`` to clear before the next word. The 192 node words must all be written after a BIST
+   run, since BIST leaves the grid undefined.
+4. Write ``STRIPE`` and ``GAIN`` and then ``COMMIT``, and read ``STATUS`` right after it to check that
+   ``commit_refused`` is clear. If your software serves both builds, read ``ID`` first: its bits 7:6 give the lane
+   count, which decides whether ``sx = 4`` is legal below ``W = 256``.
 5. Start the stream. After a core reset or a BIST run the input opens at an EOF or after 4,096 cycles without a
    beat, so the first frame is taken if it starts at least that long after the reset or run ended (steps 3 and 4
    take far longer). The first frame that is taken takes the committed settings at its first SOL, and
@@ -28,6 +29,13 @@ Bring-up sequence
 
 Settings for the next frame can be written and committed at any time during a frame. They take effect at the next
 frame start. Wait for ``commit_pending`` to clear before the following commit, or it is refused.
+
+To clear ``stream_error`` and ``fetch_error``, write ``ERROR_CLEAR`` and read them once ``clear_busy`` has fallen.
+Where ``ID`` reads 0x58544351 (the one-lane build of release 1.5), the write also clears ``commit_refused`` and
+``grid_refused``. Elsewhere those flags stay set until the next accepted command. If an error handler shares the
+ring with the driver, the driver's ``STATUS`` read after each ``COMMIT`` and each grid command must therefore come
+before any write to ``ERROR_CLEAR``. The interface document's Identification and Error clear sections give the rule
+by ``ID``.
 
 Stream timing at the ports
 --------------------------
@@ -59,14 +67,22 @@ Physical and timing hand-off
 
 The block comes in two builds: the one-lane build (one pixel a cycle, built with the define ``XTC_ONE_LANE``, the
 specification's product build) and the two-lane build (two pixels a cycle). Their ports, clocks, modes and pin edges
-are the same, and they differ in outline and timing. The product of release 1.4 is both builds, each built from the
-same RTL and scripts, and each with its own rule for ``sx = 4`` in its RTL (legal at every width at one lane, from
-``W = 256`` at two lanes). Release 1.3 delivered the one-lane build as ECO 1 on the release 1.2 database instead,
-and that delivery stays buildable from tag ``v1.3``.
+are the same, and they differ in outline and timing. The product of release 1.5 is the release 1.4 database of the
+two-lane build, unchanged, and the ECO 2 database of the one-lane build. ECO 2 is a metal-only change of the release
+1.4 one-lane database that makes every write to ``ERROR_CLEAR`` also clear ``commit_refused`` and ``grid_refused``
+and sets metal revision 1 (see Metal-only changes). Release 1.4 built both lane counts from the same RTL and
+scripts, each with its own rule for ``sx = 4`` in its RTL (legal at every width at one lane, from ``W = 256`` at two
+lanes). Release 1.3 delivered the one-lane build as ECO 1 on the release 1.2 database instead, and that delivery
+stays buildable from tag ``v1.3``.
+
+ECO 2's RTL change is a patch that make applies to a copy of the release 1.4 sources. It gives the new clear and
+metal revision 1 to the one-lane build only, so the patched copy at two lanes behaves as the two-lane build of
+release 1.4. The next all-layer release will fold the patch into the RTL.
 
 The outline, pin places, bumps and supply grid of both builds are those of release 1.2, so the tables of outline,
-pins, metal use and bumps below hold unchanged. The drop and insertion figures come from the final databases of run
-``r14-record``, each with the project's own checks on the same database.
+pins, metal use and bumps below hold unchanged. ECO 2 keeps every cell, the pins, the outline, the clock tree and
+every wire and via from V4 up, so they hold for its database as well. The drop and insertion figures come from the
+release 1.4 databases of run ``r14-record``, each with the project's own checks on the same database.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -92,7 +108,7 @@ with the pixel input facing defect correction on the west, the output facing dem
 on the north edge and the test ports on the south edge.
 
 Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin tables
-below. These are the pins of release 1.2 (runs ``r12-one`` and ``r12-two``), and release 1.4 keeps them. The
+below. These are the pins of release 1.2 (runs ``r12-one`` and ``r12-two``), and releases 1.4 and 1.5 keep them. The
 floorplan places each pin from its table, the floorplan check compares every pin with it, and ``make pin-table``
 compares the final database with it (``BUILD_NAME=xtc_one_lane`` for one lane).
 
@@ -229,9 +245,12 @@ after it at one lane and 26 ps at two lanes. The ``clk`` registers include the s
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the two-lane views from the final database into ``build/xtc/views/``, and
-``make views BUILD_NAME=xtc_one_lane`` the one-lane views into ``build/xtc_one_lane/views/``. The file names are the
-same in both. The netlist view holds the spare cells and the revision ties (see Metal-only changes).
+``make views`` builds the two-lane views from the final database into ``build/xtc/views/``. The one-lane views of
+release 1.5 come from the ECO 2 database: ``make views BUILD_NAME=xtc_one_lane_eco2`` builds the release 1.4
+one-lane database, applies the ECO and writes them into ``build/xtc_one_lane_eco2/views/``.
+``make views BUILD_NAME=xtc_one_lane`` still writes the release 1.4 one-lane views into
+``build/xtc_one_lane/views/``. The file names are the same in all three. The netlist view holds the spare cells and
+the revision ties (see Metal-only changes), and in the ECO 2 netlist four spare gates are in use.
 
 .. list-table::
    :header-rows: 1
@@ -279,8 +298,9 @@ they stand and how every pin is connected.
 
 The layout writes ``spare_clusters.txt`` into each build's folder, with the name and centre of every cluster. Cluster
 ``spare_N`` holds the cells ``spare_N_tie_low``, ``_nand2``, ``_nor2``, ``_inv``, ``_aoi22``, ``_flop``, ``_oai22``,
-``_xor2``, ``_buf`` and ``_tie_high``, and its tie nets are ``spare_N_zero`` and ``spare_N_one``. A spare of each
-kind lies within 25 um (x plus y) of every logic cell.
+``_xor2``, ``_buf`` and ``_tie_high``, and its tie nets are ``spare_N_zero`` and ``spare_N_one``. The layout places
+them so that a spare of each kind lies within 25 um (x plus y) of every logic cell. After a metal-only change the
+floorplan check measures that distance from the spares that remain.
 
 To use a spare gate, move the inputs that your fix needs from the cluster's tie net onto the fix's nets, and connect
 the gate's output. Inputs that the fix does not need stay on their tie. The spares and their tie nets are dont_touch,
@@ -294,12 +314,55 @@ the ``clk`` domain, so a fix in the ``ring_clk`` or ``tck`` domain has no spare 
 
 Each metal-only release should set a new metal revision in ``ID`` bits 3:0, so that software can tell it from the
 database before it. To flip bit ``n``, move the net ``u_ring.g_metal_revision[n].u_bit.tie_low`` from the ``L`` pin
-of ``u_ring.g_metal_revision[n].u_bit.u_low`` to the ``H`` pin of ``u_high`` beside it. That changes the via to the
-tie output and a short M2 wire near the pair, and no cell. It still takes both a via and M2, not one mask layer. A
-flip of bit 0 makes ``ID`` read 0x58544351 at one lane and 0x58544391 at two lanes. Set the same value in the RTL's
-metal revision and in the bench's ``ID`` values, so that the equivalence check and the bench agree with the changed
-database.
+of ``u_ring.g_metal_revision[n].u_bit.u_low`` to the ``H`` pin of ``u_high`` beside it. No cell changes. Where the
+bit's own wire can reach the ``H`` pin along its track, the flip changes the via to the tie output and a short M2
+wire near the pair, which is still a via and M2, not one mask layer. Where another net's wire crosses the ``H`` pin,
+the bit's net must be routed again, as bit 0 of the one-lane build was in ECO 2. Set the new value in the RTL's metal
+revision and in the bench's ``ID`` value of the changed build only, so that the equivalence check and the bench
+agree with the changed database and the other build keeps its own ``ID``.
 
 Make the change as a script on the released database, which make rebuilds unchanged. Give it a sign-off
 configuration of its own with the limits of its build and a frozen check against the released database that keeps
-the base layers, so that no cell is added, removed or moved.
+the base layers, so that no cell is added, removed or moved. Have the script write a list of the spares that it used
+and the revision bits that it moved, and give that list to the floorplan check, which otherwise fails a used spare
+as a broken cluster.
+
+ECO 2
+~~~~~
+
+ECO 2 makes every write to ``ERROR_CLEAR`` in the one-lane build also clear ``commit_refused`` and ``grid_refused``,
+and it sets metal revision 1. Each flag's next state becomes its released next state AND NOT the write decode of
+``ERROR_CLEAR``, which takes an inverter and a NOR2 a flag. The edit script finds its objects by query: the two
+flags and ``clear_req`` by name, the decode as the net in ``clear_req``'s next-state cone whose truth table over the
+decode's eleven registers equals ``write_strobe`` with index 0x05, and revision bit 0 by its pair's name. It then
+checks that no cell was added, removed, replaced or moved.
+
+The spares are taken by distance. An INVx1, or a NAND2x1 with both inputs joined, can serve as the inverter, and a
+NOR2x1, or an AOI22x1 with ``A2`` and ``B2`` left on the tie-high, as the NOR2. For each flag in turn the script takes
+the free gate nearest it (x plus y between cell centres) for each role, where a free gate has every input on its
+cluster's tie and its output open. It passes over a gate whose use would leave a logic cell more than 25 um from a
+free spare of its kind, and it stops on a flop. All four gates come from ``spare_51``, 4.4 to 4.8 um from the flags:
+the INVx1 and AOI22x1 for ``commit_refused``, the NAND2x1 and NOR2x1 for ``grid_refused``. The cluster's tie-low and
+tie-high nets lose their wires and are routed again to the pins that stay on them, because their old wires drop a
+via on every pin that they fed. The script lists each pin of the cluster with its net before and after the edit.
+
+The masks from V4 up stay as released. The ECO's sign-off configuration keeps the base layers, the ports, pins and
+their order, the outline, the clock tree and the layers V4 to M9 against the release 1.4 database, with no cell
+added, removed, resized or moved. Fill is not touched. Before it removes any wire, the script stops if a net that
+it would route again has a wire or via on M5 or above.
+
+The routing runs in a session of its own on the edited DEF. Every net other than the ten touched ones becomes
+special wiring of the same shapes, which the router avoids and cannot change. The ten nets are the two flags'
+released next states, the two new nets of each flag, the cluster's two tie nets, revision bit 0's net and the decode,
+which keeps its released wires (with its M5 jumper) and gains the new branches. M5 is blocked over the touched
+nets' cells and 10 um around them, except around the decode's own M5 shapes, so the router draws nothing new on M5.
+It routes on M1 to M4 with vias V1 to V3, and the session stops on any violation of a touched net and on any change
+of a touched net's shapes from V4 up. A splice then replaces the entries of the ten nets in the edited DEF with the
+routed ones, after a check that no other net has wires in the routed DEF, and a last session reads the spliced DEF,
+restores the dont_touch marks, and writes the final database, netlist and parasitics.
+
+Revision bit 0 needs a new route of its net in this database. Bit 1's net runs on M2 along bit 0's track, straight
+across tie-high 0's ``H`` pin, so bit 0's wire cannot reach ``H`` with one via and a short M2. The script moves bit
+0's net from the tie-low to the tie-high, puts the tie-low on the tie-high's former net, which nothing reads, so
+that each tie still drives a net, and routes bit 0's net again with bit 1's wire held. Bits 1 to 3 keep their
+wires.

@@ -167,8 +167,8 @@ Register map
    * - 0x00
      - ``ID``
      - R
-     - 0x58544350 (one lane), 0x58544390 (two lanes)
-     - block identifier, lane count and revisions, see below
+     - 0x58544351 (one lane), 0x58544390 (two lanes), in release 1.5
+     - block identifier, lane count and revisions, see Identification
    * - 0x01
      - ``STRIPE``
      - RW
@@ -193,7 +193,8 @@ Register map
      - ``ERROR_CLEAR``
      - W
      -
-     - any write clears ``stream_error`` and ``fetch_error``; reads return 0
+     - any write starts a clear of ``stream_error`` and ``fetch_error``, and in the one-lane build of release 1.5
+       also clears ``commit_refused`` and ``grid_refused`` (see Error clear); reads return 0
    * - 0x08 to 0x0F
      - ``GRID_DATA0`` to ``GRID_DATA7``
      - RW
@@ -219,15 +220,15 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
      - a committed set waits for the core, or its handshake has not yet returned to idle
    * - 1
      - ``commit_refused``
-     - the last commit was refused (illegal settings, or a commit already pending); the next accepted commit clears
-       it
+     - the last commit was refused (illegal settings, or a commit already pending). The next accepted commit clears
+       it, and where ``ID`` reads 0x58544351 (one lane, release 1.5) so does any write to ``ERROR_CLEAR``
    * - 2
      - ``grid_busy``
      - a grid command is in progress
    * - 3
      - ``grid_refused``
-     - the last write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored; the next accepted
-       command clears it
+     - the last write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored. The next accepted
+       command clears it, and where ``ID`` reads 0x58544351 so does any write to ``ERROR_CLEAR``
    * - 4
      - ``clear_busy``
      - an error clear is in progress
@@ -245,6 +246,7 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
      - sticky: a node read was late
 
 Bits 8 to 11 come from the core through synchronizers, so they lag the core by two or three ``ring_clk`` cycles.
+A ring reset clears bits 1 and 3 in every build.
 
 Identification
 ~~~~~~~~~~~~~~
@@ -254,7 +256,7 @@ Identification
 
    * - Bits
      - Field
-     - Value in release 1.4
+     - Value in releases 1.4 and 1.5
    * - 31:8
      - block identifier
      - 0x585443
@@ -266,25 +268,34 @@ Identification
      - 1, set by the RTL
    * - 3:0
      - metal revision
-     - 0, one bit from each of four tie pairs that a metal-only change can flip
+     - 1 in the one-lane build of release 1.5, otherwise 0. Each bit comes from a tie pair that a metal-only
+       change can swap.
 
 .. list-table:: ID by build and release
    :header-rows: 1
 
    * - Build
+     - Release 1.5
      - Release 1.4
      - Releases 1.0 to 1.3
    * - one lane
+     - 0x58544351
      - 0x58544350
      - 0x58544301
    * - two lanes
      - 0x58544390
+     - 0x58544390
      - 0x58544301
 
 Software tells the builds apart by bits 7:6, which decide the commit rule for ``sx = 4`` below. An ``ID`` of
-0x58544301 has 0 in those bits and comes from release 1.3 or earlier, where both builds read alike. A metal-only
-change of a later release sets bits 3:0 and leaves every other bit as it was, so one that flips bit 0 reads
-0x58544351 at one lane and 0x58544391 at two lanes.
+0x58544301 has 0 in those bits and comes from release 1.3 or earlier, where both builds read alike. Release 1.5 is a
+metal-only change of the one-lane build (ECO 2), which sets metal revision 1 and leaves every other bit as it was.
+Its two-lane build is the release 1.4 database, so it reads as in release 1.4.
+
+``ID`` also tells how ``commit_refused`` and ``grid_refused`` clear. Where it reads 0x58544351, each flag clears
+on any write to ``ERROR_CLEAR`` as well as on its own next accepted command. Where it reads 0x58544350, 0x58544390 or
+0x58544301, only that command clears it, and ``ERROR_CLEAR`` leaves both flags as they are. Tell the two behaviours
+apart by the whole ``ID`` value, because the lane count alone does not decide it.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -317,6 +328,22 @@ These cases can meet on the committed set:
        returns to its reset value and ``commit_pending`` shows the handshake until it is idle.
    * - A core reset while a commit is pending
      - The commit stays pending and is taken by the first frame that the input takes after the reset.
+   * - A refused commit, then a write to ``ERROR_CLEAR`` in a later packet
+     - Where ``ID`` reads 0x58544351, ``commit_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
+   * - A write to ``ERROR_CLEAR``, then a refused commit in a later packet
+     - ``commit_refused`` is set again, in every build.
+   * - A write to ``ERROR_CLEAR`` while a commit is pending
+     - The commit stays pending and is taken at the next frame start, and ``commit_pending`` is unchanged. Where
+       ``ID`` reads 0x58544351, ``commit_refused`` clears.
+
+The ring client acts on one write a packet, when its data flit arrives, so a write to ``ERROR_CLEAR`` never takes
+effect in the same ring cycle as a commit or a grid write, and the later of the two packets decides the flag.
+
+Where ``ID`` reads 0x58544351, a refusal must be read before anything writes ``ERROR_CLEAR``. If a second commit is
+refused while the first is pending and another handler then clears the errors, ``STATUS`` shows ``commit_pending``
+set and ``commit_refused`` clear, and the next frame takes the first set, not the second. A driver that shares the
+ring with an error handler therefore reads ``STATUS`` after each ``COMMIT``, and no write to ``ERROR_CLEAR`` may come
+between the two.
 
 Grid access
 ~~~~~~~~~~~
@@ -344,13 +371,43 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
      - The core completes the access with the address and data that it took at the request. A read's data is lost.
    * - Core reset during a grid access
      - The access repeats after the reset with the same held address and data.
+   * - A refused write to ``GRID_CMD`` or ``GRID_DATA``, then a write to ``ERROR_CLEAR`` in a later packet
+     - Where ``ID`` reads 0x58544351, ``grid_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
+   * - A write to ``ERROR_CLEAR``, then a refused write to ``GRID_CMD`` or ``GRID_DATA`` in a later packet
+     - ``grid_refused`` is set again, in every build.
+   * - A write to ``ERROR_CLEAR`` during ``grid_busy``
+     - The grid command goes on with the address and data that it took and completes as without the clear.
+       ``grid_busy`` is unchanged, and writes to ``GRID_CMD`` and ``GRID_DATA`` are still refused until it clears.
+       Where ``ID`` reads 0x58544351, ``grid_refused`` clears.
+
+A clear hides a refused grid write in the same way. Where ``ID`` reads 0x58544351 and an error handler shares the
+ring, read ``STATUS`` after each grid command with no write to ``ERROR_CLEAR`` in between, and write the staging
+words of the next command only once ``grid_busy`` is clear. Otherwise a staging write refused during ``grid_busy``
+can go unseen, and the next command writes the old staging word to the node.
 
 Error clear
 ~~~~~~~~~~~
 
-A write to ``ERROR_CLEAR`` starts a handshake that clears the core's sticky bits. ``clear_busy`` is set until it
-completes, and further writes to ``ERROR_CLEAR`` meanwhile are ignored. An error that occurs during the clear may or
-may not remain set.
+A write to ``ERROR_CLEAR`` starts a handshake with the core that clears ``stream_error`` and ``fetch_error``.
+``clear_busy`` is set until the handshake is idle again. The two error bits come back through synchronizers, so a
+read in the packet right after the write can still show them set, and they read clear once ``clear_busy`` has
+fallen. An error that occurs during the clear may or may not remain set.
+
+Where ``ID`` reads 0x58544351, the write also clears ``commit_refused`` and ``grid_refused`` at once, so a read in
+the next packet shows both clear, with ``clear_busy`` set. This holds for every write, during a clear or not and
+whatever ``commit_pending`` and ``grid_busy`` show. Apart from the flags, the write does what it does in every
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A write to ``ERROR_CLEAR`` while ``clear_busy`` is set
+     - No second clear starts, and the clear in progress goes on. Where ``ID`` reads 0x58544351, both refused flags
+       clear. Elsewhere the write is ignored.
+   * - A ring reset, also one that acts right after the data flit of a write to ``ERROR_CLEAR``
+     - Both refused flags read 0 after the reset, in every build. A refused command after it sets its flag again.
 
 Test access port
 ----------------

@@ -1245,18 +1245,37 @@ repair, so that hold in scan shift can be mended on the wire between two chain f
 has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``.
 
 Bits 3:0 of ``ID``, the metal revision, come from four tie pairs in the ring client (``xtc_revision_bit``). Each
-pair is a TIELOx1 and a TIEHIx1 that abut in one row. The bit's net is on the tie-low and the tie-high's output is
-open, so each bit reads 0. A metal-only change moves the net onto the tie-high, which changes the via to the tie
-output and a short M2 wire near the pair, and changes that ``ID`` bit and nothing else. The pairs sit 8 um below the
-core's north edge under the middle of the ring pins' region, near the ring client's read logic, with about 2 um of
-row between one pair and the next. Synthesis and every layout stage keep them (dont_touch, fixed).
+pair is a TIELOx1 and a TIEHIx1 that abut in one row. The layout puts the bit's net on the tie-low and leaves the
+tie-high driving no load, so each bit reads 0 on the database of an all-layer release. A metal-only change moves the
+bit's net onto the tie-high and changes that ``ID`` bit and nothing else. Where the pair's wiring allows, that takes
+a via to the tie output and a short M2 wire near the pair. Where another net's wire crosses the tie-high's pin, the
+bit's net must be routed again (see ECO 2 below). The pairs sit 8 um below the core's north edge under the middle of
+the ring pins' region, near the ring client's read logic, with about 2 um of row between one pair and the next.
+Synthesis and every layout stage keep them (dont_touch, fixed). In release 1.5 bit 0 reads 1 in the one-lane build,
+and every other bit of both builds reads 0.
 
 The floorplan check holds these rules. Every cluster must be whole with its own masters, fixed and dont_touch, its
-ties must drive exactly the cluster's inputs, its gate outputs must be open, and its flop must sit on the ``clk``
-tree, on ``scan_en`` and on a core chain. Each revision pair must abut in one row, fixed and dont_touch, with its
-tie-low driving logic other than buffers and ties and its tie-high open. The check runs in CI at scan stitch, where
-it must also fail on three bad inputs (a cluster removed, a revision tie moved and a pin moved), and in
-``make checks`` on the final database.
+ties must drive exactly the inputs of its unused spares, its unused gates' outputs must be open, and its flop must
+sit on the ``clk`` tree, on ``scan_en`` and on a core chain. Each revision pair must abut in one row, fixed and
+dont_touch, with the tie of the bit's value driving logic other than buffers and ties and the other tie driving no
+load. On an ECO database the check reads the edit's list of the spares that it used and the revision bits that it
+moved to 1. A used spare must have its output on a net with loads and may keep an input on a tie only where the tie
+does not hold the output constant, and it counts as a logic cell in the distance measure, not as a spare. The check runs in CI at scan stitch, where it must also fail on three
+bad inputs (a cluster removed, a revision tie moved and a pin moved), and in ``make checks`` on the final database.
+
+ECO 2 is the one metal-only change of release 1.5, on the release 1.4 one-lane database. It makes every write to
+``ERROR_CLEAR`` also clear ``commit_refused`` and ``grid_refused`` (see the interface document, Error clear). Each
+flag's next state becomes its released next state AND NOT the write decode of ``ERROR_CLEAR``, built from an
+inverter on the released next state and a NOR2 with the decode. The flags stay the released SDFHx1 registers on
+``ring_clk`` and chain 8, because every spare flop runs on ``clk``. An INVx1, or a NAND2x1 with both inputs joined,
+serves as the inverter, and a NOR2x1, or an AOI22x1 with ``A2`` and ``B2`` left on the tie-high, as the NOR2. The
+edit takes the nearest free gate for each, passing over any whose use would leave a logic cell more than 25 um from a
+free spare of its kind. All four come from ``spare_51``, 4.4 to 4.8 um from the flags: its INVx1 and AOI22x1 for
+``commit_refused``, its NAND2x1 and NOR2x1 for ``grid_refused``. Its tie-low and tie-high nets are routed again to
+the pins that stay on them.
+Revision bit 0's net moves to its tie-high, and the tie-low takes over the tie-high's former net, which nothing
+reads, so ``ID`` reads 0x58544351. The spares that remain must still lie within 25 um (x plus y) of every logic
+cell, and the floorplan check measures that on the ECO database.
 
 Power grid
 ----------
