@@ -33,3 +33,20 @@ xtc_one_lane,setup_slack_ns,0.041072
 xtc_one_lane,synth_cells,57861
 xtc_one_lane,timed_endpoints,54004
 xtc_one_lane,wire_length_um,418501
+xtc_one_lane_eco2,bench_latency_extra_cycles,33
+xtc_one_lane_eco2,bench_pixels_per_cycle,1
+xtc_one_lane_eco2,bench_power_from_ns,13384.6
+xtc_one_lane_eco2,bench_power_to_ns,37338.6
+xtc_one_lane_eco2,cell_area_um2,10306.7
+xtc_one_lane_eco2,core_area_um2,34735.6
+xtc_one_lane_eco2,die_area_um2,36462.4
+xtc_one_lane_eco2,excepted_endpoints,2581
+xtc_one_lane_eco2,exceptions,23
+xtc_one_lane_eco2,hold_slack_ns,0.006613
+xtc_one_lane_eco2,max_delays_ns,5.886
+xtc_one_lane_eco2,period_ns,0.943
+xtc_one_lane_eco2,power_mw,54.4749
+xtc_one_lane_eco2,setup_slack_ns,0.041072
+xtc_one_lane_eco2,synth_cells,57602
+xtc_one_lane_eco2,timed_endpoints,54004
+xtc_one_lane_eco2,wire_length_um,418523
