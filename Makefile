@@ -176,6 +176,17 @@ eco-two-lane: $(BUILD_ROOT)/xtc/6_final.odb $(BUILD)/src/applied $(BUILD)/checks
 	@grep -E 'ERROR_CLEAR keeps|^BENCH' $(ECO_NEGATIVE)/two_lane_error_clear.log
 .PHONY: eco-two-lane
 
+# The kit's DRC deck on the edit's area of the start's and the ECO's GDS, 2 um around the touched nets' wires: the
+# ECO's clip may have no marker that the start's lacks. The sign-off's DRC draws windows of the whole die, and may
+# miss the edit. ECO_DRC_BREAK=sliver adds an M2 sliver to the ECO's clip, which must fail.
+ECO_DRC := $(BUILD)/drc
+ECO_DRC_DECK := $(KIT_DIR)/drc/asap7.lydrc
+eco-drc: $(BUILD)/xtc.gds $(ECO_START)/xtc.gds
+	@mkdir -p $(ECO_DRC)
+	python3 eco/eco2_drc.py $(ECO_DRC_DECK) $(ECO_START)/xtc.gds $(BUILD)/xtc.gds $(BUILD)/6_final.def \
+	    $(BUILD)/eco2_touched.txt $(ECO_DRC) | tee $(ECO_DRC)/drc.log; test $${PIPESTATUS[0]} -eq 0
+.PHONY: eco-drc
+
 # Masks that the edit changed: signal wires and vias by layer against the start, and the sections that must be equal
 eco-layers: $(BUILD)/6_final.odb
 	python3 eco/eco2_layers.py $(ECO_START)/6_final.def $(BUILD)/6_final.def | tee $(BUILD)/eco2_layers.txt
