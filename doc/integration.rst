@@ -82,7 +82,8 @@ release 1.4. The next all-layer release will fold the patch into the RTL.
 The outline, pin places, bumps and supply grid of both builds are those of release 1.2, so the tables of outline,
 pins, metal use and bumps below hold unchanged. ECO 2 keeps every cell, the pins, the outline, the clock tree and
 every wire and via from V4 up, so they hold for its database as well. The drop and insertion figures come from the
-release 1.4 databases of run ``r14-record``, each with the project's own checks on the same database.
+release 1.4 databases of run ``r14-record``, each with the project's own checks on the same database. The own checks
+of run ``eco2-record`` read the same one-lane figures on the ECO 2 database.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

@@ -1,6 +1,69 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 changes how the one-lane build clears its refused flags. Every write to ``ERROR_CLEAR`` now also clears
+``commit_refused`` and ``grid_refused``, so a driver that has handled an error no longer sees a refusal from an
+earlier command until it issues another. The change is ECO 2, made metal-only on the release 1.4 one-lane database
+with its spare cells: every cell, the fill, the pins and every wire and via from V4 up are as released. The
+two-lane build is release 1.4's database, unchanged. Every output pixel, the latency and the stream rules are as in
+release 1.4.
+
+Changes from release 1.4:
+
+- One lane: any write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused``, also while ``clear_busy``,
+  ``commit_pending`` or ``grid_busy`` is set, and changes nothing else. ``stream_error`` and ``fetch_error`` clear
+  as before, once ``clear_busy`` has fallen. A refused command after the clear sets its flag again, and a ring reset
+  clears all. The interface document gives each case.
+- ``ID`` reads 0x58544351 at one lane (metal revision 1) and 0x58544390 at two lanes. Software decides from the
+  whole ``ID`` whether ``ERROR_CLEAR`` clears the flags, since the lane count alone does not tell.
+- Where an error handler shares the ring, read ``STATUS`` after each ``COMMIT`` and each grid command before anything
+  writes ``ERROR_CLEAR``. The bring-up sequence in the integration notes does so.
+- The one-lane layout is the release 1.4 database with four gates of spare cluster ``spare_51`` wired into the next
+  state of the two flags, and revision bit 0 moved to its tie-high. Ten nets were routed on M1 to M4. The masks that
+  change are M1 to M4 and V1 to V3.
+- The patched sources are a patch on the frozen RTL, model and bench (``eco/eco2.patch``). They give the new clear
+  and metal revision 1 to the one-lane build only, and pass the bench at both lane counts. The next all-layer
+  release will fold them into the RTL.
+- The bench gains ``+test=error_clear``, and at one lane it clears the flags before each commit that it expects
+  refused, so that every refusal is seen against a clear flag.
+- The floorplan check and ``check-revision`` take an ECO's list of used spares and moved revision bits. The
+  floorplan check requires the free spares to keep their 25 um cover, and ``check-spares-broken`` shows it failing
+  on two bad lists.
+
+The hand-off views of the one-lane build now come from the ECO 2 database (``make views
+BUILD_NAME=xtc_one_lane_eco2``), and those of the two-lane build from release 1.4's (``make views``). Pins, outline,
+bumps, power grid and the clock tree are release 1.4's, so the integration notes' tables hold, and every figure of
+``clk`` reads as in release 1.4.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The ECO's configuration (``signoff/xtc_one_lane_eco2.toml``) gave SIGNOFF PASS with ``--record`` in a clean clone of
+commit ``d9a60f9`` (run ``eco2-record``, 29 checks passed). Its frozen check found 0 cells added, removed, resized
+or moved and 10 nets rerouted, with base layers, ports, pins, pin order, outline, clock tree and V4 to M9 unchanged
+from the release 1.4 database. Setup at SS and hold at FF in function mode read +41.1 and +10.3 ps, scan-shift hold
++6.6 ps, and the clock check 248 ps of insertion and 26 ps of skew at SS, each as in release 1.4. The patched bench
+fails on the release 1.4 one-lane netlists at the ``ID`` read, and with ``ID`` read at revision 0 in the three runs
+that clear a set flag.
+The release run of all three builds with the release bars, from a clean clone of the release commit ``49265f7``
+(tag ``v1.5``), was still running when these notes were written.
+
+What is open
+~~~~~~~~~~~~
+
+- The sign-off's DRC draws windows over the whole die, so the ECO's area is covered by ``make eco-drc``, a
+  comparison of the kit deck's markers there, not by the sign-off.
+- The routing session and the sign-off's routing check hold clock wires to the LEF's spacing, not to their
+  non-default rule's.
+- There is still no spare flop in the ``ring_clk`` or ``tck`` domain, and ECO 2 needed none.
+- A revision bit's flip is not one via and a short M2 where another revision net crosses its tie-high's pin (DR-56):
+  bit 0 took a new route of its net.
+- What release 1.4 left open stays open: both builds are larger than the planned 50,000 placed cells, RAM figures
+  are estimates, DRC is sampled, and mutants survive in each build.
+
 Release 1.4
 -----------
 

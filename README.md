@@ -7,59 +7,57 @@ level, `xtc`, in ASAP7 at 1.06 GHz at the SS corner, with nine SRAM macros, full
 behind an IEEE 1149.1 TAP, and a register-ring client. It comes in two builds from the same RTL: the one-lane build
 at one pixel a cycle, which is the product build, and the two-lane build at two pixels a cycle.
 
-![Routed layout of the one-lane build](doc/layout_one_lane.png)
+![Routed layout of the one-lane build, release 1.5 (ECO 2)](doc/layout_one_lane_eco2.png)
 
-**Release 1.4.** Release 1.4 is the base for metal-only fixes. Both builds come again from one RTL and one set of
-scripts, with ECO 1's commit rule now in the RTL (`sx = 4` legal at every width at one lane, from `W = 256` at two
-lanes). `ID` carries the lane count, an all-layer revision and a metal revision of four bits, each bit a tie-high and
-tie-low pair that a metal change can swap, so it reads 0x58544350 at one lane and 0x58544390 at two. Clusters of ten
-spare cells stand on a checkerboard lattice of 16 um over the core (88 clusters at two lanes and 73 at one, about
-1.2% of the logic cells), so that a spare of each kind lies within 25 um of every logic cell. Pins, outline, bumps
-and power grid are those of release 1.2. Each build's whole sign-off gave SIGNOFF PASS with `--record` in a clean
-clone of commit `281843a` (run `r14-record`, 28 checks passed each), and the project's own checks passed 8 of 8 on
-each final database. One clean clone of the release commit `ed675b4` (tag `v1.4`) then ran `make signoff
-SIGNOFF_OPTIONS=--release` for both builds as one command (run `release-1.4`, 105 minutes): SIGNOFF PASS for each
-with 29 checks passed and the record unchanged, and the own checks 9 of 9 on each, with the final databases equal
-to those of `r14-record`. The spare cells' places are drawn in `doc/spares.png` and
-`doc/spares_one_lane.png`.
+**Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
+`grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane
+database: four gates of one spare cluster next to the flags form the new next state, revision bit 0 moves to its
+tie-high, and ten nets are routed on M1 to M4. No cell is added, removed, resized or moved, the fill is untouched,
+and every wire and via from V4 up is as released. The two-lane build is the release 1.4 database. The ECO's
+configuration gave SIGNOFF PASS with `--record` in a clean clone of commit `d9a60f9` (run `eco2-record`, 29 checks
+passed), with every figure of `clk` equal to release 1.4's and the project's own checks passing on the ECO
+database. The release run, one `make signoff SIGNOFF_OPTIONS=--release` of all three builds from a clean clone of the release commit `49265f7` (tag `v1.5`), was still running at this commit. The edit's area is drawn in `doc/eco2_edit.png`, and
+[runs/eco2-record.rst](runs/eco2-record.rst) describes the edit.
 
-Release 1.3 (commit `2a8768f`, tag `v1.3`) was ECO 1 on the release 1.2 one-lane database, release 1.2 (commit
+Release 1.4 (commit `ed675b4`, tag `v1.4`) prepared both builds for metal-only fixes with spare cells and a metal
+revision in `ID`, and brought ECO 1 into the RTL of both builds. Release 1.3 (commit `2a8768f`, tag `v1.3`) was ECO 1 on the release 1.2 one-lane database, release 1.2 (commit
 `aefb9b7`) gated the clock of the register banks and fixed the interpolators' scales, release 1.1 is commit `50d461d`
 and release 1.0 commit `2cf0450`. The release notes give each release's content and sign-off.
 
 ## Targets and results
 
-Figures come from run `r14-record`: for each build a rebuild from synthesis in a clean clone of commit `281843a`,
-the whole sign-off with `--record`, and the project's own checks on its final database, with the bench's figures from
-that sign-off. Run `release-1.4`, a clean clone of the release commit `ed675b4`, rebuilt the same final databases
-byte for byte and passed with the release bars, and its `make check-revision` gave the `ID` row's metal change.
-The last column names the check or target. The release 1.3 column gives the
-figures that the margin targets compare against. Records of each run are in `runs/`.
+The one-lane column comes from run `eco2-record`: in a clean clone of commit `d9a60f9`, the release 1.4 one-lane
+database rebuilt from synthesis, ECO 2 applied, the whole sign-off with `--record` and the project's own checks on
+the ECO database. The two-lane column comes from run `r14-record` (clean clone of commit `281843a`), whose final
+database release 1.5 keeps. The release 1.4 column gives the one-lane figures that the ECO's goals
+hold within 3 ps. The last column names the check or target. Records of each run are in `runs/`.
 
-| Target | Limit | One lane (product build) | Two lanes | Release 1.3 (one lane, two lanes) | Source |
+| Target | Limit | One lane, ECO 2 (product build) | Two lanes (release 1.4 database) | Release 1.4, one lane | Source |
 |---|---|---|---|---|---|
-| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.1 ps, hold +32.7 ps at SS; hold +10.3 ps at FF | setup +33.7 ps, hold +30.2 ps at SS; hold +9.8 ps at FF | setup +22.4 and +29.0 ps, hold at FF +9.3 and +9.4 ps | slack |
-| Margins against release 1.3 | setup at SS and hold at FF no worse by more than 5 ps | +18.7 and +1.0 ps | +4.7 and +0.4 ps | | slack |
-| Register ring, scan shift | 10 ns each | shift setup +596 ps at SS, hold +6.6 ps at FF | shift setup +538 ps at SS, hold +6.7 ps at FF | shift hold +9.3 and +9.4 ps | slack |
-| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 10.5 ps | met at every corner; port skew 8.2 ps | 8.3 and 7.6 ps | slack, clocks |
-| Clock insertion, spare flops counted | at most 350 ps | 248 ps at SS, 188 at TT, 157 at FF | 251 ps at SS, 188 at TT, 156 at FF | 271 and 258 ps at SS | `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 26, 23 and 24 ps at SS, TT and FF | 25, 16 and 16 ps | | `make check-clock` |
-| Utilization, spares included | 54% as reported, below 54.5% | 54.25% | 54.01% | 54.1% and 53.8% | `make check-cells`, `make check-spares` |
-| Spare cells | a spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 730 cells, 88.34 um2, 1.16% of 62,769 logic cells; worst 21.65 um | 88 clusters, 880 cells, 106.49 um2, 1.14% of 77,271; worst 19.93 um | none | `make check-spares` |
-| `ID` | lane count, all-layer and metal revision; a metal change of a revision bit changes that bit alone | 0x58544350 | 0x58544390 | 0x58544301 in both | bench, `make check-revision` |
-| Outline, pins, bumps, power grid | those of release 1.2 | die 36,462.4 um2 (267.9 x 136.1 um), core 263.6 x 131.8 um; every pin at its pin-table place | die 41,114.1 um2 (284.1 x 144.7 um), core 279.8 x 140.4 um; the same | the same | size, `make check-spares`, `make pin-table` |
+| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.1 ps, hold +32.7 ps at SS; hold +10.3 ps at FF | setup +33.7 ps, hold +30.2 ps at SS; hold +9.8 ps at FF | the same as ECO 2 | slack |
+| ECO 2 against release 1.4 | every figure of `clk` within 3 ps | setup, hold, shift hold, insertion, skew and port skew equal to the reported digit | | | goals, `make check-clock` |
+| Register ring, scan shift | 10 ns each | shift setup +596 ps at SS, hold +6.6 ps at FF | shift setup +538 ps at SS, hold +6.7 ps at FF | the same | slack |
+| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 10.5 ps | met at every corner; port skew 8.2 ps | the same | slack, clocks |
+| Clock insertion, spare flops counted | at most 350 ps | 248 ps at SS, 188 at TT, 157 at FF | 251 ps at SS, 188 at TT, 156 at FF | the same | `make check-clock` |
+| Clock skew over the core registers | at most 80 ps | 26, 23 and 24 ps at SS, TT and FF | 25, 16 and 16 ps | the same | `make check-clock` |
+| Metal-only change | no cell added, removed, resized or moved; V4 to M9, base layers, pins, outline and clock tree as released; at most 20 nets rerouted | 0, 0, 0, 0; all held; 10 nets rerouted on M1 to M4 | no change | | frozen, `make eco-layers` |
+| Utilization, spares included | 54% as reported, below 54.5% | 54.25% | 54.01% | 54.25% | `make check-cells`, `make check-spares` |
+| Spare cells | a free spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 726 free cells and 4 used by ECO 2; worst 22.84 um | 88 clusters, 880 cells, 106.49 um2, 1.14% of 77,271; worst 19.93 um | 730 cells, 88.34 um2, 1.16% of 62,769; worst 21.65 um | `make check-spares` |
+| `ID` | lane count, all-layer and metal revision | 0x58544351 | 0x58544390 | 0x58544350 | bench, `make check-revision` |
+| `ERROR_CLEAR` and the refused flags | one lane: a write clears both flags (release 1.5) | cleared, in every case of `+test=error_clear` | kept, as in release 1.4 | kept | bench, `make eco-negative`, `make eco-two-lane` |
+| Outline, pins, bumps, power grid | those of release 1.2 | die 36,462.4 um2 (267.9 x 136.1 um), core 263.6 x 131.8 um; every pin at its pin-table place | die 41,114.1 um2 (284.1 x 144.7 um), core 279.8 x 140.4 um; the same | the same | size, frozen, `make check-spares` |
 | Signal layers | M1 to M7, supply to M9 | held | held | held | routing |
-| SLVT share | at most 25% of cells | 10.1% | 8.1% | 9.5% and 8.5% | `make check-cells` |
-| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.40%, VSS 1.35% | VDD 1.46%, VSS 1.40% | | `make check-ir` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.46% | 1.43% and 1.45% | ir |
-| Sustained workload, standard cells at TT | one lane at most 29.9 mW, with the power virus above it | 23.00 mW, power virus 25.67 mW | 29.76 mW, power virus 38.10 mW, no target | 22.7 and 29.4 mW | `make check-power` |
+| SLVT share | at most 25% of cells | 10.1% | 8.1% | 10.1% | `make check-cells` |
+| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.40%, VSS 1.35% | VDD 1.46%, VSS 1.40% | the same | `make check-ir` |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.46% | 1.43% | ir |
+| Sustained workload, standard cells at TT | one lane at most 29.9 mW, with the power virus above it | 23.00 mW, power virus 25.67 mW | 29.76 mW, power virus 38.10 mW, no target | 23.00 mW, power virus 25.67 mW | `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | the same | bench |
 | Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | the same | bench (`+test=sustained`) |
 | Node spacing of 16 pixels (`sx = 4`) | one lane at every width from 64 to 1,024; two lanes from 256 | accepted at every width | refused below 256 | the same | bench (`+test=narrow`, `narrow_changes`, `narrow_resets`) |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | the same | `make check-bist` |
-| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,550 or 1,551 on clk, 451 on ring_clk, 59 on tck | eight of 1,849 or 1,850, 451, 59 | 1,541 or 1,542 and 1,838 or 1,839 on clk | `make check-scan` |
-| Placed cells | release 1.2 target for one lane at most 66,000 | 63,511 (57,861 at synthesis) | 78,194 (71,092 at synthesis), no target | 63,218 and 77,551 | size |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (76 of 378 windows drawn) | pass (87 of 435 windows drawn) | the same windows | drc, lvs |
+| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,550 or 1,551 on clk, 451 on ring_clk, 59 on tck | eight of 1,849 or 1,850, 451, 59 | the same | `make check-scan` |
+| Placed cells | release 1.2 target for one lane at most 66,000 | 63,511 (57,602 at synthesis of the patched copy) | 78,194 (71,092 at synthesis), no target | 63,511 (57,861) | size |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (76 of 378 windows drawn); the edit's area: no marker beyond release 1.4's | pass (87 of 435 windows drawn) | pass | drc, lvs, `make eco-drc` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | the same | mutants |
 
 ## What is closed and what is open
@@ -68,11 +66,15 @@ Closed on the final layout of each build:
 
 - Every target in the table above, in both modes at the slow and fast corners, with extracted parasitics
   and 5% OCV.
-- The project's own checks on each final database: scan shift through all ten chains, the four-state reset check,
-  BIST on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
-  insertion and skew at SS, TT and FF, SLVT share and utilization, static IR at 1.25 times the power virus, the
-  power of the two workloads with its split by group and by unit, and the floorplan check with the spare cells and
-  the pin table. The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`;
+- The project's own checks on each final database, the ECO 2 database among them: scan shift through all ten
+  chains, the four-state reset check, BIST on the final netlist, the metal revision read through `ID` on netlist
+  copies with revision nets moved, clock insertion and skew at SS, TT and FF, SLVT share and utilization, static IR
+  at 1.25 times the power virus, the power of the two workloads with its split by group and by unit, and the
+  floorplan check with the spare cells, the ECO's used spares and the pin table.
+- ECO 2's metal-only edit: the frozen check against the release 1.4 database, the masks by layer (`make
+  eco-layers`), the kit deck's markers in the edit's area against release 1.4's (`make eco-drc`), the patched bench
+  failing on the release 1.4 one-lane netlists on the flags alone (`make eco-negative`) and passing on the two-lane
+  one with the flags kept (`make eco-two-lane`). The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`;
   `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are release 1.2's, and `doc/ir_before_*.png` is from before the
   hot-spot work on the release 1.0 grid.
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
@@ -114,12 +116,19 @@ Open, or done only in part:
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
 - Spare flops sit in the `clk` domain only, so a metal fix in the `ring_clk` or `tck` domain has no spare flop.
-- A flip of a revision bit changes the via to the tie output and a short M2 wire near the pair, not a single layer
-  (DR-43).
+  ECO 2 needed none.
+- A flip of a revision bit changes M1 to M4 and their vias near the pair, not a single layer (DR-43). Where another
+  revision net crosses a tie-high's pin, as bit 1's does bit 0's, the bit's net takes a new route (DR-56).
+- The sign-off's DRC draws windows over the whole die and may miss ECO 2's area, which `make eco-drc` checks by
+  comparing markers with release 1.4's. The routing session and the sign-off's routing check hold clock wires to
+  the LEF's spacing, not to their non-default rule's.
+- The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
+  the repository.
 - Scan-shift hold at FF came out at +6.6 and +6.7 ps, against +9.3 and +9.4 ps in release 1.3. The margin target
   of release 1.4 covers function mode only, and shift hold still passes.
 - The review of release 1.4 (DR-39 to DR-48) read the changes after they were written, not before: an earlier review
-  of the plan was lost with a session's uncommitted work, and its findings are not in the design review.
+  of the plan was lost with a session's uncommitted work, and its findings are not in the design review. The review
+  of ECO 2 (DR-49 to DR-62) landed before its patch and script.
 
 ## Using the repository
 
@@ -131,12 +140,15 @@ For each build in turn, two lanes and then one lane, it runs the sign-off comman
 (with coverage and mutants for the two-lane build), synthesis and the layout through global placement and scan
 stitching with the clock gate, floorplan and layout checks, the floorplan check on three bad inputs that it must
 fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
-RTL, and the early sign-off of the placed design. From a clean clone of commit `323009e`, with an empty home folder,
-it passed 8 of 8 steps in 10 minutes 23 seconds on 15 cores.
+RTL, and the early sign-off of the placed design. Last it runs the lock, design and bench checks of ECO 2's patched
+sources at one lane and at two lanes. From a clean clone of commit `333c892`, with an empty home folder, it passed 9 of 9 steps in 15 minutes on 15 cores, beside a sign-off of three builds.
 
-Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to
-`build/xtc_one_lane/` in place of `build/xtc/`. The two-lane build is the default. Release 1.3's ECO 1 database is
-built from its tag: check out `v1.3` (commit `2a8768f`) and run `make eco BUILD_NAME=xtc_one_lane_eco1` there.
+Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build of release 1.4, whose files then go to
+`build/xtc_one_lane/` in place of `build/xtc/`, and `BUILD_NAME=xtc_one_lane_eco2` for ECO 2, whose sources are the
+frozen ones with `eco/eco2.patch` applied in `build/xtc_one_lane_eco2/src/` and whose layout is the edit of the
+release 1.4 one-lane database, which make builds first. The two-lane build is the default. Release 1.3's ECO 1
+database is built from its tag: check out `v1.3` (commit `2a8768f`) and run `make eco BUILD_NAME=xtc_one_lane_eco1`
+there.
 
 Other targets:
 
@@ -150,7 +162,10 @@ Other targets:
 | `make pin-table` | the pin table of the final database in `build/xtc/pin_table.rst`, compared with the hand-off's `doc/pin_table.rst` (`doc/pin_table_one_lane.rst` at one lane), from which the floorplan places every pin |
 | `make outline-estimate` | a core size, RAM places and bump offsets from the synthesized cell area |
 | `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, metal revision, clock tree, cell share, power with its split by group and unit, IR, floorplan with spare cells) |
-| `make signoff` | for the two builds side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
+| `make check-spares-broken BUILD_NAME=xtc_one_lane_eco2` | the floorplan check on two bad ECO lists, each of which it must fail |
+| `make eco BUILD_NAME=xtc_one_lane_eco2` | ECO 2: the edit, the routing session, the splice and the final database, with the logs `eco2_*.log` and the paths into and out of the flags before and after (`eco2_before.rpt`, `eco2_after.rpt`) |
+| `make eco-layers`, `make eco-drc`, `make eco-negative`, `make eco-two-lane` (each with `BUILD_NAME=xtc_one_lane_eco2`) | ECO 2's masks by layer against release 1.4, the kit deck's markers in the edit's area against release 1.4's, the patched bench on the release 1.4 one-lane netlist (must fail on the flags alone) and on the two-lane netlist (must pass) |
+| `make signoff` | for the two builds and ECO 2 side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
 
 A stage runs again only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain folder serves.
@@ -169,7 +184,7 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 - [Interface](doc/interface.rst): ports, pixel stream, register ring and its map, TAP
 - [Integration notes](doc/integration.rst): bring-up, timing at the ports, test, and the physical and timing hand-off
   (outline, pins, metal, bumps and drop budget, clock insertion, views)
-- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.4 contain, their views, what is signed off
+- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.5 contain, their views, what is signed off
   and what is open
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.csv): every layout and sign-off run, with a record of each that decided something
@@ -184,7 +199,8 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 | `sim/` | simulation models of the two RAM macros and the clock gate |
 | `constraints/` | the SDC of the function and scan shift modes |
 | `flow/` | the layout stages and their settings |
+| `eco/` | ECO 2: the patch of the sources, the edit, routing, splice and final scripts, and its picture, layer and DRC comparisons |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration of each build, the locked limits and the bump feed points |
+| `signoff/` | the sign-off configuration of each build and of ECO 2, the locked limits and the bump feed points |
 | `tools/` | the tool layer |
 | `doc/`, `runs/` | documents and run records |
