@@ -47,9 +47,9 @@ or moved and 10 nets rerouted, with base layers, ports, pins, pin order, outline
 from the release 1.4 database. Setup at SS and hold at FF in function mode read +41.1 and +10.3 ps, scan-shift hold
 +6.6 ps, and the clock check 248 ps of insertion and 26 ps of skew at SS, each as in release 1.4. The patched bench
 fails on the release 1.4 one-lane netlists at the ``ID`` read, and with ``ID`` read at revision 0 in the three runs
-that clear a set flag.
-The release run of all three builds with the release bars, from a clean clone of the release commit ``49265f7``
-(tag ``v1.5``), was still running when these notes were written.
+that clear a set flag. One clean clone of the release commit ``49265f7`` (tag ``v1.5``) then ran ``make signoff SIGNOFF_OPTIONS=--release``
+for the two-lane build, the release 1.4 one-lane build and ECO 2 as one command (run ``release-1.5``): SIGNOFF PASS
+for each with 29, 29 and 30 checks passed and the record unchanged, and the own checks 9 of 9 on each.
 
 What is open
 ~~~~~~~~~~~~

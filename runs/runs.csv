@@ -45,3 +45,6 @@ r14-record/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
 release-1.4/xtc,signoff,33.7,0.0,9.8,1,0,12669,54.0
 release-1.4/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
 eco2-record/xtc_one_lane_eco2,signoff,41.1,0.0,10.3,,0,10307,54.2
+release-1.5/xtc,signoff,33.7,0.0,9.8,1,0,12669,54.0
+release-1.5/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
+release-1.5/xtc_one_lane_eco2,signoff,41.1,0.0,10.3,,0,10307,54.2

@@ -10,27 +10,32 @@ at one pixel a cycle, which is the product build, and the two-lane build at two 
 ![Routed layout of the one-lane build, release 1.5 (ECO 2)](doc/layout_one_lane_eco2.png)
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
-`grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane
-database: four gates of one spare cluster next to the flags form the new next state, revision bit 0 moves to its
-tie-high, and ten nets are routed on M1 to M4. No cell is added, removed, resized or moved, the fill is untouched,
-and every wire and via from V4 up is as released. The two-lane build is the release 1.4 database. The ECO's
-configuration gave SIGNOFF PASS with `--record` in a clean clone of commit `d9a60f9` (run `eco2-record`, 29 checks
-passed), with every figure of `clk` equal to release 1.4's and the project's own checks passing on the ECO
-database. The release run, one `make signoff SIGNOFF_OPTIONS=--release` of all three builds from a clean clone of the release commit `49265f7` (tag `v1.5`), was still running at this commit. The edit's area is drawn in `doc/eco2_edit.png`, and
+`grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
+four gates of one spare cluster next to the flags form the new next state, revision bit 0 moves to its tie-high, and
+ten nets are routed on M1 to M4. No cell is added, removed, resized or moved, the fill is untouched, and every wire
+and via from V4 up is as released. The two-lane build is the release 1.4 database. The ECO's configuration gave
+SIGNOFF PASS with `--record` in a clean clone of commit `d9a60f9` (run `eco2-record`, 29 checks passed), with every
+figure of `clk` equal to release 1.4's and the project's own checks passing on the ECO database. One clean clone of
+the release commit `49265f7` (tag `v1.5`) then ran `make signoff SIGNOFF_OPTIONS=--release` for the two-lane build,
+the release 1.4 one-lane build and ECO 2 as one command (run `release-1.5`, 154 minutes): SIGNOFF PASS for each, with
+29, 29 and 30 checks passed and the record unchanged, and the own checks 9 of 9 on each, with the final databases
+equal to those of runs `release-1.4` and `eco2-record`. The edit's area is drawn in `doc/eco2_edit.png`, and
 [runs/eco2-record.rst](runs/eco2-record.rst) describes the edit.
 
 Release 1.4 (commit `ed675b4`, tag `v1.4`) prepared both builds for metal-only fixes with spare cells and a metal
-revision in `ID`, and brought ECO 1 into the RTL of both builds. Release 1.3 (commit `2a8768f`, tag `v1.3`) was ECO 1 on the release 1.2 one-lane database, release 1.2 (commit
-`aefb9b7`) gated the clock of the register banks and fixed the interpolators' scales, release 1.1 is commit `50d461d`
-and release 1.0 commit `2cf0450`. The release notes give each release's content and sign-off.
+revision in `ID`, and brought ECO 1 into the RTL of both builds. Release 1.3 (commit `2a8768f`, tag `v1.3`) was ECO 1
+on the release 1.2 one-lane database, release 1.2 (commit `aefb9b7`) gated the clock of the register banks and fixed
+the interpolators' scales, release 1.1 is commit `50d461d` and release 1.0 commit `2cf0450`. The release notes give
+each release's content and sign-off.
 
 ## Targets and results
 
 The one-lane column comes from run `eco2-record`: in a clean clone of commit `d9a60f9`, the release 1.4 one-lane
 database rebuilt from synthesis, ECO 2 applied, the whole sign-off with `--record` and the project's own checks on
 the ECO database. The two-lane column comes from run `r14-record` (clean clone of commit `281843a`), whose final
-database release 1.5 keeps. The release 1.4 column gives the one-lane figures that the ECO's goals
-hold within 3 ps. The last column names the check or target. Records of each run are in `runs/`.
+database release 1.5 keeps. Run `release-1.5`, a clean clone of the release commit `49265f7`, rebuilt the same final
+databases byte for byte and passed with the release bars. The release 1.4 column gives the one-lane figures that the
+ECO's goals hold within 3 ps. The last column names the check or target. Records of each run are in `runs/`.
 
 | Target | Limit | One lane, ECO 2 (product build) | Two lanes (release 1.4 database) | Release 1.4, one lane | Source |
 |---|---|---|---|---|---|
