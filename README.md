@@ -75,13 +75,14 @@ Closed on the final layout of each build:
   chains, the four-state reset check, BIST on the final netlist, the metal revision read through `ID` on netlist
   copies with revision nets moved, clock insertion and skew at SS, TT and FF, SLVT share and utilization, static IR
   at 1.25 times the power virus, the power of the two workloads with its split by group and by unit, and the
-  floorplan check with the spare cells, the ECO's used spares and the pin table.
+  floorplan check with the spare cells, the ECO's used spares and the pin table. The IR maps of release 1.4 are
+  `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`, and hold for the ECO 2 database, whose drop
+  reads the same; `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are release 1.2's, and `doc/ir_before_*.png` is
+  from before the hot-spot work on the release 1.0 grid.
 - ECO 2's metal-only edit: the frozen check against the release 1.4 database, the masks by layer (`make
   eco-layers`), the kit deck's markers in the edit's area against release 1.4's (`make eco-drc`), the patched bench
   failing on the release 1.4 one-lane netlists on the flags alone (`make eco-negative`) and passing on the two-lane
-  one with the flags kept (`make eco-two-lane`). The IR maps of release 1.4 are `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`;
-  `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are release 1.2's, and `doc/ir_before_*.png` is from before the
-  hot-spot work on the release 1.0 grid.
+  one with the flags kept (`make eco-two-lane`).
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
   lane, and both builds within the release 1.2 outlines that the locked die-area limits hold.
 - The sign-off configurations need no entry for the spare cells and revision ties: structure, equivalence, the RTL
@@ -97,7 +98,8 @@ Open, or done only in part:
 - DRC ran on a sample of each die's windows (76 of 378 at one lane, 87 of 435 at two lanes), as the sign-off
   command draws them.
 - The sign-off's RTL comparison proves most registers' next states and rests the rest on random runs (3,542 of
-  39,691 compare points at one lane and 4,446 of 46,904 at two lanes rest on 20,000 random cycles).
+  39,691 compare points at one lane, 3,538 on the ECO 2 database, and 4,446 of 46,904 at two lanes rest on 20,000
+  random cycles).
 - Three mutants of the whole design and five of its control logic survive the bench in each build (the bars hold:
   27 of 30 and 15 of 20), the same eight as in release 1.1. On the two-lane design before the DR-22 fix, which had
   the same survivors, a trace of every output port in every cycle of all eight bench runs matched the unmutated
