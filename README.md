@@ -148,7 +148,7 @@ For each build in turn, two lanes and then one lane, it runs the sign-off comman
 stitching with the clock gate, floorplan and layout checks, the floorplan check on three bad inputs that it must
 fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
 RTL, and the early sign-off of the placed design. Last it runs the lock, design and bench checks of ECO 2's patched
-sources at one lane and at two lanes. From a clean clone of commit `333c892`, with an empty home folder, it passed 9 of 9 steps in 15 minutes on 15 cores, beside a sign-off of three builds.
+sources at one lane and at two lanes. From a clean clone of commit `f0d1a93`, with an empty home folder, it passed 9 of 9 steps in 13 minutes 13 seconds on 15 cores.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build of release 1.4, whose files then go to
 `build/xtc_one_lane/` in place of `build/xtc/`, and `BUILD_NAME=xtc_one_lane_eco2` for ECO 2, whose sources are the
