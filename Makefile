@@ -5,29 +5,18 @@ comma := ,
 include tools/tools.mk
 
 # Builds: xtc, the two-lane release, and xtc_one_lane, whose RTL takes one lane from the define XTC_ONE_LANE. Each
-# has its own folder, floorplan outline, macro table, design file and sign-off configuration. xtc_one_lane_eco2 is
-# ECO 2 on the release 1.4 one-lane database: its sources are a patched copy, and its layout is the ECO script's
-# metal-only edit of that database.
+# has its own folder, floorplan outline, macro table, design file and sign-off configuration.
 BUILD_NAME := xtc
-ECO_PATCH :=
 ifeq ($(BUILD_NAME),xtc)
 BUILD_TAG :=
 RTL_DEFINES :=
 else ifeq ($(BUILD_NAME),xtc_one_lane)
 BUILD_TAG := _one_lane
 RTL_DEFINES := XTC_ONE_LANE
-else ifeq ($(BUILD_NAME),xtc_one_lane_eco2)
-BUILD_TAG := _one_lane_eco2
-FLOORPLAN_TAG := _one_lane
-RTL_DEFINES := XTC_ONE_LANE
-ECO_START_NAME := xtc_one_lane
-ECO_PATCH := eco/eco2.patch
-ECO_SCRIPTS := eco/eco2_paths.tcl eco/eco2_edit.tcl eco/eco2_route.tcl eco/eco2_splice.py eco/eco2_final.tcl
-ECO_SOURCE_CONFIG := signoff/xtc_eco2_two_lane.toml
 else
-$(error BUILD_NAME is $(BUILD_NAME), not xtc, xtc_one_lane or xtc_one_lane_eco2)
+$(error BUILD_NAME is $(BUILD_NAME), not xtc or xtc_one_lane)
 endif
-FLOORPLAN_TAG ?= $(BUILD_TAG)
+FLOORPLAN_TAG := $(BUILD_TAG)
 BUILD_NAMES := xtc xtc_one_lane
 BUILD_ROOT := build
 BUILD := $(BUILD_ROOT)/$(BUILD_NAME)
@@ -38,13 +27,10 @@ OUTLINE := flow/outline$(FLOORPLAN_TAG).tcl
 MACRO_TABLE := flow/macros$(FLOORPLAN_TAG).tsv
 PIN_TABLE := doc/pin_table$(FLOORPLAN_TAG).rst
 
-# Sources: the checkout's own, or for an ECO the patched copy in its build folder, whose file lists name the copy
-FROZEN_RTL := $(shell grep -vE '^\s*(\#|//|$$)' rtl/files.f 2>/dev/null)
-FROZEN_BENCH := $(shell grep -vE '^\s*(\#|//|$$)' tb/files.f 2>/dev/null)
-SOURCE_ROOT := $(if $(ECO_PATCH),$(BUILD)/src/)
-RTL_LIST := $(SOURCE_ROOT)rtl/files.f
-BENCH_LIST := $(SOURCE_ROOT)tb/files.f
-RTL := $(addprefix $(SOURCE_ROOT),$(FROZEN_RTL))
+# Sources
+RTL_LIST := rtl/files.f
+BENCH_LIST := tb/files.f
+RTL := $(shell grep -vE '^\s*(\#|//|$$)' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/xtc_func.sdc
 SDC_SHIFT := constraints/xtc_shift.sdc
 FLOW_COMMON := flow/kit.tcl flow/settings.tcl flow/common.tcl $(OUTLINE) $(PIN_TABLE)
@@ -95,104 +81,6 @@ $(UNITS)/cell_kinds.txt: $(UNITS)/synth.v scripts/cell_kinds.py
 synth-units: $(UNITS)/cell_kinds.txt
 .PHONY: synth-units
 
-# The ECO's sources: a copy of the frozen RTL, model and bench with the patch applied, and file lists that name the
-# copy. The ECO's layout starts from the start build's final database, which make brings up to date first.
-ifneq ($(ECO_PATCH),)
-ECO_START := $(BUILD_ROOT)/$(ECO_START_NAME)
-ECO_COPIED := rtl/files.f tb/files.f $(FROZEN_RTL) $(FROZEN_BENCH)
-$(STAMPS)/sources.hash: $(ECO_PATCH) $(ECO_COPIED)
-$(BUILD)/src/applied: $(STAMPS)/sources.hash
-	rm -rf $(BUILD)/src
-	mkdir -p $(BUILD)/src
-	cp --parents $(ECO_COPIED) $(BUILD)/src
-	patch -p1 --no-backup-if-mismatch -d $(BUILD)/src < $(ECO_PATCH)
-	sed -i -e 's|^rtl/|$(BUILD)/src/rtl/|' -e 's|^tb/|$(BUILD)/src/tb/|' -e 's|^model/|$(BUILD)/src/model/|' \
-	    $(BUILD)/src/rtl/files.f $(BUILD)/src/tb/files.f
-	touch $@
-$(addprefix $(BUILD)/src/,$(ECO_COPIED)): $(BUILD)/src/applied ;
-
-# make signoff builds the start before the builds run side by side, and sets ECO_START_BUILT, so that two makes
-# never look after the start's folder at once
-ECO_START_BUILT :=
-ifeq ($(ECO_START_BUILT),)
-$(ECO_START)/6_final.odb: FORCE
-	@$(MAKE) --no-print-directory BUILD_NAME=$(ECO_START_NAME) BUILD=$(ECO_START) eco
-endif
-
-# The metal-only edit: the edit session on the start's database, the routing session on its DEF with every other
-# net held, and the splice of the routed nets into the edited DEF, read back as the final database
-$(STAMPS)/6_final.hash: $(ECO_START)/6_final.odb $(BUILD)/synth.v $(ECO_SCRIPTS) $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
-$(BUILD)/6_final.odb: $(STAMPS)/6_final.hash
-	FLOW_ECO_START=$(ECO_START) $(call pnr_run,eco/eco2_edit.tcl,$(BUILD)/eco2_edit.log)
-	FLOW_ECO_START=$(ECO_START) $(call pnr_run,eco/eco2_route.tcl,$(BUILD)/eco2_route.log)
-	python3 eco/eco2_splice.py $(BUILD)/eco2_edit.def $(BUILD)/eco2_routed.def $(BUILD)/eco2_touched.txt \
-	    $(BUILD)/eco2_spliced.def | tee $(BUILD)/eco2_splice.log; test $${PIPESTATUS[0]} -eq 0
-	FLOW_ECO_START=$(ECO_START) $(call pnr_run,eco/eco2_final.tcl,$(BUILD)/eco2_final.log)
-CHECK_CHAINS := $(ECO_START)/scan_chains.txt
-sources: $(BUILD)/src/applied
-
-# The edit's cells and the touched nets' wires alone, framed on them
-$(STAMPS)/eco_picture.hash: $(BUILD)/6_final.odb eco/eco2_picture.py eco/eco2_picture.tcl
-doc/eco2_edit.png: $(STAMPS)/eco_picture.hash
-	python3 eco/eco2_picture.py $(BUILD)/6_final.def $(BUILD)/eco2_touched.txt $(BUILD)/eco2_picture.def
-	FLOW_PICTURE_DEF=$(BUILD)/eco2_picture.def FLOW_PICTURE=$@ $(PICTURE) eco/eco2_picture.tcl
-ECO_PICTURES := doc/eco2_edit.png
-
-# The patched bench on the start's final netlist, with ID read at the start's metal revision so that the ID reads
-# pass: the runs that write ERROR_CLEAR with a refused flag set must fail there, on the flags alone, and the others
-# must pass
-ECO_NEGATIVE := $(BUILD)/negative
-ECO_NEGATIVE_RUNS := sustained power_virus frames fetch resets ring bist errors narrow narrow_changes narrow_resets \
-    error_clear
-ECO_NEGATIVE_FAILS := ring narrow error_clear
-eco-negative: $(ECO_START)/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell_flavours.v
-	@mkdir -p $(ECO_NEGATIVE)
-	@for test in $(ECO_NEGATIVE_RUNS); do \
-	    log=$(ECO_NEGATIVE)/$$test.log; plusargs="+test=$$test"; [ $$test = ring ] && plusargs="$$plusargs +node=5"; \
-	    $(call sim_run,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv -f $(BENCH_LIST) $(ECO_START)/6_final.v $(RAM_MODELS) \
-	        $(call sim_library,$(NETLIST_CELLS)) $$plusargs +metal_revision=0) > $$log 2>&1; status=$$?; \
-	    failures=$$(grep -c 'BENCH FAIL' $$log); \
-	    if echo " $(ECO_NEGATIVE_FAILS) " | grep -q " $$test "; then \
-	        [ $$status -ne 0 ] || { echo "FAIL eco-negative: +test=$$test passed on the start's netlist"; exit 1; }; \
-	        grep -q 'ID after reset' $$log && { echo "FAIL eco-negative: +test=$$test failed an ID read (see $$log)"; exit 1; }; \
-	        grep -qE 'BENCH FAIL.*(refused flags not cleared|commit_refused should be)' $$log || \
-	            { echo "FAIL eco-negative: +test=$$test failed, but not on the flags (see $$log)"; exit 1; }; \
-	        echo "eco-negative: +test=$$test failed as it should, $$failures failures, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
-	    else \
-	        [ $$status -eq 0 ] || { echo "FAIL eco-negative: +test=$$test failed on the start's netlist (see $$log)"; exit 1; }; \
-	        echo "eco-negative: +test=$$test passed"; \
-	    fi; \
-	done
-.PHONY: eco-negative
-
-# The patched bench at two lanes on the release 1.4 two-lane final netlist, which the ECO leaves as the two-lane
-# product: +test=error_clear expects the flags kept over ERROR_CLEAR there, and must pass
-eco-two-lane: RTL_DEFINES :=
-eco-two-lane: $(BUILD_ROOT)/xtc/6_final.odb $(BUILD)/src/applied $(BUILD)/checks/cell_flavours.v
-	@mkdir -p $(ECO_NEGATIVE)
-	$(call sim_run,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv -f $(BENCH_LIST) $(BUILD_ROOT)/xtc/6_final.v $(RAM_MODELS) \
-	    $(call sim_library,$(NETLIST_CELLS)) +test=error_clear) > $(ECO_NEGATIVE)/two_lane_error_clear.log 2>&1 || \
-	    { echo "FAIL eco-two-lane: see $(ECO_NEGATIVE)/two_lane_error_clear.log"; exit 1; }
-	@grep -E 'ERROR_CLEAR keeps|^BENCH' $(ECO_NEGATIVE)/two_lane_error_clear.log
-.PHONY: eco-two-lane
-
-# The kit's DRC deck on the edit's area of the start's and the ECO's GDS, 2 um around the touched nets' wires: the
-# ECO's clip may have no marker that the start's lacks. The sign-off's DRC draws windows of the whole die, and may
-# miss the edit. ECO_DRC_BREAK=sliver adds an M2 sliver to the ECO's clip, which must fail.
-ECO_DRC := $(BUILD)/drc
-ECO_DRC_DECK := $(KIT_DIR)/drc/asap7.lydrc
-eco-drc: $(BUILD)/xtc.gds $(ECO_START)/xtc.gds
-	@mkdir -p $(ECO_DRC)
-	python3 eco/eco2_drc.py $(ECO_DRC_DECK) $(ECO_START)/xtc.gds $(BUILD)/xtc.gds $(BUILD)/6_final.def \
-	    $(BUILD)/eco2_touched.txt $(ECO_DRC) | tee $(ECO_DRC)/drc.log; test $${PIPESTATUS[0]} -eq 0
-.PHONY: eco-drc
-
-# Masks that the edit changed: signal wires and vias by layer against the start, and the sections that must be equal
-eco-layers: $(BUILD)/6_final.odb
-	python3 eco/eco2_layers.py $(ECO_START)/6_final.def $(BUILD)/6_final.def | tee $(BUILD)/eco2_layers.txt
-.PHONY: eco-layers
-eco: $(BUILD)/6_final.odb
-else
 # Layout stages: name, script, input
 define stage
 $(STAMPS)/$(1).hash: $(3) flow/$(2).tcl $(FLOW_COMMON) $(SDC_FUNC) $(4)
@@ -221,7 +109,6 @@ place: $(BUILD)/3_3_detail_place.odb
 cts: $(BUILD)/4_1_clock_tree.odb
 route: $(BUILD)/6_1_finish.odb
 eco: $(BUILD)/6_final.odb
-endif
 
 # GDS: the final DEF with the kit's cells merged in as instances; the RAMs have no layout and stay black boxes
 KIT_DIR := $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
@@ -275,7 +162,7 @@ doc/spares$(BUILD_TAG).png: $(STAMPS)/spare_picture.hash
 	FLOW_PICTURE_DEF=$(BUILD)/spares.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl
 
 # The layout from synthesis through the GDS, with its views and pictures
-layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png $(ECO_PICTURES)
+layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png
 
 # CI: through global placement and the scan chains, then the clock gate, layout and floorplan checks
 $(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.v scripts/gate_check.py scripts/check_layout.tcl \

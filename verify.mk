@@ -21,12 +21,9 @@ POWER_SOURCES := signoff/xtc$(FLOORPLAN_TAG).power.toml
 
 .PHONY: test bench signoff signoff-build
 
-# Function checks of the sources, with their own output folder. An ECO's patched sources are also checked at the
-# other lane count where it has a configuration for that.
-bench: $(if $(ECO_PATCH),$(BUILD)/src/applied)
+# Function checks of the sources, with their own output folder
+bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci$(BUILD_TAG)
-	$(if $(ECO_SOURCE_CONFIG),signoff run $(ECO_SOURCE_CONFIG) --only lock$(comma)design$(comma)bench \
-	    --out $(SIGNOFF_OUT)/ci_$(basename $(notdir $(ECO_SOURCE_CONFIG))))
 
 # Continuous integration of both builds, one after the other: sources, the flow through placement, equivalence,
 # early sign-off and the floorplan check
@@ -40,27 +37,17 @@ test:
 	        else failed=$$((failed + 1)); echo "test: $$build $$step FAILED"; fi; \
 	    done; \
 	done; \
-	echo "test: xtc_one_lane_eco2 bench"; \
-	if $(MAKE) --no-print-directory BUILD_NAME=xtc_one_lane_eco2 BUILD=$(BUILD_ROOT)/xtc_one_lane_eco2 bench; then \
-	    passed=$$((passed + 1)); echo "test: xtc_one_lane_eco2 bench passed"; \
-	else failed=$$((failed + 1)); echo "test: xtc_one_lane_eco2 bench FAILED"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # Every build from a clean checkout to GDS and views, then its whole sign-off and the project's own checks on its
-# final database: the two lane counts, and ECO 2 on the one-lane database. The one-lane layout is built first,
-# because the ECO starts from it, and the three builds then run side by side. Each writes its progress to
-# build/signoff-NAME.log and shows its whole output when it ends, and the target fails if any part of any build
-# fails. A whole sign-off with four checks at a time took up to 17 GB at one lane, so three side by side take two
-# checks at a time each.
-SIGNOFF_BUILD_NAMES := $(BUILD_NAMES) xtc_one_lane_eco2
-SIGNOFF_BUILDS := $(addprefix signoff-of-,$(SIGNOFF_BUILD_NAMES))
-SIGNOFF_SIDE_CHECK_JOBS := 2
+# final database, both lane counts side by side. Each writes its progress to build/signoff-NAME.log and shows its
+# whole output when it ends, and the target fails if any part of either build fails. A whole sign-off with four
+# checks at a time took up to 17 GB at one lane.
+SIGNOFF_BUILDS := $(addprefix signoff-of-,$(BUILD_NAMES))
 .PHONY: $(SIGNOFF_BUILDS)
 signoff:
-	@$(MAKE) --no-print-directory BUILD_NAME=xtc_one_lane BUILD=$(BUILD_ROOT)/xtc_one_lane eco
-	@$(MAKE) --no-print-directory -k -j 3 --output-sync=recurse SIGNOFF_CHECK_JOBS=$(SIGNOFF_SIDE_CHECK_JOBS) \
-	    ECO_START_BUILT=1 $(SIGNOFF_BUILDS)
+	@$(MAKE) --no-print-directory -k -j 2 --output-sync=recurse $(SIGNOFF_BUILDS)
 $(SIGNOFF_BUILDS): signoff-of-%:
 	@echo "signoff: $*, progress in $(BUILD_ROOT)/signoff-$*.log"
 	@mkdir -p $(BUILD_ROOT)

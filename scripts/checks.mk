@@ -111,20 +111,20 @@ check-clock: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	$(call check_layout,scripts/clock_check.tcl,$(CHECKS)/clock.log,CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF))
 
-# Floorplan, scan chains, spare cells and the metal revision's ties on the checks' database. On the ECO build the
-# check takes the edit's list of the spares and revision bits that it used.
-CHECK_ECO_LIST := $(if $(filter xtc_one_lane_eco2,$(BUILD_NAME)),$(BUILD)/eco2_spares.txt)
+# Floorplan, scan chains, spare cells and the metal revision's ties on the checks' database. After a metal-only
+# edit, CHECK_ECO_LIST names the edit's list of the spares and revision bits that it used.
+CHECK_ECO_LIST :=
 CHECK_FLOORPLAN_ENV := FLOW_STAGE=$(CHECK_LAYOUT_STAGE)$(if $(CHECK_ECO_LIST), FLOW_CHECK_ECO_LIST=$(CHECK_ECO_LIST))
 check-spares: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
 	$(call check_layout,scripts/check_floorplan.tcl,$(CHECKS)/floorplan.log,$(CHECK_FLOORPLAN_ENV))
 
-# The same check on two bad inputs, each of which it must fail for its own reason: the free spare inverter nearest
-# the core's centre added to the list, as if the ECO had used it, and the tied inputs of an ECO spare moved to the
-# other tie, which holds its output constant
+# The same check on a bad input that it must fail for its own reason: the free spare inverter nearest the core's
+# centre added to the ECO list, as if an edit had used it. The second bad input of release 1.5, an ECO spare's tied
+# inputs moved to the other tie, needs an edited database and is run from tag v1.5.
 check-spares-broken: $(CHECK_DB)
 	@mkdir -p $(CHECKS)
-	@for broken in "eco_unused:is on the ECO list, but its" "eco_tied:ties hold its output"; do \
+	@for broken in "eco_unused:is on the ECO list, but its"; do \
 	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(CHECKS)/floorplan_$$kind.log; \
 	    if { FLOW_THREADS=$(CHECK_THREADS) FLOW_CHECK_BREAK=$$kind $(CHECK_FLOORPLAN_ENV) \
 	        $(call pnr_run,scripts/check_floorplan.tcl,$$log); } > /dev/null; then \
@@ -170,25 +170,20 @@ check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_D
 
 # Copies of the netlist at two metal revisions, each bit's net moved to the tie of its value. The ring run must
 # pass on each copy against its own ID, and fail on ID reads alone on the first copy against the second's ID. A
-# release netlist reads 0, so 0x5 and 0xA see every bit both ways. The ECO build's netlist reads 1, so it takes 0x4
-# and 0xB, which move bit 0 back to its TIELO in one copy.
+# release netlist reads 0, so 0x5 and 0xA see every bit both ways.
 REVISION := $(CHECKS)/revision
 REVISION_RUN := +test=ring +node=5 $(SIM_RUN_OPTIONS)
-ifeq ($(BUILD_NAME),xtc_one_lane_eco2)
-REVISION_COPIES := 4 B
-else
 REVISION_COPIES := 5 A
-endif
 REVISION_WRONG := $(word 1,$(REVISION_COPIES)):$(word 2,$(REVISION_COPIES))
 
 $(REVISION)/netlist_%.v: $(CHECK_NETLIST) scripts/revision_netlist.tcl
 	@mkdir -p $(@D)
 	tclsh scripts/revision_netlist.tcl $(CHECK_NETLIST) $* $@ || { echo "FAIL revision: no copy at metal revision 0x$*"; exit 1; }
 
-$(REVISION)/obj_%/xtc_revision: $(REVISION)/netlist_%.v $(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) $(RAM_MODELS) $(NETLIST_CELLS)
+$(REVISION)/obj_%/xtc_revision: $(REVISION)/netlist_%.v rtl/xtc_pkg.sv $(BENCH_SOURCES) $(RAM_MODELS) $(NETLIST_CELLS)
 	@rm -rf $(@D)
 	@echo "revision: building the bench on the 0x$* copy"
-	@$(call sim_verilate,$(@D),xtc_revision,xtc_tb,$(SOURCE_ROOT)rtl/xtc_pkg.sv $(BENCH_SOURCES) $< $(RAM_MODELS),$(NETLIST_CELLS)) \
+	@$(call sim_verilate,$(@D),xtc_revision,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) $< $(RAM_MODELS),$(NETLIST_CELLS)) \
 	    > $(REVISION)/build_$*.log 2>&1 || { tail -n 20 $(REVISION)/build_$*.log; echo "FAIL revision: the bench did not build on the 0x$* copy"; exit 1; }
 
 .PRECIOUS: $(REVISION)/netlist_%.v $(REVISION)/obj_%/xtc_revision

@@ -1,160 +1,0 @@
-include = ["signoff/xtc_one_lane_eco2.limits.toml", "signoff/xtc_one_lane.power.toml"]
-design = "design_one_lane_eco2.json"
-
-# The ECO's layout and its start, the release 1.4 one-lane database; a run can point at other folders with
-# -D layout=FOLDER or -D start=FOLDER
-[vars]
-layout = "build/xtc_one_lane_eco2"
-start = "build/xtc_one_lane"
-
-[files]
-synth = "$layout/synth.v"
-def = "$layout/6_final.def"
-gds = "$layout/xtc.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/xtc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/xtc_shift.sdc"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["sim/fakeram7_256x256.sv"]
-
-# The layout stitches the chains and gates each scan output with test_mode
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are made in the layout, after synthesis"
-
-# A metal-only change: the same cells in the same places, fill included, and every wire and via from M5 up as
-# released. Ports, pin shapes and order, outline and the clock tree stay too.
-[frozen]
-start = "$start/6_final.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-
-# The ECO's own targets
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 20
-
-# The figures of clk on the release 1.4 one-lane database, each within 3 ps: setup at SS and hold at FF in both
-# modes, the tree's insertion and skew, and the port skew
-[[goal]]
-figure = "setup_slack_func_SS_ns"
-min = 0.0381
-max = 0.0441
-
-[[goal]]
-figure = "hold_slack_func_FF_ns"
-min = 0.0073
-max = 0.0133
-
-[[goal]]
-figure = "setup_slack_shift_SS_ns"
-min = 0.5929
-max = 0.5989
-
-[[goal]]
-figure = "hold_slack_shift_FF_ns"
-min = 0.0036
-max = 0.0096
-
-[[goal]]
-figure = "clock_arrival_clk_func_SS_ns"
-min = 0.2323
-max = 0.2383
-
-[[goal]]
-figure = "clock_skew_ns"
-min = 0.0225
-max = 0.0285
-
-[[goal]]
-figure = "port_skew_ns"
-min = 0.0075
-max = 0.0135
-
-[power]
-macro_mw.fakeram_256x64 = 2.0
-macro_mw.fakeram7_256x256 = 3.0
-
-# Handshake requests, acknowledges and status levels, each a single flop into a two-flop synchronizer
-[[crossing]]
-scheme = "synchroniser"
-from = ["clear_ack", "commit_ack", "fetch_error", "stream_error", "u_fetch.grid_state", "u_fetch.grid_valid",
-        "u_mbist.state", "u_ring.clear_req", "u_ring.commit_req", "u_ring.grid_req", "u_tap.bist_run"]
-reason = "four-phase req and ack handshakes and quasi-static status bits, as the specification's Crossings section says"
-
-# Reset pins into their own synchronizers
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_reset_core.u_sync.sync_q"]
-modes = ["func"]
-reason = "the core reset pin is asynchronous and enters through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["ring_rst_n"]
-to = ["u_reset_ring.u_sync.sync_q"]
-modes = ["func"]
-reason = "the ring reset pin is asynchronous and enters through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["trst_n"]
-to = ["u_reset_tap.u_sync.sync_q", "u_mbist.u_sync_tap_reset.sync_q"]
-modes = ["func"]
-reason = "the TAP reset pin is asynchronous and enters through two-flop synchronizers: the TAP's own, and the core's, which holds the BIST run level off while the pin is low"
-
-# Held data, taken only while the synchronized request or acknowledge shows it stable
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.staging", "u_ring.grid_cmd"]
-reason = "grid write data and command, held by the ring from req until ack falls; the core copies them on the rising synchronized req"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_fetch.grid_word"]
-reason = "grid read data, held by the core while its ack is high; the ring loads it on the synchronized ack"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ring.commit_settings"]
-reason = "the committed set, held by the ring while commit_req is high; the core takes it at a frame start while the synchronized req is high"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_tap.bist_mask"]
-reason = "the BIST mask, held by the TAP while run is high; the core copies it when the synchronized run starts a run"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_mbist.fail"]
-reason = "BIST fail bits, held by the core from done until the next start; the TAP captures them only while its synchronized done is high"

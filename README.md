@@ -147,15 +147,15 @@ For each build in turn, two lanes and then one lane, it runs the sign-off comman
 (with coverage and mutants for the two-lane build), synthesis and the layout through global placement and scan
 stitching with the clock gate, floorplan and layout checks, the floorplan check on three bad inputs that it must
 fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
-RTL, and the early sign-off of the placed design. Last it runs the lock, design and bench checks of ECO 2's patched
-sources at one lane and at two lanes. From a clean clone of commit `f0d1a93`, with an empty home folder, it passed 9 of 9 steps in 13 minutes 13 seconds on 15 cores.
+RTL, and the early sign-off of the placed design. ECO 2's steps left CI with its sources. The last CI run with them,
+from a clean clone of commit `f0d1a93` with an empty home folder, passed 9 of 9 steps in 13 minutes 13 seconds on 15
+cores.
 
-Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build of release 1.4, whose files then go to
-`build/xtc_one_lane/` in place of `build/xtc/`, and `BUILD_NAME=xtc_one_lane_eco2` for ECO 2, whose sources are the
-frozen ones with `eco/eco2.patch` applied in `build/xtc_one_lane_eco2/src/` and whose layout is the edit of the
-release 1.4 one-lane database, which make builds first. The two-lane build is the default. Release 1.3's ECO 1
-database is built from its tag: check out `v1.3` (commit `2a8768f`) and run `make eco BUILD_NAME=xtc_one_lane_eco1`
-there.
+Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to `build/xtc_one_lane/` in
+place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
+1.5's one-lane product (ECO 2), check out `v1.5` (commit `49265f7`) and run `make eco BUILD_NAME=xtc_one_lane_eco2`
+there, and for release 1.3's ECO 1, check out `v1.3` (commit `2a8768f`) and run `make eco
+BUILD_NAME=xtc_one_lane_eco1`.
 
 Other targets:
 
@@ -169,10 +169,8 @@ Other targets:
 | `make pin-table` | the pin table of the final database in `build/xtc/pin_table.rst`, compared with the hand-off's `doc/pin_table.rst` (`doc/pin_table_one_lane.rst` at one lane), from which the floorplan places every pin |
 | `make outline-estimate` | a core size, RAM places and bump offsets from the synthesized cell area |
 | `make checks` | the project's own checks (scan shift, four-state reset, BIST on a netlist, metal revision, clock tree, cell share, power with its split by group and unit, IR, floorplan with spare cells) |
-| `make check-spares-broken BUILD_NAME=xtc_one_lane_eco2` | the floorplan check on two bad ECO lists, each of which it must fail |
-| `make eco BUILD_NAME=xtc_one_lane_eco2` | ECO 2: the edit, the routing session, the splice and the final database, with the logs `eco2_*.log` and the paths into and out of the flags before and after (`eco2_before.rpt`, `eco2_after.rpt`) |
-| `make eco-layers`, `make eco-drc`, `make eco-negative`, `make eco-two-lane` (each with `BUILD_NAME=xtc_one_lane_eco2`) | ECO 2's masks by layer against release 1.4, the kit deck's markers in the edit's area against release 1.4's, the patched bench on the release 1.4 one-lane netlist (must fail on the flags alone) and on the two-lane netlist (must pass) |
-| `make signoff` | for the two builds and ECO 2 side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
+| `make check-spares-broken` | the floorplan check on a bad ECO list, which it must fail |
+| `make signoff` | for the two builds side by side, the whole flow from a clean checkout, then the whole sign-off and the project's own checks on each final database, each build logging to `build/signoff-NAME.log` (`SIGNOFF_OPTIONS=--record` renews `runs/signoff.csv` after a change that moves its figures, and `--release` applies the release bars in a run that does not record); `make signoff-build BUILD_NAME=...` does one build |
 
 A stage runs again only when the content of its inputs changes. `build/` is a link to a folder outside the
 checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain folder serves.
@@ -206,8 +204,7 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 | `sim/` | simulation models of the two RAM macros and the clock gate |
 | `constraints/` | the SDC of the function and scan shift modes |
 | `flow/` | the layout stages and their settings |
-| `eco/` | ECO 2: the patch of the sources, the edit, routing, splice and final scripts, and its picture, layer and DRC comparisons |
 | `scripts/` | the project's own checks |
-| `signoff/` | the sign-off configuration of each build and of ECO 2, the locked limits and the bump feed points |
+| `signoff/` | the sign-off configuration of each build, the locked limits and the bump feed points |
 | `tools/` | the tool layer |
 | `doc/`, `runs/` | documents and run records |
