@@ -32,6 +32,14 @@ the netlist and DEF of a one-lane final database whose logic cells and spare dis
 it made one trial synthesis at metal revision 1 and netlist copies with the revision script, but no layout, sign-off
 or simulation. Every row is open until the run in its last column has passed.
 
+DR-63 to DR-75 come from the review of release 1.6, which brings ECO 2's clear of the refused flags into the RTL
+of both builds as all-layer revision 2, adds spare flops on ``ring_clk`` and ``tck``, and draws each revision bit so
+that one via sets it. The review came before the RTL and flow changes. It read the requirements, the specification,
+the interface document, the integration notes, the RTL of the ring client, the TAP and the top, the bench, the
+model, the flow's spare, stitch and clock tree stages, the floorplan check, the constraints and ECO 2's patch, and the
+kit's LEF for the tie cells' pins. It ran no layout, synthesis, sign-off or simulation, so every row is open until the
+run in its last column has passed.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 28 24
@@ -659,3 +667,197 @@ or simulation. Every row is open until the run in its last column has passed.
      - The gate-level check of the patched bench on the release 1.4 one-lane netlists, synthesized and final, as ECO 1's
        ``eco1-on-r12``: only runs that clear a set flag may fail. Mutants of the patched RTL with the new term removed
        from either flag must be killed.
+   * - DR-63
+     - The negative run of release 1.6 cannot be made with the bench as it stands. The bench overrides only bits 3:0 of
+       the ``ID`` it expects (``+metal_revision``), and the old two-lane value 0x58544390 differs from 0x585443A0 in
+       bits 5:4, so on the release 1.5 two-lane RTL every ``ID`` read after a reset would fail beside the flags. If the
+       bench instead took the clear from the ``ID`` that it is told to expect, by the interface document's rule, a run
+       that expects 0x58544390 would predict kept flags and pass on that RTL, and the negative run would show nothing.
+       ECO 2's bench takes the clear from the lane count (``CLEAR_REFUSED = LANES == 1`` in the bench package), which is
+       wrong for both builds of release 1.6.
+     - medium
+     - Open. The fix as planned: the bench takes a whole expected ``ID`` from ``+id=`` (hex) and prints it in the line
+       that ``check-revision`` reads, and it expects the clear in both builds whatever ``ID`` it is told, because the
+       clear belongs to the 1.6 RTL. The typed values become 0x58544360 and 0x585443A0. The bench notes every
+       ``ERROR_CLEAR`` that it writes while a refused flag reads 1, so that the negative target takes the runs that must
+       fail from those notes and not from a fixed list.
+     - A make target that runs every bench run with ``+id=58544390`` on the release 1.5 two-lane RTL (tag v1.5, ``LANES
+       = 2``). Each run that noted an ``ERROR_CLEAR`` with a flag set must fail on ``commit_refused`` or
+       ``grid_refused`` alone, ``+test=ring``, ``+test=narrow`` and ``+test=error_clear`` among them, and every other
+       run must pass.
+   * - DR-64
+     - The two-lane build has never run the clear. In ECO 2's patch the term is ``CLEAR_REFUSED && clear_write`` with
+       ``CLEAR_REFUSED = LANES == 1``, so its mutants could be caught at one lane only, and the sign-off's mutant check
+       draws 50 mutants over all modules, which need not touch the term. DR-50's wrong terms are easy to write again in
+       ordinary RTL. Put in the ``clear_req`` branch as ``clear_write && !clear_busy``, an ``ERROR_CLEAR`` during
+       ``clear_busy`` leaves both flags set. Taken from ``clear_req``, the flags are held clear for the whole handshake,
+       so an illegal ``COMMIT`` in the next packet reads as accepted.
+     - medium
+     - Open. The fix as planned: in ``xtc_ring_client.sv`` each flag gets a last branch ``else if (clear_write)`` that
+       clears it, after ``commit_write`` for ``commit_refused`` and after the refused set and ``grid_accept`` for
+       ``grid_refused``, all behind ``if (reset)`` so that the reset still wins in the first reset cycle (DR-53). No
+       lane parameter remains. Both sign-off configurations get ``[[fault]]`` entries that plant the two wrong terms and
+       a copy without the term.
+     - ``+test=error_clear``, ``+test=ring`` and ``+test=narrow`` at both lane counts in the bench check, and the faults
+       check of both builds, in which each planted fault must fail ``+test=error_clear``.
+   * - DR-65
+     - A ring reset during a grid write that BIST holds. The core's busy level keeps ``grid_busy`` at 1 after the reset,
+       so the driver's first ``GRID_DATA`` writes and ``GRID_CMD`` after it are refused, and the staging words, which
+       the ring reset does not clear, still hold the held write's word. ``+test=bist`` checks that ``grid_refused``
+       stays 1 until the next command. In release 1.6 an ``ERROR_CLEAR`` from an error handler, usual after a reset,
+       clears ``grid_refused`` in both builds. Once the run ends ``STATUS`` shows neither busy nor refused, and the
+       driver's next ``GRID_CMD`` writes the held word to the node that the driver meant to load. The interface
+       document's warning (read ``STATUS`` after each grid command with no ``ERROR_CLEAR`` between) names the one-lane
+       build of release 1.5 only and says nothing of a ring reset.
+     - medium
+     - Open. The fix as planned: the interface document's grid cases say that after a ring reset the driver waits for
+       ``grid_busy`` to read 0 before it writes staging words, and the read-before-clear rule of commits and grid
+       commands applies to both builds from all-layer revision 2 on.
+     - ``+test=bist`` at both lane counts: after the refused writes that follow the ring reset, an ``ERROR_CLEAR``
+       (``grid_refused`` 0, ``grid_busy`` still 1 while ``bist_active`` reads 1), then once the run has ended a
+       ``GRID_CMD`` to another word, which must write the held word as the bench predicts.
+   * - DR-66
+     - The ring and TAP spare flops cannot be placed where the other spares are. ``flow/spare_cells.tcl`` runs on
+       ``2_3_power_grid``, before global placement, when no ``ring_clk`` or ``tck`` register has a place, so "among that
+       domain's registers" has nothing to query there. A query by name is wrong too: ``*tap*`` matches the nine-tap
+       multiply arrays (``u_stage1.u_taps`` and the others, ``xtc_tap_array`` on ``clk``), which hold far more flops
+       than the TAP's 59.
+     - medium
+     - Open. The fix as planned: a step after global placement and before the scan stitch takes each domain's registers
+       by clock (``all_registers -clock ring_clk`` and ``-clock tck``, as the stitch does), places that domain's spare
+       flops on row sites at the points that the specification derives (DR-67), fixed, with their ``CLK`` on their own
+       clock's port net and ``SE`` on ``scan_en``, and detailed placement legalizes the rest around them. The points
+       keep out of the 6 um pin-access strip under the ring pins and of the revision pairs' keep-outs (DR-71).
+     - A flow report at that step listing each spare flop with its domain, place and the farthest register of its domain
+       that it covers, and the floorplan check at scan stitch in CI.
+   * - DR-67
+     - The cover distance, and how many spare flops meet it, are not derived yet. A flop at the mean place of its
+       domain's registers is not the nearest point to the farthest one. Along x plus y the point that minimizes the
+       farthest register's distance is the centre of the registers' bounding box in ``u = x + y`` and ``v = x - y``, and
+       one flop there covers ``max(du, dv) / 2``. A ring domain of 60 um by 40 um, for example (``du = dv = 100`` um),
+       lies 50 um from one flop at its corners, over the bound of 40 um. A single flop a zone also fails the check on
+       the first ECO database that uses it, since the cover counts free flops only, and a new synchronized core level in
+       the ring client needs two flops in series. With two flops covering every register, a bad input that removes one
+       flop leaves the check passing.
+     - medium
+     - Open. The fix as planned: the specification derives the distance from the spread of each domain's registers on a
+       placed database, in ``u`` and ``v``, and splits a domain into as many zones as keep each within 40 um. Each zone
+       gets two abutting spare flops, so that a fix can build a two-flop synchronizer and the cover still holds after
+       one flop is used. The floorplan check's bad input removes every spare flop of the domain within the distance of
+       one register.
+     - ``make checks`` on each final database (the worst distance of each domain's registers to a free spare flop of
+       that domain), and ``make check-floorplan-broken`` with the new bad input failing on its own reason.
+   * - DR-68
+     - The project's own checks fail or miss the new flops by construction. ``scripts/check_floorplan.tcl`` takes a
+       spare by ``^(spare_\d+)_(\w+)$`` and wants every cluster to hold all ten kinds, its flop behind the ``clk`` port,
+       on a chain below 8 and ``D`` on the cluster's tie-low, with that tie driving exactly the cluster's inputs. A ring
+       flop added to a cluster fails "not on the core clock's tree" and "not a core chain", and one that takes a
+       cluster's tie-low breaks the tie count (DR-55). A flop named outside the pattern (``spare_ring_0_flop``) escapes
+       the spare section altogether, although ``clock_tree.tcl`` still makes it dont_touch through ``spare_*_flop``.
+     - medium
+     - Open. The fix as planned: each domain's spare flops have their own names (``spare_ring_N_flop``,
+       ``spare_tap_N_flop``), each with a TIELOx1 of its own on ``D``. The floorplan check takes them by name and checks
+       that each is fixed, dont_touch from the clock tree stage on, behind its own clock's port, on ``scan_en``, on its
+       own domain's chain, with ``D`` on its own tie, and on an ECO database reads used ones from the ECO's list. The
+       clock check prints the register count of ``ring_clk`` and ``tck`` with the spares.
+     - ``make checks`` on each final database, and ``make check-floorplan-broken``, whose earlier bad inputs still fail
+       for their own reasons.
+   * - DR-69
+     - Chain 8 holds only ``ring_clk`` flops (451) and chain 9 only ``tck`` flops (59), and no chain has a lockup. The
+       stitch puts a flop on a chain by the clock it finds at ``3_1_global_place``, so a spare flop whose ``CLK`` is
+       still on ``clk`` there goes to a core chain. In shift the constraints set false hold paths between ``clk`` and
+       both test clocks and the crossings check does not judge scan paths, so that hold would go unchecked. The stitch
+       also moves the last flop that is not a synchronizer's first stage to the chain's end, and a spare flop with ``D``
+       on a tie qualifies. The likeliest use of a ring spare flop is the first stage of a new synchronizer, after which
+       chain 8 ends on a first stage, which the crossings check fails and a metal-only change can mend only by stitching
+       again.
+     - medium
+     - Open. The fix as planned: the spare flops have their domain's clock from the step that places them (DR-66), and
+       the stitch never ends a chain on a spare flop. The floorplan check fails a chain that ends on a spare flop
+       besides one that mixes clocks.
+     - The floorplan check at scan stitch and on the final database, and the scan shift simulation through every chain
+       on the final netlist, with chains 8 and 9 longer by the domains' spare flops.
+   * - DR-70
+     - Scan-shift hold at FF was +6.6 ps at one lane (``scan_in[9]`` to ``u_tap.bist_mask[4]``) and +6.7 ps at two lanes
+       (to ``u_tap.bist_run``), against the +9 ps of release 1.3. The port budget of ``scan_in[9]`` counts from the mean
+       ``tck`` arrival at its registers, with a minimum input delay of 0, so its hold moves with every ``tck`` spare
+       flop that the tree takes in. Chain 9's head also comes from the stitch's order (clock nets by name, then the
+       snake from the south-west), and ``bist_run`` and ``bist_mask`` are 10 bits under one enable and so sit behind a
+       synthesis clock gate. A spare flop on the free ``tck`` net, or one that becomes the head, moves the path again.
+     - medium
+     - Open. The fix as planned: chain 9 begins on the ``tck`` register whose clock arrives earliest, not behind the
+       gate and not a spare, and the clock tree stage reports the ``tck`` mean arrival before and after the spare flops
+       and the hold of every scan input at FF in shift.
+     - The slack check of the release sign-off (shift, FF), with the ``scan_in[9]`` path in the run record, and the
+       clock check's ``tck`` figures with the spares.
+   * - DR-71
+     - A single M2 track reaches both tie outputs only in part of the row. In the kit's LEF the ``L`` pin of TIELOx1
+       runs from y = 0.027 to 0.200 um in the cell and the ``H`` pin of TIEHIx1 from 0.070 to 0.243 um, each on x =
+       0.126 to 0.144 um, so one M2 wire with a V1 site on each pin must lie between 0.070 and 0.200 um of the row,
+       three or four tracks at the 0.036 um pitch, in either row orientation. Bit 0's M2 of release 1.4 (y = 125.865 um,
+       DR-56) is 0.045 um into its row, below the ``H`` pin's foot at 125.890 um. The two sites lie 0.162 um apart, and
+       M2 must run past each by its end-of-line rule. The router moves neighbours and FIXED or dont_touch wires do not
+       hold it, so a drawn wire or the free site can be taken by another net, and an M2 that leaves the pair along its
+       track covers the pins of the cells beside it.
+     - medium
+     - Open. The fix as planned: for each bit the flow draws the net's M2 on a track inside the pins' common span, from
+       past the ``L`` pin to past the ``H`` pin, with one V1 on the pin of the bit's value and a V2 up to M3 clear of
+       both V1 sites. The wire is held as special wiring through routing, with an M2 routing blockage over the pair for
+       every other net and a placement keep-out on each side. The floorplan check's revision section fails a pair whose
+       net does not cover both sites on one track, or that has another net within spacing of the free site.
+     - The floorplan check's revision section on each final database, the routing and DRC checks of the release
+       sign-off, and the flip copy's checks (DR-73).
+   * - DR-72
+     - Only V1 changes in every metal fix. The cell pins are on M1 and signals route from M2, so every fix that joins a
+       spare gate or moves a pin changes V1. A fix on M2 and M3 alone changes V2 but not V3, and one on M1 and M2
+       changes neither, so a flip on V2 or V3 can add a mask to such a release, and one on V4 or above adds one to every
+       such release (ECO 2 changed M1 to M4 and V1 to V3). ECO 2's frozen table listed V4 to V8 and M5 to M9, so a copy
+       of it for the flip would leave M1 to M4 and V2 to V3 unchecked.
+     - medium
+     - Open. The fix as planned: the revision via is on V1, and the specification says why. The trial configuration of
+       the flip keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, and lists M1 to M9 and V2 to
+       V8 under ``layers``, with a goal that holds ``nets_rerouted`` at 2 or fewer (the bit's net and the tie net that
+       the flip empties) and the cell figures at 0.
+     - ``signoff run --only frozen`` with the trial configuration on the flip copy of each build, with its own
+       ``--out``.
+   * - DR-73
+     - The flip copy's planned checks do not show that the via landed. ``check-revision`` reads the netlist, so a copy
+       whose netlist was edited but whose V1 stayed on ``L`` passes it, and so does one with both V1 cuts, which join
+       the tie-high's output to the tie-low's. The frozen check passes either. The layer comparison of release 1.5
+       (``eco/eco2_layers.py``, ``make eco-layers``) and the edit-area DRC (``eco/eco2_drc.py``) leave main with ECO 2's
+       scripts in the first landing, and the sign-off's DRC draws about a fifth of the windows (76 of 378 in run
+       ``eco2-record``), so it can miss the via.
+     - medium
+     - Open. The fix as planned: the layer comparison and the DRC of the edit's area become project scripts outside
+       ``eco/``, named for what they do, with their bad inputs kept. On the copy the comparison must show V1 alone
+       changed, by one cut removed and one added on the same M2 wire.
+     - On the flip copy of each build: the layer comparison, the area DRC, ``signoff run --only lvs,routing`` with its
+       own ``--out``, and ``check-revision`` reading 0x58544361 and 0x585443A1.
+   * - DR-74
+     - The rule by ``ID`` is stated for whole values. Release 1.5's interface document tells software to match
+       0x58544351 exactly, so a driver written to it reads 0x58544360 or 0x585443A0 as a build whose flags stay. In
+       release 1.6 both builds clear them, so DR-52's hidden refusal reaches two-lane drivers that never had to guard
+       against it. Decoded by field, release 1.3's 0x58544301 reads as metal revision 1 of all-layer revision 0. The
+       values themselves are right: the RTL's read is ``{ID_BLOCK, ID_LANES, ID_LAYER_REVISION, metal_revision}``, and
+       ``ID_LAYER_REVISION = 2'd2`` gives 0x60 at one lane and 0xA0 at two.
+     - medium
+     - Open. The fix as planned: the interface document gives the rule by field. The flags clear where bits 5:4 read 2
+       or more, or where bits 7:6 read 1, bits 5:4 read 1 and bits 3:0 read 1 or more, and nowhere else, 0x58544301
+       among them. The ``ID`` table gains the 1.6 column and the flipped values, and the read-before-clear rule of
+       commits and grid commands covers both builds. The reference model holds the same rule as a function, and the
+       bench checks it against every value in that table.
+     - ``+test=ring`` and ``+test=resets`` at both lane counts against the typed values, and the bench's check of the
+       rule, seen to fail once on a copy of the function that compares whole values.
+   * - DR-75
+     - The ``tck`` spare flops have ``D`` on a tie and no reset, and ``tck`` is stopped with ``trst_n`` low in normal
+       use, so they keep their power-up value until ``tck`` runs. The TAP's own flops are reset only by the synchronized
+       ``trst_n`` or in Test-Logic-Reset, and both need ``tck``. A fix that uses a spare as a TAP register must take
+       both terms into its ``D``, and anything it sends into the core must be held off by the core's own ``trst_n``
+       synchronizer as the run level is (DR-16). DR-45 showed that the structure, equivalence, RTL and crossing checks
+       accept spare flops with constant ``D`` on ``clk`` without an entry, not on ``ring_clk`` or ``tck``.
+     - low
+     - Open. The fix as planned: the specification's spare section gives this rule for ``tck`` spares, and the
+       integration notes' metal-only procedure repeats it. If a check flags a new spare flop, it gets an entry with its
+       reason and the row records it.
+     - The four-state reset check with ``tck`` stopped on the final netlists (no new unknown control output), and the
+       structure, equivalence, RTL and crossings checks of the release sign-off with no new entry.
