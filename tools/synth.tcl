@@ -45,12 +45,16 @@ set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R" *]
 puts "synth: [llength $gates] clock gate instances"
 if {[llength $gates]} { set_dont_touch $gates }
 
-# The metal revision's tie pairs and their nets stay as the RTL draws them, so that no constant reaches the ID read
-# logic and a metal-only change of one net changes one bit
+# The metal revision's tie pairs, buffers and their nets stay as the RTL draws them, so that no constant reaches the
+# ID read logic and a metal-only change of one via changes one bit
 set ties [get_cells -hierarchical -filter "ref_name =~ TIE*x1_ASAP7_75t_R" *]
 puts "synth: [llength $ties] revision tie cells"
 if {[llength $ties] != 8} { error "synth: expected 8 revision tie cells (4 bits, a pair each), found [llength $ties]" }
 set_dont_touch $ties
+set revision_buffers [get_cells -hierarchical -filter "ref_name == BUFx2_ASAP7_75t_R" *]
+puts "synth: [llength $revision_buffers] revision buffers"
+if {[llength $revision_buffers] != 4} { error "synth: expected 4 revision buffers, found [llength $revision_buffers]" }
+set_dont_touch $revision_buffers
 set revision_nets [get_nets -hierarchical *metal_revision*]
 puts "synth: [llength $revision_nets] revision nets"
 if {[llength $revision_nets] == 0} { error "synth: no metal revision nets found" }
