@@ -79,7 +79,8 @@
       "+test=errors",
       "+test=narrow",
       "+test=narrow_changes",
-      "+test=narrow_resets"
+      "+test=narrow_resets",
+      "+test=error_clear"
     ]
   },
   "spec": "doc/specification.rst",

@@ -281,4 +281,13 @@ package xtc_model_pkg;
     return 0;
   endfunction
 
+  // ERROR_CLEAR also clears commit_refused and grid_refused from all-layer revision 2 on in both builds, and at one
+  // lane from metal revision 1 of all-layer revision 1, by the fields of ID
+  function automatic bit id_clears_refused(logic [31:0] id);
+    logic [1:0] lanes = id[7:6];
+    logic [1:0] layer_revision = id[5:4];
+    logic [3:0] metal_revision = id[3:0];
+    return layer_revision >= 2 || (lanes == 1 && layer_revision == 1 && metal_revision >= 1);
+  endfunction
+
 endpackage

@@ -8,9 +8,11 @@ module xtc_revision_bit #(
 
   logic tie_high;
   logic tie_low;
+  logic selected;
 
-  // Keep both ties and drive the bit from the one that VALUE names. The other's output stays open, so a metal-only
-  // change can move the bit's net onto it. Synthesis and layout hold the cells and the net as dont_touch, which
+  // Keep both ties and take the bit from the one that VALUE names, through a buffer beside them. The other tie's
+  // output stays open, and the layout draws the buffer's input across both tie outputs, so that a metal-only change
+  // moves one via to flip the bit. Synthesis and layout hold the three cells and their nets as dont_touch, which
   // keeps the constant out of the logic that reads the bit.
   TIEHIx1_ASAP7_75t_R u_high (
     .H (tie_high)
@@ -20,6 +22,11 @@ module xtc_revision_bit #(
     .L (tie_low)
   );
 
-  assign value = VALUE ? tie_high : tie_low;
+  assign selected = VALUE ? tie_high : tie_low;
+
+  BUFx2_ASAP7_75t_R u_buffer (
+    .A (selected),
+    .Y (value)
+  );
 
 endmodule

@@ -58,7 +58,7 @@ module xtc_ring_client
   // metal revision, which the revision bits give and which a metal-only change can advance
   localparam logic [23:0] ID_BLOCK = 24'h58_5443;
   localparam logic [1:0] ID_LANES = 2'(LANES);
-  localparam logic [1:0] ID_LAYER_REVISION = 2'd1;
+  localparam logic [1:0] ID_LAYER_REVISION = 2'd2;
   localparam logic [3:0] ID_METAL_REVISION = 4'd0;
 
   // Shadow reset: W = 1024, sx = 6, sy = 9, every gain 1.0
@@ -302,6 +302,8 @@ module xtc_ring_client
       commit_refused <= 1'b0;
     else if (commit_write)
       commit_refused <= !commit_accept;
+    else if (clear_write)
+      commit_refused <= 1'b0;
   end
 
   // Start and finish grid commands
@@ -338,6 +340,8 @@ module xtc_ring_client
     else if ((grid_cmd_write || staging_write) && grid_busy)
       grid_refused <= 1'b1;
     else if (grid_accept)
+      grid_refused <= 1'b0;
+    else if (clear_write)
       grid_refused <= 1'b0;
   end
 

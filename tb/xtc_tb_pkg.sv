@@ -19,8 +19,10 @@ package xtc_tb_pkg;
   localparam int REG_GRID_DATA0 = 8'h08;
   localparam int REG_GRID_CMD = 8'h10;
 
-  // ID of each build as the interface document gives it, typed out rather than built from fields as the RTL is
-  localparam logic [31:0] ID_VALUE = LANES == 1 ? 32'h5854_4350 : 32'h5854_4390;
+  // ID of each build as the interface document gives it, typed out rather than built from fields as the RTL is.
+  // Release 1.6 is all-layer revision 2, metal revision 0, in both builds.
+  localparam logic [31:0] ID_VALUE = LANES == 1 ? 32'h5854_4360 : 32'h5854_43A0;
+
   localparam logic [31:0] STRIPE_RESET = 32'h0009_6400;
   localparam logic [31:0] GAIN_RESET = 32'h0040_4040;
   localparam logic [31:0] IDCODE_VALUE = 32'h1A7C_0001;
