@@ -64,3 +64,36 @@ signoff-build: $(BUILD)/synth.v layout views
 	$(MAKE) --no-print-directory checks CHECK_STAGE=6_final CHECK_LAYOUT_STAGE=6_final \
 	    CHECK_SPEF=$(BUILD)/6_final.spef || status=1; \
 	exit $$status
+
+# The release 1.6 bench on the release 1.5 two-lane RTL (tag v1.5) with that release's ID expected, built once in two
+# states: every run that notes an ERROR_CLEAR written with a refused flag set must fail, on the refused flags alone,
+# and every other run must pass
+NEGATIVE := $(BUILD_ROOT)/negative
+NEGATIVE_TAG := v1.5
+NEGATIVE_ID := 58544390
+NEGATIVE_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json | tr ' ' '@')
+NEGATIVE_FLAGS := refused flags not cleared|commit_refused should be
+$(NEGATIVE)/obj/xtc_negative: $(BENCH_SOURCES) $(RAM_MODELS)
+	rm -rf $(NEGATIVE)
+	mkdir -p $(NEGATIVE)/src
+	git archive $(NEGATIVE_TAG) rtl | tar -x -C $(NEGATIVE)/src
+	sed 's|^rtl/|$(NEGATIVE)/src/rtl/|' $(NEGATIVE)/src/rtl/files.f > $(NEGATIVE)/files.f
+	$(call sim_verilate,$(NEGATIVE)/obj,xtc_negative,xtc_tb,-f $(NEGATIVE)/files.f sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) \
+	    $(RAM_MODELS),$(TIE_MODELS)) > $(NEGATIVE)/build.log 2>&1 || { tail -n 20 $(NEGATIVE)/build.log; exit 1; }
+clear-negative: RTL_DEFINES :=
+clear-negative: $(NEGATIVE)/obj/xtc_negative
+	@for run in $(NEGATIVE_RUNS); do \
+	    plusargs=$${run//@/ }; name=$${plusargs%% *}; name=$${name#+test=}; log=$(NEGATIVE)/$$name.log; \
+	    $< $$plusargs +id=$(NEGATIVE_ID) $(SIM_RUN_OPTIONS) > $$log 2>&1; status=$$?; \
+	    failures=$$(grep 'BENCH FAIL' $$log | grep -vc 'errors in test'); \
+	    if grep -q 'ERROR_CLEAR written with a refused flag set' $$log; then \
+	        [ $$status -ne 0 ] && [ $$failures -gt 0 ] || { echo "FAIL clear-negative: $$name passed on the release 1.5 RTL"; exit 1; }; \
+	        others=$$(grep 'BENCH FAIL' $$log | grep -v 'errors in test' | grep -vcE '$(NEGATIVE_FLAGS)'); \
+	        [ $$others -eq 0 ] || { echo "FAIL clear-negative: $$name failed on more than the flags (see $$log)"; exit 1; }; \
+	        echo "clear-negative: $$name failed on the flags alone, $$failures failures, first: $$(grep -m1 'BENCH FAIL' $$log)"; \
+	    else \
+	        [ $$status -eq 0 ] || { echo "FAIL clear-negative: $$name failed on the release 1.5 RTL (see $$log)"; exit 1; }; \
+	        echo "clear-negative: $$name passed"; \
+	    fi; \
+	done
+.PHONY: clear-negative

@@ -167,7 +167,7 @@ Register map
    * - 0x00
      - ``ID``
      - R
-     - 0x58544351 (one lane), 0x58544390 (two lanes), in release 1.5
+     - 0x58544360 (one lane), 0x585443A0 (two lanes), in release 1.6
      - block identifier, lane count and revisions, see Identification
    * - 0x01
      - ``STRIPE``
@@ -193,8 +193,8 @@ Register map
      - ``ERROR_CLEAR``
      - W
      -
-     - any write starts a clear of ``stream_error`` and ``fetch_error``, and in the one-lane build of release 1.5
-       also clears ``commit_refused`` and ``grid_refused`` (see Error clear); reads return 0
+     - any write starts a clear of ``stream_error`` and ``fetch_error`` and, where ``ID`` shows the clear, also
+       clears ``commit_refused`` and ``grid_refused`` (see Error clear); reads return 0
    * - 0x08 to 0x0F
      - ``GRID_DATA0`` to ``GRID_DATA7``
      - RW
@@ -221,14 +221,14 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
    * - 1
      - ``commit_refused``
      - the last commit was refused (illegal settings, or a commit already pending). The next accepted commit clears
-       it, and where ``ID`` reads 0x58544351 (one lane, release 1.5) so does any write to ``ERROR_CLEAR``
+       it, and where ``ID`` shows the clear (release 1.6) so does any write to ``ERROR_CLEAR``
    * - 2
      - ``grid_busy``
      - a grid command is in progress
    * - 3
      - ``grid_refused``
      - the last write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored. The next accepted
-       command clears it, and where ``ID`` reads 0x58544351 so does any write to ``ERROR_CLEAR``
+       command clears it, and where ``ID`` shows the clear so does any write to ``ERROR_CLEAR``
    * - 4
      - ``clear_busy``
      - an error clear is in progress
@@ -256,7 +256,7 @@ Identification
 
    * - Bits
      - Field
-     - Value in releases 1.4 and 1.5
+     - Value in release 1.6
    * - 31:8
      - block identifier
      - 0x585443
@@ -265,37 +265,42 @@ Identification
      - 1 in the one-lane build, 2 in the two-lane build
    * - 5:4
      - all-layer revision
-     - 1, set by the RTL
+     - 2, set by the RTL
    * - 3:0
      - metal revision
-     - 1 in the one-lane build of release 1.5, otherwise 0. Each bit comes from a tie pair that a metal-only
-       change can swap.
+     - 0. Each bit comes from a tie pair and a buffer, and one via on V1 decides which tie drives the buffer, so a
+       metal-only change can flip the bit.
 
 .. list-table:: ID by build and release
    :header-rows: 1
 
    * - Build
+     - Release 1.6
      - Release 1.5
      - Release 1.4
      - Releases 1.0 to 1.3
    * - one lane
+     - 0x58544360
      - 0x58544351
      - 0x58544350
      - 0x58544301
    * - two lanes
+     - 0x585443A0
      - 0x58544390
      - 0x58544390
      - 0x58544301
 
 Software tells the builds apart by bits 7:6, which decide the commit rule for ``sx = 4`` below. An ``ID`` of
-0x58544301 has 0 in those bits and comes from release 1.3 or earlier, where both builds read alike. Release 1.5 is a
-metal-only change of the one-lane build (ECO 2), which sets metal revision 1 and leaves every other bit as it was.
-Its two-lane build is the release 1.4 database, so it reads as in release 1.4.
+0x58544301 has 0 in those bits and comes from release 1.3 or earlier, where both builds read alike. Release 1.5 was
+a metal-only change of the one-lane build (ECO 2), which set metal revision 1. Release 1.6 is all-layer revision 2 of
+both builds, and a later metal-only change of it reads 0x58544361 or 0x585443A1 with bit 0 flipped.
 
-``ID`` also tells how ``commit_refused`` and ``grid_refused`` clear. Where it reads 0x58544351, each flag clears
-on any write to ``ERROR_CLEAR`` as well as on its own next accepted command. Where it reads 0x58544350, 0x58544390 or
-0x58544301, only that command clears it, and ``ERROR_CLEAR`` leaves both flags as they are. Tell the two behaviours
-apart by the whole ``ID`` value, because the lane count alone does not decide it.
+``ID`` also tells how ``commit_refused`` and ``grid_refused`` clear. ``ID`` shows the clear where its all-layer
+revision (bits 5:4) is 2 or more, or where its lane count is 1, its all-layer revision 1 and its metal revision 1 or
+more. There each flag clears on any write to ``ERROR_CLEAR`` as well as on its own next accepted command. This holds
+for both builds of release 1.6 and for the one-lane build of release 1.5. Elsewhere, 0x58544350, 0x58544390 and
+0x58544301 among them, only that command clears a flag, and ``ERROR_CLEAR`` leaves both as they are. Decode the
+fields rather than compare whole values, so that a later metal revision keeps the rule.
 
 Settings and commit
 ~~~~~~~~~~~~~~~~~~~
@@ -329,17 +334,17 @@ These cases can meet on the committed set:
    * - A core reset while a commit is pending
      - The commit stays pending and is taken by the first frame that the input takes after the reset.
    * - A refused commit, then a write to ``ERROR_CLEAR`` in a later packet
-     - Where ``ID`` reads 0x58544351, ``commit_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
+     - Where ``ID`` shows the clear, ``commit_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
    * - A write to ``ERROR_CLEAR``, then a refused commit in a later packet
      - ``commit_refused`` is set again, in every build.
    * - A write to ``ERROR_CLEAR`` while a commit is pending
      - The commit stays pending and is taken at the next frame start, and ``commit_pending`` is unchanged. Where
-       ``ID`` reads 0x58544351, ``commit_refused`` clears.
+       ``ID`` shows the clear, ``commit_refused`` clears.
 
 The ring client acts on one write a packet, when its data flit arrives, so a write to ``ERROR_CLEAR`` never takes
 effect in the same ring cycle as a commit or a grid write, and the later of the two packets decides the flag.
 
-Where ``ID`` reads 0x58544351, a refusal must be read before anything writes ``ERROR_CLEAR``. If a second commit is
+Where ``ID`` shows the clear, a refusal must be read before anything writes ``ERROR_CLEAR``. If a second commit is
 refused while the first is pending and another handler then clears the errors, ``STATUS`` shows ``commit_pending``
 set and ``commit_refused`` clear, and the next frame takes the first set, not the second. A driver that shares the
 ring with an error handler therefore reads ``STATUS`` after each ``COMMIT``, and no write to ``ERROR_CLEAR`` may come
@@ -369,18 +374,21 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
        is stopped). BIST leaves the grid undefined and clears ``grid_valid``.
    * - Ring reset during a grid access
      - The core completes the access with the address and data that it took at the request. A read's data is lost.
+       ``grid_busy`` stays set until the core's side is idle, which during BIST is after the run, and the staging
+       registers keep their words over the reset. After a ring reset, wait for ``grid_busy`` to read 0 before
+       writing staging words, or the next command can write the held word.
    * - Core reset during a grid access
      - The access repeats after the reset with the same held address and data.
    * - A refused write to ``GRID_CMD`` or ``GRID_DATA``, then a write to ``ERROR_CLEAR`` in a later packet
-     - Where ``ID`` reads 0x58544351, ``grid_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
+     - Where ``ID`` shows the clear, ``grid_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
    * - A write to ``ERROR_CLEAR``, then a refused write to ``GRID_CMD`` or ``GRID_DATA`` in a later packet
      - ``grid_refused`` is set again, in every build.
    * - A write to ``ERROR_CLEAR`` during ``grid_busy``
      - The grid command goes on with the address and data that it took and completes as without the clear.
        ``grid_busy`` is unchanged, and writes to ``GRID_CMD`` and ``GRID_DATA`` are still refused until it clears.
-       Where ``ID`` reads 0x58544351, ``grid_refused`` clears.
+       Where ``ID`` shows the clear, ``grid_refused`` clears.
 
-A clear hides a refused grid write in the same way. Where ``ID`` reads 0x58544351 and an error handler shares the
+A clear hides a refused grid write in the same way. Where ``ID`` shows the clear and an error handler shares the
 ring, read ``STATUS`` after each grid command with no write to ``ERROR_CLEAR`` in between, and write the staging
 words of the next command only once ``grid_busy`` is clear. Otherwise a staging write refused during ``grid_busy``
 can go unseen, and the next command writes the old staging word to the node.
@@ -393,10 +401,10 @@ A write to ``ERROR_CLEAR`` starts a handshake with the core that clears ``stream
 read in the packet right after the write can still show them set, and they read clear once ``clear_busy`` has
 fallen. An error that occurs during the clear may or may not remain set.
 
-Where ``ID`` reads 0x58544351, the write also clears ``commit_refused`` and ``grid_refused`` at once, so a read in
+Where ``ID`` shows the clear, the write also clears ``commit_refused`` and ``grid_refused`` at once, so a read in
 the next packet shows both clear, with ``clear_busy`` set. This holds for every write, during a clear or not and
-whatever ``commit_pending`` and ``grid_busy`` show. Apart from the flags, the write does what it does in every
-build.
+whatever ``commit_pending`` and ``grid_busy`` show, in both builds of release 1.6. Apart from the flags, the write
+does what it does in every release.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +412,7 @@ build.
    * - Case
      - Outcome
    * - A write to ``ERROR_CLEAR`` while ``clear_busy`` is set
-     - No second clear starts, and the clear in progress goes on. Where ``ID`` reads 0x58544351, both refused flags
+     - No second clear starts, and the clear in progress goes on. Where ``ID`` shows the clear, both refused flags
        clear. Elsewhere the write is ignored.
    * - A ring reset, also one that acts right after the data flit of a write to ``ERROR_CLEAR``
      - Both refused flags read 0 after the reset, in every build. A refused command after it sets its flag again.
