@@ -31,11 +31,12 @@ Settings for the next frame can be written and committed at any time during a fr
 frame start. Wait for ``commit_pending`` to clear before the following commit, or it is refused.
 
 To clear ``stream_error`` and ``fetch_error``, write ``ERROR_CLEAR`` and read them once ``clear_busy`` has fallen.
-Where ``ID`` reads 0x58544351 (the one-lane build of release 1.5), the write also clears ``commit_refused`` and
-``grid_refused``. Elsewhere those flags stay set until the next accepted command. If an error handler shares the
-ring with the driver, the driver's ``STATUS`` read after each ``COMMIT`` and each grid command must therefore come
-before any write to ``ERROR_CLEAR``. The interface document's Identification and Error clear sections give the rule
-by ``ID``.
+In release 1.6 the write also clears ``commit_refused`` and ``grid_refused`` in both builds, as it did in the
+one-lane build of release 1.5. In earlier releases those flags stay set until the next accepted command. If an error
+handler shares the ring with the driver, the driver's ``STATUS`` read after each ``COMMIT`` and each grid command must
+therefore come before any write to ``ERROR_CLEAR``. After a ring reset, wait for ``grid_busy`` to read 0 before you
+write staging words. The interface document's Identification and Error clear sections give the rule by the fields
+of ``ID``.
 
 Stream timing at the ports
 --------------------------
@@ -67,23 +68,15 @@ Physical and timing hand-off
 
 The block comes in two builds: the one-lane build (one pixel a cycle, built with the define ``XTC_ONE_LANE``, the
 specification's product build) and the two-lane build (two pixels a cycle). Their ports, clocks, modes and pin edges
-are the same, and they differ in outline and timing. The product of release 1.5 is the release 1.4 database of the
-two-lane build, unchanged, and the ECO 2 database of the one-lane build. ECO 2 is a metal-only change of the release
-1.4 one-lane database that makes every write to ``ERROR_CLEAR`` also clear ``commit_refused`` and ``grid_refused``
-and sets metal revision 1 (see Metal-only changes). Release 1.4 built both lane counts from the same RTL and
-scripts, each with its own rule for ``sx = 4`` in its RTL (legal at every width at one lane, from ``W = 256`` at two
-lanes). Release 1.3 delivered the one-lane build as ECO 1 on the release 1.2 database instead, and that delivery
-stays buildable from tag ``v1.3``.
-
-ECO 2's RTL change is a patch that make applies to a copy of the release 1.4 sources. It gives the new clear and
-metal revision 1 to the one-lane build only, so the patched copy at two lanes behaves as the two-lane build of
-release 1.4. The next all-layer release will fold the patch into the RTL.
+are the same, and they differ in outline and timing. Release 1.6 is all-layer revision 2 of both builds, from one
+RTL and one set of scripts. It folds ECO 2 into the RTL, so that every write to ``ERROR_CLEAR`` also clears
+``commit_refused`` and ``grid_refused`` in both builds, and it adds spare flops on ``ring_clk`` and ``tck`` and
+draws each metal revision bit so that one via sets it (see Metal-only changes). ``ID`` reads 0x58544360 at one lane
+and 0x585443A0 at two. Release 1.5's one-lane product was ECO 2 on the release 1.4 database, and release 1.3's was
+ECO 1 on the release 1.2 database. They stay buildable from tags ``v1.5`` and ``v1.3``.
 
 The outline, pin places, bumps and supply grid of both builds are those of release 1.2, so the tables of outline,
-pins, metal use and bumps below hold unchanged. ECO 2 keeps every cell, the pins, the outline, the clock tree and
-every wire and via from V4 up, so they hold for its database as well. The drop and insertion figures come from the
-release 1.4 databases of run ``r14-record``, each with the project's own checks on the same database. The own checks
-of run ``eco2-record`` read the same one-lane figures on the ECO 2 database.
+pins, metal use and bumps below hold unchanged.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -109,7 +102,7 @@ with the pixel input facing defect correction on the west, the output facing dem
 on the north edge and the test ports on the south edge.
 
 Signal pins are on M4 (west and east edges) and M5 (north and south edges), at the positions in the pin tables
-below. These are the pins of release 1.2 (runs ``r12-one`` and ``r12-two``), and releases 1.4 and 1.5 keep them. The
+below. These are the pins of release 1.2 (runs ``r12-one`` and ``r12-two``), and releases 1.4 to 1.6 keep them. The
 floorplan places each pin from its table, the floorplan check compares every pin with it, and ``make pin-table``
 compares the final database with it (``BUILD_NAME=xtc_one_lane`` for one lane).
 
@@ -246,12 +239,10 @@ after it at one lane and 26 ps at two lanes. The ``clk`` registers include the s
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make views`` builds the two-lane views from the final database into ``build/xtc/views/``. The one-lane views of
-release 1.5 come from the ECO 2 database: ``make views BUILD_NAME=xtc_one_lane_eco2`` builds the release 1.4
-one-lane database, applies the ECO and writes them into ``build/xtc_one_lane_eco2/views/``.
-``make views BUILD_NAME=xtc_one_lane`` still writes the release 1.4 one-lane views into
-``build/xtc_one_lane/views/``. The file names are the same in all three. The netlist view holds the spare cells and
-the revision ties (see Metal-only changes), and in the ECO 2 netlist four spare gates are in use.
+``make views`` builds the two-lane views from the final database into ``build/xtc/views/``, and ``make views
+BUILD_NAME=xtc_one_lane`` the one-lane views into ``build/xtc_one_lane/views/``. The file names are the same in both.
+The netlist view holds the spare cells, the spare flops of each clock and the revision bits' cells (see Metal-only
+changes).
 
 .. list-table::
    :header-rows: 1

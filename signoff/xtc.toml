@@ -91,3 +91,16 @@ reason = "the BIST mask, held by the TAP while run is high; the core copies it w
 scheme = "qualified"
 from = ["u_mbist.fail"]
 reason = "BIST fail bits, held by the core from done until the next start; the TAP captures them only while its synchronized done is high"
+
+# Faults of the refused flags' clear, each of which +test=error_clear must catch
+[[fault]]
+patch = "signoff/faults/clear_commit_dropped.patch"
+fails = "bench:run/test=error_clear"
+
+[[fault]]
+patch = "signoff/faults/clear_grid_when_idle.patch"
+fails = "bench:run/test=error_clear"
+
+[[fault]]
+patch = "signoff/faults/clear_commit_from_request.patch"
+fails = "bench:run/test=error_clear"
