@@ -72,13 +72,14 @@ NEGATIVE := $(BUILD_ROOT)/negative
 NEGATIVE_TAG := v1.5
 NEGATIVE_ID := 58544390
 NEGATIVE_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json | tr ' ' '@')
-NEGATIVE_FLAGS := refused flags not cleared|commit_refused should be
-$(NEGATIVE)/obj/xtc_negative: $(BENCH_SOURCES) $(RAM_MODELS)
+NEGATIVE_FLAGS := refused flags not cleared|commit_refused should be|grid_refused set again after the clear
+NEGATIVE_BENCH := $(shell grep -vE '^\s*(\#|//|$$)' $(BENCH_LIST) 2>/dev/null)
+$(NEGATIVE)/obj/xtc_negative: $(NEGATIVE_BENCH) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 	rm -rf $(NEGATIVE)
 	mkdir -p $(NEGATIVE)/src
 	git archive $(NEGATIVE_TAG) rtl | tar -x -C $(NEGATIVE)/src
 	sed 's|^rtl/|$(NEGATIVE)/src/rtl/|' $(NEGATIVE)/src/rtl/files.f > $(NEGATIVE)/files.f
-	$(call sim_verilate,$(NEGATIVE)/obj,xtc_negative,xtc_tb,-f $(NEGATIVE)/files.f sim/ICGx1_ASAP7_75t_R.sv $(BENCH_SOURCES) \
+	$(call sim_verilate,$(NEGATIVE)/obj,xtc_negative,xtc_tb,-f $(NEGATIVE)/files.f sim/ICGx1_ASAP7_75t_R.sv $(NEGATIVE_BENCH) \
 	    $(RAM_MODELS),$(TIE_MODELS)) > $(NEGATIVE)/build.log 2>&1 || { tail -n 20 $(NEGATIVE)/build.log; exit 1; }
 clear-negative: RTL_DEFINES :=
 clear-negative: $(NEGATIVE)/obj/xtc_negative

@@ -1392,6 +1392,7 @@ module xtc_tb;
     longint polled;
     localparam int HELD_WORD = 40;
     localparam int REFUSED_WORD = 33;
+    localparam int STALE_WORD = 41;
     logic [255:0] other;
     logic [255:0] held;
     logic [255:0] refused;
@@ -1537,6 +1538,13 @@ module xtc_tb;
     if (!value[GRID_REFUSED]) fail($sformatf("grid command during a held write not refused (STATUS %h)", value));
     u_ring.expect_read(REG_GRID_CMD, 32'h8000_0000, '1, "GRID_CMD after a refused command");
 
+    // Clear the refusal as an error handler would. grid_busy must hold until the run has ended.
+    note_clear_with_flag("after a grid command refused during a held write");
+    u_ring.write(REG_ERROR_CLEAR, 32'h1);
+    read_status(value);
+    expect_flags(value, 0, 0, "ERROR_CLEAR after a grid command refused during a held write");
+    if (!value[GRID_BUSY]) fail($sformatf("grid_busy cleared by ERROR_CLEAR during a held write (STATUS %h)", value));
+
     // Poll the run, with grid_busy high as long as BIST shows
     polls = 0;
     missed = run_started;
@@ -1558,13 +1566,24 @@ module xtc_tb;
     // The held write lands after the run, and the refused one never does
     wait_grid_idle("grid write held over BIST and a ring reset");
     read_status(value);
-    if (!value[GRID_REFUSED]) fail($sformatf("grid_refused lost before the next command (STATUS %h)", value));
+    if (value[GRID_REFUSED]) fail($sformatf("grid_refused set again after the clear (STATUS %h)", value));
+
+    // A command with no new staging words writes the held word, which the refused writes did not replace
+    u_ring.write(REG_GRID_CMD, 32'h100 | STALE_WORD);
+    wait_grid_idle("grid write of the staging words left by the held write");
+    read_grid_word(STALE_WORD, readback);
+    if (readback !== held) fail($sformatf("grid word %0d after a write with the old staging words is %h, expected %h",
+                                          STALE_WORD, readback, held));
+    grid_model.word[STALE_WORD] = held;
+    grid_model.known[STALE_WORD] = 1;
+    read_status(value);
     if (!value[GRID_VALID]) fail($sformatf("grid_valid clear after the held write completed (STATUS %h)", value));
     read_grid_word(HELD_WORD, readback);
     if (readback !== held) fail($sformatf("grid word %0d after the held write is %h, expected %h", HELD_WORD, readback, held));
     expect_status(GRID_REFUSED, 0, "grid_refused cleared by the read");
     grid_model.word[HELD_WORD] = held;
     grid_model.known[HELD_WORD] = 1;
+
     output_quiet = 0;
     load_grid(grid, 2);
     send_frame(natural_frame("after the held grid write", 256, 8, line, 0, 74));
