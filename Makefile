@@ -90,7 +90,7 @@ endef
 $(eval $(call stage,2_1_floorplan,floorplan,$(BUILD)/synth.v,$(MACRO_TABLE)))
 $(eval $(call stage,2_2_scan_swap,scan_swap,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage,2_3_power_grid,power_grid,$(BUILD)/2_2_scan_swap.odb))
-$(eval $(call stage,2_4_spare_cells,spare_cells,$(BUILD)/2_3_power_grid.odb))
+$(eval $(call stage,2_4_spare_cells,spare_cells,$(BUILD)/2_3_power_grid.odb,flow/revision_wires.tcl))
 $(eval $(call stage,3_1_global_place,global_place,$(BUILD)/2_4_spare_cells.odb))
 $(eval $(call stage,3_2_scan_stitch,scan_stitch,$(BUILD)/3_1_global_place.odb))
 $(eval $(call stage,3_3_detail_place,detail_place,$(BUILD)/3_2_scan_stitch.odb))
@@ -98,7 +98,7 @@ $(eval $(call stage,3_3_detail_place,detail_place,$(BUILD)/3_2_scan_stitch.odb))
 # From the clock tree on, stages time both modes
 $(eval $(call stage,4_1_clock_tree,clock_tree,$(BUILD)/3_3_detail_place.odb,$(SDC_SHIFT)))
 $(eval $(call stage,5_1_global_route,global_route,$(BUILD)/4_1_clock_tree.odb,$(SDC_SHIFT)))
-$(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.odb,$(SDC_SHIFT)))
+$(eval $(call stage,5_2_detail_route,detail_route,$(BUILD)/5_1_global_route.odb,$(SDC_SHIFT) flow/revision_wires.tcl))
 $(eval $(call stage,6_1_finish,finish,$(BUILD)/5_2_detail_route.odb,$(SDC_SHIFT)))
 
 # ECO on the routed database; with nothing failing it passes the database on as the final one
@@ -161,8 +161,14 @@ doc/spares$(BUILD_TAG).png: $(STAMPS)/spare_picture.hash
 	python3 flow/spare_picture.py $(BUILD)/6_final.def $(BUILD)/spares.def
 	FLOW_PICTURE_DEF=$(BUILD)/spares.def FLOW_PICTURE=$@ FLOW_PICTURE_RESOLUTION=0.25 $(PICTURE) flow/picture.tcl
 
+# Where the ring and test clocks' spare flops lie among their registers, with each flop's cover distance
+$(STAMPS)/spare_flop_picture.hash: $(BUILD)/6_final.odb flow/spare_flop_points.tcl flow/spare_flop_picture.py $(FLOW_COMMON)
+doc/spare_flops$(BUILD_TAG).png: $(STAMPS)/spare_flop_picture.hash
+	FLOW_POINTS=$(BUILD)/spare_flop_points.txt $(call pnr_run,flow/spare_flop_points.tcl,$(BUILD)/spare_flop_points.log)
+	python3 flow/spare_flop_picture.py $(BUILD)/spare_flop_points.txt $@
+
 # The layout from synthesis through the GDS, with its views and pictures
-layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png
+layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png doc/spare_flops$(BUILD_TAG).png
 
 # CI: through global placement and the scan chains, then the clock gate, layout and floorplan checks
 $(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.v scripts/gate_check.py scripts/check_layout.tcl \
@@ -178,12 +184,13 @@ $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	touch $@
 ci-flow: $(BUILD)/ci_checks.ok
 
-# The floorplan check on three bad inputs, each of which it must fail for its own reason: the placement without
-# the spare cluster nearest the core's centre, with one revision tie moved away from its pair, and with one pin
-# moved along its edge
+# The floorplan check on five bad inputs, each of which it must fail for its own reason: the placement without
+# the spare cluster nearest the core's centre, without the ring spare flops near one ring register, with one
+# revision tie moved away from its pair, with a second V1 on the free site of revision bit 0, which the flow draws
+# before global placement, and with one pin moved along its edge
 check-floorplan-broken: $(BUILD)/3_2_scan_stitch.odb
-	@for broken in "spare_cluster:lie over .* um from a spare" "revision_pair:ties do not abut" \
-	    "pin_moved:not at the pin table's place"; do \
+	@for broken in "spare_cluster:lie over .* um from a spare" "domain_spare:ring_clk registers lie over .* um from a free" \
+	    "revision_pair:ties do not abut" "revision_via:2 V1 cuts join" "pin_moved:not at the pin table's place"; do \
 	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(BUILD)/check_floorplan_$$kind.log; \
 	    if FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_BREAK=$$kind $(call pnr_run,scripts/check_floorplan.tcl,$$log) > /dev/null; then \
 	        echo "FAIL check-floorplan-broken: the check passed the bad input $$kind"; exit 1; fi; \
@@ -222,6 +229,49 @@ outline-estimate: $(BUILD)/synth.v
 # Verification, continuous integration and sign-off
 include verify.mk
 include scripts/checks.mk
+
+# Revision flip: bit 0 set by moving its V1 alone, on a copy of the final database with its own DEF, netlist and
+# GDS. The copy must differ from the final GDS on V1 alone, keep every other layer under the sign-off's frozen
+# check, pass the floorplan check with the bit read as 1, and read metal revision 1 in the ring run, which must
+# fail on ID reads alone against metal revision 0.
+FLIP := $(BUILD)/flip
+FLIP_OUT := $(SIGNOFF_OUT)/flip_$(BUILD_NAME)
+revision-flip: $(BUILD)/6_final.odb $(BUILD)/xtc.gds $(CHECKS)/cell_flavours.v
+	rm -rf $(FLIP)
+	mkdir -p $(FLIP)
+	cp $(BUILD)/6_final.odb $(FLIP)/6_final.odb
+	FLOW_BUILD=$(FLIP) FLIP_BIT=0 $(call pnr_run,scripts/revision_flip.tcl,$(FLIP)/flip.log)
+	FLOW_DEF=$(FLIP)/6_final.def FLOW_GDS=$(FLIP)/xtc.gds FLOW_LEFS="$(KIT_LEFS)" FLOW_CELL_GDS="$(KIT_GDS)" \
+	    FLOW_LAYER_MAP=$(KIT_DIR)/KLayout/asap7.lyt FLOW_BLACK_BOXES='^fakeram' $(STREAM) flow/merge_gds.py 2>&1 | tee $(FLIP)/gds.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+	$(or $(PYTHON_EXE),python3) scripts/layer_compare.py $(BUILD)/xtc.gds $(FLIP)/xtc.gds --layer-map $(KIT_DIR)/KLayout/asap7.lyt \
+	    --changed V1 2>&1 | tee $(FLIP)/layers.log; test $${PIPESTATUS[0]} -eq 0
+	echo "revision 0" > $(FLIP)/eco_list.txt
+	FLOW_BUILD=$(FLIP) FLOW_STAGE=6_final FLOW_CHECK_ECO_LIST=$(FLIP)/eco_list.txt \
+	    $(call pnr_run,scripts/check_floorplan.tcl,$(FLIP)/check_floorplan.log)
+	signoff run signoff/$(BUILD_NAME)_flip.toml --only frozen --out $(FLIP_OUT)
+	@echo "revision: building the bench on the flipped copy"
+	@$(call sim_verilate,$(FLIP)/obj,xtc_revision,xtc_tb,rtl/xtc_pkg.sv $(BENCH_SOURCES) $(FLIP)/6_final.v $(RAM_MODELS),$(NETLIST_CELLS)) \
+	    > $(FLIP)/build.log 2>&1 || { tail -n 20 $(FLIP)/build.log; echo "FAIL revision: the bench did not build on the copy"; exit 1; }
+	@for expected in 1 0; do \
+	    echo "revision: ring run on the flipped copy, ID expected at metal revision $$expected"; \
+	    stdbuf -oL $(FLIP)/obj/xtc_revision $(REVISION_RUN) +metal_revision=$$expected 2>&1 | tee $(FLIP)/flip_id_$$expected.log | \
+	        grep --line-buffered -E '^(BENCH|\[[0-9]+\] metal revision)'; \
+	    echo "simulator exit $${PIPESTATUS[0]}" >> $(FLIP)/flip_id_$$expected.log; \
+	done
+	tclsh scripts/revision_check.tcl $(FLIP)/flip_id_1.log pass $(FLIP)/flip_id_0.log fail
+.PHONY: revision-flip
+
+# The layer comparison on a bad input, the flipped copy's GDS with an M2 bar added, which it must fail on M2
+revision-flip-broken: $(BUILD)/xtc.gds
+	@test -f $(FLIP)/xtc.gds || { echo "FAIL revision-flip-broken: no flipped copy, run make revision-flip first"; exit 1; }
+	@if $(or $(PYTHON_EXE),python3) scripts/layer_compare.py $(BUILD)/xtc.gds $(FLIP)/xtc.gds \
+	    --layer-map $(KIT_DIR)/KLayout/asap7.lyt --changed V1 --break extra_m2 > $(FLIP)/layers_extra_m2.log 2>&1; then \
+	    echo "FAIL revision-flip-broken: the comparison passed the bad input extra_m2"; exit 1; fi
+	@grep -q "^FAIL layers: M2 changed" $(FLIP)/layers_extra_m2.log || \
+	    { echo "FAIL revision-flip-broken: extra_m2 failed, but not on M2 alone (see $(FLIP)/layers_extra_m2.log)"; exit 1; }
+	@echo "revision-flip-broken: extra_m2 failed as it should: $$(grep -m1 '^FAIL layers' $(FLIP)/layers_extra_m2.log)"
+.PHONY: revision-flip-broken
 
 clean:
 	rm -rf $(BUILD)

@@ -90,6 +90,28 @@ estimate_parasitics -placement
 step "insertion and skew"
 foreach corner {slow fast} { report_clock_latency -clock clk -corner $corner }
 
+# Mean clock arrival of the ring and test registers in shift at FF, with and without their spare flops. The scan
+# inputs' port budgets count from it, so the spare flops move the hold of every ring and TAP scan input.
+proc shift_arrival {pin clock} {
+    with_output_to_variable text { report_arrival -scene shift_fast -digits 3 $pin }
+    if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+        error "clock tree: no arrival of $clock at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+foreach clock {ring_clk tck} {
+    set all {}
+    set own {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+        set time [shift_arrival $pin $clock]
+        lappend all $time
+        if {![string match spare_*_flop [get_full_name [get_cells -of_objects $pin]]]} { lappend own $time }
+    }
+    step [format "%s at FF in shift: mean arrival %.1f ps over %d registers, %.1f ps with the %d spare flops" $clock \
+              [expr {[tcl::mathop::+ {*}$own] / [llength $own]}] [llength $own] [expr {[tcl::mathop::+ {*}$all] / [llength $all]}] \
+              [expr {[llength $all] - [llength $own]}]]
+}
+
 # Hold at the RAM data, address and control pins before repair. The RAM views hold each of these pins 50 ps
 # after the clock, so a positive slack here already includes the RAM's hold time.
 set ram_inputs {}
@@ -118,6 +140,22 @@ step "repairing setup"
 repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
 repair_timing -hold -hold_margin $hold_margin
+
+# Delay each scan input whose hold in shift at FF is under its margin, a buffer at a time before its first flop
+estimate_parasitics -placement
+for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
+    set port [get_ports "scan_in\[$chain\]"]
+    for {set added 0} {$added < 8} {incr added} {
+        set path [lindex [find_timing_paths -from $port -path_delay min -scene shift_fast] 0]
+        if {[get_property $path slack] >= $scan_input_hold_margin} break
+        set pin [get_property $path endpoint]
+        lassign [inst_center [$block findInst [get_full_name [get_cells -of_objects $pin]]]] x y
+        insert_buffer -buffer_cell $scan_input_hold_buffer -load_pins $pin -location [list [ord::dbu_to_microns $x] \
+            [ord::dbu_to_microns $y]] -buffer_name scan_hold -net_name scan_hold_net
+        estimate_parasitics -placement
+    }
+    if {$added} { step "scan_in\[$chain\]: $added hold buffers" }
+}
 detailed_placement
 check_placement -verbose
 global_connect
@@ -141,6 +179,13 @@ set ram_buffer_area [tcl::mathop::+ 0.0 {*}[dict values $ram_buffers]]
 set hold_buffers [llength [lmap inst [$block getInsts] { expr {[string match hold* [$inst getName]] ? 1 : [continue]} }]]
 step [format "RAM inputs after hold repair: worst hold slack %.1f ps, %d failing, %d of %d hold buffers on RAM pins (%.1f um2)" \
           $worst $failing [dict size $ram_buffers] $hold_buffers $ram_buffer_area]
+
+# Hold of each scan input at FF in shift, after repair
+for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
+    set path [lindex [find_timing_paths -from [get_ports "scan_in\[$chain\]"] -path_delay min -scene shift_fast] 0]
+    step [format "scan_in\[%d\] hold at FF in shift %.1f ps, to %s" $chain [get_property $path slack] \
+              [get_full_name [get_property $path endpoint]]]
+}
 
 report_stage 4_1_clock_tree
 save_stage 4_1_clock_tree

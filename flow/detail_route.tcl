@@ -29,6 +29,10 @@ if {$antennas} {
 }
 step "antenna violations: $antennas"
 
+# Turn the revision bits' special wiring into routed wires
+source flow/revision_wires.tcl
+route_revision_wires
+
 # Report on the guides' estimates, and keep the violation counts with the figures
 estimate_parasitics -global_routing
 report_stage 5_2_detail_route

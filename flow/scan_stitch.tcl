@@ -4,6 +4,217 @@ source flow/common.tcl
 open_stage 3_1_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
+set core [$block getCoreArea]
+proc dbu {um} { ord::microns_to_dbu $um }
+proc um {dbu} { ord::dbu_to_microns $dbu }
+
+# Spare flops of the register ring and test clocks, among their domain's placed registers. Each domain's registers
+# are split into zones of at most twice spare_flop_zone in u = x + y and v = x - y, and each zone gets two abutting
+# flops, each with a tie-low of its own on D, at the free place nearest its farthest register along x plus y. Where
+# the rows are free that is the centre of the zone's spread in u and v.
+step "domain spare flops"
+
+# Stretches of each row taken by fixed cells, the pin-access strips and the revision pairs with their clearance
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    set box [$row getBBox]
+    list [$box yMin] [$box yMax] [$box xMin] [$box xMax] [$row getOrient]
+}]]
+set taken {}
+proc take {x0 y0 x1 y1} {
+    global rows taken
+    foreach entry $rows {
+        lassign $entry row_y0 row_y1
+        if {$row_y0 < $y1 && $y0 < $row_y1} { dict lappend taken $row_y0 [list $x0 $x1] }
+    }
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {FIRM FIXED LOCKED COVER}} continue
+    set box [$inst getBBox]
+    take [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+set halo [dbu $macro_halo]
+foreach inst [ram_instances] {
+    set box [$inst getBBox]
+    set pin_x 0
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        set pin_box [$iterm getBBox]
+        incr pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        incr pins
+    }
+    set strip [expr {$halo + [dbu $spare_ram_pin_keepout]}]
+    if {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2} {
+        take [$box xMax] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $strip}] [expr {[$box yMax] + $halo}]
+    } else {
+        take [expr {[$box xMin] - $strip}] [expr {[$box yMin] - $halo}] [$box xMin] [expr {[$box yMax] + $halo}]
+    }
+}
+set depth [dbu $spare_pin_keepout]
+foreach region $pin_regions {
+    lassign $region names side from to
+    set from [expr {[dbu $from] - [dbu 2.0]}]
+    set to [expr {[dbu $to] + [dbu 2.0]}]
+    switch $side {
+        left   { take [$core xMin] [expr {[$core yMin] + $from}] [expr {[$core xMin] + $depth}] [expr {[$core yMin] + $to}] }
+        right  { take [expr {[$core xMax] - $depth}] [expr {[$core yMin] + $from}] [$core xMax] [expr {[$core yMin] + $to}] }
+        top    { take [expr {[$core xMin] + $from}] [expr {[$core yMax] - $depth}] [expr {[$core xMin] + $to}] [$core yMax] }
+        bottom { take [expr {[$core xMin] + $from}] [$core yMin] [expr {[$core xMin] + $to}] [expr {[$core yMin] + $depth}] }
+    }
+}
+set clearance [dbu $spare_flop_revision_clearance]
+foreach inst [$block getInsts] {
+    if {![string match "u_ring.g_metal_revision*" [$inst getName]]} continue
+    set box [$inst getBBox]
+    take [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
+        [expr {[$box yMax] + $clearance}]
+}
+
+# Site-aligned place of a run of cells, in a free stretch of a row inside the edge keep-out, whose centre lies
+# nearest the farthest of the given points along x plus y. In a row at height y that distance is max(x + A, B - x),
+# with A the largest dy - px and B the largest dy + px over the points.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set edge_keepout [dbu $spare_edge_keepout]
+proc free_place {points width} {
+    global rows taken core site_width edge_keepout
+    set best ""
+    set best_cost 0
+    foreach entry $rows {
+        lassign $entry y0 y1 row_x0 row_x1
+        if {$y0 < [$core yMin] + $edge_keepout || $y1 > [$core yMax] - $edge_keepout} continue
+        set y [expr {($y0 + $y1) / 2}]
+        set a [tcl::mathfunc::max {*}[lmap point $points { expr {abs([lindex $point 1] - $y) - [lindex $point 0]} }]]
+        set b [tcl::mathfunc::max {*}[lmap point $points { expr {abs([lindex $point 1] - $y) + [lindex $point 0]} }]]
+        set at [expr {max($row_x0, [$core xMin] + $edge_keepout)}]
+        set end [expr {min($row_x1, [$core xMax] - $edge_keepout)}]
+        set stretches {}
+        foreach stretch [lsort -integer -index 0 [expr {[dict exists $taken $y0] ? [dict get $taken $y0] : {}}]] {
+            lassign $stretch low high
+            if {$low > $at} { lappend stretches [list $at [expr {min($low, $end)}]] }
+            set at [expr {max($at, $high)}]
+        }
+        if {$at < $end} { lappend stretches [list $at $end] }
+        foreach stretch $stretches {
+            lassign $stretch low high
+            set first [expr {$row_x0 + (($low - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
+            set last [expr {$row_x0 + (($high - $width - $row_x0) / $site_width) * $site_width}]
+            if {$last < $first} continue
+            set want [expr {$row_x0 + round(double(($b - $a) / 2 - $width / 2 - $row_x0) / $site_width) * $site_width}]
+            set x [expr {min(max($want, $first), $last)}]
+            set centre [expr {$x + $width / 2}]
+            set cost [expr {max($centre + $a, $b - $centre)}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best [list $x $entry $cost]
+                set best_cost $cost
+            }
+        }
+    }
+    return $best
+}
+
+# Zones of each domain, two flops and their ties in each, fixed, on the domain's clock port net and on scan_en
+set flop_master [$db findMaster $spare_flop_master]
+set tie_master [$db findMaster $spare_flop_tie_master]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set run_width [expr {2 * [$flop_master getWidth] + 2 * [$tie_master getWidth]}]
+set spare_domain_of {}
+foreach {clock prefix} $spare_flop_domains {
+    set registers [lmap cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        expr {$inst ne "NULL" && ![[$inst getMaster] isBlock] ? $inst : [continue]}
+    }]
+    if {![llength $registers]} { error "scan: no registers on $clock" }
+    set points [lmap inst $registers { lassign [inst_center $inst] x y; list [expr {$x + $y}] [expr {$x - $y}] $inst }]
+    set u_min [tcl::mathfunc::min {*}[lmap point $points { lindex $point 0 }]]
+    set u_max [tcl::mathfunc::max {*}[lmap point $points { lindex $point 0 }]]
+    set v_min [tcl::mathfunc::min {*}[lmap point $points { lindex $point 1 }]]
+    set v_max [tcl::mathfunc::max {*}[lmap point $points { lindex $point 1 }]]
+    set zone_limit [dbu $spare_flop_zone]
+    set u_zones [expr {max(1, int(ceil(double($u_max - $u_min) / (2 * $zone_limit))))}]
+    set v_zones [expr {max(1, int(ceil(double($v_max - $v_min) / (2 * $zone_limit))))}]
+
+    # Split finer, along the wider spread, while the free place of some zone lies farther than the limit from one of
+    # its registers, as where a macro stands at the zone's point
+    while 1 {
+        set zones {}
+        foreach point $points {
+            lassign $point u v
+            set i [expr {min($u_zones - 1, ($u - $u_min) * $u_zones / max(1, $u_max - $u_min))}]
+            set j [expr {min($v_zones - 1, ($v - $v_min) * $v_zones / max(1, $v_max - $v_min))}]
+            dict lappend zones $i,$j $point
+        }
+        set worst 0
+        dict for {key members} $zones {
+            set place [free_place [lmap point $members { inst_center [lindex $point 2] }] $run_width]
+            if {$place eq ""} { error "scan: no free row for the $clock spare flops" }
+            set worst [expr {max($worst, [lindex $place 2])}]
+        }
+        step [format "%s: %d registers, spread %.1f um in u and %.1f um in v, %d by %d zones, farthest register %.1f um" \
+                  $clock [llength $registers] [um [expr {$u_max - $u_min}]] [um [expr {$v_max - $v_min}]] $u_zones $v_zones \
+                  [um $worst]]
+        if {$worst <= $zone_limit} break
+        if {$u_zones * $v_zones >= 8} { error "scan: $clock needs more than 8 zones of spare flops" }
+        if {($u_max - $u_min) / $u_zones >= ($v_max - $v_min) / $v_zones} { incr u_zones } else { incr v_zones }
+    }
+
+    set index 0
+    foreach key [lsort [dict keys $zones]] {
+        set members [dict get $zones $key]
+        set us [lmap point $members { lindex $point 0 }]
+        set vs [lmap point $members { lindex $point 1 }]
+        set u_centre [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2}]
+        set v_centre [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2}]
+        set half [expr {max([tcl::mathfunc::max {*}$us] - [tcl::mathfunc::min {*}$us], [tcl::mathfunc::max {*}$vs] - [tcl::mathfunc::min {*}$vs]) / 2}]
+        set px [expr {($u_centre + $v_centre) / 2}]
+        set py [expr {($u_centre - $v_centre) / 2}]
+        set places [lmap point $members { inst_center [lindex $point 2] }]
+
+        # Place tie, flop, flop, tie in one row at the free place nearest the zone's farthest register, which is the
+        # zone's point where the rows there are free
+        set cells {}
+        foreach number [list $index [expr {$index + 1}]] {
+            set name "spare_${prefix}_$number"
+            set flop [odb::dbInst_create $block $flop_master ${name}_flop]
+            set tie [odb::dbInst_create $block $tie_master ${name}_tie_low]
+            set zero [odb::dbNet_create $block ${name}_zero]
+            [$tie findITerm L] connect $zero
+            [$flop findITerm D] connect $zero
+            [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
+            [$flop findITerm SE] connect $scan_enable
+            $tie setDoNotTouch 1
+            $zero setDoNotTouch 1
+            dict set spare_domain_of ${name}_flop $clock
+            lappend cells $flop $tie
+        }
+        set cells [list [lindex $cells 1] [lindex $cells 0] [lindex $cells 2] [lindex $cells 3]]
+        set place [free_place $places $run_width]
+        if {$place eq ""} { error "scan: no free row for the $clock spare flops near ([um $px] [um $py])" }
+        lassign $place x entry
+        lassign $entry y0 y1 row_x0 row_x1 orient
+        take $x $y0 [expr {$x + $run_width}] $y1
+        foreach inst $cells {
+            $inst setOrient $orient
+            $inst setLocation $x $y0
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + [[$inst getMaster] getWidth]}]
+        }
+
+        # Farthest register of the zone from either flop
+        set farthest 0
+        foreach point $members {
+            lassign [inst_center [lindex $point 2]] rx ry
+            foreach flop [list [lindex $cells 1] [lindex $cells 2]] {
+                lassign [inst_center $flop] fx fy
+                set farthest [expr {max($farthest, abs($fx - $rx) + abs($fy - $ry))}]
+            }
+        }
+        lassign [inst_center [lindex $cells 1]] fx fy
+        puts [format "  %s: zone %s, %d registers, half-spread %.1f um, point (%.2f %.2f), flops %s and %s at (%.2f %.2f),\
+            farthest register %.1f um" $clock $key [llength $members] [um $half] [um $px] [um $py] \
+            [[lindex $cells 1] getName] [[lindex $cells 2] getName] [um $fx] [um $fy] [um $farthest]]
+        incr index 2
+    }
+}
 
 # Net on a pin, made if the pin has none
 proc pin_net {inst pin} {
@@ -47,6 +258,9 @@ foreach clock {clk ring_clk tck} {
             }
         }
     }
+}
+dict for {name clock} $spare_domain_of {
+    if {![dict exists $domain_of $name]} { dict set domain_of $name [list $clock rise] }
 }
 set flops [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? $inst : [continue]} }]
 foreach inst $flops {
@@ -94,7 +308,8 @@ dict set chains $scan_chain_ring [lmap inst $flops { expr {[lindex [dict get $do
 dict set chains $scan_chain_tap [lmap inst $flops { expr {[lindex [dict get $domain_of [$inst getName]] 0] eq "tck" ? $inst : [continue]} }]
 
 # Stitch each chain: falling-edge flops first, then the flops of each clock gate together in a snake, so that
-# few shift paths cross between branches of the tree, and never ending on a synchronizer's first stage
+# few shift paths cross between branches of the tree. A chain neither begins nor ends on a spare flop, and never
+# ends on a synchronizer's first stage, so that an ECO that makes a spare flop a first stage leaves both ends alone.
 set test_mode [[$block findBTerm test_mode] getNet]
 set report [open $build_dir/scan_chains.txt w]
 dict for {chain members} $chains {
@@ -107,10 +322,15 @@ dict for {chain members} $chains {
         foreach inst $group { dict lappend by_clock_net [[[$inst findITerm CLK] getNet] getName] $inst }
         foreach clock_net [lsort [dict keys $by_clock_net]] { lappend order {*}[snake [dict get $by_clock_net $clock_net]] }
     }
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![dict exists $first_stages [[lindex $order $index] getName]]} break
+    for {set index 0} {$index < [llength $order]} {incr index} {
+        if {![string match spare_*_flop [[lindex $order $index] getName]]} break
     }
-    if {$index < 0} { error "scan: chain $chain holds only synchronizer first stages" }
+    set order [concat [list [lindex $order $index]] [lreplace $order $index $index]]
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set name [[lindex $order $index] getName]
+        if {![dict exists $first_stages $name] && ![string match spare_*_flop $name]} break
+    }
+    if {$index < 1} { error "scan: chain $chain has no flop to end on" }
     set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
     # Scan input port to the first flop, each QN to the next SI

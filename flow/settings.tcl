@@ -26,6 +26,10 @@ set scan_chains_core 8
 set scan_chain_ring 8
 set scan_chain_tap 9
 set scan_enable_fanout 32
+# Hold that each scan input keeps at FF in shift after the clock tree. Its port budget counts from the mean clock
+# arrival, and the placement's estimate of the long wire from the port overstates the delay that routing leaves.
+set scan_input_hold_margin 20
+set scan_input_hold_buffer BUFx2_ASAP7_75t_R
 
 # Spare cells for metal-only fixes: one cluster at each point of a checkerboard lattice of spare_pitch over the
 # core, so that no point of the core lies more than spare_pitch (along x plus y) from a lattice point. A point in a
@@ -41,6 +45,17 @@ set spare_edge_keepout 3.0
 set spare_pin_keepout 6.0
 set spare_ram_pin_keepout 5.0
 set spare_distance_limit 25.0
+# Spare flops of the register ring and test clocks, placed by the scan stitch among each domain's registers: zones
+# of at most twice spare_flop_zone in x plus y and in x minus y, split further until each zone's farthest register
+# lies within spare_flop_zone of its pair, with two flops in each zone, clear of the revision pairs. The floorplan
+# check holds every register of these clocks within spare_flop_distance of a free spare flop of its own clock,
+# which leaves room for legalization. The specification derives both numbers.
+set spare_flop_domains {ring_clk ring tck tap}
+set spare_flop_zone 30.0
+set spare_flop_distance 35.0
+set spare_flop_revision_clearance 3.0
+set spare_flop_master SDFHx1_ASAP7_75t_R
+set spare_flop_tie_master TIELOx1_ASAP7_75t_R
 set spare_kinds {
     tie_low  TIELOx1_ASAP7_75t_R
     nand2    NAND2x1_ASAP7_75t_R
@@ -69,6 +84,13 @@ set spare_inputs {
 # metal change of one bit has room to route past the others
 set revision_offset_y 8.0
 set revision_spacing 2.16
+
+# Each pair is followed in its row by the bit's buffer, with revision_keepout um of row left empty on either side.
+# The bit's net is drawn on M2 along the track revision_track um above the foot of the cells (in their own frame,
+# so the same pins are met in either row orientation), over the L, H and A pins, with a V1 on A and one on the pin
+# of the bit's value. Both tie pins span 0.070 to 0.200 um there, and a V1 needs 0.011 um of M1 beyond its centre.
+set revision_track 0.117
+set revision_keepout 0.216
 
 # Global placement: the target density sits this far over the share of free rows that the cells fill, so
 # each stage spreads under its own RAMs instead of packing in the middle

@@ -143,15 +143,19 @@ proc place_run {insts x entry} {
     occupy $y0 $start $x
 }
 
-# The metal revision: four bits, each a tie-high and a tie-low cell from the RTL's wrapper, placed as a pair in
-# one row below the north edge near the ring pins, where the ring client's read logic gathers
+# The metal revision: four bits, each a tie-low, a tie-high and the buffer that the RTL's wrapper reads the bit
+# through, placed in that order in one row below the north edge near the ring pins, where the ring client's read
+# logic gathers. A keep-out on each side of the group holds other cells' pins away from the via sites.
 step "revision tie pairs"
-set revision_pairs {}
+set revision_groups {}
 for {set bit 0} {$bit < 4} {incr bit} {
-    set high [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_high"]
-    set low [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_low"]
-    if {$high eq "NULL" || $low eq "NULL"} { error "spare cells: the tie pair of revision bit $bit is missing" }
-    lappend revision_pairs [list $bit $low $high]
+    set group {}
+    foreach role {low high buffer} {
+        set inst [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_$role"]
+        if {$inst eq "NULL"} { error "spare cells: revision bit $bit has no u_$role" }
+        lappend group $inst
+    }
+    lappend revision_groups [list $bit $group]
 }
 set ring_region ""
 foreach region $pin_regions {
@@ -161,23 +165,32 @@ if {$ring_region eq ""} { error "spare cells: the outline has no ring pin region
 lassign $ring_region names side from to
 set revision_x [expr {[$core xMin] + [dbu [expr {($from + $to) / 2.0}]]}]
 set revision_y [expr {[$core yMax] - [dbu $revision_offset_y]}]
-foreach pair $revision_pairs {
-    lassign $pair bit low high
-    set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
-    set place [nearest_place $revision_x $revision_y $width]
+set keepout_width [expr {[dbu $revision_keepout] / $site_width * $site_width}]
+foreach entry $revision_groups {
+    lassign $entry bit group
+    set width [tcl::mathop::+ {*}[lmap inst $group { [$inst getMaster] getWidth }]]
+    set place [nearest_place $revision_x $revision_y [expr {$width + 2 * $keepout_width}]]
     if {$place eq ""} { error "spare cells: no free row for revision bit $bit" }
     lassign $place x entry
-    place_run [list $low $high] $x $entry
-    foreach inst [list $low $high] {
+    lassign $entry row_y0 row_y1
+    place_run $group [expr {$x + $keepout_width}] $entry
+    occupy $row_y0 $x [expr {$x + $width + 2 * $keepout_width}]
+    odb::dbBlockage_create $block $x $row_y0 [expr {$x + $keepout_width}] $row_y1
+    odb::dbBlockage_create $block [expr {$x + $keepout_width + $width}] $row_y0 [expr {$x + $width + 2 * $keepout_width}] $row_y1
+    foreach inst $group {
         $inst setPlacementStatus FIRM
         $inst setDoNotTouch 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
-        }
     }
-    puts [format "  revision bit %d at (%.3f %.3f)" $bit [um $x] [um [lindex $entry 0]]]
-    set revision_x [expr {$x + $width + [dbu $revision_spacing]}]
+    foreach iterm [concat [[lindex $group 0] getITerms] [[lindex $group 1] getITerms]] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+    }
+    puts [format "  revision bit %d at (%.3f %.3f)" $bit [um [expr {$x + $keepout_width}]] [um $row_y0]]
+    set revision_x [expr {$x + $width + 2 * $keepout_width + [dbu $revision_spacing]}]
 }
+
+# Draw each bit's net before the placer and the routers see it
+source flow/revision_wires.tcl
+draw_revision_wires
 
 # Lattice points: rows of points spare_pitch apart, each row's points twice the pitch apart and offset by the
 # pitch from the row below, from half a pitch inside the core's lower-left corner. Points past an edge move onto it.

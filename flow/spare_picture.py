@@ -4,8 +4,9 @@ import sys
 
 source_path, output_path = sys.argv[1], sys.argv[2]
 
-# Keep the RAMs, spare cells and revision ties, and drop the nets, so that a picture shows where the spares lie
-keep = re.compile(r"^\s*- (spare_\d+_\w+|u_ring\.g_metal_revision\\\[\d\\\]\.u_bit\.u_(high|low)|\S+\.u_macro) ")
+# Keep the RAMs, spare cells, spare flops of the ring and test clocks and the revision groups, and drop the nets,
+# so that a picture shows where the spares lie
+keep = re.compile(r"^\s*- (spare_\d+_\w+|spare_(ring|tap)_\d+_(flop|tie_low)|u_ring\.g_metal_revision\\\[\d\\\]\.u_bit\.u_(high|low|buffer)|\S+\.u_macro) ")
 
 with open(source_path) as source, open(output_path, "w") as output:
     section = None

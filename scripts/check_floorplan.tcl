@@ -12,6 +12,7 @@ proc fail {text} {
 proc um {dbu} { ord::dbu_to_microns $dbu }
 
 open_stage $stage
+source flow/revision_wires.tcl
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
@@ -36,9 +37,10 @@ if {[info exists ::env(FLOW_CHECK_ECO_LIST)] && $::env(FLOW_CHECK_ECO_LIST) ne "
 }
 
 # A bad input for the check's own test: FLOW_CHECK_BREAK=spare_cluster removes the spare cluster nearest the core's
-# centre, revision_pair moves one revision tie away from its pair, eco_unused adds to the ECO list the free spare
-# inverter nearest the core's centre, and eco_tied moves the tied inputs of the first ECO spare that has any to its
-# cluster's other tie, before anything is checked
+# centre, domain_spare removes every ring spare flop within the cover distance of one ring register, revision_pair
+# moves one revision tie away from its pair, revision_via puts a second V1 on the free site of revision bit 0,
+# eco_unused adds to the ECO list the free spare inverter nearest the core's centre, and eco_tied moves the tied
+# inputs of the first ECO spare that has any to its cluster's other tie, before anything is checked
 if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
     set centre_y [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -65,12 +67,44 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
             }
             puts "check: bad input: removed $removed cells of $nearest"
         }
+        domain_spare {
+            set register [lindex [lsort [lmap cell [all_registers -clock ring_clk -edge_triggered -cells] {
+                set name [get_full_name $cell]
+                expr {[string match spare_* $name] ? [continue] : $name}
+            }]] 0]
+            lassign [inst_center [$block findInst $register]] x y
+            set near {}
+            foreach inst [$block getInsts] {
+                if {![regexp {^(spare_ring_\d+)_flop$} [$inst getName] -> name]} continue
+                lassign [inst_center $inst] flop_x flop_y
+                if {abs($flop_x - $x) + abs($flop_y - $y) <= [ord::microns_to_dbu $spare_flop_distance]} { lappend near $inst $name }
+            }
+            set removed {}
+            foreach {inst name} $near {
+                set zero [[$inst findITerm D] getNet]
+                if {$zero ne "NULL"} { $zero setDoNotTouch 0 }
+                foreach cell [list $inst [$block findInst ${name}_tie_low]] {
+                    if {$cell eq "NULL"} continue
+                    $cell setDoNotTouch 0
+                    odb::dbInst_destroy $cell
+                }
+                lappend removed $name
+            }
+            if {![llength $removed]} { error "check: domain_spare found no ring spare flop near $register" }
+            puts "check: bad input: removed [join $removed {, }] within [format %.1f $spare_flop_distance] um of $register"
+        }
         revision_pair {
             set inst [$block findInst "u_ring.g_metal_revision\[0\].u_bit.u_high"]
             set box [$inst getBBox]
             $inst setPlacementStatus PLACED
             $inst setLocation [expr {[$box xMin] + [ord::microns_to_dbu 1.08]}] [$box yMin]
             puts "check: bad input: moved [$inst getName] 1.08 um east"
+        }
+        revision_via {
+            set sites [revision_sites 0]
+            set swire [odb::dbSWire_create [dict get $sites net] ROUTED]
+            odb::dbSBox_create $swire [revision_via] [dict get $sites x_free] [dict get $sites y] NONE
+            puts "check: bad input: a second V1 on revision bit 0's free site"
         }
         pin_moved {
             set box [lindex [[lindex [[$block findBTerm scan_en] getBPins] 0] getBoxes] 0]
@@ -114,8 +148,8 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
             if {![llength $broken]} { error "check: eco_tied found no ECO spare with an input on a tie" }
         }
         default {
-            error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, revision_pair, pin_moved,\
-                eco_unused or eco_tied"
+            error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, domain_spare, revision_pair,\
+                revision_via, pin_moved, eco_unused or eco_tied"
         }
     }
 }
@@ -355,6 +389,7 @@ for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
         }
     }
     if {[source_port $d_net] in {rst_n ring_rst_n trst_n}} { fail "chain $chain ends on reset synchronizer [$last getName]" }
+    if {[string match spare_*_flop [$last getName]]} { fail "chain $chain ends on spare flop [$last getName]" }
     if {$chain < $scan_chains_core} { lappend lengths [llength $members] }
     puts "check: chain $chain on $want, [llength $members] flops"
 }
@@ -379,6 +414,7 @@ set spare_master [dict create {*}$spare_kinds]
 set spare_of {}
 set clusters {}
 foreach inst [$block getInsts] {
+    if {[regexp {^spare_(ring|tap)_\d+_(flop|tie_low)$} [$inst getName]]} { dict set spare_of [$inst getName] 1 }
     if {![regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> cluster kind]} continue
     dict set spare_of [$inst getName] 1
     dict set clusters $cluster $kind $inst
@@ -575,61 +611,267 @@ puts [format "check: %d spare clusters, %d cells%s, %.2f um2, for %d logic cells
           [expr {[dict size $used_of] ? " free and [dict size $used_of] used by the ECO" : ""}] $spare_area [llength $logic] \
           [expr {100.0 * $free_cells / [llength $logic]}]]
 
-# Metal revision: four tie pairs, each a TIELO and a TIEHI that abut in one row, fixed and dont_touch. A bit reads
-# 0 with the tie-low driving the ID read logic and the tie-high's output open. A bit on the ECO list reads 1, with
-# the tie-high driving that logic and the tie-low on a net that nothing reads.
+# Spare flops of the ring and test clocks: each fixed, dont_touch from the clock tree on, behind its own clock's port,
+# on scan_en and on its domain's chain, with D on a tie-low of its own. Every register of the clock lies within
+# spare_flop_distance of a free spare flop of that clock; one that an ECO used counts as a register.
+step "domain spare flops"
+foreach {clock prefix} $spare_flop_domains {
+    set chain [expr {$clock eq "ring_clk" ? $scan_chain_ring : $scan_chain_tap}]
+    set free {}
+    foreach inst [$block getInsts] {
+        if {![regexp "^spare_${prefix}_(\\d+)_flop\$" [$inst getName] -> number]} continue
+        set name [$inst getName]
+        if {[[$inst getMaster] getName] ne $spare_flop_master} { fail "$name is [[$inst getMaster] getName], not $spare_flop_master" }
+        if {[$inst getPlacementStatus] ne "FIRM"} { fail "$name is [$inst getPlacementStatus], not fixed" }
+        if {$flops_kept && ![$inst isDoNotTouch]} { fail "$name is not dont_touch" }
+        if {[port_behind [[$inst findITerm CLK] getNet]] ne $clock} { fail "$name is not on the $clock tree" }
+        if {[port_behind [[$inst findITerm SE] getNet]] ne "scan_en"} { fail "$name is not on scan_en" }
+        if {![dict exists $seen $name] || [dict get $seen $name] != $chain} {
+            fail "$name is on chain [expr {[dict exists $seen $name] ? [dict get $seen $name] : "none"}], not chain $chain"
+        }
+        if {[dict exists $used_of $name]} {
+            puts "check: $name used by the ECO"
+            continue
+        }
+        set tie [$block findInst spare_${prefix}_${number}_tie_low]
+        set net [[$inst findITerm D] getNet]
+        if {$tie eq "NULL"} { fail "$name has no tie-low of its own"; continue }
+        if {[[$tie getMaster] getName] ne $spare_flop_tie_master} { fail "[$tie getName] is [[$tie getMaster] getName], not $spare_flop_tie_master" }
+        if {[$tie getPlacementStatus] ne "FIRM" || ![$tie isDoNotTouch]} { fail "[$tie getName] is not fixed and dont_touch" }
+        if {$net eq "NULL" || $net ne [[$tie findITerm L] getNet]} { fail "$name/D is not on [$tie getName]"; continue }
+        if {![$net isDoNotTouch]} { fail "net [$net getName] is not dont_touch" }
+        if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+            fail "[$tie getName] drives [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}] pins, not $name alone"
+        }
+        lappend free $inst
+    }
+    if {![llength $free]} { fail "$clock has no free spare flop"; continue }
+
+    set limit [ord::microns_to_dbu $spare_flop_distance]
+    set worst 0
+    set worst_register ""
+    set beyond 0
+    set registers 0
+    foreach cell [all_registers -clock $clock -edge_triggered -cells] {
+        set inst [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || $inst in $free || [[$inst getMaster] isBlock]} continue
+        incr registers
+        lassign [inst_center $inst] x y
+        set best ""
+        foreach flop $free {
+            lassign [inst_center $flop] flop_x flop_y
+            set d [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+            if {$best eq "" || $d < $best} { set best $d }
+        }
+        if {$best > $limit} { incr beyond }
+        if {$best > $worst} { set worst $best; set worst_register [$inst getName] }
+    }
+    puts [format "check: %s: %d registers, %d free spare flops, worst distance %.2f um (%s), limit %.1f um" $clock $registers \
+              [llength $free] [um $worst] $worst_register $spare_flop_distance]
+    if {$beyond} { fail [format "%d %s registers lie over %.1f um from a free %s spare flop" $beyond $clock $spare_flop_distance $clock] }
+}
+
+# Metal revision: four groups, each a TIELO, a TIEHI and the BUFx2 that reads the bit, abutting in that order in
+# one row, fixed and dont_touch. A bit reads 0 with the tie-low on the buffer's input and the tie-high's output
+# open, and a bit on the ECO list reads 1 the other way round. The buffer's input is one M2 wire over both tie pins
+# on one track, with one V1 on the buffer's A and exactly one on a tie, that of the bit's value. No other net has a
+# shape within spacing of the free site, where a later V1 sets the other value.
 step "metal revision"
+
+# Shapes of a net's wires and special wiring as {layer xMin yMin xMax yMax}, vias as their layers' boxes
+proc net_shapes {net} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set walker [odb::dbWireShapeItr]
+        set shape [odb::dbShape]
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                lassign [$shape getViaXY] x y
+                set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                foreach box [$via getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox isVia]} {
+                lassign [$sbox getViaXY] x y
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                foreach box [$via getBoxes] {
+                    lappend shapes [list [[$box getTechLayer] getName] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+                }
+            } else {
+                lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# Boxes of one V1 at a site: the cut and its M1 and M2 pads
+set via_boxes {}
+foreach box [[revision_via] getBoxes] {
+    dict set via_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+proc site_box {layer x y {margin 0}} {
+    global via_boxes
+    lassign [dict get $via_boxes $layer] x0 y0 x1 y1
+    list [expr {$x + $x0 - $margin}] [expr {$y + $y0 - $margin}] [expr {$x + $x1 + $margin}] [expr {$y + $y1 + $margin}]
+}
+
+set free_sites {}
 for {set bit 0} {$bit < 4} {incr bit} {
-    set low [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_low"]
-    set high [$block findInst "u_ring.g_metal_revision\[$bit\].u_bit.u_high"]
-    if {$low eq "NULL" || $high eq "NULL"} { fail "revision bit $bit lacks its tie pair"; continue }
-    if {[[$low getMaster] getName] ne "TIELOx1_ASAP7_75t_R" || [[$high getMaster] getName] ne "TIEHIx1_ASAP7_75t_R"} {
-        fail "revision bit $bit is [[$low getMaster] getName] and [[$high getMaster] getName], not a TIELO and TIEHI pair"
+    set prefix "u_ring.g_metal_revision\[$bit\].u_bit"
+    set low [$block findInst "$prefix.u_low"]
+    set high [$block findInst "$prefix.u_high"]
+    set buffer [$block findInst "$prefix.u_buffer"]
+    if {$low eq "NULL" || $high eq "NULL" || $buffer eq "NULL"} { fail "revision bit $bit lacks its tie pair or buffer"; continue }
+    set masters [lmap inst [list $low $high $buffer] { [$inst getMaster] getName }]
+    if {$masters ne {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R BUFx2_ASAP7_75t_R}} {
+        fail "revision bit $bit is [join $masters {, }], not a TIELO, TIEHI and BUFx2"
     }
     set low_box [$low getBBox]
     set high_box [$high getBBox]
-    if {[$low_box yMin] != [$high_box yMin] || ([$low_box xMax] != [$high_box xMin] && [$high_box xMax] != [$low_box xMin])} {
+    set buffer_box [$buffer getBBox]
+    if {[$low_box yMin] != [$high_box yMin] || [$low_box xMax] != [$high_box xMin]} {
         fail "revision bit $bit: its ties do not abut in one row"
     }
-    foreach inst [list $low $high] {
+    if {[$buffer_box yMin] != [$high_box yMin] || [$high_box xMax] != [$buffer_box xMin]} {
+        fail "revision bit $bit: its buffer does not abut the tie-high"
+    }
+    foreach inst [list $low $high $buffer] {
         if {[$inst getPlacementStatus] ne "FIRM"} { fail "[$inst getName] is not fixed" }
         if {![$inst isDoNotTouch]} { fail "[$inst getName] is not dont_touch" }
     }
 
-    # Pick the tie that drives the bit and the one left open
+    # Pick the tie that drives the buffer and the one left open
     set low_net [[$low findITerm L] getNet]
     set high_net [[$high findITerm H] getNet]
-    if {$bit in $eco_bits} {
-        set value 1
-        lassign [list tie-high $high $high_net tie-low $low $low_net] driver_name driver bit_net open_name open open_net
-        if {$low_net ne "NULL" && ([llength [$low_net getITerms]] > 1 || [llength [$low_net getBTerms]])} {
-            fail "revision bit $bit is on the ECO list, but its tie-low still drives [$low_net getName]"
-        }
+    set bit_net [[$buffer findITerm A] getNet]
+    set value [expr {$bit in $eco_bits}]
+    if {$value} {
+        lassign [list tie-high $high $high_net tie-low $low $low_net] driver_name driver driver_net open_name open open_net
     } else {
-        set value 0
-        lassign [list tie-low $low $low_net tie-high $high $high_net] driver_name driver bit_net open_name open open_net
+        lassign [list tie-low $low $low_net tie-high $high $high_net] driver_name driver driver_net open_name open open_net
     }
 
-    # Check the bit's net and the open tie
-    if {$bit_net eq "NULL"} { fail "revision bit $bit: the $driver_name drives nothing"; continue }
+    # Check the bit's net, the open tie and what the buffer drives
+    if {$bit_net eq "NULL" || $bit_net ne $driver_net} {
+        fail "revision bit $bit: the buffer's input is not on the $driver_name's output"
+        continue
+    }
     if {![$bit_net isDoNotTouch]} { fail "revision bit $bit: net [$bit_net getName] is not dont_touch" }
-    set loads [lmap iterm [$bit_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {![llength $loads]} { fail "revision bit $bit: the $driver_name's net reaches no logic" }
-    foreach iterm $loads {
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[regexp {^(BUF|INV|TIE)} $master] || [dict exists $spare_of [[$iterm getInst] getName]]} {
-            fail "revision bit $bit: the $driver_name's net reaches [[$iterm getInst] getName] ($master), not read logic"
-        }
+    if {[llength [$bit_net getITerms]] != 2 || [llength [$bit_net getBTerms]]} {
+        fail "revision bit $bit: net [$bit_net getName] joins more than the $driver_name and the buffer"
     }
     if {$open_net ne "NULL" && ([llength [$open_net getITerms]] > 1 || [llength [$open_net getBTerms]])} {
         fail "revision bit $bit: the $open_name's output is not open"
     }
-    if {$value} {
-        puts "check: revision bit $bit reads 1, moved by the ECO: [$driver getName] drives [llength $loads] pins,\
-            [$open getName] [expr {$open_net eq "NULL" ? "open" : "on [$open_net getName] with no load"}]"
-    } else {
-        puts "check: revision bit $bit reads 0: [$driver getName] drives [llength $loads] pins, [$open getName] open"
+    set value_net [[$buffer findITerm Y] getNet]
+    set loads [expr {$value_net eq "NULL" ? {} : [lmap iterm [$value_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]}]
+    if {![llength $loads]} { fail "revision bit $bit: the buffer's output reaches no logic" }
+    foreach iterm $loads {
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^TIE} $master] || [dict exists $spare_of [[$iterm getInst] getName]]} {
+            fail "revision bit $bit: the buffer's output reaches [[$iterm getInst] getName] ($master), not read logic"
+        }
     }
+
+    # Check the drawn net: one M2 over both tie sites, a V1 on A and one on the tie of the bit's value
+    if {[catch {revision_sites $bit} sites]} { fail "revision bit $bit: $sites"; continue }
+    set y [dict get $sites y]
+    set shapes [net_shapes $bit_net]
+    set covered 0
+    foreach shape $shapes {
+        lassign $shape layer
+        if {$layer ne "M2"} continue
+        set box [lrange $shape 1 4]
+        set inside 1
+        foreach x [list [dict get $sites x_low] [dict get $sites x_high]] {
+            lassign [site_box M2 $x $y] x0 y0 x1 y1
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 > $x0 || $bx1 < $x1 || $by0 > $y0 || $by1 < $y1} { set inside 0 }
+        }
+        if {$inside} { set covered 1 }
+    }
+    if {!$covered} { fail "revision bit $bit: no M2 shape of [$bit_net getName] covers both tie sites on one track" }
+    set tie_cuts {}
+    set buffer_cut 0
+    foreach shape $shapes {
+        lassign $shape layer
+        if {$layer ne "V1"} continue
+        set box [lrange $shape 1 4]
+        foreach role {low high} {
+            if {[overlaps $box [site_box V1 [dict get $sites x_$role] $y [ord::microns_to_dbu 0.018]]]} { lappend tie_cuts $role }
+        }
+        if {[overlaps $box [site_box V1 [dict get $sites x_buffer] $y]]} { set buffer_cut 1 }
+    }
+    set value_role [expr {$value ? "high" : "low"}]
+    set free_role [expr {$value ? "low" : "high"}]
+    if {[llength $tie_cuts] != 1 || [lindex $tie_cuts 0] ne $value_role} {
+        fail "revision bit $bit: [llength $tie_cuts] V1 cuts join [$bit_net getName] to the ties\
+            ([expr {[llength $tie_cuts] ? [join $tie_cuts {, }] : "none"}]), not one on the $driver_name"
+    }
+    if {!$buffer_cut} { fail "revision bit $bit: no V1 joins [$bit_net getName] to the buffer's A" }
+    dict set free_sites $bit [list $bit_net [dict get $sites x_$free_role] $y]
+}
+
+# Other nets near each free site, within the spacing of its cut and its pads
+set spacing {}
+foreach layer {M1 V1 M2} { dict set spacing $layer [[[ord::get_db_tech] findLayer $layer] getSpacing] }
+set window [ord::microns_to_dbu 0.2]
+set near {}
+foreach net [$block getNets] {
+    set boxes {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { lappend boxes [$wire getBBox] }
+    foreach swire [$net getSWires] { foreach sbox [$swire getWires] { lappend boxes [$sbox getBox] } }
+    foreach box $boxes {
+        set hit 0
+        dict for {bit entry} $free_sites {
+            lassign $entry bit_net x y
+            if {$net eq $bit_net} continue
+            if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                     [list [expr {$x - $window}] [expr {$y - $window}] [expr {$x + $window}] [expr {$y + $window}]]]} {
+                set hit 1
+            }
+        }
+        if {$hit} { lappend near $net; break }
+    }
+}
+dict for {bit entry} $free_sites {
+    lassign $entry bit_net x y
+    set crowding {}
+    foreach net $near {
+        if {$net eq $bit_net} continue
+        foreach shape [net_shapes $net] {
+            lassign $shape layer
+            if {![dict exists $spacing $layer]} continue
+            if {[overlaps [lrange $shape 1 4] [site_box $layer $x $y [dict get $spacing $layer]]]} {
+                lappend crowding "[$net getName] on $layer"
+            }
+        }
+    }
+    if {[llength $crowding]} {
+        fail "revision bit $bit: other nets lie within spacing of the free site at\
+            ([format %.3f [um $x]] [format %.3f [um $y]]): [join [lsort -unique $crowding] {, }]"
+    }
+    puts [format "check: revision bit %d reads %d: the %s drives the buffer through one M2 and its V1, free V1 site\
+        at (%.3f %.3f) clear" $bit [expr {$bit in $eco_bits}] [expr {$bit in $eco_bits ? "tie-high" : "tie-low"}] [um $x] [um $y]]
 }
 
 if {[llength $failures]} {

@@ -63,7 +63,7 @@ proc arrival {pin corner {clock clk}} {
     expr {($early + $late) / 2.0}
 }
 
-set figures {}
+set core_figures {}
 foreach corner $corners {
     if {[catch {lmap pin $registers { arrival $pin $corner }} times]} { fail $times; continue }
     set earliest [tcl::mathfunc::min {*}$times]
@@ -73,7 +73,7 @@ foreach corner $corners {
     puts [format "clock: %s: insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" $corner $earliest $latest $mean $skew]
     if {$latest > $insertion_limit_ps} { fail [format "%s: insertion %.1f ps over %.0f ps" $corner $latest $insertion_limit_ps] }
     if {$skew > $skew_limit_ps} { fail [format "%s: skew %.1f ps over %.0f ps" $corner $skew $skew_limit_ps] }
-    lappend figures [format "%s %.0f/%.0f ps" $corner $latest $skew]
+    lappend core_figures [format "%s %.0f/%.0f ps" $corner $latest $skew]
 
     # RAM clock pins beside the registers
     foreach pin $rams {
@@ -82,11 +82,17 @@ foreach corner $corners {
     }
 }
 
-# Register ring and test clocks, rising-edge registers, against the same limits
+set figures [list "clk over [llength $registers] registers: [join $core_figures {, }]"]
+
+# Register ring and test clocks, rising-edge registers with their spare flops, against the same limits
 foreach clock {ring_clk tck} {
     set clock_registers [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins]
-    puts "clock: [llength $clock_registers] registers on $clock"
+    set spares [llength [lmap pin $clock_registers {
+        expr {[string match spare_*_flop [get_full_name [get_cells -of_objects $pin]]] ? 1 : [continue]}
+    }]]
+    puts "clock: [llength $clock_registers] registers on $clock, $spares of them spare flops"
     if {[llength $clock_registers] < 20} { fail "only [llength $clock_registers] registers found on $clock" }
+    if {!$spares} { fail "no spare flop on $clock" }
     foreach corner $corners {
         if {[catch {lmap pin $clock_registers { arrival $pin $corner $clock }} times]} { fail $times; continue }
         set earliest [tcl::mathfunc::min {*}$times]
@@ -96,7 +102,9 @@ foreach clock {ring_clk tck} {
         puts [format "clock: %s: %s insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps" $corner $clock $earliest $latest $mean $skew]
         if {$latest > $insertion_limit_ps} { fail [format "%s: %s insertion %.1f ps over %.0f ps" $corner $clock $latest $insertion_limit_ps] }
         if {$skew > $skew_limit_ps} { fail [format "%s: %s skew %.1f ps over %.0f ps" $corner $clock $skew $skew_limit_ps] }
+        lappend domain_figures($clock) [format "%s %.0f/%.0f ps" $corner $latest $skew]
     }
+    lappend figures "$clock over [llength $clock_registers] registers with $spares spare flops: [join $domain_figures($clock) {, }]"
 }
 
-finish "insertion/skew of clk over [llength $registers] registers: [join $figures {, }] (limits 350/80 ps)"
+finish "insertion/skew of [join $figures {; }] (limits 350/80 ps)"

@@ -1,8 +1,8 @@
 # Metal revision in a netlist copy
 
 # Each revision bit's net is driven by one tie of its pair, the TIELO (u_low, pin L) for 0 or the TIEHI (u_high,
-# pin H) for 1, and the other tie is open or on a net that nothing reads. A metal-only revision swaps the two
-# ties' nets on every bit whose value changes.
+# pin H) for 1, and read by the bit's buffer. The other tie is open or on a net that nothing reads. A metal-only
+# revision swaps the two ties' nets on every bit whose value changes, as the layout's V1 move does.
 if {[llength $argv] != 3} {
     puts stderr "usage: tclsh revision_netlist.tcl NETLIST REVISION_HEX OUTPUT"
     exit 2
