@@ -313,10 +313,10 @@ proc loads_through_buffers {net pin} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq $pin && !$parity} {
-                lappend found $iterm
-            } elseif {[regexp {^(BUF|INV)x} $master -> kind]} {
+            if {[regexp {^(BUF|INV)x} $master -> kind]} {
                 lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+            } elseif {[[$iterm getMTerm] getName] eq $pin && !$parity} {
+                lappend found $iterm
             }
         }
     }
@@ -341,7 +341,7 @@ proc nets_through_buffers {net} {
 }
 # Input port that drives a net, seen back through buffers and inverters
 proc source_port {net} {
-    for {set depth 0} {$depth < 8} {incr depth} {
+    for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
         set next ""
         foreach iterm [$net getITerms] {
@@ -370,13 +370,19 @@ for {set chain 0} {$chain < $scan_chains_core + 2} {incr chain} {
     if {![llength $members]} { fail "chain $chain is missing"; continue }
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set gated 0
-    foreach iterm [loads_through_buffers $net A] {
-        set gate [$iterm getInst]
-        if {![string match AND2* [[$gate getMaster] getName]]} continue
-        if {[source_port [[$gate findITerm B] getNet]] ne "test_mode"} continue
-        if {$out_net in [nets_through_buffers [[$gate findITerm Y] getNet]]} { set gated 1 }
+    # Timing repair may swap the gate's inputs, so the chain may reach either pin
+    foreach {pin other} {A B B A} {
+        foreach iterm [loads_through_buffers $net $pin] {
+            set gate [$iterm getInst]
+            if {![string match AND2* [[$gate getMaster] getName]]} continue
+            if {[source_port [[$gate findITerm $other] getNet]] ne "test_mode"} continue
+            if {$out_net in [nets_through_buffers [[$gate findITerm Y] getNet]]} { set gated 1 }
+        }
     }
-    if {!$gated} { fail "chain $chain does not end in scan_out\[$chain\] gated by test_mode" }
+    if {!$gated} {
+        fail "chain $chain does not end in scan_out\[$chain\] gated by test_mode: its last flop [[lindex $members end] getName]\
+            reaches [llength [loads_through_buffers $net A]] A and [llength [loads_through_buffers $net B]] B pins"
+    }
     set clocks [lsort -unique [lmap inst $members { expr {[dict exists $domain_of [$inst getName]] ? [dict get $domain_of [$inst getName]] : "none"} }]]
     set want [expr {$chain < $scan_chains_core ? "clk" : ($chain == $scan_chain_ring ? "ring_clk" : "tck")}]
     if {$clocks ne [list $want]} { fail "chain $chain runs on $clocks, not $want" }
