@@ -676,11 +676,10 @@ run in its last column has passed.
        ECO 2's bench takes the clear from the lane count (``CLEAR_REFUSED = LANES == 1`` in the bench package), which is
        wrong for both builds of release 1.6.
      - medium
-     - Open. The fix as planned: the bench takes a whole expected ``ID`` from ``+id=`` (hex) and prints it in the line
-       that ``check-revision`` reads, and it expects the clear in both builds whatever ``ID`` it is told, because the
-       clear belongs to the 1.6 RTL. The typed values become 0x58544360 and 0x585443A0. The bench notes every
-       ``ERROR_CLEAR`` that it writes while a refused flag reads 1, so that the negative target takes the runs that must
-       fail from those notes and not from a fixed list.
+     - Fixed as planned. The bench takes a whole ``ID`` from ``+id=``, expects the clear in both builds and notes every
+       ``ERROR_CLEAR`` written with a refused flag set. ``make clear-negative`` on the release 1.5 two-lane RTL with
+       0x58544390 expected: ``+test=ring``, ``+test=bist``, ``+test=narrow`` and ``+test=error_clear`` failed on the
+       flags alone (8, 2, 19 and 12 failures), and the other eight runs passed.
      - A make target that runs every bench run with ``+id=58544390`` on the release 1.5 two-lane RTL (tag v1.5, ``LANES
        = 2``). Each run that noted an ``ERROR_CLEAR`` with a flag set must fail on ``commit_refused`` or
        ``grid_refused`` alone, ``+test=ring``, ``+test=narrow`` and ``+test=error_clear`` among them, and every other
@@ -693,11 +692,9 @@ run in its last column has passed.
        ``clear_busy`` leaves both flags set. Taken from ``clear_req``, the flags are held clear for the whole handshake,
        so an illegal ``COMMIT`` in the next packet reads as accepted.
      - medium
-     - Open. The fix as planned: in ``xtc_ring_client.sv`` each flag gets a last branch ``else if (clear_write)`` that
-       clears it, after ``commit_write`` for ``commit_refused`` and after the refused set and ``grid_accept`` for
-       ``grid_refused``, all behind ``if (reset)`` so that the reset still wins in the first reset cycle (DR-53). No
-       lane parameter remains. Both sign-off configurations get ``[[fault]]`` entries that plant the two wrong terms and
-       a copy without the term.
+     - Fixed as planned. Each flag has a last branch ``else if (clear_write)`` behind the reset, with no lane parameter.
+       Both sign-off configurations plant the three faults, and ``signoff run --only faults`` at two lanes caught 3 of
+       3. The bench check passes at both lane counts (17 of 17 runs each).
      - ``+test=error_clear``, ``+test=ring`` and ``+test=narrow`` at both lane counts in the bench check, and the faults
        check of both builds, in which each planted fault must fail ``+test=error_clear``.
    * - DR-65
@@ -710,9 +707,9 @@ run in its last column has passed.
        document's warning (read ``STATUS`` after each grid command with no ``ERROR_CLEAR`` between) names the one-lane
        build of release 1.5 only and says nothing of a ring reset.
      - medium
-     - Open. The fix as planned: the interface document's grid cases say that after a ring reset the driver waits for
-       ``grid_busy`` to read 0 before it writes staging words, and the read-before-clear rule of commits and grid
-       commands applies to both builds from all-layer revision 2 on.
+     - Fixed as planned. ``+test=bist`` clears the refusal after the ring reset while ``grid_busy`` holds, and writes
+       the held word once the run ends, at both lane counts. The interface document gives the wait for ``grid_busy``
+       after a ring reset and the read-before-clear rule for both builds.
      - ``+test=bist`` at both lane counts: after the refused writes that follow the ring reset, an ``ERROR_CLEAR``
        (``grid_refused`` 0, ``grid_busy`` still 1 while ``bist_active`` reads 1), then once the run has ended a
        ``GRID_CMD`` to another word, which must write the held word as the bench predicts.
@@ -723,11 +720,10 @@ run in its last column has passed.
        multiply arrays (``u_stage1.u_taps`` and the others, ``xtc_tap_array`` on ``clk``), which hold far more flops
        than the TAP's 59.
      - medium
-     - Open. The fix as planned: a step after global placement and before the scan stitch takes each domain's registers
-       by clock (``all_registers -clock ring_clk`` and ``-clock tck``, as the stitch does), places that domain's spare
-       flops on row sites at the points that the specification derives (DR-67), fixed, with their ``CLK`` on their own
-       clock's port net and ``SE`` on ``scan_en``, and detailed placement legalizes the rest around them. The points
-       keep out of the 6 um pin-access strip under the ring pins and of the revision pairs' keep-outs (DR-71).
+     - Fixed. The scan stitch stage, which opens the globally placed database, places the flops before it stitches, by
+       ``all_registers -clock``, fixed, with ``CLK`` on the domain's clock port net and ``SE`` on ``scan_en``. Its log
+       lists each zone with its register count, the flops' place and the farthest register. The places keep out of the
+       edge keep-out, the pin-access strips, the RAM pin strips and 3 um around the revision groups.
      - A flow report at that step listing each spare flop with its domain, place and the farthest register of its domain
        that it covers, and the floorplan check at scan stitch in CI.
    * - DR-67
@@ -740,11 +736,11 @@ run in its last column has passed.
        the ring client needs two flops in series. With two flops covering every register, a bad input that removes one
        flop leaves the check passing.
      - medium
-     - Open. The fix as planned: the specification derives the distance from the spread of each domain's registers on a
-       placed database, in ``u`` and ``v``, and splits a domain into as many zones as keep each within 40 um. Each zone
-       gets two abutting spare flops, so that a fix can build a two-flop synchronizer and the cover still holds after
-       one flop is used. The floorplan check's bad input removes every spare flop of the domain within the distance of
-       one register.
+     - Fixed. The specification derives the zones (at most 60 um in ``u`` and ``v``, split further until each zone's
+       farthest register lies within 30 um of its pair) and the cover distance of 35 um, 5 um above the zone's cover for
+       registers that later stages move, within the bound of 40 um. Each zone has two abutting flops. The bad input
+       ``domain_spare`` removes every ring spare flop within 35 um of one ring register, and the check fails with 201
+       registers beyond the distance at two lanes and 254 at one.
      - ``make checks`` on each final database (the worst distance of each domain's registers to a free spare flop of
        that domain), and ``make check-floorplan-broken`` with the new bad input failing on its own reason.
    * - DR-68
@@ -755,11 +751,10 @@ run in its last column has passed.
        cluster's tie-low breaks the tie count (DR-55). A flop named outside the pattern (``spare_ring_0_flop``) escapes
        the spare section altogether, although ``clock_tree.tcl`` still makes it dont_touch through ``spare_*_flop``.
      - medium
-     - Open. The fix as planned: each domain's spare flops have their own names (``spare_ring_N_flop``,
-       ``spare_tap_N_flop``), each with a TIELOx1 of its own on ``D``. The floorplan check takes them by name and checks
-       that each is fixed, dont_touch from the clock tree stage on, behind its own clock's port, on ``scan_en``, on its
-       own domain's chain, with ``D`` on its own tie, and on an ECO database reads used ones from the ECO's list. The
-       clock check prints the register count of ``ring_clk`` and ``tck`` with the spares.
+     - Fixed as planned. The flops are named ``spare_ring_N_flop`` and ``spare_tap_N_flop``, each with its own
+       ``TIELOx1``, and the floorplan check's own section checks them as planned. The clock check reports ``ring_clk``
+       and ``tck`` with their spare flops counted. The earlier bad inputs still fail for their own reasons in ``make
+       check-floorplan-broken``.
      - ``make checks`` on each final database, and ``make check-floorplan-broken``, whose earlier bad inputs still fail
        for their own reasons.
    * - DR-69
@@ -772,9 +767,9 @@ run in its last column has passed.
        chain 8 ends on a first stage, which the crossings check fails and a metal-only change can mend only by stitching
        again.
      - medium
-     - Open. The fix as planned: the spare flops have their domain's clock from the step that places them (DR-66), and
-       the stitch never ends a chain on a spare flop. The floorplan check fails a chain that ends on a spare flop
-       besides one that mixes clocks.
+     - Fixed as planned. The stitch moves a spare flop away from either end of a chain, and the floorplan check fails a
+       chain that ends on a spare flop. Chain 8 holds 455 flops in both builds and chain 9 holds 63 at two lanes and 65
+       at one.
      - The floorplan check at scan stitch and on the final database, and the scan shift simulation through every chain
        on the final netlist, with chains 8 and 9 longer by the domains' spare flops.
    * - DR-70
@@ -785,9 +780,11 @@ run in its last column has passed.
        snake from the south-west), and ``bist_run`` and ``bist_mask`` are 10 bits under one enable and so sit behind a
        synthesis clock gate. A spare flop on the free ``tck`` net, or one that becomes the head, moves the path again.
      - medium
-     - Open. The fix as planned: chain 9 begins on the ``tck`` register whose clock arrives earliest, not behind the
-       gate and not a spare, and the clock tree stage reports the ``tck`` mean arrival before and after the spare flops
-       and the hold of every scan input at FF in shift.
+     - Fixed by another route than planned. The clock tree stage reports the ``tck`` and ``ring_clk`` mean arrivals with
+       and without the spare flops (53.2 and 53.3 ps for ``tck`` at two lanes, 78.1 and 78.2 ps at one lane), then
+       delays each scan input whose hold in shift at FF is under 20 ps on the placement estimate, one ``BUFx2`` at a
+       time before its first flop (4 buffers at two lanes, 5 at one). The trial sign-off read shift hold at FF of +10.6
+       and +10.1 ps, on the same paths as function mode.
      - The slack check of the release sign-off (shift, FF), with the ``scan_in[9]`` path in the run record, and the
        clock check's ``tck`` figures with the spares.
    * - DR-71
@@ -800,11 +797,11 @@ run in its last column has passed.
        hold it, so a drawn wire or the free site can be taken by another net, and an M2 that leaves the pair along its
        track covers the pins of the cells beside it.
      - medium
-     - Open. The fix as planned: for each bit the flow draws the net's M2 on a track inside the pins' common span, from
-       past the ``L`` pin to past the ``H`` pin, with one V1 on the pin of the bit's value and a V2 up to M3 clear of
-       both V1 sites. The wire is held as special wiring through routing, with an M2 routing blockage over the pair for
-       every other net and a placement keep-out on each side. The floorplan check's revision section fails a pair whose
-       net does not cover both sites on one track, or that has another net within spacing of the free site.
+     - Fixed by another route than planned. The tie-low, tie-high and buffer abut in one row, so one M2 wire on the
+       track 0.117 um above the cells' foot reaches all three pins and no V2 is needed. The flow draws it as special
+       wiring before placement, with a V1 obstruction over the free site and M2 obstructions on the tracks beside it,
+       and turns it into a routed wire after detailed routing. The floorplan check's revision section checks the wire,
+       both vias and the free site's spacing, and its bad input ``revision_via`` fails with two V1 cuts on the ties.
      - The floorplan check's revision section on each final database, the routing and DRC checks of the release
        sign-off, and the flip copy's checks (DR-73).
    * - DR-72
@@ -814,10 +811,10 @@ run in its last column has passed.
        such release (ECO 2 changed M1 to M4 and V1 to V3). ECO 2's frozen table listed V4 to V8 and M5 to M9, so a copy
        of it for the flip would leave M1 to M4 and V2 to V3 unchecked.
      - medium
-     - Open. The fix as planned: the revision via is on V1, and the specification says why. The trial configuration of
-       the flip keeps ``base_layers``, ports, pins, pin order, outline and the clock tree, and lists M1 to M9 and V2 to
-       V8 under ``layers``, with a goal that holds ``nets_rerouted`` at 2 or fewer (the bit's net and the tie net that
-       the flip empties) and the cell figures at 0.
+     - Fixed as planned, with one item open. The revision via is on V1. The trial configurations of the flip keep the
+       five items and list M1 to M9 and V2 to V9. On the two-lane copy the frozen check passes 21 of 23 items and fails
+       M1 and M2, because it counts the moved ``VIA12`` against both of its metal layers. These two items stand as
+       ``tool:`` rows in ``signoff/pending``, and the GDS layer comparison, which shows V1 alone changed, stands in.
      - ``signoff run --only frozen`` with the trial configuration on the flip copy of each build, with its own
        ``--out``.
    * - DR-73
@@ -828,9 +825,11 @@ run in its last column has passed.
        scripts in the first landing, and the sign-off's DRC draws about a fifth of the windows (76 of 378 in run
        ``eco2-record``), so it can miss the via.
      - medium
-     - Open. The fix as planned: the layer comparison and the DRC of the edit's area become project scripts outside
-       ``eco/``, named for what they do, with their bad inputs kept. On the copy the comparison must show V1 alone
-       changed, by one cut removed and one added on the same M2 wire.
+     - Fixed in part. ``scripts/layer_compare.py`` compares two GDS files layer by layer, counting a via pad that lies
+       inside a cell's pin as no change, and ``make revision-flip-broken`` fails it on an added M2 bar. On each flip
+       copy it must show V1 alone changed, by one cut removed and one added, and the floorplan check must find exactly
+       one V1 on the new tie. The DRC of the flip's area and ``signoff run --only lvs,routing`` on the copy were not
+       run.
      - On the flip copy of each build: the layer comparison, the area DRC, ``signoff run --only lvs,routing`` with its
        own ``--out``, and ``check-revision`` reading 0x58544361 and 0x585443A1.
    * - DR-74
@@ -841,11 +840,9 @@ run in its last column has passed.
        values themselves are right: the RTL's read is ``{ID_BLOCK, ID_LANES, ID_LAYER_REVISION, metal_revision}``, and
        ``ID_LAYER_REVISION = 2'd2`` gives 0x60 at one lane and 0xA0 at two.
      - medium
-     - Open. The fix as planned: the interface document gives the rule by field. The flags clear where bits 5:4 read 2
-       or more, or where bits 7:6 read 1, bits 5:4 read 1 and bits 3:0 read 1 or more, and nowhere else, 0x58544301
-       among them. The ``ID`` table gains the 1.6 column and the flipped values, and the read-before-clear rule of
-       commits and grid commands covers both builds. The reference model holds the same rule as a function, and the
-       bench checks it against every value in that table.
+     - Fixed in the interface document, the model and the bench. The rule is given by field, and ``+test=ring`` and
+       ``+test=resets`` check the model's function against every value of the ``ID`` table at both lane counts. The
+       check was not run against a copy of the function that compares whole values.
      - ``+test=ring`` and ``+test=resets`` at both lane counts against the typed values, and the bench's check of the
        rule, seen to fail once on a copy of the function that compares whole values.
    * - DR-75
@@ -856,8 +853,8 @@ run in its last column has passed.
        synchronizer as the run level is (DR-16). DR-45 showed that the structure, equivalence, RTL and crossing checks
        accept spare flops with constant ``D`` on ``clk`` without an entry, not on ``ring_clk`` or ``tck``.
      - low
-     - Open. The fix as planned: the specification's spare section gives this rule for ``tck`` spares, and the
-       integration notes' metal-only procedure repeats it. If a check flags a new spare flop, it gets an entry with its
-       reason and the row records it.
+     - Fixed in the documents. The specification's spare section and the integration notes' metal-only procedure give
+       the rule for ``tck`` spare flops. The trial sign-off's structure and crossings checks passed with the spare flops
+       in place and no new entry.
      - The four-state reset check with ``tck`` stopped on the final netlists (no new unknown control output), and the
        structure, equivalence, RTL and crossings checks of the release sign-off with no new entry.

@@ -60,8 +60,8 @@ Test
 
 Scan shift runs at 100 MHz on all three clocks with ``scan_en`` and ``test_mode`` high. There are ten chains:
 chains 0 to 7 on ``clk``, chain 8 on ``ring_clk`` and chain 9 on ``tck``. Chains invert, because the scan flop has
-only an inverted output. Scan outputs are low outside test mode. Chains 0 to 7 also carry the spare flops (see
-Metal-only changes).
+only an inverted output. Scan outputs are low outside test mode. Each chain also carries the spare flops of its clock
+(see Metal-only changes), and the specification's Test section gives the chain lengths.
 
 Physical and timing hand-off
 ----------------------------
@@ -193,6 +193,12 @@ Insertion is measured from each clock port to the clock pins of that clock's ris
 wires' parasitics and without the derates. Balance the chip's tree so that the neighbours' port flops are clocked
 at about the mean.
 
+.. figure-source: pending
+
+The table gives the figures of the release 1.4 databases (run ``r14-record``). In release 1.6 the ``ring_clk`` and
+``tck`` trees also carry the spare flops of those clocks, and the figures of release 1.6 will come from its release
+record run.
+
 .. list-table::
    :header-rows: 1
 
@@ -234,7 +240,7 @@ at about the mean.
 
 Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
 register tree. At SS the line and raw RAMs are clocked 1 to 20 ps after the registers' mean, and the grid RAM 17 ps
-after it at one lane and 26 ps at two lanes. The ``clk`` registers include the spare flops.
+after it at one lane and 26 ps at two lanes. The ``clk`` registers include the spare flops of the clusters.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -284,77 +290,112 @@ the interface document's Register map section.
 Metal-only changes
 ------------------
 
-A fix made after the base layers are frozen can change only metal and vias, so each build carries spare cells and
-a metal revision in ``ID`` for it. The specification's Floorplan section (Spare cells and revision ties) gives where
-they stand and how every pin is connected.
+A fix made after the base layers are frozen can change only metal and vias. Each build carries spare cells for it
+and a metal revision in ``ID`` that one via sets. The specification's Floorplan section (Spare cells and revision
+ties) gives where they stand, how their pins are connected, and the distances that the floorplan check holds.
+
+Make the change as a script on the released database, which make rebuilds unchanged, with any RTL or bench change
+as a patch in ``eco/``. Give it a sign-off configuration of its own with the limits of its build and a frozen check
+against the released database. The frozen check keeps the base layers, ports, pins, pin order, outline and clock
+tree, lists the layers that the fix leaves alone, and allows no cell to be added, removed, resized or moved. Have
+the script write a list of the spares that it used (a line ``spare NAME`` each) and of the revision bits that it set
+to 1 (``revision N``), and give that list to the floorplan check, which otherwise fails a used spare as a broken
+cluster and a flipped bit as a wrong value.
+
+Spares by clock
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Clock
+     - Spares
+     - Cover that the floorplan check holds
+   * - ``clk``
+     - clusters ``spare_N`` of ten cells (gates, both ties and one flop) on the core chains 0 to 7
+     - a spare of each kind within 25 um (x plus y) of every logic cell
+   * - ``ring_clk``
+     - flops ``spare_ring_N_flop``, two a zone, each with its tie ``spare_ring_N_tie_low``, on chain 8
+     - a free spare flop within 35 um (x plus y) of every ``ring_clk`` register
+   * - ``tck``
+     - flops ``spare_tap_N_flop``, two a zone, each with its tie ``spare_tap_N_tie_low``, on chain 9
+     - a free spare flop within 35 um (x plus y) of every ``tck`` register
 
 The layout writes ``spare_clusters.txt`` into each build's folder, with the name and centre of every cluster. Cluster
 ``spare_N`` holds the cells ``spare_N_tie_low``, ``_nand2``, ``_nor2``, ``_inv``, ``_aoi22``, ``_flop``, ``_oai22``,
-``_xor2``, ``_buf`` and ``_tie_high``, and its tie nets are ``spare_N_zero`` and ``spare_N_one``. The layout places
-them so that a spare of each kind lies within 25 um (x plus y) of every logic cell. After a metal-only change the
-floorplan check measures that distance from the spares that remain.
+``_xor2``, ``_buf`` and ``_tie_high``, and its tie nets are ``spare_N_zero`` and ``spare_N_one``. The scan stitch
+log lists each spare flop of ``ring_clk`` and ``tck`` with its zone and place. After a metal-only change the
+floorplan check measures each cover from the spares that remain free, and a used spare flop counts as a register of
+its clock.
 
 To use a spare gate, move the inputs that your fix needs from the cluster's tie net onto the fix's nets, and connect
 the gate's output. Inputs that the fix does not need stay on their tie. The spares and their tie nets are dont_touch,
 and the database refuses to disconnect a pin from a dont_touch net, so clear the flag on the net and the cell before
 you rewire them and set it again afterwards.
 
-A spare flop needs no new clock or chain. Its ``CLK`` is already on the ``clk`` tree, its ``SE`` on ``scan_en``, and
-its ``SI`` and ``QN`` in a core chain. To use it, move ``D`` from the tie-low to your logic and take the value from
-``QN``, which is inverted and still drives the next flop's ``SI``. The flop has no reset. Spare flops exist only in
-the ``clk`` domain, so a fix in the ``ring_clk`` or ``tck`` domain has no spare flop.
+A spare flop of any clock needs no new clock or chain. Its ``CLK`` is already on its clock's tree, its ``SE`` on
+``scan_en``, and its ``SI`` and ``QN`` in a chain of its clock. To use it, move ``D`` from its tie-low to your logic
+and take the value from ``QN``, which is inverted and still drives the next flop's ``SI``. The flop has no reset. No
+chain begins or ends on a spare flop, so a spare that becomes the first stage of a new synchronizer leaves the
+chain's ends as they are. The two flops of a ``ring_clk`` or ``tck`` zone abut, so a two-flop synchronizer can take
+both. The cover holds while one flop of each zone is free. Where a fix takes both flops of a zone, the zone's
+registers fall to the flops of other zones, and the floorplan check fails any of them that lie over 35 um away.
+
+A ``tck`` spare flop holds its power-up value while ``tck`` is stopped, because its ``D`` is on a tie and it has no
+reset. If your fix uses one as a TAP register, take both reset terms of the TAP (the synchronized ``trst_n`` and
+Test-Logic-Reset) into its ``D``. Whatever it sends into the core must be held off by the core's synchronizer of
+``trst_n``, as the BIST run level is.
+
+Revision bits
+~~~~~~~~~~~~~
 
 Each metal-only release should set a new metal revision in ``ID`` bits 3:0, so that software can tell it from the
-database before it. To flip bit ``n``, move the net ``u_ring.g_metal_revision[n].u_bit.tie_low`` from the ``L`` pin
-of ``u_ring.g_metal_revision[n].u_bit.u_low`` to the ``H`` pin of ``u_high`` beside it. No cell changes. Where the
-bit's own wire can reach the ``H`` pin along its track, the flip changes the via to the tie output and a short M2
-wire near the pair, which is still a via and M2, not one mask layer. Where another net's wire crosses the ``H`` pin,
-the bit's net must be routed again, as bit 0 of the one-lane build was in ECO 2. Set the new value in the RTL's metal
-revision and in the bench's ``ID`` value of the changed build only, so that the equivalence check and the bench
-agree with the changed database and the other build keeps its own ``ID``.
+database before it. Release 1.6 reads metal revision 0 in both builds. Bit ``n`` is the group
+``u_ring.g_metal_revision[n].u_bit``, whose net ``selected`` is one M2 wire over the ``L`` pin of ``u_low``, the
+``H`` pin of ``u_high`` and the ``A`` pin of ``u_buffer``, with one V1 on ``A`` and one on the pin of the bit's value.
 
-Make the change as a script on the released database, which make rebuilds unchanged. Give it a sign-off
-configuration of its own with the limits of its build and a frozen check against the released database that keeps
-the base layers, so that no cell is added, removed or moved. Have the script write a list of the spares that it used
-and the revision bits that it moved, and give that list to the floorplan check, which otherwise fails a used spare
-as a broken cluster.
+To change the revision, do the following for each bit whose value changes:
+
+1. Move the bit's V1 from the ``L`` pin to the ``H`` pin (or back) on the same M2. No M2 and no other via changes.
+2. Move ``selected`` onto the tie of the new value, and put the old tie on the net that the new tie drove before,
+   which nothing reads, so that the netlist matches the layout. Lift the dont_touch flag of the three cells and the
+   nets for the swap alone.
+3. Add ``revision n`` to the fix's list for the floorplan check.
+
+The flip script (``scripts/revision_flip.tcl``, with the bit in ``FLIP_BIT``) does the first two steps on a copy of
+the final database. Set the new value in the RTL's metal revision and in the bench's ``ID`` value of the changed
+build only, so that the equivalence check and the bench agree with the changed database and the other build keeps
+its own ``ID``. Then rerun these checks on the changed database:
+
+- the layer comparison of its GDS with the released GDS, in which V1 changes by one cut removed and one added for each
+  flipped bit, besides the layers of the fix
+- the floorplan check, with the fix's list
+- the fix's sign-off configuration, its frozen check included
+- the bench on the changed netlist, which must read the new ``ID`` and must fail on the ``ID`` reads alone when the
+  old metal revision is expected
+
+``make revision-flip`` runs these steps as a trial for bit 0 on a copy of a build's final database
+(``BUILD_NAME=xtc_one_lane`` for one lane). It writes the copy's DEF, netlist and GDS, and its frozen check starts from
+the final database, keeps the base layers, ports, pins, pin order, outline and clock tree and the layers M1 to M9 and V2
+to V9, and allows at most 2 rerouted nets (the bit's net and the tie net that the flip empties) and no cell added,
+removed, resized or moved. The bench must read ``ID`` at metal revision 1 and fail on the ``ID`` reads alone when metal
+revision 0 is expected.
+
+.. figure-source: build/xtc/flip/flip.log
+
+At two lanes the flip log reports bit 0's V1 moved from x 81.513 to 81.675 um, on y 134.577 um.
+
+.. figure-source: pending
+
+The results of the layer comparison, the floorplan check, the frozen check and the bench on the flipped copies of
+both builds will come from the release record run.
 
 ECO 2
 ~~~~~
 
-ECO 2 makes every write to ``ERROR_CLEAR`` in the one-lane build also clear ``commit_refused`` and ``grid_refused``,
-and it sets metal revision 1. Each flag's next state becomes its released next state AND NOT the write decode of
-``ERROR_CLEAR``, which takes an inverter and a NOR2 a flag. The edit script finds its objects by query: the two
-flags and ``clear_req`` by name, the decode as the net in ``clear_req``'s next-state cone whose truth table over the
-decode's eleven registers equals ``write_strobe`` with index 0x05, and revision bit 0 by its pair's name. It then
-checks that no cell was added, removed, replaced or moved.
-
-The spares are taken by distance. An INVx1, or a NAND2x1 with both inputs joined, can serve as the inverter, and a
-NOR2x1, or an AOI22x1 with ``A2`` and ``B2`` left on the tie-high, as the NOR2. For each flag in turn the script takes
-the free gate nearest it (x plus y between cell centres) for each role, where a free gate has every input on its
-cluster's tie and its output open. It passes over a gate whose use would leave a logic cell more than 25 um from a
-free spare of its kind, and it stops on a flop. All four gates come from ``spare_51``, 4.4 to 4.8 um from the flags:
-the INVx1 and AOI22x1 for ``commit_refused``, the NAND2x1 and NOR2x1 for ``grid_refused``. The cluster's tie-low and
-tie-high nets lose their wires and are routed again to the pins that stay on them, because their old wires drop a
-via on every pin that they fed. The script lists each pin of the cluster with its net before and after the edit.
-
-The masks from V4 up stay as released. The ECO's sign-off configuration keeps the base layers, the ports, pins and
-their order, the outline, the clock tree and the layers V4 to M9 against the release 1.4 database, with no cell
-added, removed, resized or moved. Fill is not touched. Before it removes any wire, the script stops if a net that
-it would route again has a wire or via on M5 or above.
-
-The routing runs in a session of its own on the edited DEF. Every net other than the ten touched ones becomes
-special wiring of the same shapes, which the router avoids and cannot change. The ten nets are the two flags'
-released next states, the two new nets of each flag, the cluster's two tie nets, revision bit 0's net and the decode,
-which keeps its released wires (with its M5 jumper) and gains the new branches. M5 is blocked over the touched
-nets' cells and 10 um around them, except around the decode's own M5 shapes, so the router draws nothing new on M5.
-It routes on M1 to M4 with vias V1 to V3, and the session stops on any violation of a touched net and on any change
-of a touched net's shapes from V4 up. A splice then replaces the entries of the ten nets in the edited DEF with the
-routed ones, after a check that no other net has wires in the routed DEF, and a last session reads the spliced DEF,
-restores the dont_touch marks, and writes the final database, netlist and parasitics.
-
-Revision bit 0 needs a new route of its net in this database. Bit 1's net runs on M2 along bit 0's track, straight
-across tie-high 0's ``H`` pin, so bit 0's wire cannot reach ``H`` with one via and a short M2. The script moves bit
-0's net from the tie-low to the tie-high, puts the tie-low on the tie-high's former net, which nothing reads, so
-that each tie still drives a net, and routes bit 0's net again with bit 1's wire held. Bits 1 to 3 keep their
-wires.
+ECO 2 was the one metal-only change of release 1.5, on the release 1.4 one-lane database. It made every write to
+``ERROR_CLEAR`` also clear ``commit_refused`` and ``grid_refused``, with four gates of cluster ``spare_51``, and set
+metal revision 1 (``ID`` 0x58544351). It changed M1 to M4 and V1 to V3, and bit 0's net had to be routed again,
+because another net's wire crossed the tie-high's pin in that release's layout. Release 1.6 has the clear in the RTL
+of both builds, and ECO 2's database is built from tag ``v1.5``.

@@ -1,6 +1,15 @@
 Ophiuroid-XTC release notes
 ===========================
 
+Release 1.6 (not released)
+--------------------------
+
+Every write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused`` in both builds, and ``ID`` reads
+0x58544360 at one lane and 0x585443A0 at two (all-layer revision 2, metal revision 0). ``ring_clk`` and ``tck`` have
+spare flops of their own, and each metal revision bit is set by a single V1. Run ``r16-record`` gave SIGNOFF PASS
+with ``--record`` for both builds. The one-lane build misses the utilization bound (54.52% against 54.5%), and the
+release run has not been made.
+
 Release 1.5
 -----------
 

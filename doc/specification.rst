@@ -642,10 +642,14 @@ Test
 Every flip-flop is a mux-D scan flop (SDFHx1, whose chains invert). Chains 0 to 7 hold the ``clk`` domain, chain 8
 the ``ring_clk`` domain and chain 9 the ``tck`` domain, and no chain mixes clocks. The modes are ``func``
 (``scan_en = 0``, ``test_mode = 0``) and ``shift`` (``scan_en = 1``, ``test_mode = 1``). Scan outputs are held low
-outside test mode. The core chains also carry the spare flops (see Spare cells and revision ties), which the stitch
-takes like any other scan flop.
+outside test mode. Each chain also carries the spare flops of its clock (see Spare cells and revision ties), which
+the stitch takes like any other scan flop. A chain never begins or ends on a spare flop, and it does not end on the
+first stage of a synchronizer. A fix that makes a spare flop the first stage of a new synchronizer therefore leaves
+the chain's ends alone.
 
-.. list-table:: Scan chain lengths on the final databases of run r14-record, spare flops included
+.. figure-source: build/xtc*/3_2_scan_stitch.log
+
+.. list-table:: Scan chain lengths as the scan stitch of release 1.6 reports them, spare flops included
    :header-rows: 1
 
    * - Chains
@@ -658,13 +662,20 @@ takes like any other scan flop.
      - 88
      - 73
    * - 8, ``ring_clk``
-     - 451
-     - 451
+     - 455
+     - 455
    * - 9, ``tck``
-     - 59
-     - 59
+     - 63
+     - 65
 
-Without the spares the core chains hold 14,707 and 12,329 flops, the ``clk`` register counts of release 1.3.
+Without the spares the core chains hold 14,707 and 12,329 flops, the ``clk`` register counts of release 1.3, and they
+are the same as on the final databases of run ``r14-record``. Chains 8 and 9 hold the registers of their clocks and
+the spare flops that the stitch adds to them.
+
+After hold repair the clock tree stage also delays each scan input whose hold in shift at FF is under 20 ps on the
+placement estimate (``scan_input_hold_margin``), one BUFx2 at a time in front of its first flop, and it reports the
+hold of each scan input. The estimate overstates the delay of the long
+wire from the port, so the margin lies well above the release target of +9 ps at sign-off.
 
 Clock gates are ICGx1 cells with their test enable on ``scan_en``, so that every gate passes the clock in scan
 shift. Every gate in front of registers with a reset is open while its domain's synchronized reset is asserted, so
@@ -986,8 +997,8 @@ share.
      - 284.094 x 144.72 um, 41,114 um2
      - 54.01% (53.8%)
 
-Release 1.4 keeps both outlines. Its spare cells add about 0.3 point of utilization (see Spare cells and revision
-ties), and the floorplan check fails a final database at 54.5% or more.
+Release 1.4 keeps both outlines, and so do releases 1.5 and 1.6. The spare cells add about 0.3 point of utilization
+(see Spare cells and revision ties), and the floorplan check fails a final database at 54.5% or more.
 
 The macro table follows the data flow, and the same places serve both builds at their own sizes.
 
@@ -1082,9 +1093,10 @@ The bumps keep the 50 um pitch, six columns by three rows centred on each die. T
 Spare cells and revision ties
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A fix made after the base layers are frozen can change only metal and vias, so the layout leaves spare cells over
-the core for it and draws the metal revision of ``ID`` from tie cells that a metal change can swap. Both are placed
-after the power grid and before global placement.
+A fix made after the base layers are frozen can change only metal and vias, so the layout leaves spare cells for it
+and draws the metal revision of ``ID`` so that one via sets each bit. Spare clusters of gates and a ``clk`` flop
+cover the whole core. They are placed with the revision groups after the power grid and before global placement.
+Spare flops of ``ring_clk`` and ``tck`` stand among the registers of their clock and are placed by the scan stitch.
 
 A spare cluster is ten RVT cells side by side in one row, 4.482 um long, in the order of the table below.
 
@@ -1242,40 +1254,159 @@ Every spare is fixed. The gates and ties are dont_touch from the floorplan on, a
 stage on, because the tree builder must reconnect their clock pins. Until then no step can size the flops, since
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
-has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``.
+has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``. The
+release sign-off of release 1.6 has not been run yet, so whether its spare flops of ``ring_clk`` and ``tck`` need
+an entry is still open.
 
-Bits 3:0 of ``ID``, the metal revision, come from four tie pairs in the ring client (``xtc_revision_bit``). Each
-pair is a TIELOx1 and a TIEHIx1 that abut in one row. The layout puts the bit's net on the tie-low and leaves the
-tie-high driving no load, so each bit reads 0 on the database of an all-layer release. A metal-only change moves the
-bit's net onto the tie-high and changes that ``ID`` bit and nothing else. Where the pair's wiring allows, that takes
-a via to the tie output and a short M2 wire near the pair. Where another net's wire crosses the tie-high's pin, the
-bit's net must be routed again (see ECO 2 below). The pairs sit 8 um below the core's north edge under the middle of
-the ring pins' region, near the ring client's read logic, with about 2 um of row between one pair and the next.
-Synthesis and every layout stage keep them (dont_touch, fixed). In release 1.5 bit 0 reads 1 in the one-lane build,
-and every other bit of both builds reads 0.
+Spare flops of the ring and test clocks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The cluster flops hang on ``clk``, so a fix in the ring client or the TAP needs spare flops on ``ring_clk`` or
+``tck``. The scan stitch places them after global placement and before it stitches the chains, because no register
+of either clock has a place before global placement. It takes each domain's registers by clock query
+(``all_registers -clock ring_clk`` and ``-clock tck``), not by name.
+
+Each domain is split into zones, and each zone gets two abutting SDFHx1 spare flops in one row, in the order tie,
+flop, flop, tie, with a TIELOx1 on the ``D`` of each flop. Two flops a zone let a fix build a two-flop synchronizer,
+and the cover still holds after a fix has used one of them. The cells are ``spare_ring_N_flop`` and
+``spare_ring_N_tie_low`` on ``ring_clk``, and ``spare_tap_N_flop`` and ``spare_tap_N_tie_low`` on ``tck``. ``CLK`` is
+on the domain's clock port net, ``SE`` on ``scan_en``, and ``SI`` and ``QN`` on the domain's chain (8 for
+``ring_clk``, 9 for ``tck``), so no chain mixes clocks. The four cells of a zone stand at the free place nearest its
+farthest register. That place keeps clear of the 3 um strip along the core edge, the pin-access strips of the pin
+regions and the RAMs, the fixed cells, and 3 um around the revision groups. The flops are fixed (FIRM) and dont_touch
+from the clock tree stage on, like the cluster flops, and the ties and their nets are dont_touch from the stitch on.
+
+Distances are measured along x plus y, as for the clusters. In ``u = x + y`` and ``v = x - y`` that distance is the
+larger of the differences in ``u`` and in ``v``. The point nearest the farthest of a group of registers is therefore
+the centre of their bounding box in ``u`` and ``v``, and a flop there lies within ``max(du, dv) / 2`` of each of them,
+where ``du`` and ``dv`` are the group's spreads.
+
+The release bounds the distance from any ``ring_clk`` or ``tck`` register to a free spare flop of its clock at
+40 um, and the floorplan check holds 35 um (``spare_flop_distance``), 5 um inside that bound. Of the 35 um, 5 um are
+kept for the registers that detailed placement, clock-tree repair and hold repair move after the stitch, and the
+stitch covers the other 30 um (``spare_flop_zone``). A pair at the centre of a zone covers half the zone's larger
+spread, so the stitch splits each domain into zones of at most 60 um in ``u`` and in ``v``. Where the free place of
+a zone's pair still leaves one of its registers more than 30 um from the pair's centre (for example where a RAM
+stands at the zone's centre), the domain is split once more along the wider spread of its zones, up to 8 zones. The
+centre of each flop lies 0.68 um from the pair's centre, so a register can lie up to 30.7 um from the farther flop
+of its pair.
+
+.. figure-source: build/xtc*/3_2_scan_stitch.log
+
+With the spreads in the table below, a single pair for the ring would leave registers up to 42 um from it at two
+lanes and 49 um at one lane, over the bound. Zones of 60 um give the ring 1 by 2 zones in both builds. At one lane
+the stitch first gave ``tck`` 2 by 1 zones, which left a register 34.5 um from its zone's free place, and then split
+it into 3 by 1.
+
+.. figure-source: build/xtc*/3_2_scan_stitch.log, build/xtc*/check_floorplan_placed.log
+
+.. list-table:: Spare flops of the ring and test clocks, as the scan stitch and the floorplan check of the placed
+   database report them
+   :header-rows: 1
+
+   * - Figure
+     - ``ring_clk``, two lanes
+     - ``tck``, two lanes
+     - ``ring_clk``, one lane
+     - ``tck``, one lane
+   * - Registers
+     - 451
+     - 59
+     - 451
+     - 59
+   * - Spread in ``u`` and ``v`` (um)
+     - 58.1 and 83.1
+     - 63.6 and 37.6
+     - 57.0 and 98.7
+     - 103.3 and 45.1
+   * - Zones in ``u`` by ``v``
+     - 1 by 2
+     - 2 by 1
+     - 1 by 2
+     - 3 by 1
+   * - Spare flops
+     - 4
+     - 4
+     - 4
+     - 6
+   * - Farthest register from the flops of its zone, at the stitch (um)
+     - 29.7
+     - 16.5
+     - 29.2
+     - 30.5
+   * - Worst distance to a free spare flop, placed database (um)
+     - 28.78
+     - 15.77
+     - 28.35
+     - 28.84
+
+A flop and its tie take 0.4082 um2, so the 8 flops of the two-lane build add 3.27 um2 and the 10 of the one-lane
+build 4.08 um2, about 0.01 point of utilization.
+
+The ``tck`` spare flops have ``D`` on a tie and no reset. In normal use ``tck`` is stopped with ``trst_n`` low, so
+they hold their power-up value until ``tck`` runs. A fix that uses one as a TAP register must take both reset terms
+of the TAP (the synchronized ``trst_n`` and Test-Logic-Reset) into its ``D``. Whatever such a register sends into the
+core must be held off by the core's synchronizer of ``trst_n``, as the BIST run level is (see Clocks and resets).
+
+Metal revision
+^^^^^^^^^^^^^^
+
+Bits 3:0 of ``ID``, the metal revision, come from four groups of cells in the ring client (``xtc_revision_bit``).
+Each group is a TIELOx1 (``u_low``), a TIEHIx1 (``u_high``) and the BUFx2 (``u_buffer``) through which the ring
+client reads the bit. The three cells abut in that order in one row, 8 um below the core's north edge under the
+middle of the ring pins' region, with a placement keep-out of 0.216 um on each side of the group and about 2 um of
+row between groups. Synthesis and every layout stage keep them (dont_touch, fixed). Each bit reads 0 on the database
+of an all-layer release, so release 1.6 reads metal revision 0 in both builds.
+
+The bit's net (``selected``, the buffer's input) is drawn by the flow, not by the router. It is one M2 wire over the
+``L``, ``H`` and ``A`` pins that runs past the first and the last by the M2 pad of a V1. One V1 joins it to ``A``
+and one to the pin of the bit's value (``L`` for 0, ``H`` for 1). The wire lies on the track 0.117 um above the foot
+of the cells, counted in the cell's frame, so that the same pin spans are met in either row orientation. The ``L``
+pin spans 0.027 to 0.200 um and the ``H`` pin 0.070 to 0.243 um, so both span 0.070 to 0.200 um there, and a V1
+needs 0.011 um of M1 beyond its centre. The track must therefore lie between 0.081 and 0.189 um.
+
+The spare-cell stage draws the M2 and both vias as special wiring before placement. A V1 obstruction covers the free
+site and M2 obstructions cover the tracks on either side of it, so that neither router takes them. After detailed
+routing the flow turns the net into an ordinary routed wire of the same shapes, so that extraction, the netlist and
+the views see it as any other net. The obstructions stay in the final database, so that the routing of an ECO keeps
+off the free site too.
+
+A flip moves the V1 from the ``L`` pin to the ``H`` pin, or back, on the same M2, and only the V1 mask changes. The
+via is on V1 because cell pins are on M1 and signals route from M2. A metal fix that joins a spare or moves a pin
+changes V1 anyway, so the revision costs no extra mask. A flip on V2 or V3 would add a mask to a fix on M1 and M2
+only, and one on V4 or above would add one even to a fix as large as ECO 2 of release 1.5, which changed M1 to M4 and
+V1 to V3.
+
+Floorplan check
+^^^^^^^^^^^^^^^
 
 The floorplan check holds these rules. Every cluster must be whole with its own masters, fixed and dont_touch, its
 ties must drive exactly the inputs of its unused spares, its unused gates' outputs must be open, and its flop must
-sit on the ``clk`` tree, on ``scan_en`` and on a core chain. Each revision pair must abut in one row, fixed and
-dont_touch, with the tie of the bit's value driving logic other than buffers and ties and the other tie driving no
-load. On an ECO database the check reads the edit's list of the spares that it used and the revision bits that it
-moved to 1. A used spare must have its output on a net with loads and may keep an input on a tie only where the tie
-does not hold the output constant, and it counts as a logic cell in the distance measure, not as a spare. The check runs in CI at scan stitch, where it must also fail on three
-bad inputs (a cluster removed, a revision tie moved and a pin moved), and in ``make checks`` on the final database.
+sit on the ``clk`` tree, on ``scan_en`` and on a core chain. Each ``ring_clk`` and ``tck`` register must lie within
+35 um (x plus y) of a free spare flop of its clock. Each of these spare flops must be fixed and dont_touch, on its
+clock's tree, on ``scan_en`` and on its domain's chain, with its tie alone on ``D``, and no chain may end on a spare
+flop. Each revision group must have its three cells in order, abutting, fixed and dont_touch. The bit's net may join
+only the driving tie and the buffer, the other tie's output must be open, and the buffer's output must reach read
+logic. One M2 shape of the net must cover both tie sites on one track, with one V1 on the ties, on the pin of the
+value, and one on ``A``. No other net may lie within spacing of the free site on M1, V1 or M2.
 
-ECO 2 is the one metal-only change of release 1.5, on the release 1.4 one-lane database. It makes every write to
-``ERROR_CLEAR`` also clear ``commit_refused`` and ``grid_refused`` (see the interface document, Error clear). Each
-flag's next state becomes its released next state AND NOT the write decode of ``ERROR_CLEAR``, built from an
-inverter on the released next state and a NOR2 with the decode. The flags stay the released SDFHx1 registers on
-``ring_clk`` and chain 8, because every spare flop runs on ``clk``. An INVx1, or a NAND2x1 with both inputs joined,
-serves as the inverter, and a NOR2x1, or an AOI22x1 with ``A2`` and ``B2`` left on the tie-high, as the NOR2. The
-edit takes the nearest free gate for each, passing over any whose use would leave a logic cell more than 25 um from a
-free spare of its kind. All four come from ``spare_51``, 4.4 to 4.8 um from the flags: its INVx1 and AOI22x1 for
-``commit_refused``, its NAND2x1 and NOR2x1 for ``grid_refused``. Its tie-low and tie-high nets are routed again to
-the pins that stay on them.
-Revision bit 0's net moves to its tie-high, and the tie-low takes over the tie-high's former net, which nothing
-reads, so ``ID`` reads 0x58544351. The spares that remain must still lie within 25 um (x plus y) of every logic
-cell, and the floorplan check measures that on the ECO database.
+On an ECO database the check reads the edit's list of the spares that it used and of the revision bits that it set
+to 1. A used spare must have its output on a net with loads, and it may keep an input on a tie only where the tie
+does not hold the output constant. A used gate counts as a logic cell in the distance measure, not as a spare, and
+a used spare flop counts as a register of its clock.
+
+.. figure-source: build/xtc*/check_floorplan_domain_spare.log, build/xtc*/check_floorplan_revision_via.log
+
+The check runs in CI at scan stitch, where it must also fail on five bad inputs, and in ``make checks`` on the final
+database. The bad inputs remove a cluster, remove every ring spare flop within 35 um of one ring register, move a
+revision tie, put a second V1 on the free site of bit 0, and move a pin. Without the ring flops the check reports
+"201 ring_clk registers lie over 35.0 um from a free ring_clk spare flop" at two lanes (254 at one lane), and with
+the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)".
+
+In release 1.5 the one-lane product was ECO 2, a metal-only change on the release 1.4 one-lane database. It made
+every write to ``ERROR_CLEAR`` also clear the refused flags, with four gates of one spare cluster, and set metal
+revision 1, for which bit 0's net had to be routed again on the tie pair of that release. Release 1.6 has the clear
+in its RTL, and ECO 2's database is built from tag ``v1.5``.
 
 Power grid
 ----------

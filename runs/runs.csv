@@ -48,3 +48,5 @@ eco2-record/xtc_one_lane_eco2,signoff,41.1,0.0,10.3,,0,10307,54.2
 release-1.5/xtc,signoff,33.7,0.0,9.8,1,0,12669,54.0
 release-1.5/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
 release-1.5/xtc_one_lane_eco2,signoff,41.1,0.0,10.3,,0,10307,54.2
+r16-record/xtc,signoff,39.6,0.0,10.6,,0,12680,54.0
+r16-record/xtc_one_lane,signoff,42.0,0.0,10.1,,0,10400,54.5

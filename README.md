@@ -7,7 +7,16 @@ level, `xtc`, in ASAP7 at 1.06 GHz at the SS corner, with nine SRAM macros, full
 behind an IEEE 1149.1 TAP, and a register-ring client. It comes in two builds from the same RTL: the one-lane build
 at one pixel a cycle, which is the product build, and the two-lane build at two pixels a cycle.
 
-![Routed layout of the one-lane build, release 1.5 (ECO 2)](doc/layout_one_lane_eco2.png)
+![Routed layout of the one-lane build, run r16-record](doc/layout_one_lane.png)
+
+**Release 1.6 (in progress).** Both builds now clear `commit_refused` and `grid_refused` on every write to
+`ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have spare
+flops of their own, and each revision bit is set by one V1. Run `r16-record` (clean clone of `759cf04`, see
+[runs/r16-record.rst](runs/r16-record.rst)) gave SIGNOFF PASS with `--record` for both builds: setup at SS +42.0 and
++39.6 ps, hold at FF +10.1 and +10.6 ps in both modes (one lane, two lanes). Open: one-lane utilization is 54.52%,
+over the 54.5% bound, so its own checks are 7 of 9 (two lanes 9 of 9); the release run and tag v1.6 are not made;
+the sign-off's frozen check counts the moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`, the
+GDS layer comparison of `make revision-flip` stands in). The table below is still release 1.5's.
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
 `grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
