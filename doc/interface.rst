@@ -207,7 +207,7 @@ Register map
      - address in 7:0, 1 in bit 8 for a write and 0 for a read; reads give bit 31 ``grid_busy``
        and the last command in 8:0
 
-Other indices read as 0 and ignore writes. Unused bits read as 0.
+Other indices read as 0. They and the R registers ignore writes. Unused bits read as 0.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -227,8 +227,9 @@ Other indices read as 0 and ignore writes. Unused bits read as 0.
      - a grid command is in progress
    * - 3
      - ``grid_refused``
-     - the last write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored. The next accepted
-       command clears it, and where ``ID`` shows the clear so does any write to ``ERROR_CLEAR``
+     - a write to ``GRID_CMD`` or ``GRID_DATA`` came while ``grid_busy`` and was ignored. The next accepted write to
+       ``GRID_CMD`` clears it (an accepted write to ``GRID_DATA`` does not), and where ``ID`` shows the clear so does
+       any write to ``ERROR_CLEAR``
    * - 4
      - ``clear_busy``
      - an error clear is in progress
@@ -311,7 +312,7 @@ legal when ``W`` is a multiple of 4 from 64 to 1,024, ``sx`` is 4 to 6 and ``sy`
 of 4 also needs ``W`` of 256 or more, and at one lane it is legal at every width. Both builds check their own rule in
 the RTL. Read the lane count in ``ID`` to choose the settings, and read ``commit_refused`` in ``STATUS`` after a
 commit to see whether it was taken. The core takes the committed set at its next frame start (the first SOL of a
-frame), and ``commit_pending`` clears a few cycles later. The frame that starts on that SOL is the first to use it.
+frame), and ``commit_pending`` clears within 10 ``ring_clk`` cycles. The frame that starts on that SOL is the first to use it.
 
 These cases can meet on the committed set:
 
@@ -326,8 +327,8 @@ These cases can meet on the committed set:
      - Refused: the committed set is unchanged and ``commit_refused`` is set.
    * - A commit of illegal settings (see above, ``sx = 4`` below ``W = 256`` at two lanes among them)
      - Refused: nothing else changes and ``commit_refused`` is set.
-   * - A commit in the same core cycle as a frame start
-     - The order is free. The set is taken at that frame start or at the next one.
+   * - A frame start less than two ``ring_clk`` cycles after the edge that takes the ``COMMIT`` data flit
+     - The order is free. The set is taken at that frame start or at the next one. A later frame start takes it.
    * - A ring reset while a commit is pending
      - The request is withdrawn if the core has not taken it. If it has, the frame uses it. Either way the shadow
        returns to its reset value and ``commit_pending`` shows the handshake until it is idle.
@@ -355,7 +356,7 @@ Grid access
 
 The staging registers ``GRID_DATA0`` to ``GRID_DATA7`` hold one node word. A write to ``GRID_CMD`` with bit 8 set
 writes the staging word to the grid address, and one with bit 8 clear reads the grid word into the staging registers.
-``grid_busy`` is set from the command until the handshake with the core is idle again, a few hundred nanoseconds.
+``grid_busy`` is set from the command until the handshake with the core is idle again, at most 12 ``ring_clk`` cycles outside BIST.
 While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``grid_refused``, and reads of
 ``GRID_DATA`` return the staging word as it was.
 
@@ -376,7 +377,9 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
      - The core completes the access with the address and data that it took at the request. A read's data is lost.
        ``grid_busy`` stays set until the core's side is idle, which during BIST is after the run, and the staging
        registers keep their words over the reset. After a ring reset, wait for ``grid_busy`` to read 0 before
-       writing staging words, or the next command can write the held word.
+       writing staging words, or the next command can write the held word. A command whose data flit came two
+       ``ring_clk`` cycles or more before the ring reset acts has been seen, and completes unless a core reset comes
+       before it is done. A later one may be withdrawn, so write the word again.
    * - Core reset during a grid access
      - The access repeats after the reset with the same held address and data.
    * - A refused write to ``GRID_CMD`` or ``GRID_DATA``, then a write to ``ERROR_CLEAR`` in a later packet
@@ -397,7 +400,7 @@ Error clear
 ~~~~~~~~~~~
 
 A write to ``ERROR_CLEAR`` starts a handshake with the core that clears ``stream_error`` and ``fetch_error``.
-``clear_busy`` is set until the handshake is idle again. The two error bits come back through synchronizers, so a
+``clear_busy`` is set until the handshake is idle again, at most 12 ``ring_clk`` cycles. The two error bits come back through synchronizers, so a
 read in the packet right after the write can still show them set, and they read clear once ``clear_busy`` has
 fallen. An error that occurs during the clear may or may not remain set.
 

@@ -55,7 +55,7 @@ The grid has 16 columns by 12 rows of nodes. Node ``(i, j)`` (row ``i``, column 
 (4 to 9). Words 192 to 255 are spare, and can be written and read.
 
 A node word holds nine taps for each of the four Bayer phases. Tap ``t`` of phase ``p`` is bits
-``63*p + 7*t + 6`` down to ``63*p + 7*t``. Bits 255 to 252 are zero. The phase of the pixel at line ``r`` and column
+``63*p + 7*t + 6`` down to ``63*p + 7*t``. Bits 255 to 252 are used by no tap, and the grid RAM stores and returns them as written. The phase of the pixel at line ``r`` and column
 ``c`` is ``p = 2*(r & 1) + (c & 1)``. Taps are numbered in raster order over the neighbourhood,
 ``t = 3*(dy + 1) + (dx + 1)`` for ``dy, dx`` in -1, 0, 1, so the centre is ``t = 4``.
 
@@ -166,7 +166,8 @@ Errors and recovery
 A stream that breaks one of the rules above sets the sticky ``stream_error`` bit. The rules are a line whose beat
 count is not ``N`` or whose beats are not consecutive, a SOL within a frame at other than ``L``, an EOF on a beat that
 does not end a line, a frame of one line, ``L`` beyond 4,095, and a frame spacing other than ``L`` or ``G_min`` and
-more. The output never stalls and never gains lines, but frames in error may carry wrong values.
+more. The output never stalls and never gains lines, but frames in error may carry wrong values and may also set
+``fetch_error``.
 
 At one lane the stage counts the unpacked pixels, so a line is in error when its pixel count is not ``W`` or its
 pixels are not consecutive, which a gap of more than one cycle between two beats of a line makes. A beat on the
