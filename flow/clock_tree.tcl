@@ -139,7 +139,9 @@ step [format "RAM inputs before hold repair: %d pins, worst hold slack %.1f ps, 
 step "repairing setup"
 repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # Delay each scan input whose hold in shift at FF is under its margin, a buffer at a time before its first flop
 estimate_parasitics -placement

@@ -41,7 +41,9 @@ global_route -start_incremental
 # Mend limits first, then setup and hold, keeping the routing margin
 repair_design
 repair_timing -setup
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 
 # Legalize only the new and resized cells, with the others locked around the placement
 set held {}

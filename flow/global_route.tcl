@@ -24,7 +24,9 @@ repair_design
 step "repairing setup"
 repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 global_connect

@@ -119,6 +119,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 60
 set hold_margin 10
+# Hold repair alone may use the kit's hold buffers, which give more delay for their area than a plain buffer and
+# are otherwise barred with the other weak cells
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # Setup repair after the tree and on the global routes aims this far past zero. The sign-off's own extraction
 # read about 6 ps more slack than the routed estimate, and release 1.4 must stay within 5 ps of release 1.3's
