@@ -313,7 +313,7 @@ proc loads_through_buffers {net pin} {
             if {![$iterm isInputSignal]} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^(BUF|INV)x} $master -> kind]} {
+            if {[regexp {^(BUF|INV|HB)\d?x} $master -> kind]} {
                 lappend pending [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? 1 - $parity : $parity}]
             } elseif {[[$iterm getMTerm] getName] eq $pin && !$parity} {
                 lappend found $iterm
@@ -329,7 +329,7 @@ proc nets_through_buffers {net} {
     while {[llength $pending]} {
         set pending [lassign $pending net]
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![string match BUFx* [[[$iterm getInst] getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB\d)x} [[[$iterm getInst] getMaster] getName]]} continue
             set next [[[$iterm getInst] findITerm Y] getNet]
             if {$next ne "NULL" && $next ni $nets} {
                 lappend nets $next
@@ -346,7 +346,7 @@ proc source_port {net} {
         set next ""
         foreach iterm [$net getITerms] {
             set master [[[$iterm getInst] getMaster] getName]
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)x} $master]} { set next [[[$iterm getInst] findITerm A] getNet] }
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB\d)x} $master]} { set next [[[$iterm getInst] findITerm A] getNet] }
         }
         if {$next eq "" || $next eq "NULL"} { return "" }
         set net $next
@@ -440,7 +440,7 @@ proc port_behind {net} {
         foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
         set next ""
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CLKBUF|HB\d)} [[[$iterm getInst] getMaster] getName]]} {
                 set next [[[$iterm getInst] findITerm A] getNet]
             }
         }
