@@ -74,7 +74,7 @@
       "+test=frames",
       "+test=fetch",
       "+test=resets",
-      "+test=ring +node=5",
+      "+test=ring +node=5 +stuck_ram=u_stage2.g_raw.u_raw.u_line +stuck_bit=63",
       "+test=bist",
       "+test=errors",
       "+test=narrow",

@@ -73,6 +73,8 @@ NEGATIVE_TAG := v1.5
 NEGATIVE_ID := 58544390
 NEGATIVE_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json | tr ' ' '@')
 NEGATIVE_FLAGS := refused flags not cleared|commit_refused should be|grid_refused set again after the clear
+# Parts of the bench that test faults which release 1.5 has and release 1.6 mends, left out of the negative run
+NEGATIVE_SKIP := tall_frame,stale_frame,grid_reset_read,bist_reset
 NEGATIVE_BENCH := $(shell grep -vE '^\s*(\#|//|$$)' $(BENCH_LIST) 2>/dev/null)
 $(NEGATIVE)/obj/xtc_negative: $(NEGATIVE_BENCH) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 	rm -rf $(NEGATIVE)
@@ -85,7 +87,7 @@ clear-negative: RTL_DEFINES :=
 clear-negative: $(NEGATIVE)/obj/xtc_negative
 	@for run in $(NEGATIVE_RUNS); do \
 	    plusargs=$${run//@/ }; name=$${plusargs%% *}; name=$${name#+test=}; log=$(NEGATIVE)/$$name.log; \
-	    $< $$plusargs +id=$(NEGATIVE_ID) $(SIM_RUN_OPTIONS) > $$log 2>&1; status=$$?; \
+	    $< $$plusargs +id=$(NEGATIVE_ID) +skip=$(NEGATIVE_SKIP) $(SIM_RUN_OPTIONS) > $$log 2>&1; status=$$?; \
 	    failures=$$(grep 'BENCH FAIL' $$log | grep -vc 'errors in test'); \
 	    if grep -q 'ERROR_CLEAR written with a refused flag set' $$log; then \
 	        [ $$status -ne 0 ] && [ $$failures -gt 0 ] || { echo "FAIL clear-negative: $$name passed on the release 1.5 RTL"; exit 1; }; \

@@ -6,12 +6,13 @@ module xtc_coeff_interp
   input  logic                             clk,
   input  logic                             data_clk,
   input  logic                             reset,
+  input  logic                             flush,
   input  settings_t                        input_set,
   input  logic                             input_toggle,
-  input  logic [11:0]                      input_line,
+  input  logic [LINE_BITS-1:0]             input_line,
   input  settings_t                        emit_set,
   input  logic                             emit_toggle,
-  input  logic [11:0]                      emit_line,
+  input  logic [LINE_BITS-1:0]             emit_line,
   input  logic [3:0]                       emit_last_interval,
   input  logic [BEAT_BITS-1:0]             read_beat,
   input  logic                             read_end,
@@ -40,7 +41,7 @@ module xtc_coeff_interp
 
   // Fetch sequence
   logic        fetch_active;
-  logic [11:0] fetch_line;
+  logic [LINE_BITS-1:0] fetch_line;
   logic        fetch_toggle;
   logic [3:0]  fetch_column;
   logic        fetch_half;
@@ -48,7 +49,7 @@ module xtc_coeff_interp
   logic [10:0] fetch_width;
   logic [2:0]  fetch_sx;
   logic [3:0]  fetch_sy;
-  logic [11:0] line_row;
+  logic [LINE_BITS-1:0] line_row;
   logic [3:0]  row0;
   logic [3:0]  row1;
   logic [8:0]  row_offset;
@@ -69,6 +70,7 @@ module xtc_coeff_interp
   logic [3:0]  slot_toggle;
   logic        epoch;
   logic        resync;
+  logic        clear_slots;
   logic [1:0]  free_count;
   logic [3:0]  freed;
   logic [3:0]  stored;
@@ -120,9 +122,9 @@ module xtc_coeff_interp
 
   // Node rows and last column of the line being fetched
   assign line_row = fetch_line >> fetch_sy;
-  assign row0 = line_row >= 12'd11 ? 4'd11 : line_row[3:0];
-  assign row1 = line_row >= 12'd10 ? 4'd11 : line_row[3:0] + 4'd1;
-  assign row_offset = line_row >= 12'd11 ? 9'd0 : fetch_line[8:0] & ~(9'h1FF << fetch_sy);
+  assign row0 = line_row >= LINE_BITS'(11) ? 4'd11 : line_row[3:0];
+  assign row1 = line_row >= LINE_BITS'(10) ? 4'd11 : line_row[3:0] + 4'd1;
+  assign row_offset = line_row >= LINE_BITS'(11) ? 9'd0 : fetch_line[8:0] & ~(9'h1FF << fetch_sy);
 
   // Scale the row weights to 512, so that every slot holds its vertical blend at the same scale
   assign scaled_offset = row_offset << (4'd9 - fetch_sy);
@@ -133,7 +135,7 @@ module xtc_coeff_interp
   assign issue_ready = !node_req || node_gnt;
   // A column's lanes blend on the two cycles after its second word, so the next column's first word waits a cycle
   assign column_gap = node_req && node_gnt && request_tag.half;
-  assign issue = issue_ready && fetch_active && !resync && (fetch_half || occupied != 3'd4 && !column_gap);
+  assign issue = issue_ready && fetch_active && !clear_slots && (fetch_half || occupied != 3'd4 && !column_gap);
 
   // Request words in order: row i0 then row i1 of each column
   always_ff @(posedge clk) begin
@@ -161,10 +163,15 @@ module xtc_coeff_interp
   always_ff @(posedge clk) begin
     if (reset) begin
       fetch_active <= 1'b0;
-      fetch_line <= 12'd0;
+      fetch_line <= '0;
       fetch_toggle <= 1'b0;
       fetch_half <= 1'b0;
       fetch_column <= 4'd0;
+    end else if (flush) begin
+      // Take the new frame next, whose toggle differs from the one before its start
+      fetch_active <= 1'b0;
+      fetch_toggle <= input_toggle;
+      fetch_half <= 1'b0;
     end else if (resync) begin
       fetch_active <= 1'b0;
       fetch_line <= emit_line;
@@ -183,12 +190,12 @@ module xtc_coeff_interp
       end
     end else if (fetch_toggle != input_toggle) begin
       fetch_active <= 1'b1;
-      fetch_line <= 12'd0;
+      fetch_line <= '0;
       fetch_toggle <= input_toggle;
       fetch_column <= 4'd0;
     end else if (fetch_line != input_line) begin
       fetch_active <= 1'b1;
-      fetch_line <= fetch_line + 12'd1;
+      fetch_line <= fetch_line == LINE_LAST ? LINE_REPEAT : fetch_line + 1'b1;
       fetch_column <= 4'd0;
     end
   end
@@ -301,7 +308,7 @@ module xtc_coeff_interp
   assign next_reinit = next_column == 11'd0 || (next_column & sx_mask) == 11'd0 && (next_column >> emit_set.sx) <= 11'd15;
   assign next_advance = next_reinit && next_column != 11'd0;
   assign next_node_column = next_column == 11'd0 ? 4'd0 : (next_advance ? node_column + 4'd1 : node_column);
-  assign next_head = resync ? 2'd0 : head + free_count;
+  assign next_head = clear_slots ? 2'd0 : head + free_count;
   assign next_left = next_head;
 
   always_ff @(posedge clk) begin
@@ -338,6 +345,7 @@ module xtc_coeff_interp
 
   assign underflow = {1'b0, free_count} > occupied;
   assign resync = line_begin && !aligned || underflow;
+  assign clear_slots = resync || flush;
   assign late = consume && reinit && (consumer_on || line_begin && aligned)
                 && (!filled[left_slot] || !single && !filled[right_slot]);
 
@@ -362,7 +370,7 @@ module xtc_coeff_interp
     end else begin
       fetch_error <= resync || late;
       head <= next_head;
-      if (resync) begin
+      if (clear_slots) begin
         tail <= 2'd0;
         occupied <= 3'd0;
         filled <= 4'b0000;

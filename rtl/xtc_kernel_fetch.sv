@@ -95,11 +95,16 @@ module xtc_kernel_fetch
     if (grid_state == GRID_IDLE && grid_req_sync) begin
       grid_copy_write <= grid_write;
       grid_copy_address <= grid_addr;
+    end
+  end
+
+  // Take the write data only for a write. A core reset in the acknowledge phase of a read leaves the state idle with
+  // the falling request still in the synchronizer, and grid_word must keep the read word that the ring loads.
+  always_ff @(posedge clk) begin
+    if (grid_state == GRID_IDLE && grid_req_sync && grid_write)
       grid_word <= grid_write_data;
-    end
-    else if (ring_return) begin
+    else if (ring_return)
       grid_word <= node_data;
-    end
   end
 
   // Hold the ring's read request while its data is on the way

@@ -107,11 +107,10 @@ module xtc_mbist
   assign active = state[0];
   assign done = state[2];
 
-  // Fail bits held from the end of a run until the next start
+  // Load the fail bits only as done rises, and keep them over a core reset and the next start. The TAP takes them
+  // while its synchronized done is high, which lags done by two tck cycles, so they must not change as done falls.
   always_ff @(posedge clk) begin
-    if (reset || start)
-      fail <= '0;
-    else if (state == BIST_DRAIN && drain_end && run_level)
+    if (state == BIST_DRAIN && drain_end && run_level)
       fail <= ram_fail & mask_q;
   end
 

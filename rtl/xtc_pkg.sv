@@ -12,6 +12,12 @@ package xtc_pkg;
   // Beat counters count to W / LANES
   localparam int BEAT_BITS = LANES == 1 ? 11 : 10;
 
+  // Line numbers reach node row 11 at every sy, which starts at line 5,632 at sy = 9. After 8,191 they go on from
+  // 8,176, which stays on row 11 and keeps the line parity and the low four bits that match a slot to its line.
+  localparam int LINE_BITS = 13;
+  localparam logic [LINE_BITS-1:0] LINE_LAST = '1;
+  localparam logic [LINE_BITS-1:0] LINE_REPEAT = LINE_LAST - LINE_BITS'(15);
+
   // Column phases of the Bayer pattern
   localparam int PHASES = 2;
 

@@ -387,10 +387,12 @@ module xtc_ring_client
     end
   end
 
+  // Clear the command one cycle after the reset has dropped grid_req, since the core can still copy it while its
+  // synchronized request reads high
   always_ff @(posedge bank_clk) begin
-    if (reset)
+    if (reset && !grid_req)
       grid_cmd <= '0;
-    else if (grid_accept)
+    else if (grid_accept && !reset)
       grid_cmd <= flit_data[8:0];
   end
 

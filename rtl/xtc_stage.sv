@@ -47,10 +47,11 @@ module xtc_stage
   logic [LANES*EST_BITS-1:0]         estimate;
   settings_t                         input_set;
   settings_t                         emit_set;
+  logic                              flush;
   logic                              input_toggle;
   logic                              emit_toggle;
-  logic [11:0]                       input_line;
-  logic [11:0]                       emit_line;
+  logic [LINE_BITS-1:0]              input_line;
+  logic [LINE_BITS-1:0]              emit_line;
   logic [3:0]                        emit_last_interval;
   logic                              input_gain_zero;
   logic                              emit_gain_zero;
@@ -114,6 +115,7 @@ module xtc_stage
     .in_eof          (in_eof),
     .in_settings     (in_settings),
     .frame_start     (frame_start),
+    .flush           (flush),
     .input_set       (input_set),
     .input_toggle       (input_toggle),
     .input_line      (input_line),
@@ -172,6 +174,7 @@ module xtc_stage
     .clk         (frame_clk),
     .data_clk    (product_clk),
     .reset       (idle),
+    .flush       (flush),
     .input_set   (input_set),
     .input_toggle   (input_toggle),
     .input_line  (input_line),

@@ -13,13 +13,14 @@ module xtc_stage_control
   input  logic                 in_eof,
   input  settings_t            in_settings,
   output logic                 frame_start,
+  output logic                 flush,
   output settings_t            input_set,
   output logic                 input_toggle,
-  output logic [11:0]          input_line,
+  output logic [LINE_BITS-1:0] input_line,
   output logic                 input_gain_zero,
   output settings_t            emit_set,
   output logic                 emit_toggle,
-  output logic [11:0]          emit_line,
+  output logic [LINE_BITS-1:0] emit_line,
   output logic [3:0]           emit_last_interval,
   output logic                 emit_gain_zero,
   output logic [BEAT_BITS-1:0] write_beat,
@@ -121,29 +122,32 @@ module xtc_stage_control
   assign read_busy = read_beat != '0 && !read_end;
   assign trigger = (accept_line || close) && !read_busy;
 
+  // A frame that starts without emitting the last line of the frame before leaves no line of an older frame to emit,
+  // so the interpolator drops its slots and fetch. After blanking they are empty already, but after a stream error
+  // they can hold another frame's columns.
+  assign flush = frame_start && !trigger;
+
   // Input frame state
   always_ff @(posedge frame_clk) begin
     if (reset) begin
       in_frame <= 1'b0;
       period_known <= 1'b0;
       eof_seen <= 1'b0;
-      input_line <= 12'd0;
+      input_line <= '0;
       input_toggle <= 1'b0;
       input_gain_zero <= 1'b0;
     end else begin
       if (frame_start) begin
         in_frame <= 1'b1;
         period_known <= 1'b0;
-        input_line <= 12'd0;
+        input_line <= '0;
         input_toggle <= !input_toggle;
         input_gain_zero <= in_gain == 8'd0;
       end else if (close) begin
         in_frame <= 1'b0;
       end else if (accept_line) begin
         period_known <= 1'b1;
-        if (input_line != 12'd4095) begin
-          input_line <= input_line + 12'd1;
-        end
+        input_line <= input_line == LINE_LAST ? LINE_REPEAT : input_line + 1'b1;
       end
 
       if (line_start) begin
@@ -199,9 +203,7 @@ module xtc_stage_control
       emit_gain_zero <= 1'b0;
     end else if (trigger) begin
       read_beat <= BEAT_BITS'(1);
-      if (input_line == 12'd0) begin
-        emit_gain_zero <= input_gain_zero;
-      end
+      emit_gain_zero <= input_gain_zero;
     end else if (read_beat == '0 || read_end || frame_start) begin
       // A new frame cuts a line still in flight, which only a stream error can leave
       read_beat <= '0;
@@ -210,16 +212,16 @@ module xtc_stage_control
     end
   end
 
+  // Take the emitted line's settings at every trigger, because a trigger that a stream error skips can be the
+  // frame's line 0
   always_ff @(posedge frame_clk) begin
     if (trigger) begin
-      read_first <= input_line == 12'd0;
+      read_first <= input_line == '0;
       read_last <= close;
       emit_line <= input_line;
       emit_toggle <= input_toggle;
-      if (input_line == 12'd0) begin
-        emit_set <= input_set;
-        emit_last_interval <= input_last_interval;
-      end
+      emit_set <= input_set;
+      emit_last_interval <= input_last_interval;
     end
   end
 
@@ -297,7 +299,7 @@ module xtc_stage_control
     if (close && !eof_seen) begin
       error_now = 1'b1;
     end
-    if (eof_ok && input_line == 12'd0) begin
+    if (eof_ok && input_line == '0) begin
       error_now = 1'b1;
     end
     if (in_valid && in_eof && !eof_ok && started) begin

@@ -127,16 +127,19 @@ module xtc_tap
     dr_shift <= dr_next;
   end
 
-  // MBIST run and mask, cleared in Test-Logic-Reset
+  // MBIST run, cleared in Test-Logic-Reset
   always_ff @(posedge tck) begin
-    if (reset || state == TEST_LOGIC_RESET) begin
+    if (reset || state == TEST_LOGIC_RESET)
       bist_run <= 1'b0;
-      bist_mask <= '0;
-    end
-    else if (state == UPDATE_DR && instruction == IR_MBIST) begin
+    else if (state == UPDATE_DR && instruction == IR_MBIST)
       bist_run <= dr_shift[0];
+  end
+
+  // Keep the mask over a TAP reset, because the core can still copy it while its synchronized run reads high. Every
+  // update that raises run writes the mask too.
+  always_ff @(posedge tck) begin
+    if (state == UPDATE_DR && instruction == IR_MBIST)
       bist_mask <= dr_shift[MBIST_BITS-1:1];
-    end
   end
 
   // Drive tdo from a rising-edge register, low outside the shift states

@@ -102,8 +102,8 @@ check-reset-tap: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 # March C- through the TAP on the netlist, then with a stuck bit in the raw line RAM of stage 2 (RAM 6)
 check-bist: $(CHECK_NETLIST) $(CHECKS)/cell_flavours.v
 	$(call sim_logged,$(CHECKS)/bist/clean.log,bist,$(call sim_run,bist_tb,scripts/bist_tb.sv $(NETLIST_SOURCES)))
-	$(call sim_logged,$(CHECKS)/bist/stuck_ram6.log,bist,$(call sim_run,bist_tb,scripts/bist_tb.sv $(CHECK_NETLIST) \
-	    scripts/fakeram_256x64_stuck.sv sim/fakeram7_256x256.sv $(call sim_library,$(NETLIST_CELLS)) +stuck_ram=u_stage2.g_raw.u_raw.u_line))
+	$(call sim_logged,$(CHECKS)/bist/stuck_ram6.log,bist,$(call sim_run,bist_tb,scripts/bist_tb.sv $(NETLIST_SOURCES) \
+	    +stuck_ram=u_stage2.g_raw.u_raw.u_line))
 	tclsh scripts/bist_check.tcl $(CHECKS)/bist/clean.log 000000000 $(CHECKS)/bist/stuck_ram6.log 001000000
 
 # Insertion and skew of clk at SS, TT and FF

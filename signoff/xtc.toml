@@ -70,12 +70,12 @@ reason = "the TAP reset pin is asynchronous and enters through two-flop synchron
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.staging", "u_ring.grid_cmd"]
-reason = "grid write data and command, held by the ring from req until ack falls; the core copies them on the rising synchronized req"
+reason = "grid write data and command, held by the ring from req until ack falls and kept for a cycle after a ring reset drops req; the core copies them on the rising synchronized req"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_fetch.grid_word"]
-reason = "grid read data, held by the core while its ack is high; the ring loads it on the synchronized ack"
+reason = "grid read data, loaded by the core only from a read's return or a write's data and kept over a core reset; the ring loads it once its synchronized ack and busy have fallen"
 
 [[crossing]]
 scheme = "qualified"
@@ -85,12 +85,12 @@ reason = "the committed set, held by the ring while commit_req is high; the core
 [[crossing]]
 scheme = "qualified"
 from = ["u_tap.bist_mask"]
-reason = "the BIST mask, held by the TAP while run is high; the core copies it when the synchronized run starts a run"
+reason = "the BIST mask, written with run and kept over a TAP reset; the core copies it when the synchronized run starts a run"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.fail"]
-reason = "BIST fail bits, held by the core from done until the next start; the TAP captures them only while its synchronized done is high"
+reason = "BIST fail bits, loaded by the core only as done rises and kept over a core reset and the next start; the TAP captures them only while its synchronized done is high"
 
 # Faults of the refused flags' clear, each of which +test=error_clear must catch
 [[fault]]

@@ -14,6 +14,7 @@ module xtc_tb;
   // Clocks and run options
   real period_ns = 0.943;
   string test_name = "sustained";
+  string skipped_parts = "";
   int node_id = 3;
   logic [31:0] id_value = ID_VALUE;
   logic clk = 0;
@@ -28,6 +29,7 @@ module xtc_tb;
     if ($value$plusargs("period_ns=%s", text)) period_ns = text.atoreal();
     if ($value$plusargs("test=%s", text)) test_name = text;
     if ($value$plusargs("node=%d", node_id)) ;
+    if ($value$plusargs("skip=%s", text)) skipped_parts = {",", text, ","};
 
     // Take the whole ID from +id=N (hex) for other RTL, and its low four bits from +metal_revision=N (hex) for a
     // netlist whose revision bits were moved in metal
@@ -494,6 +496,12 @@ module xtc_tb;
     note($sformatf("commit of %s %s at cycle %0d", settings_text(settings), outcome, cycle));
   endtask
 
+  // Commit a set unless it is the one taken or waiting, so that a test can also follow another in one run
+  task automatic commit_if_new(xtc_settings_t settings);
+    xtc_settings_t current = commit_waiting ? waiting_settings : core_settings;
+    if (!(commit_waiting || core_settings_known) || current != settings) commit(settings);
+  endtask
+
   // Resets
 
   task automatic power_up();
@@ -724,6 +732,16 @@ module xtc_tb;
         settings = build_settings(make_settings(64, 4, 4, 80, 64, 48));
       end
       "error_clear": grid = plausible_grid(8);
+      "tall_frame": begin
+        grid = distinct_grid();
+        last_row = GRID_ROWS - 1;
+        settings = build_settings(make_settings(64, 4, 4, 80, 64, 48));
+      end
+      "stale_frame": begin
+        grid = distinct_grid();
+        last_row = 3;
+        settings = make_settings(1024, 6, 8, 64, 64, 64);
+      end
       default: grid = plausible_grid(5);
     endcase
     power_up();
@@ -739,6 +757,17 @@ module xtc_tb;
   endfunction
 
   // Full rate without blanking on a natural scene
+  // Parts of a run that +skip=NAME,NAME leaves out, for a run on older RTL that has the faults they test
+  function automatic bit part_runs(string name);
+    string wanted = {",", name, ","};
+    for (int start = 0; start + wanted.len() <= skipped_parts.len(); start++)
+      if (skipped_parts.substr(start, start + wanted.len() - 1) == wanted) begin
+        note($sformatf("part %s skipped by +skip", name));
+        return 0;
+      end
+    return 1;
+  endfunction
+
   task automatic test_sustained();
     xtc_settings_t settings = make_settings(1024, 6, 4, 80, 64, 48);
     int height = 20;
@@ -975,6 +1004,9 @@ module xtc_tb;
     send_frame(make_frame("tall W=64", 64, 200, period_min(64), 0, noise_image(64, 200, 110)));
     wait_drain();
     expect_no_errors("lines past the last node row");
+
+    // Frames past line 4,095
+    if (part_runs("tall_frame")) test_tall_frame();
   endtask
 
   // Pulse rst_n, cutting any frame in flight, and return the first cycle after its synchronizer
@@ -1189,6 +1221,9 @@ module xtc_tb;
     u_ring.expect_read(REG_ID, id_value, '1, "ID after the TAP reset with tck stopped");
     expect_status(BIST_ACTIVE, 0, "BIST after the TAP reset");
     expect_no_errors("resets");
+
+    // Grid commands met by a core reset in their handshake
+    if (part_runs("grid_reset_read")) test_grid_reset_read();
   endtask
 
   // Register map, node forwarding, commit rules, grid access and error clear
@@ -1336,6 +1371,9 @@ module xtc_tb;
     wait_drain();
     expect_no_errors("ring");
     if (u_ring.flits_checked < 500) fail($sformatf("only %0d ring flits checked", u_ring.flits_checked));
+
+    // BIST result met by a core reset before its capture, with the stuck bit in RAM 6 that this run sets
+    if (part_runs("bist_reset")) test_bist_reset();
   endtask
 
   // Poll MBIST until done, and place the end of the run between the last poll that missed done and this one
@@ -1805,6 +1843,9 @@ module xtc_tb;
     expect_status(STREAM_ERROR, 1, "lost EOF with blanking");
     clear_errors();
     expect_no_errors("after the lost EOF");
+
+    // Frames after a frame in error that follows a wider one back to back
+    if (part_runs("stale_frame")) test_stale_frame();
   endtask
 
   // Commit check by lane count, then narrow stripes with sx = 4 at zero blanking for every sy, with grid reads from
@@ -2337,6 +2378,285 @@ module xtc_tb;
     expect_no_errors("error clear");
   endtask
 
+  // Frames past line 4,095 at zero blanking: sy = 4, then sy = 9 through the last node row and past line 8,191, with
+  // the spare row beyond the grid filled
+  task automatic test_tall_frame();
+    xtc_settings_t shallow = build_settings(make_settings(64, 4, 4, 80, 64, 48));
+    xtc_settings_t deep = build_settings(make_settings(64, 4, 9, 72, 96, 56));
+    xtc_grid_t spare = constant_words(99);
+    int period = period_min(64);
+    int heights [2] = '{4200, 8300};
+
+    for (int j = 0; j < GRID_COLUMNS; j++) write_grid_word(GRID_ROWS * GRID_COLUMNS + j, spare[j]);
+
+    note($sformatf("%0d lines, %s", heights[0], settings_text(shallow)));
+    commit_if_new(shallow);
+    send_frame(make_frame($sformatf("%0d lines sy=4", heights[0]), 64, heights[0], period, 0,
+                          noise_image(64, heights[0], 300)));
+    wait_drain();
+    expect_no_errors($sformatf("%0d lines at sy = 4", heights[0]));
+    clear_errors();
+
+    note($sformatf("%0d lines, %s", heights[1], settings_text(deep)));
+    commit(deep);
+    send_frame(make_frame($sformatf("%0d lines sy=9", heights[1]), 64, heights[1], period, 0,
+                          noise_image(64, heights[1], 301)));
+    wait_drain();
+    expect_no_errors($sformatf("%0d lines at sy = 9", heights[1]));
+  endtask
+
+  // A frame in error that follows a wider one back to back with a shorter line period, then a frame that keeps the
+  // rules after its EOF, which must come out exact with every beat
+  task automatic test_stale_frame();
+    localparam int CASES = 6;
+    localparam int LATE = 50000;
+
+    // The wide frame's last line holds each stage in turn for 16 lines of the broken frame, so every stage has taken
+    // the broken frame by this line. At one lane the broken frame is shorter, and its flags stay until it has drained.
+    localparam int CLEAR_LINE = 56;
+
+    // Widths of the wide and the broken frame, their blanking and the broken frame's lines, and the last frame:
+    // W = 644 with the gains 225, 255 and 255 that clip most pixels (0), with gains that clip few (1), or with the
+    // broken frame's settings (2). It follows the broken frame at G_min (gap 0), back to back (gap -1) or LATE
+    // cycles after its last SOL.
+    int wide_widths [CASES] = '{1024, 1024, 512, 256, 1024, 1024};
+    int narrow_widths [CASES] = '{64, 64, 256, 64, 64, 64};
+    int blanking [CASES] = '{0, 0, 40, 0, 0, 0};
+    int narrow_heights [CASES] = '{LANES == 2 ? 93 : 46, LANES == 2 ? 93 : 46, LANES == 2 ? 93 : 46,
+                                   LANES == 2 ? 93 : 46, 4, LANES == 2 ? 93 : 46};
+    int follow_kinds [CASES] = '{0, 0, 1, 1, 2, 2};
+    int follow_gaps [CASES] = '{0, LATE, 0, 0, 0, -1};
+    xtc_settings_t follow_sets [2];
+
+    follow_sets[0] = make_settings(644, 4, 6, 225, 255, 255);
+    follow_sets[1] = make_settings(644, 4, 6, 72, 64, 56);
+
+    note("lead-in frame");
+    commit_if_new(make_settings(1024, 6, 8, 64, 64, 64));
+    send_frame(natural_frame("lead-in", 1024, 4, period_min(1024), 0, 600));
+    wait_drain();
+
+    for (int n = 0; n < CASES; n++) begin
+      xtc_tb_frame wide_frame;
+      xtc_tb_frame broken;
+      xtc_tb_frame following;
+      xtc_settings_t narrow = make_settings(narrow_widths[n], 6, 7, 64, 64, 64);
+      xtc_settings_t follow = follow_kinds[n] == 2 ? narrow : follow_sets[follow_kinds[n]];
+      int wide_period = period_min(wide_widths[n]) + blanking[n];
+      int narrow_period = period_min(narrow_widths[n]) + blanking[n];
+      int follow_period = follow_kinds[n] == 2 ? narrow_period : period_min(follow.width);
+      int height = narrow_heights[n];
+      int gap = follow_gaps[n];
+      string broken_text = $sformatf("W=%0d back to back after W=%0d", narrow_widths[n], wide_widths[n]);
+
+      if (gap == 0) gap = frame_gap_min(narrow_period, follow_period);
+      if (gap < 0) gap = narrow_period;
+      note($sformatf("W=%0d, then %0d lines of W=%0d back to back at L=%0d, then %s %0d cycles later",
+                     wide_widths[n], height, narrow_widths[n], narrow_period, settings_text(follow), gap));
+
+      // Commit each set while the frame before runs
+      commit(make_settings(wide_widths[n], 6, 8, 64, 64, 64));
+      wide_frame = natural_frame($sformatf("W=%0d %0d", wide_widths[n], n), wide_widths[n], frame_lines(wide_period),
+                                 wide_period, 0, 610 + n);
+      queue_frame(wide_frame);
+      commit(narrow);
+      broken = natural_frame($sformatf("W=%0d at L=%0d after W=%0d %0d", narrow_widths[n], narrow_period,
+                                       wide_widths[n], n), narrow_widths[n], height, narrow_period, wide_period,
+                             620 + n);
+      broken.exact = 0;
+      queue_frame(broken);
+      if (follow_kinds[n] != 2) commit(follow);
+      following = natural_frame($sformatf("W=%0d %0d cycles after the error %0d", follow.width, gap, n), follow.width, 3,
+                                follow_period, gap, 630 + n);
+      queue_frame(following);
+      wide_frame.cut_cycle = broken.sol_cycle[0];
+      wide_frame.loose_until = following.sol_cycle[0];
+
+      // Clear the broken frame's flags once every stage has taken it, where the last frame leaves time, so that the
+      // last frame's own flags are seen
+      if (follow_gaps[n] == LATE || height > CLEAR_LINE) begin
+        if (follow_gaps[n] == LATE) wait_cycle(broken.sol_cycle[height - 1] + 5 * narrow_period + 80);
+        else wait_cycle(broken.sol_cycle[CLEAR_LINE]);
+        expect_status(STREAM_ERROR, 1, broken_text);
+        clear_errors();
+        note($sformatf("flags cleared %0d cycles before the last frame", following.sol_cycle[0] - cycle));
+        if (cycle >= following.sol_cycle[0]) fail("bench: the flags were cleared after the last frame started");
+        wait_drain();
+        expect_no_errors($sformatf("frame %s", following.name));
+      end else begin
+        wait_drain();
+        expect_status(STREAM_ERROR, 1, broken_text);
+      end
+      clear_errors();
+    end
+  endtask
+
+  // Grid commands met by a core reset
+
+  localparam int GRID_NODE_WORD = 5;
+
+  // Pull rst_n low at the given time after the ring_clk edge at which the last data flit takes effect, for the
+  // given clk cycles, and return the cycle at which the reset synchronizer releases the core
+  task automatic grid_command_reset(realtime offset_ns, int hold_cycles, output longint first_cycle);
+    realtime taken = u_ring.last_data_time + 15.0;
+    if (taken + offset_ns <= $realtime) fail("bench: the core reset after a grid command came too late to place");
+    #(taken + offset_ns - $realtime);
+    rst_n <= 0;
+    repeat (hold_cycles) @(negedge clk);
+    rst_n <= 1;
+    first_cycle = cycle + RESET_SYNC;
+    close_input(first_cycle, first_cycle);
+  endtask
+
+  // Stage a word and start a grid command on word GRID_NODE_WORD, then reset the core in its handshake
+  task automatic grid_command_across_reset(bit write, logic [255:0] word, realtime offset_ns, int hold_cycles,
+                                           output longint first_cycle);
+    for (int n = 0; n < 8; n++) send_write(REG_GRID_DATA0 + n, word[32 * n +: 32]);
+    send_write(REG_GRID_CMD, write ? 32'h100 | GRID_NODE_WORD : GRID_NODE_WORD);
+    u_ring.drain();
+    grid_command_reset(offset_ns, hold_cycles, first_cycle);
+    wait_grid_idle($sformatf("grid %s with a core reset %0.0f ns after the command", write ? "write" : "read",
+                             offset_ns));
+  endtask
+
+  task automatic test_grid_reset_read();
+    logic [255:0] original;
+    logic [255:0] node_word;
+    logic [255:0] staged;
+    logic [255:0] readback;
+    bit [31:0] value;
+    bit [31:0] status;
+    longint first_cycle;
+    int holds [3] = '{5, 8, 24};
+    int line = period_min(256);
+
+    send_frame(natural_frame("before the grid resets", 256, 8, line, 0, 80));
+    wait_drain();
+    read_grid_word(GRID_NODE_WORD, original);
+
+    foreach (holds[h])
+      for (int offset = 10; offset <= 30; offset++) begin
+        string what;
+        what = $sformatf("core reset %0d ns after the command for %0d clk cycles", offset, holds[h]);
+
+        // Read the node word back over a different staging word
+        for (int n = 0; n < 8; n++) begin
+          node_word[32 * n +: 32] = 32'h3C00_0000 ^ (offset << 16) ^ (holds[h] << 8) ^ n;
+          staged[32 * n +: 32] = 32'h9100_0000 ^ (offset << 16) ^ (holds[h] << 8) ^ n;
+        end
+        node_word[255:252] = 0;
+        staged[255:252] = 0;
+        write_grid_word(GRID_NODE_WORD, node_word);
+        grid_command_across_reset(0, staged, offset, holds[h], first_cycle);
+        for (int n = 0; n < 8; n++) begin
+          u_ring.read(REG_GRID_DATA0 + n, value);
+          readback[32 * n +: 32] = value;
+        end
+        if (readback !== node_word)
+          fail($sformatf("grid read, %s: staging reads %h, node word %h%s", what, readback, node_word,
+                         readback === staged ? " (the old staging word)" : ""));
+        read_status(status);
+        if (status[GRID_REFUSED] || status[COMMIT_REFUSED])
+          fail($sformatf("grid read, %s: a refused flag is set (STATUS %h)", what, status));
+        if (status[GRID_VALID])
+          fail($sformatf("grid read, %s: grid_valid set with no grid write since the reset (STATUS %h)", what, status));
+        read_grid_word(GRID_NODE_WORD, readback);
+        if (readback !== node_word)
+          fail($sformatf("grid read, %s: node word reads %h afterwards, written %h", what, readback, node_word));
+
+        // Write a new word, which must land with the held address and data. grid_valid tells whether the core
+        // completed the write after the reset or had acknowledged it before.
+        staged = ~node_word;
+        staged[255:252] = 0;
+        grid_command_across_reset(1, staged, offset, holds[h], first_cycle);
+        read_status(status);
+        if (status[GRID_REFUSED] || status[COMMIT_REFUSED])
+          fail($sformatf("grid write, %s: a refused flag is set (STATUS %h)", what, status));
+        if (status[GRID_VALID])
+          note($sformatf("grid write, %s: repeated after the reset, grid_valid set", what));
+        else
+          note($sformatf("grid write, %s: acknowledged before the reset, grid_valid clear", what));
+        read_grid_word(GRID_NODE_WORD, readback);
+        if (readback !== staged)
+          fail($sformatf("grid write, %s: node word reads %h, written %h", what, readback, staged));
+        grid_model.word[GRID_NODE_WORD] = staged;
+        grid_model.known[GRID_NODE_WORD] = 1;
+      end
+
+    // Restore the word and stream a frame once the input has opened
+    write_grid_word(GRID_NODE_WORD, original);
+    wait_cycle(first_cycle + INPUT_IDLE_OPEN);
+    send_frame(natural_frame("after the grid resets", 256, 8, line, 0, 81));
+    wait_drain();
+    expect_no_errors("grid commands across core resets");
+  endtask
+
+  // BIST result met by a core reset just before its capture
+  task automatic test_bist_reset();
+    localparam logic [8:0] STUCK_FAIL = 9'h040;
+    xtc_tb_grid grid = plausible_grid(5);
+    bit [3:0] instruction;
+    bit [31:0] captured;
+    int polls;
+    int line = period_min(256);
+
+    send_frame(natural_frame("before the BIST resets", 256, 8, line, 0, 90));
+    wait_drain();
+    output_quiet = 1;
+
+    // Run every RAM until done, which fails RAM 6 alone
+    note("BIST of all nine RAMs with a stuck bit in RAM 6");
+    u_tap.reset_by_tms();
+    u_tap.scan_ir(IR_MBIST, instruction);
+    u_tap.scan_dr(32'h3FF, 10, captured);
+    input_closed_by_run();
+    forget_grid();
+    wait_bist_done(32'h3FF, captured);
+    if (!captured[0] || captured[9:1] != STUCK_FAIL)
+      fail($sformatf("BIST with the stuck bit: done %b fail %b, expected done 1 fail %b", captured[0], captured[9:1],
+                     STUCK_FAIL));
+
+    // Scan MBIST again with a 5 ns core reset placed after the TAP enters Select-DR-Scan, whose capture follows
+    // 20 ns after that entry. The run is still high, so a new run starts after each reset.
+    for (int offset = 0; offset <= 16; offset++) begin
+      fork
+        u_tap.scan_dr(32'h3FF, 10, captured);
+        begin
+          @(negedge tck);
+          #(5.0 + offset);
+          rst_n <= 0;
+          #5.0;
+          rst_n <= 1;
+        end
+      join
+      input_closed_by_run();
+      if (captured[0] ? captured[9:1] != STUCK_FAIL : captured[9:1] != 0)
+        fail($sformatf("core reset %0d ns after Select-DR-Scan: MBIST captures done %b fail %b, expected done 1 fail %b or done 0 fail 0",
+                       offset, captured[0], captured[9:1], STUCK_FAIL));
+      else
+        note($sformatf("core reset %0d ns after Select-DR-Scan: MBIST captures done %b fail %b", offset, captured[0],
+                       captured[9:1]));
+      wait_bist_done(32'h3FF, captured);
+      if (!captured[0] || captured[9:1] != STUCK_FAIL)
+        fail($sformatf("BIST after the core reset at %0d ns: done %b fail %b, expected done 1 fail %b", offset,
+                       captured[0], captured[9:1], STUCK_FAIL));
+    end
+
+    // End the run, reload the grid and stream a frame
+    u_tap.scan_dr(32'h0, 10, captured);
+    polls = 0;
+    do begin
+      u_tap.scan_dr(32'h0, 10, captured);
+      polls++;
+    end while (captured[0] && polls < 20);
+    if (captured[9:0] != 0) fail($sformatf("MBIST reads %h after run was cleared", captured[9:0]));
+    output_quiet = 0;
+    load_grid(grid, 2);
+    send_frame(natural_frame("after the BIST resets", 256, 8, line, 0, 91));
+    wait_drain();
+    expect_no_errors("BIST across core resets");
+  endtask
+
   // One process a test keeps each one's code apart
   bit test_started = 0;
   bit test_finished = 0;
@@ -2439,8 +2759,41 @@ module xtc_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "tall_frame") begin
+      test_tall_frame();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "stale_frame") begin
+      test_stale_frame();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "grid_reset_read") begin
+      test_grid_reset_read();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "bist_reset") begin
+      test_bist_reset();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (!(test_name inside {"sustained", "power_virus", "frames", "fetch", "resets", "ring", "bist", "errors", "narrow",
-                            "narrow_changes", "narrow_resets", "error_clear"})) begin
+                            "narrow_changes", "narrow_resets", "error_clear", "tall_frame", "stale_frame",
+                            "grid_reset_read", "bist_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end
