@@ -381,7 +381,9 @@ While it is set, writes to ``GRID_CMD`` and ``GRID_DATA`` are ignored and set ``
        ``ring_clk`` cycles or more before the ring reset acts has been seen, and completes unless a core reset comes
        before it is done. A later one may be withdrawn, so write the word again.
    * - Core reset during a grid access
-     - The access repeats after the reset with the same held address and data.
+     - The access repeats after the reset with the same held address and data. An access that the core has already
+       done is not repeated, so after such a write ``grid_valid`` stays clear until the next grid write. A read
+       returns the node word in every case.
    * - A refused write to ``GRID_CMD`` or ``GRID_DATA``, then a write to ``ERROR_CLEAR`` in a later packet
      - Where ``ID`` shows the clear, ``grid_refused`` reads 0 from the next packet on. Elsewhere it stays 1.
    * - A write to ``ERROR_CLEAR``, then a refused write to ``GRID_CMD`` or ``GRID_DATA`` in a later packet
@@ -463,13 +465,15 @@ RAM numbers: 0 and 1 are stage 1's estimate lines 0 and 1, 2 and 3 stage 2's, 4 
 lines of stages 2 and 3, and 8 the grid RAM.
 
 A run starts when ``run`` rises, with the mask held. The core drops the pixel pipeline, takes every RAM, runs March
-C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0, and every fail bit reads 0 while ``done`` is 0, because the bits are
-taken across the clock crossing only once the synchronized ``done`` shows them settled.
+C- on the masked ones and then raises ``done`` with the fail bits. A RAM that is not masked reads ``fail`` as 0, and
+every fail bit reads 0 while ``done`` is 0, because the bits are taken across the clock crossing only once the
+synchronized ``done`` shows them settled. The core sets the fail bits only as ``done`` rises and keeps them until the
+next run ends, so a core reset that drops ``done`` never changes the bits that a capture can still take: a capture
+across it reads the last result or ``done`` at 0 with every fail bit 0.
 Writing ``run`` as 0 ends the handshake, and ``done`` falls. ``run`` falling during a run, from an update or a TAP
 reset, stops the run and gives the RAMs back without ``done``. ``trst_n`` low stops the run in the same way without
 ``tck``, because the core holds the run level off while its own synchronizer of ``trst_n`` shows the pin low.
-``grid_valid`` stays clear after a stopped run, since the grid may already be overwritten. The fail bits hold until the next run starts or a core
-reset.
+``grid_valid`` stays clear after a stopped run, since the grid may already be overwritten.
 
 Contention on the pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

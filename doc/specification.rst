@@ -175,10 +175,14 @@ cycle after a beat is an error of its own, found at the unpack register. The lat
 cycle of the earlier pair's odd pixel, which is lost.
 
 A frame in error must not hold a stage once the next frame arrives, because each stage still carries up to three
-line times of the frames before it. Two rules of every stage see to that, and neither acts on a stream that keeps the
-rules. A SOL that comes before the current frame's next line is due starts a new frame, and the rest of the current
-frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame starts cuts that line
-short. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at
+line times of the frames before it. Three rules of every stage see to that, and none of them changes the output of a
+stream that keeps the rules. A SOL that comes before the current frame's next line is due starts a new frame, and the
+rest of the current frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame
+starts cuts that line short. A frame start that does not also start the emit of the last line of the frame before
+drops the interpolator's four node column slots and any node words in flight, and the fetch starts on the new frame's
+line 0 with its settings. After legal blanking the slots are empty already. Every emitted line takes its frame's
+settings at its own emit, so a line of a frame whose first emit was skipped never uses an older frame's width or
+scale. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at
 two lanes, or 1,200 cycles after it at one lane) therefore takes every stage from its first line, and the frame after
 its EOF comes out exact. Both rules count cycles and core beats, and act the same at one lane.
 
@@ -566,9 +570,10 @@ A reset of one domain alone does the following.
    * - ``rst_n``
      - Pixels that arrive during the reset are dropped and the output is idle. A frame in flight ends on the output
        without EOF. After the reset the input stays closed until an EOF or 4,096 idle cycles (see Errors and
-       recovery), and the first SOL after that starts a frame. Sticky core errors,
-       ``grid_valid`` and a BIST result are cleared. The taken settings are kept. A commit or grid access pending
-       from the ring repeats with the same held data, which does no harm.
+       recovery), and the first SOL after that starts a frame. Sticky core errors and ``grid_valid`` are cleared,
+       and ``done`` falls, so the TAP reads the BIST result as 0. The taken settings are kept. A commit pending from
+       the ring repeats with the same held data, and so does a grid access that the core has not yet done, which
+       does no harm.
    * - ``ring_rst_n``
      - Flits that arrive during the reset are dropped, ``ring_out`` is idle, and the shadow settings and the grid
        staging address return to their reset values. The core's settings and the grid are untouched. A grid access
@@ -672,6 +677,10 @@ the chain's ends alone.
 Without the spares the core chains hold 14,707 and 12,329 flops, the ``clk`` register counts of release 1.3, and they
 are the same as on the final databases of run ``r14-record``. Chains 8 and 9 hold the registers of their clocks and
 the spare flops that the stitch adds to them.
+
+Hold repair, after the tree, on the global routes and on the routed database, inserts the kit's RVT hold buffers
+(HB1xp67 to HB4xp67), which give more delay for their area than plain buffers. No other step may use them. On the
+one-lane build this took the hold buffers from 122 um2 to 69 um2 and the utilization from 54.52% to 54.37%.
 
 After hold repair the clock tree stage also delays each scan input whose hold in shift at FF is under 20 ps on the
 placement estimate (``scan_input_hold_margin``), one BUFx2 at a time in front of its first flop, and it reports the
