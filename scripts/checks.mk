@@ -172,7 +172,8 @@ check-power-swapped: $(POWER)/sustained.saif $(POWER)/power_virus.saif $(CHECK_D
 # pass on each copy against its own ID, and fail on ID reads alone on the first copy against the second's ID. A
 # release netlist reads 0, so 0x5 and 0xA see every bit both ways.
 REVISION := $(CHECKS)/revision
-REVISION_RUN := +test=ring +node=5 $(SIM_RUN_OPTIONS)
+# The ring run's BIST part needs a stuck RAM bit that these copies leave out, and says nothing of ID
+REVISION_RUN := +test=ring +node=5 +skip=bist_reset $(SIM_RUN_OPTIONS)
 REVISION_COPIES := 5 A
 REVISION_WRONG := $(word 1,$(REVISION_COPIES)):$(word 2,$(REVISION_COPIES))
 
