@@ -45,6 +45,7 @@ module xtc_kernel_fetch
   logic                                     ring_waiting;
   logic                                     ring_request;
   logic                                     ring_return;
+  logic                                     grid_read_held;
   logic [REQUESTERS-1:0]                    request;
   logic [REQUESTERS-1:0]                    grant;
   logic [1:0]                               grant_index;
@@ -98,10 +99,18 @@ module xtc_kernel_fetch
     end
   end
 
-  // Take the write data only for a write. A core reset in the acknowledge phase of a read leaves the state idle with
-  // the falling request still in the synchronizer, and grid_word must keep the read word that the ring loads.
+  // Note a read word that waits for the ring, over a core reset too. A core reset in the acknowledge phase of a read
+  // leaves the state idle with the falling request still in the synchronizer, and grid_word must then keep the read
+  // word that the ring loads. The enable stays on core registers, so that synthesis can gate the bank.
   always_ff @(posedge clk) begin
-    if (grid_state == GRID_IDLE && grid_req_sync && grid_write)
+    if (!grid_req_sync)
+      grid_read_held <= 1'b0;
+    else if (ring_return)
+      grid_read_held <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (grid_state == GRID_IDLE && grid_req_sync && !grid_read_held)
       grid_word <= grid_write_data;
     else if (ring_return)
       grid_word <= node_data;
