@@ -6,9 +6,38 @@ Release 1.6 (not released)
 
 Every write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused`` in both builds, and ``ID`` reads
 0x58544360 at one lane and 0x585443A0 at two (all-layer revision 2, metal revision 0). ``ring_clk`` and ``tck`` have
-spare flops of their own, and each metal revision bit is set by a single V1. Run ``r16-record`` gave SIGNOFF PASS
-with ``--record`` for both builds. The one-lane build misses the utilization bound (54.52% against 54.5%), and the
-release run has not been made.
+spare flops of their own, and each metal revision bit is set by a single V1.
+
+Changes from release 1.5 besides these:
+
+- A frame of any height comes out exact. Line numbers are 13 bits and go on from 8,176 after 8,191, so node row 11
+  at ``sy = 9`` is reached and the line parity holds past 4,096 lines, where release 1.5 stopped fetching node
+  columns and set ``fetch_error``.
+- A frame that keeps the rules comes out exact after a frame in error that started back to back with a shorter line
+  period. A frame start that does not emit the last line of the frame before drops the interpolators' node column
+  slots and fetch, and every emitted line takes its own frame's settings.
+- A grid read met by a core reset returns the node word, where release 1.5 could return the old staging word. A
+  grid access that the core has already done is not repeated after the reset.
+- A BIST capture across a core reset reads the last result or ``done`` at 0, never ``done`` with fail bits that no
+  run produced. The core sets the fail bits only as ``done`` rises.
+- Hold repair uses the kit's RVT hold buffers, which took one-lane utilization from 54.52% to 54.15%.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Run ``r16-fix-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``2f866af``) gave SIGNOFF PASS
+for the two-lane build (29 checks passed) and SIGNOFF FAIL for the one-lane build on the slew limit at SS alone.
+Setup at SS and hold at FF in function mode read +40.0 and +9.2 ps at one lane and +40.6 and +10.4 ps at two lanes,
+within 5 ps of release 1.4's, and scan-shift hold at FF +9.1 and +10.4 ps. Two further DRC draws (seeds 2 and 3) on
+each final database passed.
+
+What is open
+~~~~~~~~~~~~
+
+- The one-lane build misses the slew limit on seven pins of two ``test_mode`` nets (0.3295 ns against 0.32 ns), a
+  row in ``signoff/pending``.
+- The release run and tag v1.6 are not made.
+- The sign-off's frozen check counts the moved revision via against M1 and M2, and the GDS layer comparison stands in.
 
 Release 1.5
 -----------

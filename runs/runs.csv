@@ -50,3 +50,5 @@ release-1.5/xtc_one_lane,signoff,41.1,0.0,10.3,7,0,10307,54.2
 release-1.5/xtc_one_lane_eco2,signoff,41.1,0.0,10.3,,0,10307,54.2
 r16-record/xtc,signoff,39.6,0.0,10.6,,0,12680,54.0
 r16-record/xtc_one_lane,signoff,42.0,0.0,10.1,,0,10400,54.5
+r16-fix-record/xtc,signoff,40.6,0.0,10.4,,0,12658,54.0
+r16-fix-record/xtc_one_lane,signoff,40.0,0.0,9.1,,0,10273,54.2

@@ -75,7 +75,7 @@ reason = "grid write data and command, held by the ring from req until ack falls
 [[crossing]]
 scheme = "qualified"
 from = ["u_fetch.grid_word"]
-reason = "grid read data, loaded by the core only from a read's return or a write's data and kept over a core reset; the ring loads it once its synchronized ack and busy have fallen"
+reason = "grid read data, loaded by the core from a read's return and kept, over a core reset too, until the ring's request falls; the ring loads it once its synchronized ack and busy have fallen"
 
 [[crossing]]
 scheme = "qualified"

@@ -7,16 +7,29 @@ level, `xtc`, in ASAP7 at 1.06 GHz at the SS corner, with nine SRAM macros, full
 behind an IEEE 1149.1 TAP, and a register-ring client. It comes in two builds from the same RTL: the one-lane build
 at one pixel a cycle, which is the product build, and the two-lane build at two pixels a cycle.
 
-![Routed layout of the one-lane build, run r16-record](doc/layout_one_lane.png)
+![Routed layout of the one-lane build, run r16-fix-record](doc/layout_one_lane.png)
 
 **Release 1.6 (in progress).** Both builds now clear `commit_refused` and `grid_refused` on every write to
 `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have spare
-flops of their own, and each revision bit is set by one V1. Run `r16-record` (clean clone of `759cf04`, see
-[runs/r16-record.rst](runs/r16-record.rst)) gave SIGNOFF PASS with `--record` for both builds: setup at SS +42.0 and
-+39.6 ps, hold at FF +10.1 and +10.6 ps in both modes (one lane, two lanes). Open: one-lane utilization is 54.52%,
-over the 54.5% bound, so its own checks are 7 of 9 (two lanes 9 of 9); the release run and tag v1.6 are not made;
-the sign-off's frozen check counts the moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`, the
-GDS layer comparison of `make revision-flip` stands in). The table below is still release 1.5's.
+flops of their own, and each revision bit is set by one V1. The RTL also mends four faults of both builds: a frame
+taller than 4,096 lines, the frame after a frame in error that started back to back with a shorter line period, a
+grid read met by a core reset, and a BIST result captured across a core reset. Hold repair now uses the kit's hold
+buffers, which brought one-lane utilization from 54.52% to 54.15%. Run `r16-fix-record` (clean clone of `2f866af`,
+see [runs/r16-fix-record.rst](runs/r16-fix-record.rst)) gave SIGNOFF PASS for the two-lane build, with setup at SS
++40.6 ps and hold at FF +10.4 ps in both modes, and SIGNOFF FAIL for the one-lane build on the sign-off's slew limit
+alone: seven pins of two `test_mode` nets read up to 0.3295 ns against 0.32 ns at SS, a row in `signoff/pending`.
+One-lane setup at SS is +40.0 ps and hold at FF +9.2 ps in function mode and +9.1 ps in shift. Of the project's own
+checks, scan shift, the reset checks, BIST on the final netlist, the clock check and the cell share passed in both
+builds. The revision check failed in both, because its ring run now holds the BIST part, which needs a stuck RAM bit
+that the netlist copies do not set; with that part left out (commit `94db524`) it passed on both databases of the
+run. The power, IR and floorplan checks had not finished when this README was written. After the run, commit
+`73f7aa9` changed the kernel fetch once more, so that synthesis gates the 256-bit grid word again (the gate check of
+CI failed on `2f866af`); its design and bench checks pass at both lane counts, and its layout and sign-off are not
+run.
+The release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision via against M1 and M2
+(`tool:` rows in `signoff/pending`; tried again on a flip copy of this release's one-lane database with the same
+result), and the GDS layer comparison of `make revision-flip` stands in. The table below is still release 1.5's;
+the run record compares this run with releases 1.4 and 1.5.
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
 `grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
@@ -109,16 +122,16 @@ Open, or done only in part:
 - The sign-off's RTL comparison proves most registers' next states and rests the rest on random runs (3,542 of
   39,691 compare points at one lane, 3,538 on the ECO 2 database, and 4,446 of 46,904 at two lanes rest on 20,000
   random cycles).
-- Three mutants of the whole design and five of its control logic survive the bench in each build (the bars hold:
-  27 of 30 and 15 of 20), the same eight as in release 1.1. On the two-lane design before the DR-22 fix, which had
-  the same survivors, a trace of every output port in every cycle of all eight bench runs matched the unmutated
-  design for seven of them: a gain-zero delay flop, the interpolator's epoch reset value, a busy term and a
-  blend-slot condition of the interpolator, the emit set's last-interval load, and the BIST write enable of the
-  grid RAM and of a raw RAM, whose extra writes put in the value that the next March step writes anyway. The
-  eighth, the stage 1 clock gate's test enable stuck at 1, changes clock activity and the data while valid is low,
-  which the specification leaves open. The bench may not reach inside the design, so neither an assertion on a
-  gated clock nor a fault forced into a RAM model can stand in. The trace was a throwaway copy of the bench and is
-  not part of the repository, and it was not repeated on the one-lane build or on release 1.2.
+- Four mutants of the whole design and five of its control logic survive the bench at two lanes in run
+  `r16-fix-record` (the bars hold: 26 of 30 and 15 of 20). Seven are the survivors of earlier releases: a gain-zero
+  delay flop, the interpolator's epoch reset value, a busy term and a blend-slot condition of the interpolator, the
+  BIST write enable of the grid RAM and of a raw RAM, and the stage 1 clock gate's test enable stuck at 1. Two are
+  new. Revision bit 0 stuck at 0 holds the value that the bit has at metal revision 0, so no run of the RTL can see
+  it. The interpolator's slot clear stuck at 0 in its issue term lets one node read go out in the cycle of a frame
+  start or resync, whose word is then dropped, and no test was found that sees it at the ports. On the two-lane
+  design before the DR-22 fix, a trace of every output port in every cycle of all eight bench runs matched the
+  unmutated design for the older survivors but the clock gate's; that trace was a throwaway copy of the bench, and it
+  was not repeated since.
 - The register-bank gate check (`scripts/gate_check.py`) finds banks left on a multiplexer by structure. A shift
   register under one enable reads its neighbour's output and escapes it.
 - Release 1.0 has the DR-28 fault, fixed in release 1.1: after a run of one-line frames in error, the frame that
@@ -131,17 +144,28 @@ Open, or done only in part:
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
-- Spare flops sit in the `clk` domain only, so a metal fix in the `ring_clk` or `tck` domain has no spare flop.
-  ECO 2 needed none.
-- A flip of a revision bit changes M1 to M4 and their vias near the pair, not a single layer (DR-43). Where another
-  revision net crosses a tie-high's pin, as bit 1's does bit 0's, the bit's net takes a new route (DR-56).
+- The one-lane build fails the sign-off's slew limit at SS on two `test_mode` nets to the scan-out gates (worst
+  0.3295 ns against 0.32 ns, row in `signoff/pending`). The routed estimate reads about 3% less slew than the
+  sign-off, and the repair on the global routes keeps no slew margin yet.
+- The sign-off allows at most 12 bench runs, so the four tests of the faults mended in release 1.6 are parts of
+  existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame,
+  `resets` with the grid commands across core resets, and `ring`, which sets a stuck bit 63 in RAM 6 (a bit that
+  holds no pixel), with the BIST captures across core resets. Each also runs alone by its own name
+  (`+test=tall_frame`, `stale_frame`, `grid_reset_read`, `bist_reset`), and `+skip=` leaves them out of `make
+  clear-negative`. At one lane the issue's own case of the stale frame passes on the unmended RTL, because the frame
+  in error is too short to clear the flags before the next one, and the test fails there through its other cases.
+- A core reset that ends while the core's synchronized grid request is still falling can repeat a grid access after
+  the ring has finished it. The repeat uses the same held address and data, and the ring sees `grid_busy` rise for
+  one `ring_clk` cycle. Reads of `STATUS` every two ring cycles could not catch that rise, so no test holds it. The
+  ring keeping `grid_cmd` a cycle after a ring reset, and the TAP keeping the BIST mask over its reset, rest on
+  the argument in their commit, not on a test.
 - The sign-off's DRC draws windows over the whole die and may miss ECO 2's area, which `make eco-drc` checks by
   comparing markers with release 1.4's. The routing session and the sign-off's routing check hold clock wires to
   the LEF's spacing, not to their non-default rule's.
 - The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
   the repository.
-- Scan-shift hold at FF came out at +6.6 and +6.7 ps, against +9.3 and +9.4 ps in release 1.3. The margin target
-  of release 1.4 covers function mode only, and shift hold still passes.
+- Scan-shift hold at FF came out at +6.6 and +6.7 ps in release 1.4. In run `r16-fix-record` it is +9.1 ps at one
+  lane and +10.4 ps at two.
 - The review of release 1.4 (DR-39 to DR-48) read the changes after they were written, not before: an earlier review
   of the plan was lost with a session's uncommitted work, and its findings are not in the design review. The review
   of ECO 2 (DR-49 to DR-62) landed before its patch and script.
