@@ -19,11 +19,12 @@ The one-lane build fails the sign-off's slew limit at SS in both modes, on seven
     scan_out_gate_5/B                       0.320000    0.328403   -0.008403 (VIOLATED)
     port_buffer4074/A                       0.320000    0.328402   -0.008402 (VIOLATED)
 
-Both nets carry ``test_mode`` to the scan-out gates along the die's edge, driven by an INVx1 and a BUFx2 that timing
-repair added. The flow's own extraction of the same routes counted no slew over the limit (``failing on the routed
-database: ... slew 0``), so the routed estimate reads about 3% less slew than the sign-off. The miss stands in
-``signoff/pending``. A slew margin of 10% in the repair on the global routes is the next step, and it has not been
-run through the whole sign-off.
+Both nets carry ``test_mode`` to the scan-out gates along the die's edge, driven by an INVx1 and a BUFx2 that
+repair added. The miss stands in ``signoff/pending``. Both of the flow's constraint files hold ``test_mode`` by case
+analysis (0 in function mode, 1 in shift), so the flow's repair never sees the slew of these nets, and its own count
+on the routed database read no slew over the limit. A trial with a 10% slew margin in the repair on the global routes
+(not committed) gave the same seven pins at 0.3612 ns, which bears that out: the ``test_mode`` nets need a buffer
+tree of their own, built where the scan stitch adds the gates.
 
 Hold repair now inserts the kit's RVT hold buffers (HB1xp67 to HB4xp67). On the release 1.6 one-lane build of
 ``ddae313`` that took the hold buffers from 1,399 cells and 122.1 um2 to 1,039 cells and 69.3 um2, and this run's
@@ -127,6 +128,5 @@ before, so the two ``tool:`` rows stay.
 Not run
 -------
 
-The release run and tag v1.6 are not made. ``make revision-flip`` was not run on this run's databases. The slew
-margin on the global routes has not been through the whole sign-off. The layout and sign-off of ``73f7aa9`` are not
-run.
+The release run and tag v1.6 are not made. ``make revision-flip`` was not run on this run's databases. The
+layout and sign-off of ``73f7aa9`` are not run.

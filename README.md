@@ -145,8 +145,8 @@ Open, or done only in part:
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
 - The one-lane build fails the sign-off's slew limit at SS on two `test_mode` nets to the scan-out gates (worst
-  0.3295 ns against 0.32 ns, row in `signoff/pending`). The routed estimate reads about 3% less slew than the
-  sign-off, and the repair on the global routes keeps no slew margin yet.
+  0.3295 ns against 0.32 ns, row in `signoff/pending`). Both constraint files of the flow hold `test_mode` by case
+  analysis, so the flow's repair never sees these nets' slew, and they need a buffer tree of their own.
 - The sign-off allows at most 12 bench runs, so the four tests of the faults mended in release 1.6 are parts of
   existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame,
   `resets` with the grid commands across core resets, and `ring`, which sets a stuck bit 63 in RAM 6 (a bit that
