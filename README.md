@@ -182,8 +182,8 @@ stitching with the clock gate, floorplan and layout checks, the floorplan check 
 fail (a spare cluster removed, a revision tie moved off its pair, a pin moved), equivalence of that netlist with the
 RTL, and the early sign-off of the placed design. From a clean clone of commit `73f7aa9` with an empty home folder,
 `make test` passed 8 of 8 steps in 30 minutes 55 seconds on 15 cores, while a sign-off run and other checks shared
-the machine, so this measurement says nothing of the 20-minute target on an idle machine; the last CI run reported
-on an otherwise idle machine took 11 minutes 23 seconds, before the four fault tests joined the bench.
+the machine, so it is no measure of the 20-minute target; the CI run of the last landing, before the four fault
+tests joined the bench, took 11 minutes 23 seconds.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to `build/xtc_one_lane/` in
 place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
