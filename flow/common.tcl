@@ -60,6 +60,27 @@ proc open_stage {name {corners slow}} {
     source $kit_rc
 }
 
+# Run a script with test_mode free to toggle. The constraints hold it by case analysis, under which the timer
+# leaves the slew of its nets to the scan-out gates out of its counts and repair, while the sign-off's slew limit
+# covers those nets as if the pin toggled. Each mode gets its case back afterwards.
+proc with_test_mode_free {script} {
+    set held {default 0 func 0 shift 1}
+    set current [get_name [sta::cmd_mode]]
+    set modes [lmap mode [get_modes] { get_name $mode }]
+    foreach mode $modes {
+        set_mode $mode
+        unset_case_analysis [get_ports test_mode]
+    }
+    set_mode $current
+    set code [catch {uplevel 1 $script} result options]
+    foreach mode $modes {
+        set_mode $mode
+        set_case_analysis [dict get $held $mode] [get_ports test_mode]
+    }
+    set_mode $current
+    return -options $options $result
+}
+
 # Save a stage's database and its DEF
 proc save_stage {name} {
     global build_dir

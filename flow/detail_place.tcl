@@ -28,7 +28,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # Mend slew, capacitance and fanout, then setup at the slow corner
 step "repairing the design"
-repair_design
+with_test_mode_free { repair_design }
 step "repairing setup"
 repair_timing -setup
 

@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Count what fails on the extracted wires: setup and hold in every scene, slew, capacitance and fanout
 proc failing {} {
     list setup [expr {[worst_slack -max] < 0}] hold [expr {[worst_slack -min] < 0}] \
-        slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+        slew [with_test_mode_free { sta::max_slew_violation_count }] capacitance [sta::max_capacitance_violation_count] \
         fanout [sta::max_fanout_violation_count]
 }
 set found [failing]
@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Mend limits first, then setup and hold, keeping the routing margin
-repair_design
+with_test_mode_free { repair_design }
 repair_timing -setup
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

@@ -20,7 +20,7 @@ step [format "on the routes: setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -
 # Repair limits, setup and hold on the routed wires, then route the repaired nets again
 global_route -start_incremental
 step "repairing the design"
-repair_design
+with_test_mode_free { repair_design }
 step "repairing setup"
 repair_timing -setup -setup_margin $setup_margin
 step "repairing hold"
