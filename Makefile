@@ -170,33 +170,47 @@ doc/spare_flops$(BUILD_TAG).png: $(STAMPS)/spare_flop_picture.hash
 # The layout from synthesis through the GDS, with its views and pictures
 layout: gds views doc/layout$(BUILD_TAG).png doc/spares$(BUILD_TAG).png doc/spare_flops$(BUILD_TAG).png
 
-# CI: through global placement and the scan chains, then the clock gate, layout and floorplan checks
+# CI: through global placement and the scan chains, then the clock gate checks, and the layout checks of both modes,
+# the floorplan check and its bad inputs side by side
 $(STAMPS)/ci_checks.hash: $(BUILD)/3_2_scan_stitch.odb $(BUILD)/3_2_scan_stitch.v scripts/gate_check.py scripts/check_layout.tcl \
     scripts/check_floorplan.tcl $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT) $(MACRO_TABLE)
 $(BUILD)/ci_checks.ok: $(STAMPS)/ci_checks.hash
 	rm -f $@
 	python3 scripts/gate_check.py $(BUILD)/synth.v --test-enable none
 	python3 scripts/gate_check.py $(BUILD)/3_2_scan_stitch.v
-	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_FUNC) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_func.log)
-	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(SDC_SHIFT) $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_shift.log)
-	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
-	$(MAKE) --no-print-directory check-floorplan-broken
+	$(MAKE) --no-print-directory -j 4 --output-sync=target ci-layout-func ci-layout-shift ci-floorplan check-floorplan-broken
 	touch $@
 ci-flow: $(BUILD)/ci_checks.ok
+ci-layout-func ci-layout-shift: ci-layout-%: $(BUILD)/3_2_scan_stitch.odb
+	FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_SDC=$(if $(filter func,$*),$(SDC_FUNC),$(SDC_SHIFT)) \
+	    $(call pnr_run,scripts/check_layout.tcl,$(BUILD)/check_layout_$*.log)
+ci-floorplan: $(BUILD)/3_2_scan_stitch.odb
+	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
+.PHONY: ci-layout-func ci-layout-shift ci-floorplan
 
 # The floorplan check on five bad inputs, each of which it must fail for its own reason: the placement without
 # the spare cluster nearest the core's centre, without the ring spare flops near one ring register, with one
 # revision tie moved away from its pair, with a second V1 on the free site of revision bit 0, which the flow draws
 # before global placement, and with one pin moved along its edge
+FLOORPLAN_BROKEN := "spare_cluster:lie over .* um from a spare" "domain_spare:ring_clk registers lie over .* um from a free" \
+    "revision_pair:ties do not abut" "revision_via:2 V1 cuts join" "pin_moved:not at the pin table's place"
 check-floorplan-broken: $(BUILD)/3_2_scan_stitch.odb
-	@for broken in "spare_cluster:lie over .* um from a spare" "domain_spare:ring_clk registers lie over .* um from a free" \
-	    "revision_pair:ties do not abut" "revision_via:2 V1 cuts join" "pin_moved:not at the pin table's place"; do \
-	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(BUILD)/check_floorplan_$$kind.log; \
-	    if FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_BREAK=$$kind $(call pnr_run,scripts/check_floorplan.tcl,$$log) > /dev/null; then \
-	        echo "FAIL check-floorplan-broken: the check passed the bad input $$kind"; exit 1; fi; \
-	    grep -qE "^check: FAIL .*$$want" $$log || { echo "FAIL check-floorplan-broken: $$kind failed, but not on '$$want' (see $$log)"; exit 1; }; \
-	    echo "check-floorplan-broken: $$kind failed as it should: $$(grep -m1 -E "^check: FAIL .*$$want" $$log)"; \
-	done
+	@pids=""; \
+	for broken in $(FLOORPLAN_BROKEN); do \
+	    kind=$${broken%%:*}; \
+	    ( FLOW_STAGE=3_2_scan_stitch FLOW_CHECK_BREAK=$$kind \
+	        $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan_$$kind.log) ) > /dev/null & \
+	    pids="$$pids $$!"; \
+	done; \
+	status=0; set -- $$pids; \
+	for broken in $(FLOORPLAN_BROKEN); do \
+	    kind=$${broken%%:*}; want=$${broken#*:}; log=$(BUILD)/check_floorplan_$$kind.log; pid=$$1; shift; \
+	    if wait $$pid; then echo "FAIL check-floorplan-broken: the check passed the bad input $$kind"; status=1; \
+	    elif ! grep -qE "^check: FAIL .*$$want" $$log; then \
+	        echo "FAIL check-floorplan-broken: $$kind failed, but not on '$$want' (see $$log)"; status=1; \
+	    else echo "check-floorplan-broken: $$kind failed as it should: $$(grep -m1 -E "^check: FAIL .*$$want" $$log)"; fi; \
+	done; \
+	exit $$status
 .PHONY: check-floorplan-broken
 
 check-floorplan: $(BUILD)/3_3_detail_place.odb

@@ -25,20 +25,35 @@ POWER_SOURCES := signoff/xtc$(FLOORPLAN_TAG).power.toml
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(SIGNOFF_OUT)/ci$(BUILD_TAG)
 
-# Continuous integration of both builds, one after the other: sources, the flow through placement, equivalence,
-# early sign-off and the floorplan check
+# Continuous integration of both builds side by side, and in each build the function checks beside the flow: the
+# sources' checks in one job, and in another the flow through placement, equivalence and the early sign-off, one after
+# the other. Each step writes build/test-NAME-STEP.log, says when it passes or fails, and shows the end of its log
+# when it fails; every step runs even when another has failed, and the target fails if any step failed.
+TEST_FLOW_STEPS := ci-flow equivalence early
+TEST_BENCH_JOBS := $(addprefix test-bench-,$(BUILD_NAMES))
+TEST_FLOW_JOBS := $(addprefix test-flow-,$(BUILD_NAMES))
+TEST_JOBS := $(TEST_BENCH_JOBS) $(TEST_FLOW_JOBS)
+.PHONY: $(TEST_JOBS)
 test:
-	@passed=0; failed=0; \
-	for build in $(BUILD_NAMES); do \
-	    for step in bench ci-flow equivalence early; do \
-	        echo "test: $$build $$step"; \
-	        if $(MAKE) --no-print-directory BUILD_NAME=$$build BUILD=$(BUILD_ROOT)/$$build $$step; then \
-	            passed=$$((passed + 1)); echo "test: $$build $$step passed"; \
-	        else failed=$$((failed + 1)); echo "test: $$build $$step FAILED"; fi; \
-	    done; \
-	done; \
+	@mkdir -p $(BUILD_ROOT); rm -f $(BUILD_ROOT)/test-*.result
+	@$(MAKE) --no-print-directory -k -j $(words $(TEST_JOBS)) $(TEST_JOBS); \
+	passed=$$(cat $(BUILD_ROOT)/test-*.result 2>/dev/null | grep -c '^passed'); \
+	failed=$$(cat $(BUILD_ROOT)/test-*.result 2>/dev/null | grep -c '^FAILED'); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	test $$passed -eq $$(( $(words $(BUILD_NAMES)) * (1 + $(words $(TEST_FLOW_STEPS))) )) -a $$failed -eq 0
+$(TEST_BENCH_JOBS): test-bench-%:
+	@$(call test_step,$*,bench)
+$(TEST_FLOW_JOBS): test-flow-%:
+	@status=0; for step in $(TEST_FLOW_STEPS); do $(call test_step,$*,$$step) || status=1; done; exit $$status
+# One step of one build: its log, its line of result, and the end of the log when it fails
+test_step = log=$(BUILD_ROOT)/test-$(1)-$(2).log; start=$$(date +%s); echo "test: $(1) $(2)"; \
+    if $(MAKE) --no-print-directory BUILD_NAME=$(1) BUILD=$(BUILD_ROOT)/$(1) $(2) > $$log 2>&1; then \
+        echo "passed $(1) $(2)" >> $(BUILD_ROOT)/test-$(1)-$(2).result; \
+        echo "test: $(1) $(2) passed in $$(( $$(date +%s) - start )) s"; \
+    else \
+        echo "FAILED $(1) $(2)" >> $(BUILD_ROOT)/test-$(1)-$(2).result; \
+        echo "test: $(1) $(2) FAILED in $$(( $$(date +%s) - start )) s, end of $$log:"; tail -n 40 $$log; false; \
+    fi
 
 # Every build from a clean checkout to GDS and views, then its whole sign-off and the project's own checks on its
 # final database, both lane counts side by side. Each writes its progress to build/signoff-NAME.log and shows its
