@@ -662,21 +662,22 @@ the chain's ends alone.
      - Two lanes
      - One lane
    * - 0 to 7, ``clk``
-     - 1,849 or 1,850 flops each
-     - 1,550 or 1,551 flops each
+     - 1,850 or 1,851 flops each
+     - 1,551 or 1,552 flops each
    * - Spare flops among them, in all
      - 88
      - 73
    * - 8, ``ring_clk``
      - 455
-     - 455
+     - 457
    * - 9, ``tck``
      - 63
-     - 65
+     - 67
 
-Without the spares the core chains hold 14,707 and 12,329 flops, the ``clk`` register counts of release 1.3, and they
-are the same as on the final databases of run ``r14-record``. Chains 8 and 9 hold the registers of their clocks and
-the spare flops that the stitch adds to them.
+Without the spares the core chains hold 14,717 and 12,339 flops, ten more than the ``clk`` registers of release 1.3:
+nine from the mends of release 1.6 (the thirteenth bit of the line numbers among them) and one that keeps a grid read
+waiting for the ring. Chains 8 and 9 hold the registers of their clocks and the spare flops that the stitch adds to
+them: 4 spare flops each at two lanes, and 6 and 8 at one lane, on registers of 451 and 59 flops.
 
 Hold repair, after the tree, on the global routes and on the routed database, inserts the kit's RVT hold buffers
 (HB1xp67 to HB4xp67), which give more delay for their area than plain buffers. No other step may use them. On the
