@@ -188,12 +188,14 @@ ci-floorplan: $(BUILD)/3_2_scan_stitch.odb
 	FLOW_STAGE=3_2_scan_stitch $(call pnr_run,scripts/check_floorplan.tcl,$(BUILD)/check_floorplan.log)
 .PHONY: ci-layout-func ci-layout-shift ci-floorplan
 
-# The floorplan check on five bad inputs, each of which it must fail for its own reason: the placement without
+# The floorplan check on six bad inputs, each of which it must fail for its own reason: the placement without
 # the spare cluster nearest the core's centre, without the ring spare flops near one ring register, with one
 # revision tie moved away from its pair, with a second V1 on the free site of revision bit 0, which the flow draws
-# before global placement, and with one pin moved along its edge
+# before global placement, with one pin moved along its edge, and with an inverter between chain 0's scan-out gate
+# and its port
 FLOORPLAN_BROKEN := "spare_cluster:lie over .* um from a spare" "domain_spare:ring_clk registers lie over .* um from a free" \
-    "revision_pair:ties do not abut" "revision_via:2 V1 cuts join" "pin_moved:not at the pin table's place"
+    "revision_pair:ties do not abut" "revision_via:2 V1 cuts join" "pin_moved:not at the pin table's place" \
+    "scan_out_inverted:chain 0 does not end in scan_out.0. gated by test_mode"
 check-floorplan-broken: $(BUILD)/3_2_scan_stitch.odb
 	@pids=""; \
 	for broken in $(FLOORPLAN_BROKEN); do \

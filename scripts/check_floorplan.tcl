@@ -39,7 +39,7 @@ if {[info exists ::env(FLOW_CHECK_ECO_LIST)] && $::env(FLOW_CHECK_ECO_LIST) ne "
 # A bad input for the check's own test: FLOW_CHECK_BREAK=spare_cluster removes the spare cluster nearest the core's
 # centre, domain_spare removes every ring spare flop within the cover distance of one ring register, revision_pair
 # moves one revision tie away from its pair, revision_via puts a second V1 on the free site of revision bit 0,
-# eco_unused adds to the ECO list the free spare inverter nearest the core's centre, and eco_tied moves the tied
+# scan_out_inverted puts one inverter between chain 0's scan-out gate and its port, eco_unused adds to the ECO list the free spare inverter nearest the core's centre, and eco_tied moves the tied
 # inputs of the first ECO spare that has any to its cluster's other tie, before anything is checked
 if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
     set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
@@ -113,6 +113,20 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
             place_pin -pin_name scan_en -layer [[$box getTechLayer] getName] -location [list $x $y]
             puts "check: bad input: moved pin scan_en 0.864 um along its edge"
         }
+        scan_out_inverted {
+            set gate [$block findInst scan_out_gate_0]
+            set out [[$gate findITerm Y] getNet]
+            set inner [odb::dbNet_create $block check_scan_out_inverted]
+            [$gate findITerm Y] disconnect
+            [$gate findITerm Y] connect $inner
+            set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx1_ASAP7_75t_R] check_scan_out_inverter]
+            [$inverter findITerm A] connect $inner
+            [$inverter findITerm Y] connect $out
+            lassign [$gate getLocation] x y
+            $inverter setLocation $x $y
+            $inverter setPlacementStatus PLACED
+            puts "check: bad input: an inverter between scan_out_gate_0 and its port"
+        }
         eco_unused {
             set nearest ""
             set nearest_distance 0
@@ -149,7 +163,7 @@ if {[info exists ::env(FLOW_CHECK_BREAK)] && $::env(FLOW_CHECK_BREAK) ne ""} {
         }
         default {
             error "check: FLOW_CHECK_BREAK is $::env(FLOW_CHECK_BREAK), not spare_cluster, domain_spare, revision_pair,\
-                revision_via, pin_moved, eco_unused or eco_tied"
+                revision_via, pin_moved, scan_out_inverted, eco_unused or eco_tied"
         }
     }
 }
@@ -322,19 +336,21 @@ proc loads_through_buffers {net pin} {
     }
     return $found
 }
-# Nets that a net reaches forward through buffers, itself included
+# Nets that a net reaches forward through buffers and inverter pairs, itself included: those of the net's own sense
 proc nets_through_buffers {net} {
     set nets [list $net]
-    set pending [list $net]
+    set seen [dict create "$net 0" 1]
+    set pending [list $net 0]
     while {[llength $pending]} {
-        set pending [lassign $pending net]
+        set pending [lassign $pending net parity]
         foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || ![regexp {^(BUF|HB\d)x} [[[$iterm getInst] getMaster] getName]]} continue
+            if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB\d)x} [[[$iterm getInst] getMaster] getName] -> kind]} continue
             set next [[[$iterm getInst] findITerm Y] getNet]
-            if {$next ne "NULL" && $next ni $nets} {
-                lappend nets $next
-                lappend pending $next
-            }
+            set next_parity [expr {$kind eq "INV" ? 1 - $parity : $parity}]
+            if {$next eq "NULL" || [dict exists $seen "$next $next_parity"]} continue
+            dict set seen "$next $next_parity" 1
+            if {!$next_parity} { lappend nets $next }
+            lappend pending $next $next_parity
         }
     }
     return $nets
