@@ -68,9 +68,12 @@ set_layout_estimate -figures {leak_price 0.3}
 # and the layout joins them to scan_en.
 set_clock_gating -min_bits 8 -max_bits 32 -cells ICGx1_ASAP7_75t_R
 
+# Build for area beside the constraints: the synthesizer's draw moves the one-lane cell area by about 1% from one
+# RTL change to the next, which took the final database over its utilization bound; the area goal keeps the
+# balanced build when that is smaller or faster
 puts "synth: building"
 file mkdir $out_dir/stages
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -goal area -stages $out_dir/stages
 report_results
 report_results > $out_dir/synth_results.txt
 report_cell_usage > $out_dir/synth_cells.txt
