@@ -384,12 +384,17 @@ revision 0 is expected.
 
 .. figure-source: build/xtc/flip/flip.log
 
-At two lanes the flip log reports bit 0's V1 moved from x 81.513 to 81.675 um, on y 134.577 um.
+At two lanes the flip log reports bit 0's V1 moved from x 81.513 to 81.675 um, on y 134.577 um, and at one lane from
+x 78.003 to 78.165 um, on y 125.937 um.
 
-.. figure-source: pending
+.. figure-source: build/xtc*/flip/layers.log, build/xtc*/flip/check_floorplan.log, build/signoff/flip_xtc*/report.json, build/xtc*/flip/flip_id_*.log
 
-The results of the layer comparison, the floorplan check, the frozen check and the bench on the flipped copies of
-both builds will come from the release record run.
+``make revision-flip`` ran for both builds on final databases whose DEF equals that of run ``r17-record`` byte for
+byte. In both, the GDS comparison found V1 alone changed (one cut removed, one added), the floorplan check of the
+flipped copy passed, and the bench read ``ID`` 0x58544361 at one lane and 0x585443A1 at two, and failed 3 ``ID``
+reads when metal revision 0 was expected. The sign-off's frozen check passed 21 of its 23 items and failed
+``layer/M1`` and ``layer/M2`` on the moved ``VIA12``, whose M1 pad lies inside the tie's pin and whose M2 pad lies inside
+the drawn wire; these two items stand as tool rows in ``signoff/pending``, and the GDS comparison stands in for them.
 
 ECO 2
 ~~~~~

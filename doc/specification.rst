@@ -668,16 +668,16 @@ the chain's ends alone.
      - 88
      - 73
    * - 8, ``ring_clk``
-     - 455
      - 457
+     - 455
    * - 9, ``tck``
-     - 63
-     - 67
+     - 65
+     - 71
 
 Without the spares the core chains hold 14,717 and 12,339 flops, ten more than the ``clk`` registers of release 1.3:
 nine from the mends of release 1.6 (the thirteenth bit of the line numbers among them) and one that keeps a grid read
 waiting for the ring. Chains 8 and 9 hold the registers of their clocks and the spare flops that the stitch adds to
-them: 4 spare flops each at two lanes, and 6 and 8 at one lane, on registers of 451 and 59 flops.
+them: 6 spare flops each at two lanes, and 4 and 12 at one lane, on registers of 451 and 59 flops.
 
 Hold repair, after the tree, on the global routes and on the routed database, inserts the kit's RVT hold buffers
 (HB1xp67 to HB4xp67), which give more delay for their area than plain buffers. No other step may use them. On the
@@ -1304,15 +1304,15 @@ of its pair.
 
 .. figure-source: build/xtc*/3_2_scan_stitch.log
 
-With the spreads in the table below, a single pair for the ring would leave registers up to 42 um from it at two
-lanes and 49 um at one lane, over the bound. Zones of 60 um give the ring 1 by 2 zones in both builds. At one lane
-the stitch first gave ``tck`` 2 by 1 zones, which left a register 34.5 um from its zone's free place, and then split
-it into 3 by 1.
+With the spreads in the table below, a single pair for the ring would leave registers up to about 58 um from it at
+two lanes and 46 um at one lane, over the bound. Zones of 60 um give the ring 2 by 2 zones at two lanes, of which
+three hold registers and get a pair, and 1 by 2 at one lane, and give ``tck`` 2 by 2 zones at two lanes (three with
+registers) and 3 by 2 at one lane. A zone without registers gets no pair.
 
-.. figure-source: build/xtc*/3_2_scan_stitch.log, build/xtc*/check_floorplan_placed.log
+.. figure-source: build/xtc*/3_2_scan_stitch.log, build/xtc*/checks/floorplan.log
 
-.. list-table:: Spare flops of the ring and test clocks, as the scan stitch and the floorplan check of the placed
-   database report them
+.. list-table:: Spare flops of the ring and test clocks, as the scan stitch and the floorplan check of the final
+   database report them (run ``r17-record``)
    :header-rows: 1
 
    * - Figure
@@ -1326,33 +1326,33 @@ it into 3 by 1.
      - 451
      - 59
    * - Spread in ``u`` and ``v`` (um)
-     - 58.1 and 83.1
-     - 63.6 and 37.6
-     - 57.0 and 98.7
-     - 103.3 and 45.1
+     - 64.6 and 116.3
+     - 111.5 and 74.3
+     - 58.2 and 91.4
+     - 132.5 and 89.3
    * - Zones in ``u`` by ``v``
+     - 2 by 2
+     - 2 by 2
      - 1 by 2
-     - 2 by 1
-     - 1 by 2
-     - 3 by 1
+     - 3 by 2
    * - Spare flops
-     - 4
-     - 4
-     - 4
      - 6
+     - 6
+     - 4
+     - 12
    * - Farthest register from the flops of its zone, at the stitch (um)
-     - 29.7
-     - 16.5
-     - 29.2
-     - 30.5
-   * - Worst distance to a free spare flop, placed database (um)
-     - 28.78
-     - 15.77
-     - 28.35
+     - 29.6
+     - 27.4
+     - 29.8
+     - 23.0
+   * - Worst distance to a free spare flop, final database (um)
+     - 28.62
+     - 25.87
      - 28.84
+     - 21.82
 
-A flop and its tie take 0.4082 um2, so the 8 flops of the two-lane build add 3.27 um2 and the 10 of the one-lane
-build 4.08 um2, about 0.01 point of utilization.
+A flop and its tie take 0.4082 um2, so the 12 flops of the two-lane build add 4.90 um2 and the 16 of the one-lane
+build 6.53 um2, about 0.02 point of utilization.
 
 The ``tck`` spare flops have ``D`` on a tie and no reset. In normal use ``tck`` is stopped with ``trst_n`` low, so
 they hold their power-up value until ``tck`` runs. A fix that uses one as a TAP register must take both reset terms
@@ -1396,7 +1396,8 @@ ties must drive exactly the inputs of its unused spares, its unused gates' outpu
 sit on the ``clk`` tree, on ``scan_en`` and on a core chain. Each ``ring_clk`` and ``tck`` register must lie within
 35 um (x plus y) of a free spare flop of its clock. Each of these spare flops must be fixed and dont_touch, on its
 clock's tree, on ``scan_en`` and on its domain's chain, with its tie alone on ``D``, and no chain may end on a spare
-flop. Each revision group must have its three cells in order, abutting, fixed and dont_touch. The bit's net may join
+flop. Each chain's last flop must reach an AND2 gate whose other input comes from ``test_mode``, and the gate must
+reach the chain's ``scan_out`` port, both through buffers and inverter pairs alone. Each revision group must have its three cells in order, abutting, fixed and dont_touch. The bit's net may join
 only the driving tie and the buffer, the other tie's output must be open, and the buffer's output must reach read
 logic. One M2 shape of the net must cover both tie sites on one track, with one V1 on the ties, on the pin of the
 value, and one on ``A``. No other net may lie within spacing of the free site on M1, V1 or M2.
@@ -1408,11 +1409,13 @@ a used spare flop counts as a register of its clock.
 
 .. figure-source: build/xtc*/check_floorplan_domain_spare.log, build/xtc*/check_floorplan_revision_via.log
 
-The check runs in CI at scan stitch, where it must also fail on five bad inputs, and in ``make checks`` on the final
+The check runs in CI at scan stitch, where it must also fail on six bad inputs, and in ``make checks`` on the final
 database. The bad inputs remove a cluster, remove every ring spare flop within 35 um of one ring register, move a
-revision tie, put a second V1 on the free site of bit 0, and move a pin. Without the ring flops the check reports
-"201 ring_clk registers lie over 35.0 um from a free ring_clk spare flop" at two lanes (254 at one lane), and with
-the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)".
+revision tie, put a second V1 on the free site of bit 0, move a pin, and put an inverter between chain 0's scan-out
+gate and its port. On the stitched databases of run ``r17-record``, without the ring flops near the ring reset's
+synchronizer the check reports "20 ring_clk registers lie over 35.0 um from a free ring_clk spare flop" at two lanes
+(203 at one lane), with the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)", and with
+the inverter "chain 0 does not end in scan_out[0] gated by test_mode".
 
 In release 1.5 the one-lane product was ECO 2, a metal-only change on the release 1.4 one-lane database. It made
 every write to ``ERROR_CLEAR`` also clear the refused flags, with four gates of one spare cluster, and set metal
