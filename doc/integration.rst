@@ -193,11 +193,10 @@ Insertion is measured from each clock port to the clock pins of that clock's ris
 wires' parasitics and without the derates. Balance the chip's tree so that the neighbours' port flops are clocked
 at about the mean.
 
-.. figure-source: pending
+.. figure-source: build/xtc*/checks/clock.log
 
-The table gives the figures of the release 1.4 databases (run ``r14-record``). In release 1.6 the ``ring_clk`` and
-``tck`` trees also carry the spare flops of those clocks, and the figures of release 1.6 will come from its release
-record run.
+The table gives the figures of the release 1.6 final databases, as ``make check-clock`` of run ``r17-record`` reports
+them. The ``ring_clk`` and ``tck`` trees carry the spare flops of those clocks, which the counts include.
 
 .. list-table::
    :header-rows: 1
@@ -208,39 +207,40 @@ record run.
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
    * - one lane
-     - ``clk``, 12,402 registers
-     - 221.7 to 247.7, mean 234.1
-     - 165.3 to 188.4, mean 174.9
-     - 133.7 to 157.4, mean 143.9
+     - ``clk``, 12,412 registers
+     - 218.4 to 239.9, mean 229.8
+     - 162.2 to 181.2, mean 172.3
+     - 130.8 to 151.1, mean 142.2
    * - one lane
-     - ``ring_clk``, 451 registers
-     - 129.8 to 134.5, mean 132.8
-     - 96.2 to 101.6, mean 99.2
-     - 78.2 to 84.3, mean 81.5
+     - ``ring_clk``, 455 registers, 4 of them spare flops
+     - 140.4 to 144.5, mean 142.6
+     - 104.8 to 108.8, mean 106.7
+     - 85.8 to 90.1, mean 87.9
    * - one lane
-     - ``tck``, 59 registers
-     - 83.6 to 87.0, mean 85.8
-     - 61.7 to 63.8, mean 63.0
-     - 50.5 to 51.9, mean 51.3
+     - ``tck``, 71 registers, 12 of them spare flops
+     - 107.5 to 111.4, mean 109.8
+     - 79.1 to 83.4, mean 81.7
+     - 64.4 to 68.7, mean 67.0
    * - two lanes
-     - ``clk``, 14,795 registers
-     - 226.9 to 251.5, mean 239.4
-     - 171.8 to 187.9, mean 179.6
-     - 139.8 to 156.1, mean 148.3
+     - ``clk``, 14,805 registers
+     - 224.2 to 252.1, mean 235.5
+     - 165.4 to 190.2, mean 176.1
+     - 133.8 to 157.7, mean 144.7
    * - two lanes
-     - ``ring_clk``, 451 registers
-     - 138.3 to 144.2, mean 141.9
-     - 102.3 to 108.8, mean 106.2
-     - 83.2 to 90.1, mean 87.3
+     - ``ring_clk``, 457 registers, 6 of them spare flops
+     - 128.0 to 133.9, mean 131.5
+     - 95.0 to 101.4, mean 98.3
+     - 77.3 to 84.6, mean 80.9
    * - two lanes
-     - ``tck``, 59 registers
-     - 90.5 to 94.6, mean 93.8
-     - 67.7 to 70.0, mean 69.4
-     - 55.6 to 57.3, mean 56.8
+     - ``tck``, 65 registers, 6 of them spare flops
+     - 123.9 to 127.8, mean 125.6
+     - 91.2 to 95.9, mean 94.2
+     - 74.0 to 79.9, mean 77.9
 
 Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
-register tree. At SS the line and raw RAMs are clocked 1 to 20 ps after the registers' mean, and the grid RAM 17 ps
-after it at one lane and 26 ps at two lanes. The ``clk`` registers include the spare flops of the clusters.
+register tree. At SS the line and raw RAMs are clocked 10 to 32 ps after the registers' mean at one lane and 15 to
+30 ps at two lanes, and the grid RAM 30 ps after it at one lane and 14 ps at two lanes. The ``clk`` registers include
+the spare flops of the clusters.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -1,8 +1,8 @@
 Ophiuroid-XTC release notes
 ===========================
 
-Release 1.6 (not released)
---------------------------
+Release 1.6 (sign-off passed, not released)
+-------------------------------------------
 
 Every write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused`` in both builds, and ``ID`` reads
 0x58544360 at one lane and 0x585443A0 at two (all-layer revision 2, metal revision 0). ``ring_clk`` and ``tck`` have
@@ -20,24 +20,32 @@ Changes from release 1.5 besides these:
   grid access that the core has already done is not repeated after the reset.
 - A BIST capture across a core reset reads the last result or ``done`` at 0, never ``done`` with fail bits that no
   run produced. The core sets the fail bits only as ``done`` rises.
-- Hold repair uses the kit's RVT hold buffers, which took one-lane utilization from 54.52% to 54.15%.
+- Hold repair uses the kit's RVT hold buffers, which took one-lane utilization from 54.52% to 54.15% on the RTL of
+  that time.
+- The flow repairs slew, capacitance and fanout with ``test_mode`` free of its case analysis, so that the nets to the
+  scan-out gates meet the slew limit that the sign-off holds them to. Repair may now put inverter pairs on a scan
+  output, which the floorplan check follows.
+- Synthesis builds under its area goal. Release 1.6's one-lane layout fills 54.30% of the core and the two-lane
+  layout 54.02%.
+- ``make test`` runs the two builds side by side, and in each the bench beside the flow.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Run ``r16-fix-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``2f866af``) gave SIGNOFF PASS
-for the two-lane build (29 checks passed) and SIGNOFF FAIL for the one-lane build on the slew limit at SS alone.
-Setup at SS and hold at FF in function mode read +40.0 and +9.2 ps at one lane and +40.6 and +10.4 ps at two lanes,
-within 5 ps of release 1.4's, and scan-shift hold at FF +9.1 and +10.4 ps. Two further DRC draws (seeds 2 and 3) on
-each final database passed.
+Run ``r17-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``8c52682``) gave SIGNOFF PASS for
+both builds, 29 checks each. Setup at SS and hold at FF in function mode read +41.0 and +9.7 ps at one lane and
++35.8 and +8.3 ps at two lanes, and scan-shift hold at FF +4.7 and +8.3 ps. Two further DRC draws (seeds 2 and 3)
+on each final database passed. Of the project's own checks, scan shift, reset, BIST on the final netlist,
+metal revision, clock, cell share and floorplan passed in both builds; the power and IR checks had not finished when
+these notes were written, so the release is not signed off in full.
 
 What is open
 ~~~~~~~~~~~~
 
-- The one-lane build misses the slew limit on seven pins of two ``test_mode`` nets (0.3295 ns against 0.32 ns), a
-  row in ``signoff/pending``.
 - The release run and tag v1.6 are not made.
 - The sign-off's frozen check counts the moved revision via against M1 and M2, and the GDS layer comparison stands in.
+- One-lane scan-shift hold at FF (+4.7 ps on ``scan_in[7]``) is under release 1.3's +9 ps, and one-lane utilization
+  is 0.2 point under its 54.5% bound. The README lists the rest.
 
 Release 1.5
 -----------

@@ -1265,9 +1265,8 @@ Every spare is fixed. The gates and ties are dont_touch from the floorplan on, a
 stage on, because the tree builder must reconnect their clock pins. Until then no step can size the flops, since
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
-has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``. The
-release sign-off of release 1.6 has not been run yet, so whether its spare flops of ``ring_clk`` and ``tck`` need
-an entry is still open.
+has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``, and again
+in run ``r17-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
 
 Spare flops of the ring and test clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -59,3 +59,5 @@ r17-hold-margin-6/xtc_one_lane,global_route,29.9,0.0,10.1,,,,54.6
 r17-synth-tries-2/xtc_one_lane,final,32.9,0.0,9.6,,0,,54.3
 r17-synth-area/xtc_one_lane,final,36.4,0.0,8.6,,0,,54.3
 r17-synth-area/xtc,final,30.0,0.0,8.8,,0,,54.0
+r17-record/xtc,signoff,35.8,0.0,8.3,,0,12674,54.0
+r17-record/xtc_one_lane,signoff,41.0,0.0,4.7,,0,10326,54.3

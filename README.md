@@ -7,29 +7,24 @@ level, `xtc`, in ASAP7 at 1.06 GHz at the SS corner, with nine SRAM macros, full
 behind an IEEE 1149.1 TAP, and a register-ring client. It comes in two builds from the same RTL: the one-lane build
 at one pixel a cycle, which is the product build, and the two-lane build at two pixels a cycle.
 
-![Routed layout of the one-lane build, run r16-fix-record](doc/layout_one_lane.png)
+![Routed layout of the one-lane build, run r17-record](doc/layout_one_lane.png)
 
-**Release 1.6 (in progress).** Both builds now clear `commit_refused` and `grid_refused` on every write to
-`ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have spare
-flops of their own, and each revision bit is set by one V1. The RTL also mends four faults of both builds: a frame
-taller than 4,096 lines, the frame after a frame in error that started back to back with a shorter line period, a
-grid read met by a core reset, and a BIST result captured across a core reset. Hold repair now uses the kit's hold
-buffers, which brought one-lane utilization from 54.52% to 54.15%. Run `r16-fix-record` (clean clone of `2f866af`,
-see [runs/r16-fix-record.rst](runs/r16-fix-record.rst)) gave SIGNOFF PASS for the two-lane build, with setup at SS
-+40.6 ps and hold at FF +10.4 ps in both modes, and SIGNOFF FAIL for the one-lane build on the sign-off's slew limit
-alone: seven pins of two `test_mode` nets read up to 0.3295 ns against 0.32 ns at SS, a row in `signoff/pending`.
-One-lane setup at SS is +40.0 ps and hold at FF +9.2 ps in function mode and +9.1 ps in shift. Of the project's own
-checks, scan shift, the reset checks, BIST on the final netlist, the clock check and the cell share passed in both
-builds. The revision check failed in both, because its ring run now holds the BIST part, which needs a stuck RAM bit
-that the netlist copies do not set; with that part left out (commit `94db524`) it passed on both databases of the
-run. The power, IR and floorplan checks had not finished when this README was written. After the run, commit
-`73f7aa9` changed the kernel fetch once more, so that synthesis gates the 256-bit grid word again (the gate check of
-CI failed on `2f866af`); its design and bench checks pass at both lane counts, and its layout and sign-off are not
-run.
-The release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision via against M1 and M2
-(`tool:` rows in `signoff/pending`; tried again on a flip copy of this release's one-lane database with the same
-result), and the GDS layer comparison of `make revision-flip` stands in. The table below is still release 1.5's;
-the run record compares this run with releases 1.4 and 1.5.
+**Release 1.6 (sign-off passed, own power and IR checks open, not released).** Both builds now clear
+`commit_refused` and `grid_refused` on every write to `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane
+and 0x585443A0 at two, `ring_clk` and `tck` have spare flops of their own, and each revision bit is set by one V1.
+The RTL also mends four faults of both builds: a frame taller than 4,096 lines, the frame after a frame in error
+that started back to back with a shorter line period, a grid read met by a core reset, and a BIST result captured
+across a core reset. Hold repair uses the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that
+its constraints hold by case analysis, and synthesis builds under its area goal. Run `r17-record` (`make signoff
+SIGNOFF_OPTIONS=--record` in a clean clone of `8c52682`, see [runs/r17-record.rst](runs/r17-record.rst)) gave
+SIGNOFF PASS for both builds, 29 checks each: setup at SS +41.0 ps at one lane and +35.8 ps at two, hold at FF +9.7
+and +8.3 ps in function mode and +4.7 and +8.3 ps in shift mode, utilization 54.30% and 54.02%. Of the project's own
+checks, scan shift through all ten chains, the four-state reset checks, BIST on the final netlist, the metal
+revision check, the clock check, the cell share and the floorplan check passed in both builds; the power and IR
+checks had not finished when this README was written. Extra DRC draws with seeds 2 and 3 passed on both final
+databases. The release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision via
+against M1 and M2 (`tool:` rows in `signoff/pending`, tried again on both builds of this run with the same result),
+and the GDS layer comparison of `make revision-flip` stands in.
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
 `grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
@@ -52,63 +47,62 @@ each release's content and sign-off.
 
 ## Targets and results
 
-The one-lane column comes from run `eco2-record`: in a clean clone of commit `d9a60f9`, the release 1.4 one-lane
-database rebuilt from synthesis, ECO 2 applied, the whole sign-off with `--record` and the project's own checks on
-the ECO database. The two-lane column comes from run `r14-record` (clean clone of commit `281843a`), whose final
-database release 1.5 keeps. Run `release-1.5`, a clean clone of the release commit `49265f7`, rebuilt the same final
-databases byte for byte and passed with the release bars. The release 1.4 column gives the one-lane figures that the
-ECO's goals hold within 3 ps. The last column names the check or target. Records of each run are in `runs/`.
+The two release 1.6 columns come from run `r17-record`: in a clean clone of commit `8c52682`, both builds from
+synthesis to GDS, the whole sign-off with `--record`, and the project's own checks on each final database. The last
+release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 database (runs `eco2-record` and
+`release-1.5`). The last column names the check or target. Records of each run are in `runs/`.
 
-| Target | Limit | One lane, ECO 2 (product build) | Two lanes (release 1.4 database) | Release 1.4, one lane | Source |
+| Target | Limit | One lane, release 1.6 (product build) | Two lanes, release 1.6 | Release 1.5, one lane (ECO 2) | Source |
 |---|---|---|---|---|---|
-| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.1 ps, hold +32.7 ps at SS; hold +10.3 ps at FF | setup +33.7 ps, hold +30.2 ps at SS; hold +9.8 ps at FF | the same as ECO 2 | slack |
-| ECO 2 against release 1.4 | every figure of `clk` within 3 ps | setup, hold, shift hold, insertion, skew and port skew equal to the reported digit | | | goals, `make check-clock` |
-| Register ring, scan shift | 10 ns each | shift setup +596 ps at SS, hold +6.6 ps at FF | shift setup +538 ps at SS, hold +6.7 ps at FF | the same | slack |
-| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew 10.5 ps | met at every corner; port skew 8.2 ps | the same | slack, clocks |
-| Clock insertion, spare flops counted | at most 350 ps | 248 ps at SS, 188 at TT, 157 at FF | 251 ps at SS, 188 at TT, 156 at FF | the same | `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 26, 23 and 24 ps at SS, TT and FF | 25, 16 and 16 ps | the same | `make check-clock` |
-| Metal-only change | no cell added, removed, resized or moved; V4 to M9, base layers, pins, outline and clock tree as released; at most 20 nets rerouted | 0, 0, 0, 0; all held; 10 nets rerouted on M1 to M4 | no change | | frozen, `make eco-layers` |
-| Utilization, spares included | 54% as reported, below 54.5% | 54.25% | 54.01% | 54.25% | `make check-cells`, `make check-spares` |
-| Spare cells | a free spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 726 free cells and 4 used by ECO 2; worst 22.84 um | 88 clusters, 880 cells, 106.49 um2, 1.14% of 77,271; worst 19.93 um | 730 cells, 88.34 um2, 1.16% of 62,769; worst 21.65 um | `make check-spares` |
-| `ID` | lane count, all-layer and metal revision | 0x58544351 | 0x58544390 | 0x58544350 | bench, `make check-revision` |
-| `ERROR_CLEAR` and the refused flags | one lane: a write clears both flags (release 1.5) | cleared, in every case of `+test=error_clear` | kept, as in release 1.4 | kept | bench, `make eco-negative`, `make eco-two-lane` |
-| Outline, pins, bumps, power grid | those of release 1.2 | die 36,462.4 um2 (267.9 x 136.1 um), core 263.6 x 131.8 um; every pin at its pin-table place | die 41,114.1 um2 (284.1 x 144.7 um), core 279.8 x 140.4 um; the same | the same | size, frozen, `make check-spares` |
+| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +41.0 ps, hold +33.1 ps at SS; hold +9.7 ps at FF | setup +35.8 ps, hold +28.5 ps at SS; hold +8.3 ps at FF | setup +41.1 ps; hold +10.3 ps at FF | slack |
+| Register ring, scan shift | 10 ns each | shift setup +564 ps at SS, hold +4.7 ps at FF | shift setup +556 ps at SS, hold +8.3 ps at FF | shift hold +6.6 ps at FF | slack |
+| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew of `clk` 11.3 ps | met at every corner; port skew 12.8 ps | met; port skew 10.5 ps | slack, clocks |
+| Clock insertion, spare flops counted | at most 350 ps | 240 ps at SS, 181 at TT, 151 at FF | 252 ps at SS, 190 at TT, 158 at FF | 248 ps at SS | `make check-clock` |
+| Clock skew over the core registers | at most 80 ps | 22, 19 and 20 ps at SS, TT and FF | 28, 25 and 24 ps | 26, 23 and 24 ps | `make check-clock` |
+| Metal-only change, trial of revision bit 0 | V1 alone changes; ID reads the new revision | V1 alone changed; ID 0x58544361 | V1 alone changed; ID 0x585443A1 | ECO 2: M1 to M4, V1 to V3, 10 nets | `make revision-flip`, frozen (tool rows) |
+| Utilization, spares included | 54% as reported, below 54.5% | 54.30% | 54.02% | 54.25% | `make check-cells`, `make check-spares` |
+| Spare cells | a free spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 762 cells with the domain spare flops, 1.21% of 62,979 logic cells; worst 21.65 um | 88 clusters, 904 cells, 1.17% of 77,407; worst 20.01 um | 73 clusters; worst 22.84 um | `make check-spares` |
+| Spare flops of `ring_clk` and `tck` | a free one within 35 um of every register of the clock | 4 and 12; worst 28.84 and 21.82 um | 6 and 6; worst 28.62 and 25.87 um | none | `make check-spares` |
+| `ID` | lane count, all-layer and metal revision | 0x58544360 | 0x585443A0 | 0x58544351 | bench, `make check-revision` |
+| `ERROR_CLEAR` and the refused flags | a write clears both flags | cleared, in every case of `+test=error_clear` | cleared | cleared | bench |
+| Outline, pins, bumps, power grid | those of release 1.2 | die 36,462.4 um2 (267.9 x 136.1 um), core 263.6 x 131.8 um; every pin at its pin-table place | die 41,114.1 um2 (284.1 x 144.7 um), core 279.8 x 140.4 um; the same | the same as release 1.6 | size, `make check-spares` |
 | Signal layers | M1 to M7, supply to M9 | held | held | held | routing |
-| SLVT share | at most 25% of cells | 10.1% | 8.1% | 10.1% | `make check-cells` |
-| Static IR per rail at 1.25 times power-virus power | 3% | VDD 1.40%, VSS 1.35% | VDD 1.46%, VSS 1.40% | the same | `make check-ir` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.46% | 1.43% | ir |
-| Sustained workload, standard cells at TT | one lane at most 29.9 mW, with the power virus above it | 23.00 mW, power virus 25.67 mW | 29.76 mW, power virus 38.10 mW, no target | 23.00 mW, power virus 25.67 mW | `make check-power` |
-| Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | the same | bench |
-| Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | the same | bench (`+test=sustained`) |
-| Node spacing of 16 pixels (`sx = 4`) | one lane at every width from 64 to 1,024; two lanes from 256 | accepted at every width | refused below 256 | the same | bench (`+test=narrow`, `narrow_changes`, `narrow_resets`) |
-| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | the same | `make check-bist` |
-| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,550 or 1,551 on clk, 451 on ring_clk, 59 on tck | eight of 1,849 or 1,850, 451, 59 | the same | `make check-scan` |
-| Placed cells | release 1.2 target for one lane at most 66,000 | 63,511 (57,602 at synthesis of the patched copy) | 78,194 (71,092 at synthesis), no target | 63,511 (57,861) | size |
-| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (76 of 378 windows drawn); the edit's area: no marker beyond release 1.4's | pass (87 of 435 windows drawn) | pass | drc, lvs, `make eco-drc` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30, 15 of 20 | 27 of 30, 15 of 20 | the same | mutants |
+| Slew and capacitance | Liberty's limits, 0.32 ns slew and 23.04 fF at SS | worst slew 0.2845 ns, worst load 9.95 fF | worst slew 0.2179 ns, worst load 9.80 fF | none over | electrical |
+| SLVT share | at most 25% of cells | 10.1% | 10.6% | 10.1% | `make check-cells` |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.47% | 1.46% | 1.43% | ir |
+| Own IR and power checks | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | not finished in run `r17-record` | not finished in run `r17-record` | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
+| Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | 33 | bench |
+| Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | 1.00 | bench (`+test=sustained`) |
+| Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | pass | `make check-bist` |
+| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,551 or 1,552 on clk, 455 on ring_clk, 71 on tck | eight of 1,850 or 1,851, 457, 65 | eight of 1,550 or 1,551, 451, 59 | `make check-scan`, floorplan check |
+| Placed cells | release 1.2 target for one lane at most 66,000 | 63,753 (58,125 at synthesis) | 78,354 (71,785 at synthesis), no target | 63,511 | size |
+| DRC and LVS | kit deck, no class of error beyond a stock block's | pass (76 of 378 windows drawn, and two more draws) | pass (87 of 435 windows drawn, and two more draws) | pass | drc, lvs |
+| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 27 of 30, 15 of 20 | mutants |
 
 ## What is closed and what is open
 
-Closed on the final layout of each build:
+Closed on the final layout of each build (run `r17-record`):
 
-- Every target in the table above, in both modes at the slow and fast corners, with extracted parasitics
-  and 5% OCV.
-- The project's own checks on each final database, the ECO 2 database among them: scan shift through all ten
-  chains, the four-state reset check, BIST on the final netlist, the metal revision read through `ID` on netlist
-  copies with revision nets moved, clock insertion and skew at SS, TT and FF, SLVT share and utilization, static IR
-  at 1.25 times the power virus, the power of the two workloads with its split by group and by unit, and the
-  floorplan check with the spare cells, the ECO's used spares and the pin table. The IR maps of release 1.4 are
-  `doc/ir_r14_*.png`, written by `make check-ir` in run `r14-record`, and hold for the ECO 2 database, whose drop
-  reads the same; `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` are release 1.2's, and `doc/ir_before_*.png` is
-  from before the hot-spot work on the release 1.0 grid.
-- ECO 2's metal-only edit: the frozen check against the release 1.4 database, the masks by layer (`make
-  eco-layers`), the kit deck's markers in the edit's area against release 1.4's (`make eco-drc`), the patched bench
-  failing on the release 1.4 one-lane netlists on the flags alone (`make eco-negative`) and passing on the two-lane
-  one with the flags kept (`make eco-two-lane`).
+- Every target in the table above, in both modes at the slow and fast corners, with
+  extracted parasitics and 5% OCV: the whole sign-off gave SIGNOFF PASS for both builds.
+- The project's own checks on each final database: scan shift through all ten chains, the four-state reset check,
+  BIST on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
+  insertion and skew at SS, TT and FF, SLVT share and utilization, and the floorplan check with the spare cells, the
+  spare flops of each clock, the scan outputs, the revision bits and the pin table. The verdicts of the scan, reset,
+  BIST and revision checks come from their scripts run again on the run's logs, and the floorplan check from the
+  flow's script run by hand on the run's final databases, because `make checks` reaches it only after the power and
+  IR checks, which had not finished. The IR maps in `doc/` are those of earlier releases: `doc/ir_r14_*.png` of
+  release 1.4, `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` of release 1.2, and `doc/ir_before_*.png` from
+  before the hot-spot work on the release 1.0 grid.
+- The metal-only path: `make revision-flip` moved bit 0's V1 on copies of both final databases, the GDS comparison
+  found V1 alone changed, the floorplan check passed on the copies, and the bench read the new `ID` and failed on the
+  `ID` reads alone against the old one. The sign-off's frozen check counts the moved via against M1 and M2 as well
+  (`tool:` rows), and the GDS comparison stands in for it.
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
   lane, and both builds within the release 1.2 outlines that the locked die-area limits hold.
-- The sign-off configurations need no entry for the spare cells and revision ties: structure, equivalence, the RTL
-  comparison, gate-level simulation, power and crossings passed with them in place.
+- The sign-off configurations need no entry for the spare cells, the spare flops of `ring_clk` and `tck` and the
+  revision ties: structure, equivalence, the RTL comparison, gate-level simulation, power and crossings passed with
+  them in place.
 
 Open, or done only in part:
 
@@ -122,16 +116,16 @@ Open, or done only in part:
 - The sign-off's RTL comparison proves most registers' next states and rests the rest on random runs (3,542 of
   39,691 compare points at one lane, 3,538 on the ECO 2 database, and 4,446 of 46,904 at two lanes rest on 20,000
   random cycles).
-- Four mutants of the whole design and five of its control logic survive the bench at two lanes in run
-  `r16-fix-record` (the bars hold: 26 of 30 and 15 of 20). Seven are the survivors of earlier releases: a gain-zero
-  delay flop, the interpolator's epoch reset value, a busy term and a blend-slot condition of the interpolator, the
-  BIST write enable of the grid RAM and of a raw RAM, and the stage 1 clock gate's test enable stuck at 1. Two are
-  new. Revision bit 0 stuck at 0 holds the value that the bit has at metal revision 0, so no run of the RTL can see
-  it. The interpolator's slot clear stuck at 0 in its issue term lets one node read go out in the cycle of a frame
-  start or resync, whose word is then dropped, and no test was found that sees it at the ports. On the two-lane
-  design before the DR-22 fix, a trace of every output port in every cycle of all eight bench runs matched the
-  unmutated design for the older survivors but the clock gate's; that trace was a throwaway copy of the bench, and it
-  was not repeated since.
+- Four mutants of the whole design and five of its control logic survive the bench in each build in run `r17-record`
+  (the bars hold: 26 of 30 and 15 of 20), the same nine in both builds and in run `r16-fix-record`. Seven are
+  survivors of earlier releases: a gain-zero delay flop, the interpolator's epoch reset value, a busy term and a
+  blend-slot condition of the interpolator, the BIST write enable of the grid RAM and of a raw RAM, and the stage 1
+  clock gate's test enable stuck at 1. Two are of release 1.6. Revision bit 0 stuck at 0 holds the value that the
+  bit has at metal revision 0, so no run of the RTL can see it. The interpolator's slot clear stuck at 0 in its
+  issue term lets one node read go out in the cycle of a frame start or resync, whose word is then dropped, and no
+  test was found that sees it at the ports. On the two-lane design before the DR-22 fix, a trace of every output
+  port in every cycle of all eight bench runs matched the unmutated design for the older survivors but the clock
+  gate's; that trace was a throwaway copy of the bench, and it was not repeated since.
 - The register-bank gate check (`scripts/gate_check.py`) finds banks left on a multiplexer by structure. A shift
   register under one enable reads its neighbour's output and escapes it.
 - Release 1.0 has the DR-28 fault, fixed in release 1.1: after a run of one-line frames in error, the frame that
@@ -144,9 +138,13 @@ Open, or done only in part:
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
-- The one-lane build fails the sign-off's slew limit at SS on two `test_mode` nets to the scan-out gates (worst
-  0.3295 ns against 0.32 ns, row in `signoff/pending`). Both constraint files of the flow hold `test_mode` by case
-  analysis, so the flow's repair never sees these nets' slew, and they need a buffer tree of their own.
+- The own power and IR checks (`make check-power`, `make check-ir`) of run `r17-record` had not finished when this
+  README was written: each build's gate-level runs of the two workloads took over 40 minutes each. Release 1.6 is
+  therefore not signed off in full. The sign-off's own power and static IR checks passed (1.47% and 1.46% drop
+  against 2.4%).
+- One-lane utilization is 54.30% against the bound of 54.5%, 68 um2 of cells below it. The synthesizer's draw moved the
+  one-lane cell area by about 1% with a one-flop change of the RTL, which had put the layout at 54.58%; synthesis now
+  builds under its area goal (run record `r17-record`), but a later change of the RTL draws again.
 - The sign-off allows at most 12 bench runs, so the four tests of the faults mended in release 1.6 are parts of
   existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame,
   `resets` with the grid commands across core resets, and `ring`, which sets a stuck bit 63 in RAM 6 (a bit that
@@ -164,8 +162,10 @@ Open, or done only in part:
   the LEF's spacing, not to their non-default rule's.
 - The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
   the repository.
-- Scan-shift hold at FF came out at +6.6 and +6.7 ps in release 1.4. In run `r16-fix-record` it is +9.1 ps at one
-  lane and +10.4 ps at two.
+- Scan-shift hold at FF is +4.7 ps at one lane (`scan_in[7]` into `u_stage3.u_window.u_line0.bist_q[0]`) and +8.3 ps
+  at two lanes in run `r17-record`. The limit holds, but one lane is under the +9 ps of release 1.3 that DR-70 took
+  as its mark: the clock tree stage pads scan inputs to 20 ps of hold on the placement estimate only, and this path
+  lost more on the routed wires.
 - The review of release 1.4 (DR-39 to DR-48) read the changes after they were written, not before: an earlier review
   of the plan was lost with a session's uncommitted work, and its findings are not in the design review. The review
   of ECO 2 (DR-49 to DR-62) landed before its patch and script.
@@ -225,7 +225,7 @@ checkout, for example `ln -s /var/cache/xtc-build build`; without it a plain fol
 - [Interface](doc/interface.rst): ports, pixel stream, register ring and its map, TAP
 - [Integration notes](doc/integration.rst): bring-up, timing at the ports, test, and the physical and timing hand-off
   (outline, pins, metal, bumps and drop budget, clock insertion, views)
-- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.5 contain, their views, what is signed off
+- [Release notes](doc/release_notes.rst): what releases 1.0 to 1.6 contain, their views, what is signed off
   and what is open
 - [Design review](doc/design_review.rst): the review findings and the test or run that covers each
 - [Runs](runs/runs.csv): every layout and sign-off run, with a record of each that decided something
