@@ -47,7 +47,7 @@ Trial (one lane)                                area (um2)  setup (ps)      core
 flow of ``2b2fbbc`` (``r17-slew``)              18,959      +31.2 final     54.58%
 setup margin 10 ps in place of 20 ps            18,953      +27.4 routes    54.56%
 hold margin 6 ps in place of 10 ps              18,958      +29.9 routes    54.58%
-synthesis with two draws (``-tries 2``)         18,875      +32.9 final     54.34%
+synthesis, best of two draws                    18,875      +32.9 final     54.34%
 synthesis under the area goal                   18,863      +36.4 final     54.30%
 ==============================================  ==========  ==============  ==========
 

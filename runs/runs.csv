@@ -56,7 +56,7 @@ r17-slew/xtc,final,32.0,0.0,11.1,,0,,54.1
 r17-slew/xtc_one_lane,final,31.2,0.0,9.4,,0,,54.6
 r17-setup-margin-10/xtc_one_lane,global_route,27.4,0.0,10.4,,,,54.6
 r17-hold-margin-6/xtc_one_lane,global_route,29.9,0.0,10.1,,,,54.6
-r17-synth-tries-2/xtc_one_lane,final,32.9,0.0,9.6,,0,,54.3
+r17-synth-two-draws/xtc_one_lane,final,32.9,0.0,9.6,,0,,54.3
 r17-synth-area/xtc_one_lane,final,36.4,0.0,8.6,,0,,54.3
 r17-synth-area/xtc,final,30.0,0.0,8.8,,0,,54.0
 r17-record/xtc,signoff,35.8,0.0,8.3,,0,12674,54.0
