@@ -183,9 +183,9 @@ that it must fail (a spare cluster removed, the ring's spare flops removed near 
 moved off its pair, a second via on a revision bit's free site, a pin moved, an inverter before a scan output),
 equivalence of that netlist with the RTL, and the early sign-off of the placed design. Each step writes
 `build/test-NAME-STEP.log` and prints its result and time, with the end of its log when it fails. From a clean clone
-of commit `2b2fbbc` with the change of `9bb688d` applied, and an empty home folder, `.ci/run` passed 8 of 8 steps in
-906 s (15 minutes 6 seconds) on 15 cores while a whole sign-off run shared the machine, against 1,772 s for the CI
-run of the last landing, which ran the steps one after the other.
+of commit `662966c` with an empty home folder, `.ci/run` passed 8 of 8 steps in 787 s (13 minutes 7 seconds) on 15
+cores, while two gate-level power runs of a sign-off shared the machine; the CI run of the last landing, which ran
+the steps one after the other, took 1,772 s.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to `build/xtc_one_lane/` in
 place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
