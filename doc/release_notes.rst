@@ -36,8 +36,9 @@ Run ``r17-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone o
 both builds, 29 checks each. Setup at SS and hold at FF in function mode read +41.0 and +9.7 ps at one lane and
 +35.8 and +8.3 ps at two lanes, and scan-shift hold at FF +4.7 and +8.3 ps. Two further DRC draws (seeds 2 and 3)
 on each final database passed. Of the project's own checks, scan shift, reset, BIST on the final netlist,
-metal revision, clock, cell share and floorplan passed in both builds; the power and IR checks had not finished when
-these notes were written, so the release is not signed off in full.
+metal revision, clock, cell share and floorplan passed in both builds, and power and IR passed at two lanes (29.73 mW
+sustained, 1.57% drop at 1.25 times the power virus); at one lane these two had not finished when these notes were
+written, so the one-lane build is not signed off in full.
 
 What is open
 ~~~~~~~~~~~~

@@ -148,9 +148,17 @@ hand with the flow's script on the run's final databases::
     check: utilization 54.02% of 39280 um2, spares included; target 54% on the final database, below 54.5%
     check: floorplan and scan of 6_final passed
 
+At two lanes ``make checks`` then ended with all nine checks passed, among them::
+
+    PASS power_workloads: standard cells at TT: power virus 38.17 mW, sustained 29.73 mW (ratio 1.28)
+    PASS ir_drop: worst static drop at 1.25 times the power virus (38.2 mW of cells, 19.0 mW of RAMs): VDD 1.57%, VSS 1.51%, limit 3.0%
+    checks: 9 passed, 0 failed
+
+Its IR maps are ``doc/ir_r17_VDD.png`` and ``doc/ir_r17_VSS.png``, as ``make check-ir`` wrote them.
+
 Not run or not finished
 -----------------------
 
-The own power and IR checks of this run had not finished when this record was written. The release run and tag
+The one-lane power and IR checks of this run had not finished when this record was written. The release run and tag
 v1.6 are not made.
 
