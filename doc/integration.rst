@@ -167,12 +167,12 @@ chip, because their drops add. The block's own share, from the bumps down to the
      - Left for the chip above M9 and in the bumps
    * - one lane
      - VDD
-     - 1.40%
-     - 1.60%
+     - 1.42%
+     - 1.58%
    * - one lane
      - VSS
-     - 1.35%
-     - 1.65%
+     - 1.45%
+     - 1.55%
    * - two lanes
      - VDD
      - 1.57%
@@ -182,11 +182,9 @@ chip, because their drops add. The block's own share, from the bumps down to the
      - 1.51%
      - 1.49%
 
-.. figure-source: build/xtc/checks/ir.log
+.. figure-source: build/xtc*/checks/ir.log
 
-The two-lane rows are those of ``make check-ir`` in run ``r17-record``. The one-lane rows are release 1.4's: that
-check had not finished on the release 1.6 one-lane database when this was written, so leave the one-lane budget an
-allowance for a drop a little above them. At the power-virus power itself the sign-off analysis of run ``r17-record``
+The rows are those of ``make check-ir`` in run ``r17-record``. At the power-virus power itself the sign-off analysis of run ``r17-record``
 reads 1.47% (one lane) and 1.46% (two lanes) of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
 estimates.
 

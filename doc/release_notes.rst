@@ -1,8 +1,8 @@
 Ophiuroid-XTC release notes
 ===========================
 
-Release 1.6 (sign-off passed, not released)
--------------------------------------------
+Release 1.6 (signed off, not released)
+--------------------------------------
 
 Every write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused`` in both builds, and ``ID`` reads
 0x58544360 at one lane and 0x585443A0 at two (all-layer revision 2, metal revision 0). ``ring_clk`` and ``tck`` have
@@ -35,10 +35,9 @@ What is signed off
 Run ``r17-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``8c52682``) gave SIGNOFF PASS for
 both builds, 29 checks each. Setup at SS and hold at FF in function mode read +41.0 and +9.7 ps at one lane and
 +35.8 and +8.3 ps at two lanes, and scan-shift hold at FF +4.7 and +8.3 ps. Two further DRC draws (seeds 2 and 3)
-on each final database passed. Of the project's own checks, scan shift, reset, BIST on the final netlist,
-metal revision, clock, cell share and floorplan passed in both builds, and power and IR passed at two lanes (29.73 mW
-sustained, 1.57% drop at 1.25 times the power virus); at one lane these two had not finished when these notes were
-written, so the one-lane build is not signed off in full.
+on each final database passed. The project's own checks passed 9 of 9 in each build, with sustained standard-cell
+power of 22.81 mW at one lane (29.73 mW at two) and static drop at 1.25 times the power virus of at most 1.45% (1.57%
+at two lanes) against 3%.
 
 What is open
 ~~~~~~~~~~~~

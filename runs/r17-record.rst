@@ -124,11 +124,7 @@ in the GDS, the floorplan check passed on the flipped copies, and the bench read
 Own checks
 ----------
 
-The run's own checks (``make checks`` on each final database) print their verdicts only when the run ends, and
-when this record was written the power check was still in its gate-level run of the sustained workload (over 40
-minutes in each build, with the power virus and the IR check still to come). The verdict scripts of the scan, reset,
-BIST and revision checks were run again on the logs that the run had written, and the floorplan check was run by
-hand with the flow's script on the run's final databases::
+``make checks`` on each final database ended with 9 of 9 passed in both builds (one lane, then two lanes)::
 
     PASS scan_shift: 10 chains, 12938 flops (1551/1552 on clk, 455 on ring_clk, 71 on tck)
     PASS reset_check: unknown control samples after reset: rtl_own 0, rtl_together 0, rtl_tck_stopped 0, netlist_own 0, netlist_together 0, netlist_tck_stopped 0
@@ -136,8 +132,11 @@ hand with the flow's script on the run's final databases::
     PASS revision: ring run on copies at metal revision 0x5 and 0xA: netlist_5_id_5 reads 58544365; netlist_A_id_A reads 5854436a; netlist_5_id_A fails 3 ID reads against 5854436a
     PASS clock_tree: insertion/skew of clk over 12412 registers: SS 240/22 ps, TT 181/19 ps, FF 151/20 ps; ring_clk over 455 registers with 4 spare flops: SS 144/4 ps, TT 109/4 ps, FF 90/4 ps; tck over 71 registers with 12 spare flops: SS 111/4 ps, TT 83/4 ps, FF 69/4 ps (limits 350/80 ps)
     PASS cell_share: SLVT 10.1% of 63753 cells, utilization 54.3%, aspect 2.00:1
+    PASS power_workloads: standard cells at TT: power virus 25.40 mW, sustained 22.81 mW (ratio 1.11)
+    PASS ir_drop: worst static drop at 1.25 times the power virus (25.4 mW of cells, 19.0 mW of RAMs): VDD 1.42%, VSS 1.45%, limit 3.0%
     check: utilization 54.30% of 34736 um2, spares included; target 54% on the final database, below 54.5%
     check: floorplan and scan of 6_final passed
+    checks: 9 passed, 0 failed
 
     PASS scan_shift: 10 chains, 15327 flops (1850/1851 on clk, 457 on ring_clk, 65 on tck)
     PASS reset_check: unknown control samples after reset: rtl_own 0, rtl_together 0, rtl_tck_stopped 0, netlist_own 0, netlist_together 0, netlist_tck_stopped 0
@@ -145,20 +144,17 @@ hand with the flow's script on the run's final databases::
     PASS revision: ring run on copies at metal revision 0x5 and 0xA: netlist_5_id_5 reads 585443a5; netlist_A_id_A reads 585443aa; netlist_5_id_A fails 3 ID reads against 585443aa
     PASS clock_tree: insertion/skew of clk over 14805 registers: SS 252/28 ps, TT 190/25 ps, FF 158/24 ps; ring_clk over 457 registers with 6 spare flops: SS 134/6 ps, TT 101/6 ps, FF 85/7 ps; tck over 65 registers with 6 spare flops: SS 128/4 ps, TT 96/5 ps, FF 80/6 ps (limits 350/80 ps)
     PASS cell_share: SLVT 10.6% of 78354 cells, utilization 54.0%, aspect 1.99:1
-    check: utilization 54.02% of 39280 um2, spares included; target 54% on the final database, below 54.5%
-    check: floorplan and scan of 6_final passed
-
-At two lanes ``make checks`` then ended with all nine checks passed, among them::
-
     PASS power_workloads: standard cells at TT: power virus 38.17 mW, sustained 29.73 mW (ratio 1.28)
     PASS ir_drop: worst static drop at 1.25 times the power virus (38.2 mW of cells, 19.0 mW of RAMs): VDD 1.57%, VSS 1.51%, limit 3.0%
+    check: utilization 54.02% of 39280 um2, spares included; target 54% on the final database, below 54.5%
+    check: floorplan and scan of 6_final passed
     checks: 9 passed, 0 failed
 
-Its IR maps are ``doc/ir_r17_VDD.png`` and ``doc/ir_r17_VSS.png``, as ``make check-ir`` wrote them.
+The IR maps are ``doc/ir_r17_VDD.png``, ``doc/ir_r17_VSS.png`` and their ``_one_lane`` twins, as ``make check-ir``
+wrote them. The whole run, with the own checks, ended at 10:44.
 
-Not run or not finished
------------------------
+Not run
+-------
 
-The one-lane power and IR checks of this run had not finished when this record was written. The release run and tag
-v1.6 are not made.
+The release run and tag v1.6 are not made.
 

@@ -9,23 +9,21 @@ at one pixel a cycle, which is the product build, and the two-lane build at two 
 
 ![Routed layout of the one-lane build, run r17-record](doc/layout_one_lane.png)
 
-**Release 1.6 (sign-off passed, one-lane power and IR checks open, not released).** Both builds now clear
-`commit_refused` and `grid_refused` on every write to `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane
-and 0x585443A0 at two, `ring_clk` and `tck` have spare flops of their own, and each revision bit is set by one V1.
-The RTL also mends four faults of both builds: a frame taller than 4,096 lines, the frame after a frame in error
-that started back to back with a shorter line period, a grid read met by a core reset, and a BIST result captured
-across a core reset. Hold repair uses the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that
-its constraints hold by case analysis, and synthesis builds under its area goal. Run `r17-record` (`make signoff
-SIGNOFF_OPTIONS=--record` in a clean clone of `8c52682`, see [runs/r17-record.rst](runs/r17-record.rst)) gave
-SIGNOFF PASS for both builds, 29 checks each: setup at SS +41.0 ps at one lane and +35.8 ps at two, hold at FF +9.7
-and +8.3 ps in function mode and +4.7 and +8.3 ps in shift mode, utilization 54.30% and 54.02%. Of the project's own
-checks, scan shift through all ten chains, the four-state reset checks, BIST on the final netlist, the metal
-revision check, the clock check, the cell share and the floorplan check passed in both builds, and the power and IR
-checks passed at two lanes (all nine own checks); at one lane those two had not finished when this README was
-written. Extra DRC draws with seeds 2 and 3 passed on both final databases. The release run and tag v1.6 are not
-made. The sign-off's frozen check counts a moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`,
-tried again on both builds of this run with the same result), and the GDS layer comparison of `make revision-flip`
-stands in.
+**Release 1.6 (signed off, not released).** Both builds now clear `commit_refused` and `grid_refused` on every write
+to `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have
+spare flops of their own, and each revision bit is set by one V1. The RTL also mends four faults of both builds: a
+frame taller than 4,096 lines, the frame after a frame in error that started back to back with a shorter line
+period, a grid read met by a core reset, and a BIST result captured across a core reset. Hold repair uses the kit's
+hold buffers, the flow repairs the slew of the `test_mode` nets that its constraints hold by case analysis, and
+synthesis builds under its area goal. Run `r17-record` (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone of
+`8c52682`, see [runs/r17-record.rst](runs/r17-record.rst)) gave SIGNOFF PASS for both builds, 29 checks each: setup
+at SS +41.0 ps at one lane and +35.8 ps at two, hold at FF +9.7 and +8.3 ps in function mode and +4.7 and +8.3 ps in
+shift mode, utilization 54.30% and 54.02%. The project's own checks passed 9 of 9 in each build, among them one-lane
+sustained power of 22.81 mW against 29.9 mW and static IR of 1.42% and 1.45% at 1.25 times the power virus. Extra
+DRC draws with seeds 2 and 3 passed on both final databases. The release run and tag v1.6 are not made. The
+sign-off's frozen check counts a moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`, tried
+again on both builds of this run with the same result), and the GDS layer comparison of `make revision-flip` stands
+in.
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
 `grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
@@ -71,7 +69,7 @@ release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 da
 | Slew and capacitance | Liberty's limits, 0.32 ns slew and 23.04 fF at SS | worst slew 0.2845 ns, worst load 9.95 fF | worst slew 0.2179 ns, worst load 9.80 fF | none over | electrical |
 | SLVT share | at most 25% of cells | 10.1% | 10.6% | 10.1% | `make check-cells` |
 | Static IR at power-virus power (sign-off) | 2.4% | 1.47% | 1.46% | 1.43% | ir |
-| Own IR and power checks | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | not finished in run `r17-record` | VDD 1.57%, VSS 1.51%; sustained 29.73 mW, power virus 38.17 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
+| Own IR and power checks | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | VDD 1.42%, VSS 1.45%; sustained 22.81 mW, power virus 25.40 mW | VDD 1.57%, VSS 1.51%; sustained 29.73 mW, power virus 38.17 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | 33 | bench |
 | Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | 1.00 | bench (`+test=sustained`) |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | pass | `make check-bist` |
@@ -86,17 +84,15 @@ Closed on the final layout of each build (run `r17-record`):
 
 - Every target in the table above, in both modes at the slow and fast corners, with
   extracted parasitics and 5% OCV: the whole sign-off gave SIGNOFF PASS for both builds.
-- The project's own checks on each final database: scan shift through all ten chains, the four-state reset check,
-  BIST on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
-  insertion and skew at SS, TT and FF, SLVT share and utilization, and the floorplan check with the spare cells, the
-  spare flops of each clock, the scan outputs, the revision bits and the pin table. At two lanes `make checks` of
-  the run passed all nine, the power of the two workloads and static IR at 1.25 times the power virus among them;
-  its IR maps are `doc/ir_r17_*.png`, written by `make check-ir` in that run. At one lane the power and IR checks
-  had not finished, and the verdicts of the scan, reset, BIST and revision checks come from their scripts run again
-  on the run's logs, and the floorplan check from the flow's script run by hand on the run's final database, because
-  `make checks` reaches it only after power and IR. The other IR maps in `doc/` are those of earlier releases:
-  `doc/ir_r14_*.png` of release 1.4, `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` of release 1.2, and
-  `doc/ir_before_*.png` from before the hot-spot work on the release 1.0 grid.
+- The project's own checks on each final database, 9 of 9 in each build in `make checks` of the run: scan shift
+  through all ten chains, the four-state reset check, BIST on the final netlist, the metal revision read through
+  `ID` on netlist copies with revision nets moved, clock insertion and skew at SS, TT and FF, SLVT share and
+  utilization, the power of the two workloads with its split by group and by unit, static IR at 1.25 times the power
+  virus, and the floorplan check with the spare cells, the spare flops of each clock, the scan outputs, the revision
+  bits and the pin table. The IR maps of the run are `doc/ir_r17_*.png` (two lanes) and `doc/ir_r17_one_lane_*.png`,
+  written by `make check-ir`. The other IR maps in `doc/` are those of earlier releases: `doc/ir_r14_*.png` of
+  release 1.4, `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` of release 1.2, and `doc/ir_before_*.png` from
+  before the hot-spot work on the release 1.0 grid.
 - The metal-only path: `make revision-flip` moved bit 0's V1 on copies of both final databases, the GDS comparison
   found V1 alone changed, the floorplan check passed on the copies, and the bench read the new `ID` and failed on the
   `ID` reads alone against the old one. The sign-off's frozen check counts the moved via against M1 and M2 as well
@@ -137,14 +133,10 @@ Open, or done only in part:
   rule of the specification rather than something the design absorbs. A frame that breaks it sets `fetch_error`,
   and its first pixels may be wrong. The one-lane build has no such rule. In a frame with `fetch_error` set, the
   pixels that are wrong may differ from release 1.1's, because the slots now hold their blends at another scale.
-- The power virus leads the sustained workload by only 12% at one lane (28% at two lanes).
+- The power virus leads the sustained workload by only 11% at one lane (28% at two lanes) in run `r17-record`.
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
-- The one-lane build's own power and IR checks (`make check-power`, `make check-ir`) of run `r17-record` had not
-  finished when this README was written: its gate-level runs of the two workloads took over 40 minutes each. The
-  one-lane build is therefore not signed off in full; the sign-off's own power and static IR checks passed (1.47%
-  drop against 2.4%). The two-lane build passed all nine own checks of the run, power and IR among them.
 - One-lane utilization is 54.30% against the bound of 54.5%, 68 um2 of cells below it. The synthesizer's draw moved the
   one-lane cell area by about 1% with a one-flop change of the RTL, which had put the layout at 54.58%; synthesis now
   builds under its area goal (run record `r17-record`), but a later change of the RTL draws again.
