@@ -58,6 +58,7 @@ module xtc_stage_control
   logic        trigger;
   logic        read_busy;
   logic        in_line_body;
+  logic        line_broken;
   logic        eof_ok;
   logic        error_now;
   logic        spacing_error;
@@ -143,7 +144,7 @@ module xtc_stage_control
         input_line <= '0;
         input_toggle <= !input_toggle;
         input_gain_zero <= in_gain == 8'd0;
-      end else if (close) begin
+      end else if (close || line_broken) begin
         in_frame <= 1'b0;
       end else if (accept_line) begin
         period_known <= 1'b1;
@@ -286,6 +287,11 @@ module xtc_stage_control
 
   // Stream rules
   assign in_line_body = write_beat != '0 && write_beat < input_beats;
+
+  // A line whose beats stop before its last ends its frame, which is dropped from that line on, so that the next SOL
+  // starts a frame. An earlier stage sends such a line only where a new frame cut its emit short, and the next line
+  // that arrives then belongs to a frame after it.
+  assign line_broken = in_line_body && !in_valid;
   assign eof_ok = in_valid && in_eof && !sol && write_beat != '0 && write_beat == input_beats - BEAT_BITS'(1);
 
   always_comb begin
@@ -305,7 +311,7 @@ module xtc_stage_control
     if (in_valid && in_eof && !eof_ok && started) begin
       error_now = 1'b1;
     end
-    if (in_line_body && !in_valid) begin
+    if (line_broken) begin
       error_now = 1'b1;
     end
     if (in_valid && !in_sol && !in_line_body && started) begin

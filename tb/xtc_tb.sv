@@ -742,6 +742,11 @@ module xtc_tb;
         last_row = 3;
         settings = make_settings(1024, 6, 8, 64, 64, 64);
       end
+      "short_broken": begin
+        grid = distinct_grid();
+        last_row = 3;
+        settings = make_settings(128, 5, 8, 64, 64, 64);
+      end
       default: grid = plausible_grid(5);
     endcase
     power_up();
@@ -1846,6 +1851,9 @@ module xtc_tb;
 
     // Frames after a frame in error that follows a wider one back to back
     if (part_runs("stale_frame")) test_stale_frame();
+
+    // The frame after a short frame in error, back to back
+    if (part_runs("short_broken")) test_short_broken();
   endtask
 
   // Commit check by lane count, then narrow stripes with sx = 4 at zero blanking for every sy, with grid reads from
@@ -2491,6 +2499,56 @@ module xtc_tb;
     end
   endtask
 
+  // A frame in error of two lines that follows a wider frame back to back with a shorter line period, then a frame
+  // with its settings back to back after its EOF. The wider frame's last line still holds stage 1 when the short
+  // frame's lines arrive, so stage 1 passes on only the short frame's last line, and the next stage sees a frame of one
+  // line whose virtual line the next frame's line 0 cuts short. The frame that follows must come out exact with every
+  // line at its cycle.
+  task automatic test_short_broken();
+    localparam int CASES = 2;
+    int wide_widths [CASES] = '{128, 1024};
+    int wide_blanking [CASES] = '{40, 0};
+    int wide_heights [CASES] = '{LANES == 2 ? 16 : 10, 4};
+    int narrow_widths [CASES] = '{64, 512};
+    int narrow_periods [CASES] = '{beat_slots(35), beat_slots(300)};
+    int follow_height = LANES == 2 ? 3 : 5;
+
+    note("lead-in frame");
+    commit_if_new(make_settings(128, 5, 8, 64, 64, 64));
+    send_frame(natural_frame("short broken lead-in", 128, 4, period_min(128), 0, 640));
+    wait_drain();
+
+    for (int n = 0; n < CASES; n++) begin
+      xtc_tb_frame wide_frame;
+      xtc_tb_frame broken;
+      xtc_tb_frame following;
+      xtc_settings_t narrow = make_settings(narrow_widths[n], 5, 7, 64, 64, 64);
+      int wide_period = period_min(wide_widths[n]) + wide_blanking[n];
+      int narrow_period = narrow_periods[n];
+      string broken_text = $sformatf("2 lines of W=%0d at L=%0d back to back after W=%0d at L=%0d", narrow_widths[n],
+                                     narrow_period, wide_widths[n], wide_period);
+
+      note($sformatf("%s, then %0d lines with its settings back to back", broken_text, follow_height));
+      commit(make_settings(wide_widths[n], 5, 8, 64, 64, 64));
+      wide_frame = natural_frame($sformatf("short broken W=%0d %0d", wide_widths[n], n), wide_widths[n],
+                                 wide_heights[n], wide_period, 0, 650 + n);
+      queue_frame(wide_frame);
+      commit(narrow);
+      broken = natural_frame($sformatf("2 lines of W=%0d after W=%0d %0d", narrow_widths[n], wide_widths[n], n),
+                             narrow_widths[n], 2, narrow_period, wide_period, 660 + n);
+      broken.exact = 0;
+      queue_frame(broken);
+      following = natural_frame($sformatf("W=%0d back to back after the short error %0d", narrow_widths[n], n),
+                                narrow_widths[n], follow_height, narrow_period, narrow_period, 670 + n);
+      queue_frame(following);
+      wide_frame.cut_cycle = broken.sol_cycle[0];
+      wide_frame.loose_until = following.sol_cycle[0];
+      wait_drain();
+      expect_status(STREAM_ERROR, 1, broken_text);
+      clear_errors();
+    end
+  endtask
+
   // Grid commands met by a core reset
 
   localparam int GRID_NODE_WORD = 5;
@@ -2775,6 +2833,14 @@ module xtc_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "short_broken") begin
+      test_short_broken();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "grid_reset_read") begin
       test_grid_reset_read();
       test_finished = 1;
@@ -2793,7 +2859,7 @@ module xtc_tb;
     wait (test_started);
     if (!(test_name inside {"sustained", "power_virus", "frames", "fetch", "resets", "ring", "bist", "errors", "narrow",
                             "narrow_changes", "narrow_resets", "error_clear", "tall_frame", "stale_frame",
-                            "grid_reset_read", "bist_reset"})) begin
+                            "short_broken", "grid_reset_read", "bist_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end
