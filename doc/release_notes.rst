@@ -16,6 +16,11 @@ Changes from release 1.5 besides these:
 - A frame that keeps the rules comes out exact after a frame in error that started back to back with a shorter line
   period. A frame start that does not emit the last line of the frame before drops the interpolators' node column
   slots and fetch, and every emitted line takes its own frame's settings.
+- A frame that keeps the rules comes out exact when it follows back to back after a frame in error of two or three
+  lines that itself came back to back after a wider frame with a shorter line period. Every stage now ends its frame
+  on a line whose beats stop before its last, which only an emit cut short by a new frame sends to a later stage, so
+  the next SOL starts a frame. Without that rule both builds lost that frame's line 0 and gave its other lines wrong
+  values.
 - A grid read met by a core reset returns the node word, where release 1.5 could return the old staging word. A
   grid access that the core has already done is not repeated after the reset.
 - A BIST capture across a core reset reads the last result or ``done`` at 0, never ``done`` with fail bits that no

@@ -175,16 +175,23 @@ cycle after a beat is an error of its own, found at the unpack register. The lat
 cycle of the earlier pair's odd pixel, which is lost.
 
 A frame in error must not hold a stage once the next frame arrives, because each stage still carries up to three
-line times of the frames before it. Three rules of every stage see to that, and none of them changes the output of a
+line times of the frames before it. Four rules of every stage see to that, and none of them changes the output of a
 stream that keeps the rules. A SOL that comes before the current frame's next line is due starts a new frame, and the
 rest of the current frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame
-starts cuts that line short. A frame start that does not also start the emit of the last line of the frame before
+starts cuts that line short. A line whose beats stop before its last ends its frame, so the rest of that frame is
+dropped and the next SOL starts a frame. A line cut short reaches the next stage as such a line, so that stage never
+takes the first line of a later frame as a line of the broken one. This covers a frame that an earlier stage has
+reduced to one line: the stage closes such a frame ``N`` beats after its SOL, and a frame that follows back to back
+can cut that line short. A frame start that does not also start the emit of the last line of the frame before
 drops the interpolator's four node column slots and any node words in flight, and the fetch starts on the new frame's
 line 0 with its settings. After legal blanking the slots are empty already. Every emitted line takes its frame's
 settings at its own emit, so a line of a frame whose first emit was skipped never uses an older frame's width or
 scale. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at
 two lanes, or 1,200 cycles after it at one lane) therefore takes every stage from its first line, and the frame after
-its EOF comes out exact. Both rules count cycles and core beats, and act the same at one lane.
+its EOF comes out exact. So does a frame that follows back to back after a frame in error of two or three lines
+that came back to back after a wider one (``W = 64`` of two lines at ``L = 35`` after ``W = 128`` at two lanes, or at
+``L = 70`` at one lane), whose lines reach the later stages as a frame of one line. The rules count cycles and core
+beats, and act the same at one lane.
 
 After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
 cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than

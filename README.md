@@ -140,12 +140,12 @@ Open, or done only in part:
 - One-lane utilization is 54.30% against the bound of 54.5%, 68 um2 of cells below it. The synthesizer's draw moved the
   one-lane cell area by about 1% with a one-flop change of the RTL, which had put the layout at 54.58%; synthesis now
   builds under its area goal (run record `r17-record`), but a later change of the RTL draws again.
-- The sign-off allows at most 12 bench runs, so the four tests of the faults mended in release 1.6 are parts of
-  existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame,
-  `resets` with the grid commands across core resets, and `ring`, which sets a stuck bit 63 in RAM 6 (a bit that
-  holds no pixel), with the BIST captures across core resets. Each also runs alone by its own name
-  (`+test=tall_frame`, `stale_frame`, `grid_reset_read`, `bist_reset`), and `+skip=` leaves them out of `make
-  clear-negative`. At one lane the issue's own case of the stale frame passes on the unmended RTL, because the frame
+- The sign-off allows at most 12 bench runs, so the five tests of the faults mended in release 1.6 are parts of
+  existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame and
+  then with the frames after a short broken frame, `resets` with the grid commands across core resets, and `ring`,
+  which sets a stuck bit 63 in RAM 6 (a bit that holds no pixel), with the BIST captures across core resets. Each
+  also runs alone by its own name (`+test=tall_frame`, `stale_frame`, `short_broken`, `grid_reset_read`,
+  `bist_reset`), and `+skip=` leaves them out of `make clear-negative`. At one lane the issue's own case of the stale frame passes on the unmended RTL, because the frame
   in error is too short to clear the flags before the next one, and the test fails there through its other cases.
 - A core reset that ends while the core's synchronized grid request is still falling can repeat a grid access after
   the ring has finished it. The repeat uses the same held address and data, and the ring sees `grid_busy` rise for
@@ -153,7 +153,8 @@ Open, or done only in part:
   ring keeping `grid_cmd` a cycle after a ring reset, and the TAP keeping the BIST mask over its reset, rest on
   the argument in their commit, not on a test.
 - The sign-off's DRC draws windows over the whole die and may miss ECO 2's area, which `make eco-drc` checks by
-  comparing markers with release 1.4's. The routing session and the sign-off's routing check hold clock wires to
+  comparing markers with release 1.4's. That target, with ECO 2's patch and scripts, runs at tag `v1.5` (commit
+  `49265f7`) and is not in this tree's build or CI. The routing session and the sign-off's routing check hold clock wires to
   the LEF's spacing, not to their non-default rule's.
 - The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
   the repository.
