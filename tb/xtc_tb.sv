@@ -2510,7 +2510,7 @@ module xtc_tb;
     int wide_blanking [CASES] = '{40, 0};
     int wide_heights [CASES] = '{LANES == 2 ? 16 : 10, 4};
     int narrow_widths [CASES] = '{64, 512};
-    int narrow_periods [CASES] = '{beat_slots(35), beat_slots(300)};
+    int narrow_slots [CASES] = '{35, 300};
     int follow_height = LANES == 2 ? 3 : 5;
 
     note("lead-in frame");
@@ -2524,7 +2524,7 @@ module xtc_tb;
       xtc_tb_frame following;
       xtc_settings_t narrow = make_settings(narrow_widths[n], 5, 7, 64, 64, 64);
       int wide_period = period_min(wide_widths[n]) + wide_blanking[n];
-      int narrow_period = narrow_periods[n];
+      int narrow_period = beat_slots(narrow_slots[n]);
       string broken_text = $sformatf("2 lines of W=%0d at L=%0d back to back after W=%0d at L=%0d", narrow_widths[n],
                                      narrow_period, wide_widths[n], wide_period);
 
