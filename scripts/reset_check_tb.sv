@@ -11,11 +11,18 @@ module reset_check_tb;
   localparam int IDLE_CYCLES = 4400;
   localparam logic [3:0] NODE = 4'h5;
 
-  // Stripe of 64 pixels at sx = 5, sy = 4, four lines with 32 cycles of blanking
+  // Stripe of 64 pixels at sx = 5, sy = 4, four lines with 32 beat slots of blanking. An input beat is a pixel pair,
+  // which comes every cycle at two lanes and every second cycle at one lane, where two beats in a row break the
+  // stream rules and the line comes short.
+`ifdef XTC_ONE_LANE
+  localparam int BEAT_CYCLES = 2;
+`else
+  localparam int BEAT_CYCLES = 1;
+`endif
   localparam logic [31:0] STRIPE = 32'h0004_5040;
   localparam int WIDTH = 64;
   localparam int LINES = 4;
-  localparam int LINE_PERIOD = 64;
+  localparam int LINE_PERIOD = 64 * BEAT_CYCLES;
 
   logic clk = 0;
   logic ring_clk = 0;
@@ -158,11 +165,12 @@ module reset_check_tb;
   // One frame at the stripe above, both lanes
   task automatic send_frame();
     for (int line = 0; line < LINES; line++) begin
-      for (int beat = 0; beat < LINE_PERIOD; beat++) begin
+      for (int slot = 0; slot < LINE_PERIOD; slot++) begin
+        int beat = slot / BEAT_CYCLES;
         @(negedge clk);
-        pix_in_valid = beat < WIDTH / 2;
-        pix_in_sol = beat == 0;
-        pix_in_eof = line == LINES - 1 && beat == WIDTH / 2 - 1;
+        pix_in_valid = slot % BEAT_CYCLES == 0 && beat < WIDTH / 2;
+        pix_in_sol = pix_in_valid && beat == 0;
+        pix_in_eof = pix_in_valid && line == LINES - 1 && beat == WIDTH / 2 - 1;
         pix_in_data = {12'(line * 97 + beat * 13), 12'(line * 31 + beat * 7)};
       end
     end
