@@ -197,8 +197,9 @@ at about the mean.
 
 .. figure-source: build/xtc*/checks/clock.log
 
-The table gives the figures of the release 1.6 final databases, as ``make check-clock`` of run ``r17-record`` reports
-them. The ``ring_clk`` and ``tck`` trees carry the spare flops of those clocks, which the counts include.
+The table gives the figures of the release 1.6 final databases, as ``make check-clock`` reports them on databases
+whose DEF equals that of run ``r18-record`` byte for byte. The ``ring_clk`` and ``tck`` trees carry the spare flops of
+those clocks, which the counts include.
 
 .. list-table::
    :header-rows: 1
@@ -210,38 +211,38 @@ them. The ``ring_clk`` and ``tck`` trees carry the spare flops of those clocks, 
      - FF, 0.77 V, 0 C (ps)
    * - one lane
      - ``clk``, 12,412 registers
-     - 218.4 to 239.9, mean 229.8
-     - 162.2 to 181.2, mean 172.3
-     - 130.8 to 151.1, mean 142.2
+     - 216.7 to 248.1, mean 229.8
+     - 161.2 to 190.3, mean 172.7
+     - 131.8 to 160.1, mean 142.7
    * - one lane
      - ``ring_clk``, 455 registers, 4 of them spare flops
-     - 140.4 to 144.5, mean 142.6
-     - 104.8 to 108.8, mean 106.7
-     - 85.8 to 90.1, mean 87.9
+     - 140.1 to 145.0, mean 142.6
+     - 104.0 to 109.3, mean 106.7
+     - 84.7 to 90.4, mean 87.8
    * - one lane
-     - ``tck``, 71 registers, 12 of them spare flops
-     - 107.5 to 111.4, mean 109.8
-     - 79.1 to 83.4, mean 81.7
-     - 64.4 to 68.7, mean 67.0
+     - ``tck``, 67 registers, 8 of them spare flops
+     - 119.4 to 123.3, mean 122.1
+     - 89.0 to 91.8, mean 90.4
+     - 72.6 to 74.9, mean 73.5
    * - two lanes
      - ``clk``, 14,805 registers
-     - 224.2 to 252.1, mean 235.5
-     - 165.4 to 190.2, mean 176.1
-     - 133.8 to 157.7, mean 144.7
+     - 216.8 to 246.4, mean 231.0
+     - 162.9 to 186.3, mean 173.8
+     - 133.6 to 155.7, mean 143.7
    * - two lanes
-     - ``ring_clk``, 457 registers, 6 of them spare flops
-     - 128.0 to 133.9, mean 131.5
-     - 95.0 to 101.4, mean 98.3
-     - 77.3 to 84.6, mean 80.9
+     - ``ring_clk``, 459 registers, 8 of them spare flops
+     - 138.9 to 143.6, mean 141.2
+     - 103.4 to 107.7, mean 105.7
+     - 84.3 to 88.5, mean 86.9
    * - two lanes
-     - ``tck``, 65 registers, 6 of them spare flops
-     - 123.9 to 127.8, mean 125.6
-     - 91.2 to 95.9, mean 94.2
-     - 74.0 to 79.9, mean 77.9
+     - ``tck``, 63 registers, 4 of them spare flops
+     - 87.6 to 90.9, mean 89.4
+     - 64.8 to 68.4, mean 66.6
+     - 53.3 to 57.0, mean 54.9
 
 Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
-register tree. At SS the line and raw RAMs are clocked 10 to 32 ps after the registers' mean at one lane and 15 to
-30 ps at two lanes, and the grid RAM 30 ps after it at one lane and 14 ps at two lanes. The ``clk`` registers include
+register tree. At SS the line and raw RAMs are clocked 1 to 25 ps after the registers' mean at one lane and 7 to
+17 ps at two lanes, and the grid RAM 9 ps after it at one lane and 12 ps at two lanes. The ``clk`` registers include
 the spare flops of the clusters.
 
 Hand-off views
@@ -391,7 +392,7 @@ x 78.003 to 78.165 um, on y 125.937 um.
 
 .. figure-source: build/xtc*/flip/layers.log, build/xtc*/flip/check_floorplan.log, build/signoff/flip_xtc*/report.json, build/xtc*/flip/flip_id_*.log
 
-``make revision-flip`` ran for both builds on final databases whose DEF equals that of run ``r17-record`` byte for
+``make revision-flip`` ran for both builds on final databases whose DEF equals that of run ``r18-record`` byte for
 byte. In both, the GDS comparison found V1 alone changed (one cut removed, one added), the floorplan check of the
 flipped copy passed, and the bench read ``ID`` 0x58544361 at one lane and 0x585443A1 at two, and failed 3 ``ID``
 reads when metal revision 0 was expected. The sign-off's frozen check passed 21 of its 23 items and failed

@@ -675,16 +675,16 @@ the chain's ends alone.
      - 88
      - 73
    * - 8, ``ring_clk``
-     - 457
+     - 459
      - 455
    * - 9, ``tck``
-     - 65
-     - 71
+     - 63
+     - 67
 
 Without the spares the core chains hold 14,717 and 12,339 flops, ten more than the ``clk`` registers of release 1.3:
 nine from the mends of release 1.6 (the thirteenth bit of the line numbers among them) and one that keeps a grid read
 waiting for the ring. Chains 8 and 9 hold the registers of their clocks and the spare flops that the stitch adds to
-them: 6 spare flops each at two lanes, and 4 and 12 at one lane, on registers of 451 and 59 flops.
+them: 8 and 4 spare flops at two lanes, and 4 and 8 at one lane, on registers of 451 and 59 flops.
 
 Hold repair, after the tree, on the global routes and on the routed database, inserts the kit's RVT hold buffers
 (HB1xp67 to HB4xp67), which give more delay for their area than plain buffers. No other step may use them. On the
@@ -1273,7 +1273,7 @@ stage on, because the tree builder must reconnect their clock pins. Until then n
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
 has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``, and again
-in run ``r17-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
+in runs ``r17-record`` and ``r18-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
 
 Spare flops of the ring and test clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1310,15 +1310,15 @@ of its pair.
 
 .. figure-source: build/xtc*/3_2_scan_stitch.log
 
-With the spreads in the table below, a single pair for the ring would leave registers up to about 58 um from it at
-two lanes and 46 um at one lane, over the bound. Zones of 60 um give the ring 2 by 2 zones at two lanes, of which
-three hold registers and get a pair, and 1 by 2 at one lane, and give ``tck`` 2 by 2 zones at two lanes (three with
-registers) and 3 by 2 at one lane. A zone without registers gets no pair.
+With the spreads in the table below, a single pair for the ring would leave registers up to about 39 um from it at
+two lanes and 38 um at one lane, over the 30 um that the stitch covers. Zones of 60 um give the ring 2 by 2 zones
+at two lanes, all four with registers, and 1 by 2 at one lane, and give ``tck`` 2 by 1 zones at two lanes and 3 by 2
+at one lane, of which four hold registers and get a pair. A zone without registers gets no pair.
 
 .. figure-source: build/xtc*/3_2_scan_stitch.log, build/xtc*/checks/floorplan.log
 
 .. list-table:: Spare flops of the ring and test clocks, as the scan stitch and the floorplan check of the final
-   database report them (run ``r17-record``)
+   database report them (run ``r18-record``)
    :header-rows: 1
 
    * - Figure
@@ -1332,33 +1332,32 @@ registers) and 3 by 2 at one lane. A zone without registers gets no pair.
      - 451
      - 59
    * - Spread in ``u`` and ``v`` (um)
-     - 64.6 and 116.3
-     - 111.5 and 74.3
-     - 58.2 and 91.4
-     - 132.5 and 89.3
+     - 76.0 and 78.8
+     - 80.2 and 32.6
+     - 56.6 and 76.7
+     - 133.8 and 62.5
    * - Zones in ``u`` by ``v``
      - 2 by 2
-     - 2 by 2
+     - 2 by 1
      - 1 by 2
      - 3 by 2
    * - Spare flops
-     - 6
-     - 6
+     - 8
      - 4
-     - 12
+     - 4
+     - 8
    * - Farthest register from the flops of its zone, at the stitch (um)
-     - 29.6
-     - 27.4
-     - 29.8
-     - 23.0
+     - 20.6
+     - 22.2
+     - 28.8
+     - 14.1
    * - Worst distance to a free spare flop, final database (um)
-     - 28.62
-     - 25.87
-     - 28.84
-     - 21.82
+     - 19.22
+     - 20.79
+     - 27.76
+     - 12.64
 
-A flop and its tie take 0.4082 um2, so the 12 flops of the two-lane build add 4.90 um2 and the 16 of the one-lane
-build 6.53 um2, about 0.02 point of utilization.
+A flop and its tie take 0.4082 um2, so the 12 flops of each build add 4.90 um2, about 0.01 point of utilization.
 
 The ``tck`` spare flops have ``D`` on a tie and no reset. In normal use ``tck`` is stopped with ``trst_n`` low, so
 they hold their power-up value until ``tck`` runs. A fix that uses one as a TAP register must take both reset terms
@@ -1418,9 +1417,9 @@ a used spare flop counts as a register of its clock.
 The check runs in CI at scan stitch, where it must also fail on six bad inputs, and in ``make checks`` on the final
 database. The bad inputs remove a cluster, remove every ring spare flop within 35 um of one ring register, move a
 revision tie, put a second V1 on the free site of bit 0, move a pin, and put an inverter between chain 0's scan-out
-gate and its port. On the stitched databases of run ``r17-record``, without the ring flops near the ring reset's
-synchronizer the check reports "20 ring_clk registers lie over 35.0 um from a free ring_clk spare flop" at two lanes
-(203 at one lane), with the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)", and with
+gate and its port. On the stitched databases of commit ``e8e0aa5``, in the CI of this layout, without the ring flops
+near the ring reset's synchronizer the check reports "4 ring_clk registers lie over 35.0 um from a free ring_clk spare
+flop" at two lanes (154 at one lane), with the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)", and with
 the inverter "chain 0 does not end in scan_out[0] gated by test_mode".
 
 In release 1.5 the one-lane product was ECO 2, a metal-only change on the release 1.4 one-lane database. It made
