@@ -184,8 +184,10 @@ chip, because their drops add. The block's own share, from the bumps down to the
 
 .. figure-source: build/xtc*/checks/ir.log
 
-The rows are those of ``make check-ir`` in run ``r17-record``. At the power-virus power itself the sign-off analysis of run ``r17-record``
-reads 1.47% (one lane) and 1.46% (two lanes) of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
+The rows are those of ``make check-ir`` in run ``r17-record``, on the layout before the last RTL change; that check had
+not finished on the layout of run ``r18-record``. At the power-virus power itself the sign-off analysis reads 1.43%
+(one lane) and 1.45% (two lanes) of drop against its 2.4% in run ``r18-record``, and read 1.47% and 1.46% in run
+``r17-record``. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
 estimates.
 
 Clock insertion

@@ -30,27 +30,29 @@ Changes from release 1.5 besides these:
 - The flow repairs slew, capacitance and fanout with ``test_mode`` free of its case analysis, so that the nets to the
   scan-out gates meet the slew limit that the sign-off holds them to. Repair may now put inverter pairs on a scan
   output, which the floorplan check follows.
-- Synthesis builds under its area goal. Release 1.6's one-lane layout fills 54.30% of the core and the two-lane
-  layout 54.02%.
+- Synthesis builds under its area goal. Release 1.6's one-lane layout fills 54.19% of the core and the two-lane
+  layout 53.99%.
 - ``make test`` runs the two builds side by side, and in each the bench beside the flow.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Run ``r17-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``8c52682``) gave SIGNOFF PASS for
-both builds, 29 checks each. Setup at SS and hold at FF in function mode read +41.0 and +9.7 ps at one lane and
-+35.8 and +8.3 ps at two lanes, and scan-shift hold at FF +4.7 and +8.3 ps. Two further DRC draws (seeds 2 and 3)
-on each final database passed. The project's own checks passed 9 of 9 in each build, with sustained standard-cell
-power of 22.81 mW at one lane (29.73 mW at two) and static drop at 1.25 times the power virus of at most 1.45% (1.57%
-at two lanes) against 3%.
+Run ``r18-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``e8e0aa5``) gave SIGNOFF PASS for
+both builds, 29 checks each. Setup at SS and hold at FF in function mode read +34.6 and +9.8 ps at one lane and
++40.2 and +10.5 ps at two lanes, and scan-shift hold at FF the same as in function mode. Two further DRC draws
+(seeds 2 and 3) on each final database passed. The project's own checks of scan, reset, BIST, revision, clock, cells
+and floorplan passed on databases equal to the run's. The own power and IR checks of this layout had not finished
+when it landed; in run ``r17-record``, on the layout before the last RTL change, they gave sustained standard-cell
+power of 22.81 mW at one lane (29.73 mW at two) and static drop at 1.25 times the power virus of at most 1.45%
+(1.57% at two lanes) against 3%.
 
 What is open
 ~~~~~~~~~~~~
 
-- The release run and tag v1.6 are not made.
+- The release run and tag v1.6 are not made, and the own power and IR checks of the last layout had not finished.
 - The sign-off's frozen check counts the moved revision via against M1 and M2, and the GDS layer comparison stands in.
-- One-lane scan-shift hold at FF (+4.7 ps on ``scan_in[7]``) is under release 1.3's +9 ps, and one-lane utilization
-  is 0.2 point under its 54.5% bound. The README lists the rest.
+- One-lane setup at SS (+34.6 ps, on stage 1's tap adder tree) is 6.5 ps under release 1.4's +41.1 ps, and one-lane
+  utilization is 0.3 point under its 54.5% bound. The README lists the rest.
 
 Release 1.5
 -----------

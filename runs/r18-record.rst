@@ -140,3 +140,38 @@ The stitch now splits the domains differently: at two lanes ``ring_clk`` into 2 
 of them with registers (8). The worst distance from a register to a free spare flop of its clock on the final
 database is 19.22 and 20.79 um at two lanes and 27.76 and 12.64 um at one lane, against the 35 um that the floorplan
 check holds.
+
+Own checks
+----------
+
+The run's own ``make checks`` used the reset check's stimulus of ``e8e0aa5``, which sent a beat every cycle at one
+lane; that breaks the stream rules, and under the stage rule of this layout each one-lane run of the check saw 0
+output beats, so the check failed at one lane (two lanes passed). ``67d7a8a`` sends a beat every second cycle at one
+lane. On a clone whose final DEF equals this run's byte for byte, ``make checks`` (then ``make check-reset`` at
+``67d7a8a`` and ``make check-spares``) gave, one lane then two lanes::
+
+    PASS scan_shift: 10 chains, 12934 flops (1551/1552 on clk, 455 on ring_clk, 67 on tck)
+    PASS reset_check: unknown control samples after reset: rtl_own 0, rtl_together 0, rtl_tck_stopped 0, netlist_own 0, netlist_together 0, netlist_tck_stopped 0
+    PASS bist: March C- through the TAP: clean passes all nine RAMs; stuck_ram6 fails RAM 6
+    PASS revision: ring run on copies at metal revision 0x5 and 0xA: netlist_5_id_5 reads 58544365; netlist_A_id_A reads 5854436a; netlist_5_id_A fails 3 ID reads against 5854436a
+    PASS clock_tree: insertion/skew of clk over 12412 registers: SS 248/31 ps, TT 190/29 ps, FF 160/28 ps; ring_clk over 455 registers with 4 spare flops: SS 145/5 ps, TT 109/5 ps, FF 90/6 ps; tck over 67 registers with 8 spare flops: SS 123/4 ps, TT 92/3 ps, FF 75/2 ps (limits 350/80 ps)
+    PASS cell_share: SLVT 11.1% of 63073 cells, utilization 54.2%, aspect 2.00:1
+    check: utilization 54.19% of 34736 um2, spares included; target 54% on the final database, below 54.5%
+    check: floorplan and scan of 6_final passed
+
+    PASS scan_shift: 10 chains, 15327 flops (1850/1851 on clk, 459 on ring_clk, 63 on tck)
+    PASS reset_check: unknown control samples after reset: rtl_own 0, rtl_together 0, rtl_tck_stopped 0, netlist_own 0, netlist_together 0, netlist_tck_stopped 0
+    PASS bist: March C- through the TAP: clean passes all nine RAMs; stuck_ram6 fails RAM 6
+    PASS revision: ring run on copies at metal revision 0x5 and 0xA: netlist_5_id_5 reads 585443a5; netlist_A_id_A reads 585443aa; netlist_5_id_A fails 3 ID reads against 585443aa
+    PASS clock_tree: insertion/skew of clk over 14805 registers: SS 246/30 ps, TT 186/23 ps, FF 156/22 ps; ring_clk over 459 registers with 8 spare flops: SS 144/5 ps, TT 108/4 ps, FF 88/4 ps; tck over 63 registers with 4 spare flops: SS 91/3 ps, TT 68/4 ps, FF 57/4 ps (limits 350/80 ps)
+    PASS cell_share: SLVT 10.1% of 78096 cells, utilization 54.0%, aspect 1.99:1
+    check: utilization 53.99% of 39280 um2, spares included; target 54% on the final database, below 54.5%
+    check: floorplan and scan of 6_final passed
+
+Not run or not finished
+-----------------------
+
+- The own power and IR checks (``make check-power``, ``make check-ir``) had not finished on either layout when the
+  record landed: the gate-level run of the one-lane sustained workload alone took over 75 minutes. The sign-off's own
+  power and drop checks of this run passed (drop 1.43% and 1.45% against 2.4%).
+- The release run and tag v1.6 are not made.

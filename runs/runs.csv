@@ -61,3 +61,5 @@ r17-synth-area/xtc_one_lane,final,36.4,0.0,8.6,,0,,54.3
 r17-synth-area/xtc,final,30.0,0.0,8.8,,0,,54.0
 r17-record/xtc,signoff,35.8,0.0,8.3,,0,12674,54.0
 r17-record/xtc_one_lane,signoff,41.0,0.0,4.7,,0,10326,54.3
+r18-record/xtc,signoff,40.2,0.0,10.5,,0,12661,54.0
+r18-record/xtc_one_lane,signoff,34.6,0.0,9.8,,0,10285,54.2

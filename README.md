@@ -19,9 +19,10 @@ the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that i
 and synthesis builds under its area goal. Run `r18-record` (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone
 of `e8e0aa5`, see [runs/r18-record.rst](runs/r18-record.rst)) gave SIGNOFF PASS for both builds, 29 checks each:
 setup at SS +34.6 ps at one lane and +40.2 ps at two, hold at FF +9.8 and +10.5 ps in function mode and the same in
-shift mode, utilization 54.19% and 53.99%. The project's own checks of scan, reset, BIST, revision, clock and cells
-passed on databases equal to the run's, the one-lane reset check after its stimulus was mended (`67d7a8a`); the power
-and IR checks were still running when this was written. Extra DRC draws with seeds 2 and 3 passed on both final
+shift mode, utilization 54.19% and 53.99%. The project's own checks of scan, reset, BIST, revision, clock, cells and
+floorplan passed on databases whose DEF equals the run's, the one-lane reset check after its stimulus was mended
+(`67d7a8a`). The own power and IR checks of this layout had not finished when this landed, so their figures below are
+still run `r17-record`'s. Extra DRC draws with seeds 2 and 3 passed on both final
 databases. The release run and tag v1.6 are not made. The
 sign-off's frozen check counts a moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`, tried
 again on both builds of this run with the same result), and the GDS layer comparison of `make revision-flip` stands
@@ -71,7 +72,7 @@ release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 da
 | Slew and capacitance | Liberty's limits, 0.32 ns slew and 23.04 fF at SS | worst slew 0.2175 ns, worst load 7.61 fF | worst slew 0.1938 ns, worst load 10.21 fF | none over | electrical |
 | SLVT share | at most 25% of cells | 11.1% | 10.1% | 10.1% | `make check-cells` |
 | Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.45% | 1.43% | ir |
-| Own IR and power checks | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | VDD 1.42%, VSS 1.45%; sustained 22.81 mW, power virus 25.40 mW | VDD 1.57%, VSS 1.51%; sustained 29.73 mW, power virus 38.17 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
+| Own IR and power checks (run `r17-record`; not finished for run `r18-record`) | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | VDD 1.42%, VSS 1.45%; sustained 22.81 mW, power virus 25.40 mW | VDD 1.57%, VSS 1.51%; sustained 29.73 mW, power virus 38.17 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | 33 | bench |
 | Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | 1.00 | bench (`+test=sustained`) |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | pass | `make check-bist` |
@@ -86,14 +87,14 @@ Closed on the final layout of each build (run `r18-record`):
 
 - Every target in the table above, in both modes at the slow and fast corners, with
   extracted parasitics and 5% OCV: the whole sign-off gave SIGNOFF PASS for both builds.
-- The project's own checks on each final database, 9 of 9 in each build in `make checks` of the run: scan shift
-  through all ten chains, the four-state reset check, BIST on the final netlist, the metal revision read through
-  `ID` on netlist copies with revision nets moved, clock insertion and skew at SS, TT and FF, SLVT share and
-  utilization, the power of the two workloads with its split by group and by unit, static IR at 1.25 times the power
-  virus, and the floorplan check with the spare cells, the spare flops of each clock, the scan outputs, the revision
-  bits and the pin table. The IR maps of the run are `doc/ir_r18_*.png` (two lanes) and `doc/ir_r18_one_lane_*.png`,
-  written by `make check-ir`. The other IR maps in `doc/` are those of earlier runs: `doc/ir_r17_*.png` of run
-  `r17-record`, `doc/ir_r14_*.png` of
+- Seven of the project's nine own checks on each final database, run by `make checks` and `make check-spares` in a
+  clone of `e8e0aa5` whose final DEF equals the run's byte for byte: scan shift through all ten chains, the
+  four-state reset check (at one lane on the stimulus of `67d7a8a`, see the open list), BIST on the final netlist,
+  the metal revision read through `ID` on netlist copies with revision nets moved, clock insertion and skew at SS, TT
+  and FF, SLVT share and utilization, and the floorplan check with the spare cells, the spare flops of each clock,
+  the scan outputs, the revision bits and the pin table. The power of the two workloads and static IR at 1.25 times
+  the power virus had not finished for this layout when it landed (open list). The IR maps in `doc/` are those of
+  earlier runs: `doc/ir_r17_*.png` (two lanes) and `doc/ir_r17_one_lane_*.png` of run `r17-record`, `doc/ir_r14_*.png` of
   release 1.4, `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` of release 1.2, and `doc/ir_before_*.png` from
   before the hot-spot work on the release 1.0 grid.
 - The metal-only path: `make revision-flip` moved bit 0's V1 on copies of both final databases, the GDS comparison
@@ -136,7 +137,11 @@ Open, or done only in part:
   rule of the specification rather than something the design absorbs. A frame that breaks it sets `fetch_error`,
   and its first pixels may be wrong. The one-lane build has no such rule. In a frame with `fetch_error` set, the
   pixels that are wrong may differ from release 1.1's, because the slots now hold their blends at another scale.
-- The power virus leads the sustained workload by only 11% at one lane (28% at two lanes) in run `r17-record`.
+- The own power and IR checks (`make check-power`, `make check-ir`) of the layout of run `r18-record` had not finished
+  when it landed: the gate-level runs of the sustained workload take over an hour at one lane. The table's own power
+  and IR figures are run `r17-record`'s, on the layout before the stage rule; the sign-off's own power and IR of run
+  `r18-record` (52.8 and 54.5 mW with RAMs, drop 1.45% and 1.43% against 2.4%) passed. In run `r17-record` the power
+  virus led the sustained workload by only 11% at one lane (28% at two lanes).
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
@@ -191,9 +196,8 @@ that it must fail (a spare cluster removed, the ring's spare flops removed near 
 moved off its pair, a second via on a revision bit's free site, a pin moved, an inverter before a scan output),
 equivalence of that netlist with the RTL, and the early sign-off of the placed design. Each step writes
 `build/test-NAME-STEP.log` and prints its result and time, with the end of its log when it fails. From a clean clone
-of commit `662966c` with an empty home folder, `.ci/run` passed 8 of 8 steps in 787 s (13 minutes 7 seconds) on 15
-cores, while two gate-level power runs of a sign-off shared the machine; the CI run of the last landing, which ran
-the steps one after the other, took 1,772 s.
+of commit `e8e0aa5` with an empty home folder, `.ci/run` passed 8 of 8 steps in 1,021 s (17 minutes 1 second) on 15
+cores, while the sign-off of run `r18-record` shared the machine; from a clean clone of `662966c` it took 787 s.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to `build/xtc_one_lane/` in
 place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
