@@ -140,7 +140,7 @@ Open, or done only in part:
 - The own power and IR checks (`make check-power`, `make check-ir`) of the layout of run `r18-record` had not finished
   when it landed: the gate-level runs of the sustained workload take over an hour at one lane. The table's own power
   and IR figures are run `r17-record`'s, on the layout before the stage rule; the sign-off's own power and IR of run
-  `r18-record` (52.8 and 54.5 mW with RAMs, drop 1.45% and 1.43% against 2.4%) passed. In run `r17-record` the power
+  `r18-record` (two lanes, then one lane: 52.8 and 54.5 mW with RAMs, drop 1.45% and 1.43% against 2.4%) passed. In run `r17-record` the power
   virus led the sustained workload by only 11% at one lane (28% at two lanes).
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
@@ -170,7 +170,7 @@ Open, or done only in part:
 - One-lane setup at SS is +34.6 ps in run `r18-record`, on stage 1's tap adder tree
   (`u_stage1.u_taps.partial_high[0][2][0]` to `sum_left[0][22]`), 6.5 ps under the +41.1 ps of release 1.4 that the
   release's targets took as their mark; the RTL change does not touch that path, and the synthesizer's draw built it
-  anew. The limit holds. Scan-shift hold at FF, +4.7 ps at one lane in run `r17-record`, is +9.8 ps in this run and
+  anew. The limit holds. Scan-shift hold at FF, +4.7 ps at one lane in run `r17-record`, is +9.8 ps in run `r18-record` and
   over release 1.3's +9 ps (DR-70), but the clock tree stage pads scan inputs to 20 ps of hold on the placement
   estimate only, so a later layout can lose it again on the routed wires.
 - The rule that a line whose beats stop early ends its frame is tested on the two shapes of part `short_broken` and
