@@ -12,6 +12,7 @@ module xtc_stage_control
   input  logic                 in_sol,
   input  logic                 in_eof,
   input  settings_t            in_settings,
+  input  logic [11:0]          in_period,
   output logic                 frame_start,
   output logic                 flush,
   output settings_t            input_set,
@@ -23,6 +24,7 @@ module xtc_stage_control
   output logic [LINE_BITS-1:0] emit_line,
   output logic [3:0]           emit_last_interval,
   output logic                 emit_gain_zero,
+  output logic [11:0]          emit_period,
   output logic [BEAT_BITS-1:0] write_beat,
   output logic                 write_end,
   output logic [BEAT_BITS-1:0] read_beat,
@@ -48,6 +50,7 @@ module xtc_stage_control
   logic [BEAT_BITS-1:0] input_beats;
   logic [BEAT_BITS-1:0] emit_beats;
   logic [11:0] close_period;
+  logic [11:0] emit_period_now;
   logic        sol;
   logic        at_period;
   logic        accept_line;
@@ -140,7 +143,7 @@ module xtc_stage_control
     end else begin
       if (frame_start) begin
         in_frame <= 1'b1;
-        period_known <= 1'b0;
+        period_known <= STAGE > 1;
         input_line <= '0;
         input_toggle <= !input_toggle;
         input_gain_zero <= in_gain == 8'd0;
@@ -163,7 +166,9 @@ module xtc_stage_control
     if (frame_start) begin
       input_set <= in_settings;
     end
-    if (accept_line && !period_known) begin
+    if (STAGE > 1 && frame_start) begin
+      line_period <= in_period;
+    end else if (accept_line && !period_known) begin
       line_period <= since_sol[11:0];
     end
     if (close) begin
@@ -213,6 +218,18 @@ module xtc_stage_control
     end
   end
 
+  // Every emitted line carries its frame's line period, so that a later stage knows it from the frame's first line on.
+  // A frame of one line has none and passes on its line's beat count, after which that stage closes it.
+  always_comb begin
+    if (accept_line && !period_known) begin
+      emit_period_now = since_sol[11:0];
+    end else if (period_known) begin
+      emit_period_now = line_period;
+    end else begin
+      emit_period_now = {{(12-BEAT_BITS){1'b0}}, input_beats};
+    end
+  end
+
   // Take the emitted line's settings at every trigger, because a trigger that a stream error skips can be the
   // frame's line 0
   always_ff @(posedge frame_clk) begin
@@ -223,6 +240,7 @@ module xtc_stage_control
       emit_toggle <= input_toggle;
       emit_set <= input_set;
       emit_last_interval <= input_last_interval;
+      emit_period <= emit_period_now;
     end
   end
 

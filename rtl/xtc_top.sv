@@ -66,12 +66,14 @@ module xtc_top
   logic [LANES*EST_BITS-1:0]     stage1_est;
   logic [LANES*RAW_BITS-1:0]     stage1_raw;
   settings_t                     stage1_out_settings;
+  logic [11:0]                   stage1_period;
   logic                          stage2_valid;
   logic                          stage2_sol;
   logic                          stage2_eof;
   logic [LANES*EST_BITS-1:0]     stage2_est;
   logic [LANES*RAW_BITS-1:0]     stage2_raw;
   settings_t                     stage2_out_settings;
+  logic [11:0]                   stage2_period;
   logic                          stage3_valid;
   logic                          stage3_sol;
   logic                          stage3_eof;
@@ -249,6 +251,7 @@ module xtc_top
     .in_est       ('0),
     .in_raw       (in_raw),
     .in_settings  (stage1_settings),
+    .in_period    ('0),
     .frame_start  (stage1_frame_start),
     .out_valid    (stage1_valid),
     .out_sol      (stage1_sol),
@@ -256,6 +259,7 @@ module xtc_top
     .out_est      (stage1_est),
     .out_raw      (stage1_raw),
     .out_settings (stage1_out_settings),
+    .out_period   (stage1_period),
     .node_req     (node_req[0]),
     .node_addr    (node_addr[0]),
     .node_gnt     (node_gnt[0]),
@@ -283,6 +287,7 @@ module xtc_top
     .in_est       (stage1_est),
     .in_raw       (stage1_raw),
     .in_settings  (stage1_out_settings),
+    .in_period    (stage1_period),
     .frame_start  (),
     .out_valid    (stage2_valid),
     .out_sol      (stage2_sol),
@@ -290,6 +295,7 @@ module xtc_top
     .out_est      (stage2_est),
     .out_raw      (stage2_raw),
     .out_settings (stage2_out_settings),
+    .out_period   (stage2_period),
     .node_req     (node_req[1]),
     .node_addr    (node_addr[1]),
     .node_gnt     (node_gnt[1]),
@@ -317,6 +323,7 @@ module xtc_top
     .in_est       (stage2_est),
     .in_raw       (stage2_raw),
     .in_settings  (stage2_out_settings),
+    .in_period    (stage2_period),
     .frame_start  (),
     .out_valid    (stage3_valid),
     .out_sol      (stage3_sol),
@@ -324,6 +331,7 @@ module xtc_top
     .out_est      (stage3_est),
     .out_raw      (),
     .out_settings (),
+    .out_period   (),
     .node_req     (node_req[2]),
     .node_addr    (node_addr[2]),
     .node_gnt     (node_gnt[2]),
