@@ -89,7 +89,7 @@ NEGATIVE_ID := 58544390
 NEGATIVE_RUNS := $(shell sed -n 's/^ *"\(+test=[^"]*\)",\{0,1\}$$/\1/p' design.json | tr ' ' '@')
 NEGATIVE_FLAGS := refused flags not cleared|commit_refused should be|grid_refused set again after the clear
 # Parts of the bench that test faults which release 1.5 has and later RTL mends, left out of the negative run
-NEGATIVE_SKIP := tall_frame,stale_frame,short_broken,grid_reset_read,bist_reset
+NEGATIVE_SKIP := tall_frame,stale_frame,short_broken,broken_tail,grid_reset_read,bist_reset
 NEGATIVE_BENCH := $(shell grep -vE '^\s*(\#|//|$$)' $(BENCH_LIST) 2>/dev/null)
 $(NEGATIVE)/obj/xtc_negative: $(NEGATIVE_BENCH) sim/fakeram_256x64.sv sim/fakeram7_256x256.sv
 	rm -rf $(NEGATIVE)

@@ -747,6 +747,11 @@ module xtc_tb;
         last_row = 3;
         settings = make_settings(128, 5, 8, 64, 64, 64);
       end
+      "broken_tail": begin
+        grid = distinct_grid();
+        last_row = 3;
+        settings = make_settings(256, 5, 6, 80, 64, 48);
+      end
       default: grid = plausible_grid(5);
     endcase
     power_up();
@@ -1854,6 +1859,9 @@ module xtc_tb;
 
     // The frame after a short frame in error, back to back
     if (part_runs("short_broken")) test_short_broken();
+
+    // The frame after a frame in error whose last line stops early
+    if (part_runs("broken_tail")) test_broken_tail();
   endtask
 
   // Commit check by lane count, then narrow stripes with sx = 4 at zero blanking for every sy, with grid reads from
@@ -2549,6 +2557,59 @@ module xtc_tb;
     end
   endtask
 
+  // A frame in error whose last line stops early, then a frame with its settings after its EOF, back to back or at
+  // G_min. The break ends the frame at stage 1 before that line is emitted, so the next stage has taken the frame's
+  // earlier lines alone and must close the frame at its line period. The frame that follows must come out exact with
+  // every line at its cycle. Kinds of break: a beat left out with the EOF kept (0), an EOF in mid-line with the rest
+  // of the line absent (1), and at one lane a pair on the cycle after a pair (2).
+  task automatic test_broken_tail();
+    localparam int CASES = 7;
+    int kinds [CASES] = '{0, 0, 1, 1, 0, 2, 2};
+    int broken_heights [CASES] = '{2, 2, 2, 2, 3, 2, 2};
+    bit follow_back [CASES] = '{1, 0, 1, 0, 1, 1, 0};
+    int period = period_min(256);
+    string kind_texts [3] = '{"beat 100 left out", "EOF on beat 100", "pair 100 on the cycle after pair 99"};
+
+    note("lead-in frame");
+    commit_if_new(make_settings(256, 5, 6, 80, 64, 48));
+    send_frame(natural_frame("broken tail lead-in", 256, 4, period, 0, 680));
+    wait_drain();
+
+    for (int n = 0; n < CASES; n++) begin
+      xtc_tb_frame broken;
+      xtc_tb_frame following;
+      int height = broken_heights[n];
+      int gap = follow_back[n] ? period : frame_gap_min(period, period);
+      int follow_height = follow_back[n] ? 4 : 2;
+      string broken_text = $sformatf("%0d lines of W=256 at L=%0d, %s of line %0d", height, period,
+                                     kind_texts[kinds[n]], height - 1);
+
+      if (kinds[n] == 2 && BEAT_CYCLES == 1) continue;
+      note($sformatf("%s, then %0d lines %0d cycles after its last SOL", broken_text, follow_height, gap));
+      broken = natural_frame($sformatf("broken tail %0d", n), 256, height, period, 0, 690 + n);
+      case (kinds[n])
+        0: begin
+          broken.hole_line = height - 1;
+          broken.hole_beat = 100;
+        end
+        1: broken.beats[height - 1] = 101;
+        default: begin
+          broken.slip_line = height - 1;
+          broken.slip_beat = 100;
+          broken.slip_cycles = -1;
+        end
+      endcase
+      broken.exact = 0;
+      queue_frame(broken);
+      following = natural_frame($sformatf("W=256 %0d cycles after broken tail %0d", gap, n), 256, follow_height, period,
+                                gap, 700 + n);
+      queue_frame(following);
+      wait_drain();
+      expect_status(STREAM_ERROR, 1, broken_text);
+      clear_errors();
+    end
+  endtask
+
   // Grid commands met by a core reset
 
   localparam int GRID_NODE_WORD = 5;
@@ -2841,6 +2902,14 @@ module xtc_tb;
 
   initial begin
     wait (test_started);
+    if (test_name == "broken_tail") begin
+      test_broken_tail();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
     if (test_name == "grid_reset_read") begin
       test_grid_reset_read();
       test_finished = 1;
@@ -2859,7 +2928,7 @@ module xtc_tb;
     wait (test_started);
     if (!(test_name inside {"sustained", "power_virus", "frames", "fetch", "resets", "ring", "bist", "errors", "narrow",
                             "narrow_changes", "narrow_resets", "error_clear", "tall_frame", "stale_frame",
-                            "short_broken", "grid_reset_read", "bist_reset"})) begin
+                            "short_broken", "broken_tail", "grid_reset_read", "bist_reset"})) begin
       fail($sformatf("unknown test %s", test_name));
       test_finished = 1;
     end

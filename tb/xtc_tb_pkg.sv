@@ -357,6 +357,10 @@ package xtc_tb_pkg;
     int slip_beat;
     int slip_cycles;
 
+    // One beat of one line left out, the beats after it kept in their slots
+    int hole_line;
+    int hole_beat;
+
     bit drop_eof;
     bit exact;
     bit expect_dropped;
@@ -387,6 +391,8 @@ package xtc_tb_pkg;
       slip_line = -1;
       slip_beat = 0;
       slip_cycles = 0;
+      hole_line = -1;
+      hole_beat = 0;
       drop_eof = 0;
       exact = 1;
       expect_dropped = 0;
@@ -407,6 +413,7 @@ package xtc_tb_pkg;
         sol_cycle[r] = sol;
         for (int b = 0; b < length; b++) begin
           xtc_beat_t beat;
+          if (r == hole_line && b == hole_beat) continue;
           beat.at = sol + longint'(b) * BEAT_CYCLES;
           if (r == slip_line && b >= slip_beat) beat.at += slip_cycles;
           beat.first = r == 0 && b == 0;
