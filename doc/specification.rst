@@ -175,23 +175,45 @@ cycle after a beat is an error of its own, found at the unpack register. The lat
 cycle of the earlier pair's odd pixel, which is lost.
 
 A frame in error must not hold a stage once the next frame arrives, because each stage still carries up to three
-line times of the frames before it. Four rules of every stage see to that, and none of them changes the output of a
-stream that keeps the rules. A SOL that comes before the current frame's next line is due starts a new frame, and the
-rest of the current frame is dropped. A stage that is still emitting a line of an earlier frame when a new frame
-starts cuts that line short. A line whose beats stop before its last ends its frame, so the rest of that frame is
-dropped and the next SOL starts a frame. A line cut short reaches the next stage as such a line, so that stage never
-takes the first line of a later frame as a line of the broken one. This covers a frame that an earlier stage has
-reduced to one line: the stage closes such a frame ``N`` beats after its SOL, and a frame that follows back to back
-can cut that line short. A frame start that does not also start the emit of the last line of the frame before
-drops the interpolator's four node column slots and any node words in flight, and the fetch starts on the new frame's
-line 0 with its settings. After legal blanking the slots are empty already. Every emitted line takes its frame's
-settings at its own emit, so a line of a frame whose first emit was skipped never uses an older frame's width or
-scale. A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at
-two lanes, or 1,200 cycles after it at one lane) therefore takes every stage from its first line, and the frame after
-its EOF comes out exact. So does a frame that follows back to back after a frame in error of two or three lines
-that came back to back after a wider one (``W = 64`` of two lines at ``L = 35`` after ``W = 128`` at two lanes, or at
-``L = 70`` at one lane), whose lines reach the later stages as a frame of one line. The rules count cycles and core
-beats, and act the same at one lane.
+line times of the frames before it. Five rules of every stage see to that, and none of them changes the output of a
+stream that keeps the rules:
+
+- A SOL that comes before the current frame's next line is due starts a new frame, and the rest of the current frame
+  is dropped.
+- A stage that is still emitting a line of an earlier frame when a new frame starts cuts that line short.
+- A line whose beats stop before its last ends its frame, so the rest of that frame is dropped and the next SOL starts
+  a frame. A line cut short reaches the next stage as such a line.
+- Every emitted line carries the line period of its frame to the next stage: ``L`` as the stage has measured it, or
+  ``N`` for a frame of one line. Stages 2 and 3 take it with a frame's first line, so they know the period from the
+  start. Stage 1 measures ``L`` between lines 0 and 1, and holds a frame of one line for 4,095 cycles, or for ``N``
+  after its EOF.
+- A stage that knows the period takes a line as its frame's next only at exactly the period after the line before,
+  and closes the frame at that period when none comes. It then emits the last line it holds with EOF, in a virtual
+  line as at the end of any frame, unless a line of the frame is still being emitted, which only an error causes.
+
+So however an earlier stage ends, drops or cuts a frame, the next stage never waits for a line that does not come and
+never takes the first line of a later frame as a line of the broken one: a line cut short ends the frame there, and
+a frame whose lines stop closes one period after the last of them. A frame that keeps the rules after an EOF reaches
+each stage no earlier than one period after the last line of the frame before, when the stage has closed that frame
+or takes the new SOL as a frame that follows back to back, so it always starts a frame of its own.
+
+A frame start that does not also start the emit of the last line of the frame before drops the interpolator's four
+node column slots and any node words in flight, and the fetch starts on the new frame's line 0 with its settings.
+After legal blanking the slots are empty already. Every emitted line takes its frame's settings at its own emit, so a
+line of a frame whose first emit was skipped never uses an older frame's width or scale. The frame after the EOF of a
+frame in error therefore comes out exact in these cases among others, which the bench runs at both lane counts:
+
+- A frame that starts too soon after a wide one (``W = 64`` 600 cycles after the last SOL of ``W = 1024`` at two
+  lanes, or 1,200 cycles after it at one lane), which takes every stage from its first line.
+- A frame in error of two or three lines that came back to back after a wider one (``W = 64`` of two lines at
+  ``L = 35`` after ``W = 128`` at two lanes, or at ``L = 70`` at one lane), whose lines reach the later stages as a
+  frame of one line, with the next frame back to back.
+- A frame in error of two or three lines whose last line stops early, by a missing beat, by an EOF in mid-line with
+  the rest of the line absent, or at one lane by a pair on the cycle after a pair. Stage 1 ends the frame before it
+  emits that line, and stage 2 closes the frame one period after the lines it has. The next frame follows back to
+  back or at ``G_min``.
+
+The rules count cycles and core beats, and act the same at one lane.
 
 After a core reset or a BIST run the input is closed, and beats are dropped, until it has seen an EOF beat or 4,096
 cycles in a row without a beat. Within a frame that keeps the rules the input is never idle for more than
