@@ -9,24 +9,23 @@ at one pixel a cycle, which is the product build, and the two-lane build at two 
 
 ![Routed layout of the one-lane build, run r18-record](doc/layout_one_lane.png)
 
-**Release 1.6 (signed off, not released).** Both builds now clear `commit_refused` and `grid_refused` on every write
+**Release 1.6 (not signed off).** Both builds now clear `commit_refused` and `grid_refused` on every write
 to `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have
-spare flops of their own, and each revision bit is set by one V1. The RTL also mends five faults of both builds: a
+spare flops of their own, and each revision bit is set by one V1. The RTL also mends six faults of both builds: a
 frame taller than 4,096 lines, the frame after a frame in error that started back to back with a shorter line
-period, the frame that follows back to back after a short such frame (every stage now ends its frame on a line whose
-beats stop early), a grid read met by a core reset, and a BIST result captured across a core reset. Hold repair uses
-the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that its constraints hold by case analysis,
-and synthesis builds under its area goal. Run `r18-record` (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone
-of `e8e0aa5`, see [runs/r18-record.rst](runs/r18-record.rst)) gave SIGNOFF PASS for both builds, 29 checks each:
-setup at SS +34.6 ps at one lane and +40.2 ps at two, hold at FF +9.8 and +10.5 ps in function mode and the same in
-shift mode, utilization 54.19% and 53.99%. The project's own checks of scan, reset, BIST, revision, clock, cells and
-floorplan passed on databases whose DEF equals the run's, the one-lane reset check after its stimulus was mended
-(`67d7a8a`). The own power and IR checks of this layout had not finished when this landed, so their figures below are
-still run `r17-record`'s. Extra DRC draws with seeds 2 and 3 passed on both final
-databases. The release run and tag v1.6 are not made. The
-sign-off's frozen check counts a moved revision via against M1 and M2 (`tool:` rows in `signoff/pending`, tried
-again on both builds of this run with the same result), and the GDS layer comparison of `make revision-flip` stands
-in.
+period, the frame that follows back to back after a short such frame (every stage ends its frame on a line whose
+beats stop early), the frame after a frame in error whose last line stops early (every emitted line carries its
+frame's line period to the next stage, `b18b976`), a grid read met by a core reset, and a BIST result captured across
+a core reset. Hold repair uses the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that its
+constraints hold by case analysis, and synthesis builds under its area goal. The RTL of `b18b976` is laid out and
+signed off in run `r19-record` (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone of `5ef81a4`), with the
+project's own checks on databases equal to the run's; neither had ended when this landed. The release is signed off
+only once the sign-off and every own check have passed on the same layout. The figures below are run
+`r18-record`'s, of the RTL before `b18b976` ([runs/r18-record.rst](runs/r18-record.rst)): SIGNOFF PASS for both
+builds, 29 checks each, and seven of the nine own checks, while its own power and IR checks never finished
+(`signoff/pending`). The release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision
+via against M1 and M2 (`tool:` rows in `signoff/pending`), and the GDS layer comparison of `make revision-flip`
+stands in.
 
 **Release 1.5.** In the one-lane build every write to `ERROR_CLEAR` now also clears `commit_refused` and
 `grid_refused`, and `ID` reads 0x58544351. The change is ECO 2, made metal-only on the release 1.4 one-lane database:
@@ -49,7 +48,7 @@ each release's content and sign-off.
 
 ## Targets and results
 
-The two release 1.6 columns come from run `r18-record`: in a clean clone of commit `e8e0aa5`, both builds from
+The two release 1.6 columns come from run `r18-record`, of the RTL before `b18b976`: in a clean clone of commit `e8e0aa5`, both builds from
 synthesis to GDS, the whole sign-off with `--record`, and the project's own checks on each final database. The last
 release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 database (runs `eco2-record` and
 `release-1.5`). The last column names the check or target. Records of each run are in `runs/`.
@@ -83,7 +82,7 @@ release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 da
 
 ## What is closed and what is open
 
-Closed on the final layout of each build (run `r18-record`):
+Closed on the final layout of each build of run `r18-record`, of the RTL before `b18b976` (its layout is not the present RTL's):
 
 - Every target in the table above, in both modes at the slow and fast corners, with
   extracted parasitics and 5% OCV: the whole sign-off gave SIGNOFF PASS for both builds.
