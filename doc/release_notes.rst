@@ -1,8 +1,8 @@
 Ophiuroid-XTC release notes
 ===========================
 
-Release 1.6 (signed off, not released)
---------------------------------------
+Release 1.6 (not signed off)
+----------------------------
 
 Every write to ``ERROR_CLEAR`` clears ``commit_refused`` and ``grid_refused`` in both builds, and ``ID`` reads
 0x58544360 at one lane and 0x585443A0 at two (all-layer revision 2, metal revision 0). ``ring_clk`` and ``tck`` have
@@ -21,6 +21,12 @@ Changes from release 1.5 besides these:
   on a line whose beats stop before its last, which only an emit cut short by a new frame sends to a later stage, so
   the next SOL starts a frame. Without that rule both builds lost that frame's line 0 and gave its other lines wrong
   values.
+- A frame that keeps the rules comes out exact after the EOF of a frame in error whose last line stops early (a
+  beat missing, or an EOF in mid-line with the rest of the line absent), back to back or later. Every emitted line
+  now carries its frame's line period to the next stage, and stages 2 and 3 take it with a frame's first line, so
+  they close a frame whose lines stop one period after the last of them. Before, stage 1 ended such a frame before
+  emitting its last line, stage 2 held the lines before it with no period for 4,095 cycles, and took the next
+  frame's line 0 as one of them, so that frame lost a line in both builds.
 - A grid read met by a core reset returns the node word, where release 1.5 could return the old staging word. A
   grid access that the core has already done is not repeated after the reset.
 - A BIST capture across a core reset reads the last result or ``done`` at 0, never ``done`` with fail bits that no
@@ -37,7 +43,8 @@ Changes from release 1.5 besides these:
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Run ``r18-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``e8e0aa5``) gave SIGNOFF PASS for
+Nothing yet of the RTL of ``b18b976``: its layout, sign-off and own checks are run ``r19-record``, which had not ended
+when this was written. On the RTL before it, run ``r18-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``e8e0aa5``) gave SIGNOFF PASS for
 both builds, 29 checks each. Setup at SS and hold at FF in function mode read +34.6 and +9.8 ps at one lane and
 +40.2 and +10.5 ps at two lanes, and scan-shift hold at FF the same as in function mode. Two further DRC draws
 (seeds 2 and 3) on each final database passed. The project's own checks of scan, reset, BIST, revision, clock, cells
