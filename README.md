@@ -160,9 +160,11 @@ Open, or done only in part:
   one `ring_clk` cycle. Reads of `STATUS` every two ring cycles could not catch that rise, so no test holds it. The
   ring keeping `grid_cmd` a cycle after a ring reset, and the TAP keeping the BIST mask over its reset, rest on
   the argument in their commit, not on a test.
-- The sign-off's DRC draws windows over the whole die and may miss ECO 2's area, which `make eco-drc` checks by
-  comparing markers with release 1.4's. That target, with ECO 2's patch and scripts, runs at tag `v1.5` (commit
-  `49265f7`) and is not in this tree's build or CI. The routing session and the sign-off's routing check hold clock wires to
+- The sign-off's DRC draws windows over the whole die and may miss ECO 2's area, which `make eco-drc
+  BUILD_NAME=xtc_one_lane_eco2` checks by comparing markers with release 1.4's. That target came after tag `v1.5` and
+  runs at commit `c8af6c2`, the last whose build holds ECO 2; ECO 2's other targets run at tag `v1.5` (commit
+  `49265f7`). The scripts and patches of both ECOs stay in `eco/`, outside this tree's build and CI, and
+  `eco/README.rst` names the commit at which each runs. The routing session and the sign-off's routing check hold clock wires to
   the LEF's spacing, not to their non-default rule's.
 - The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
   the repository.
@@ -202,7 +204,8 @@ Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files
 place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
 1.5's one-lane product (ECO 2), check out `v1.5` (commit `49265f7`) and run `make eco BUILD_NAME=xtc_one_lane_eco2`
 there, and for release 1.3's ECO 1, check out `v1.3` (commit `2a8768f`) and run `make eco
-BUILD_NAME=xtc_one_lane_eco1`.
+BUILD_NAME=xtc_one_lane_eco1`. Their scripts and patches are also kept in `eco/` (see `eco/README.rst`), where
+nothing of this tree's build runs them.
 
 Other targets:
 
