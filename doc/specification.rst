@@ -691,22 +691,23 @@ the chain's ends alone.
      - Two lanes
      - One lane
    * - 0 to 7, ``clk``
-     - 1,850 or 1,851 flops each
-     - 1,551 or 1,552 flops each
+     - 1,853 or 1,854 flops each
+     - 1,554 or 1,555 flops each
    * - Spare flops among them, in all
      - 88
      - 73
    * - 8, ``ring_clk``
-     - 459
+     - 455
      - 455
    * - 9, ``tck``
-     - 63
      - 67
+     - 65
 
-Without the spares the core chains hold 14,717 and 12,339 flops, ten more than the ``clk`` registers of release 1.3:
-nine from the mends of release 1.6 (the thirteenth bit of the line numbers among them) and one that keeps a grid read
-waiting for the ring. Chains 8 and 9 hold the registers of their clocks and the spare flops that the stitch adds to
-them: 8 and 4 spare flops at two lanes, and 4 and 8 at one lane, on registers of 451 and 59 flops.
+Without the spares the core chains hold 14,741 and 12,363 flops, 34 more than the ``clk`` registers of release 1.3:
+33 from the mends of release 1.6 (the thirteenth bit of the line numbers, and the 12-bit line period that stages 1
+and 2 pass on with every emitted line, among them) and one that keeps a grid read waiting for the ring. Chains 8 and
+9 hold the registers of their clocks and the spare flops that the stitch adds to them: 4 and 8 spare flops at two
+lanes, and 4 and 6 at one lane, on registers of 451 and 59 flops.
 
 Hold repair, after the tree, on the global routes and on the routed database, inserts the kit's RVT hold buffers
 (HB1xp67 to HB4xp67), which give more delay for their area than plain buffers. No other step may use them. On the
@@ -1295,7 +1296,7 @@ stage on, because the tree builder must reconnect their clock pins. Until then n
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
 has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``, and again
-in runs ``r17-record`` and ``r18-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
+in runs ``r17-record``, ``r18-record`` and ``r19-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
 
 Spare flops of the ring and test clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -1332,15 +1333,16 @@ of its pair.
 
 .. figure-source: build/xtc*/3_2_scan_stitch.log
 
-With the spreads in the table below, a single pair for the ring would leave registers up to about 39 um from it at
-two lanes and 38 um at one lane, over the 30 um that the stitch covers. Zones of 60 um give the ring 2 by 2 zones
-at two lanes, all four with registers, and 1 by 2 at one lane, and give ``tck`` 2 by 1 zones at two lanes and 3 by 2
-at one lane, of which four hold registers and get a pair. A zone without registers gets no pair.
+With the spreads in the table below, a single pair for the ring would leave registers up to about 34 um from it at
+two lanes and 40 um at one lane, over the 30 um that the stitch covers. Zones of 60 um give the ring 1 by 2 zones in
+both builds. They give ``tck`` 2 by 1 zones in both builds, whose farthest registers (30.6 um at two lanes and 32.9 um
+at one lane) lie over the 30 um, so the stitch splits the domain once more, into 2 by 2 zones at two lanes and 3 by
+1 at one lane. Every zone holds registers and gets a pair; a zone without registers would get none.
 
 .. figure-source: build/xtc*/3_2_scan_stitch.log, build/xtc*/checks/floorplan.log
 
 .. list-table:: Spare flops of the ring and test clocks, as the scan stitch and the floorplan check of the final
-   database report them (run ``r18-record``)
+   database report them (run ``r19-record``)
    :header-rows: 1
 
    * - Figure
@@ -1354,32 +1356,33 @@ at one lane, of which four hold registers and get a pair. A zone without registe
      - 451
      - 59
    * - Spread in ``u`` and ``v`` (um)
-     - 76.0 and 78.8
-     - 80.2 and 32.6
-     - 56.6 and 76.7
-     - 133.8 and 62.5
+     - 53.7 and 68.5
+     - 86.6 and 54.1
+     - 57.4 and 80.0
+     - 110.2 and 36.7
    * - Zones in ``u`` by ``v``
-     - 2 by 2
-     - 2 by 1
      - 1 by 2
-     - 3 by 2
+     - 2 by 2
+     - 1 by 2
+     - 3 by 1
    * - Spare flops
-     - 8
-     - 4
      - 4
      - 8
+     - 4
+     - 6
    * - Farthest register from the flops of its zone, at the stitch (um)
-     - 20.6
-     - 22.2
-     - 28.8
-     - 14.1
+     - 27.5
+     - 11.1
+     - 29.4
+     - 14.3
    * - Worst distance to a free spare flop, final database (um)
-     - 19.22
-     - 20.79
-     - 27.76
-     - 12.64
+     - 26.24
+     - 9.72
+     - 28.30
+     - 13.72
 
-A flop and its tie take 0.4082 um2, so the 12 flops of each build add 4.90 um2, about 0.01 point of utilization.
+A flop and its tie take 0.4082 um2, so the 12 flops at two lanes add 4.90 um2 and the 10 at one lane 4.08 um2,
+about 0.01 point of utilization.
 
 The ``tck`` spare flops have ``D`` on a tie and no reset. In normal use ``tck`` is stopped with ``trst_n`` low, so
 they hold their power-up value until ``tck`` runs. A fix that uses one as a TAP register must take both reset terms
