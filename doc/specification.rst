@@ -1442,9 +1442,9 @@ a used spare flop counts as a register of its clock.
 The check runs in CI at scan stitch, where it must also fail on six bad inputs, and in ``make checks`` on the final
 database. The bad inputs remove a cluster, remove every ring spare flop within 35 um of one ring register, move a
 revision tie, put a second V1 on the free site of bit 0, move a pin, and put an inverter between chain 0's scan-out
-gate and its port. On the stitched databases of commit ``e8e0aa5``, in the CI of this layout, without the ring flops
-near the ring reset's synchronizer the check reports "4 ring_clk registers lie over 35.0 um from a free ring_clk spare
-flop" at two lanes (154 at one lane), with the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)", and with
+gate and its port. On the stitched databases of commit ``5ef81a4`` (``make check-floorplan-broken``), without the ring
+flops near the ring reset's synchronizer the check reports "105 ring_clk registers lie over 35.0 um from a free
+ring_clk spare flop" at two lanes (182 at one lane), with the second V1 it reports "2 V1 cuts join" the bit's net "to the ties (low, high)", and with
 the inverter "chain 0 does not end in scan_out[0] gated by test_mode".
 
 In release 1.5 the one-lane product was ECO 2, a metal-only change on the release 1.4 one-lane database. It made
