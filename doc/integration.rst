@@ -167,27 +167,26 @@ chip, because their drops add. The block's own share, from the bumps down to the
      - Left for the chip above M9 and in the bumps
    * - one lane
      - VDD
-     - 1.42%
-     - 1.58%
+     - 1.39%
+     - 1.61%
    * - one lane
      - VSS
-     - 1.45%
-     - 1.55%
+     - 1.49%
+     - 1.51%
    * - two lanes
      - VDD
-     - 1.57%
-     - 1.43%
+     - 1.70%
+     - 1.30%
    * - two lanes
      - VSS
-     - 1.51%
-     - 1.49%
+     - 1.52%
+     - 1.48%
 
 .. figure-source: build/xtc*/checks/ir.log
 
-The rows are those of ``make check-ir`` in run ``r17-record``, on the layout before the last RTL change; that check had
-not finished on the layout of run ``r18-record``. At the power-virus power itself the sign-off analysis reads 1.43%
-(one lane) and 1.45% (two lanes) of drop against its 2.4% in run ``r18-record``, and read 1.47% and 1.46% in run
-``r17-record``. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
+The rows are those of ``make check-ir`` on final databases whose DEF equals that of run ``r19-record`` byte for
+byte. At the power-virus power itself the sign-off analysis of run ``r19-record`` reads 1.43% (one lane) and
+1.46% (two lanes) of drop against its 2.4%. RAM power in these figures is the specification's fixed 2.0 and 3.0 mW, so they are
 estimates.
 
 Clock insertion
@@ -200,7 +199,7 @@ at about the mean.
 .. figure-source: build/xtc*/checks/clock.log
 
 The table gives the figures of the release 1.6 final databases, as ``make check-clock`` reports them on databases
-whose DEF equals that of run ``r18-record`` byte for byte. The ``ring_clk`` and ``tck`` trees carry the spare flops of
+whose DEF equals that of run ``r19-record`` byte for byte. The ``ring_clk`` and ``tck`` trees carry the spare flops of
 those clocks, which the counts include.
 
 .. list-table::
@@ -212,39 +211,39 @@ those clocks, which the counts include.
      - TT, 0.70 V, 25 C (ps)
      - FF, 0.77 V, 0 C (ps)
    * - one lane
-     - ``clk``, 12,412 registers
-     - 216.7 to 248.1, mean 229.8
-     - 161.2 to 190.3, mean 172.7
-     - 131.8 to 160.1, mean 142.7
+     - ``clk``, 12,436 registers
+     - 222.4 to 251.0, mean 238.2
+     - 164.1 to 189.9, mean 178.9
+     - 132.4 to 158.8, mean 147.9
    * - one lane
      - ``ring_clk``, 455 registers, 4 of them spare flops
-     - 140.1 to 145.0, mean 142.6
-     - 104.0 to 109.3, mean 106.7
-     - 84.7 to 90.4, mean 87.8
+     - 128.9 to 133.9, mean 131.9
+     - 95.5 to 100.1, mean 98.4
+     - 77.8 to 82.6, mean 80.8
    * - one lane
+     - ``tck``, 65 registers, 6 of them spare flops
+     - 129.0 to 132.3, mean 130.4
+     - 95.6 to 99.3, mean 97.4
+     - 78.3 to 82.0, mean 80.2
+   * - two lanes
+     - ``clk``, 14,829 registers
+     - 218.7 to 244.2, mean 233.0
+     - 163.7 to 184.1, mean 174.8
+     - 132.2 to 153.9, mean 144.1
+   * - two lanes
+     - ``ring_clk``, 455 registers, 4 of them spare flops
+     - 130.3 to 136.3, mean 134.1
+     - 96.8 to 102.6, mean 100.0
+     - 79.4 to 84.8, mean 82.1
+   * - two lanes
      - ``tck``, 67 registers, 8 of them spare flops
-     - 119.4 to 123.3, mean 122.1
-     - 89.0 to 91.8, mean 90.4
-     - 72.6 to 74.9, mean 73.5
-   * - two lanes
-     - ``clk``, 14,805 registers
-     - 216.8 to 246.4, mean 231.0
-     - 162.9 to 186.3, mean 173.8
-     - 133.6 to 155.7, mean 143.7
-   * - two lanes
-     - ``ring_clk``, 459 registers, 8 of them spare flops
-     - 138.9 to 143.6, mean 141.2
-     - 103.4 to 107.7, mean 105.7
-     - 84.3 to 88.5, mean 86.9
-   * - two lanes
-     - ``tck``, 63 registers, 4 of them spare flops
-     - 87.6 to 90.9, mean 89.4
-     - 64.8 to 68.4, mean 66.6
-     - 53.3 to 57.0, mean 54.9
+     - 107.8 to 111.3, mean 108.7
+     - 79.8 to 83.6, mean 81.1
+     - 65.1 to 69.2, mean 66.5
 
 Most core registers sit behind a clock gate, and the insertion counts through it. The nine RAMs hang on the ``clk``
-register tree. At SS the line and raw RAMs are clocked 1 to 25 ps after the registers' mean at one lane and 7 to
-17 ps at two lanes, and the grid RAM 9 ps after it at one lane and 12 ps at two lanes. The ``clk`` registers include
+register tree. At SS the line and raw RAMs are clocked 13 to 26 ps after the registers' mean at one lane and 4 to
+23 ps at two lanes, and the grid RAM 35 ps after it at one lane and 18 ps at two lanes. The ``clk`` registers include
 the spare flops of the clusters.
 
 Hand-off views
@@ -394,7 +393,7 @@ x 78.003 to 78.165 um, on y 125.937 um.
 
 .. figure-source: build/xtc*/flip/layers.log, build/xtc*/flip/check_floorplan.log, build/signoff/flip_xtc*/report.json, build/xtc*/flip/flip_id_*.log
 
-``make revision-flip`` ran for both builds on final databases whose DEF equals that of run ``r18-record`` byte for
+``make revision-flip`` ran for both builds on final databases whose DEF equals that of run ``r19-record`` byte for
 byte. In both, the GDS comparison found V1 alone changed (one cut removed, one added), the floorplan check of the
 flipped copy passed, and the bench read ``ID`` 0x58544361 at one lane and 0x585443A1 at two, and failed 3 ``ID``
 reads when metal revision 0 was expected. The sign-off's frozen check passed 21 of its 23 items and failed

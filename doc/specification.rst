@@ -1296,7 +1296,8 @@ stage on, because the tree builder must reconnect their clock pins. Until then n
 every other scan flop is dont_use, and none can move them, since they are fixed. Their chain nets stay open to
 repair, so that hold in scan shift can be mended on the wire between two chain flops. The sign-off configuration
 has no entry for the spares. Every check of the whole sign-off passed without one in run ``r14-record``, and again
-in runs ``r17-record``, ``r18-record`` and ``r19-record`` with the spare flops of ``ring_clk`` and ``tck`` in place.
+in runs ``r17-record`` and ``r18-record`` with the spare flops of ``ring_clk`` and ``tck`` in place. In run
+``r19-record`` the structure, equivalence, RTL, crossing and power checks passed with them in place as well.
 
 Spare flops of the ring and test clocks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -63,3 +63,5 @@ r17-record/xtc,signoff,35.8,0.0,8.3,,0,12674,54.0
 r17-record/xtc_one_lane,signoff,41.0,0.0,4.7,,0,10326,54.3
 r18-record/xtc,signoff,40.2,0.0,10.5,,0,12661,54.0
 r18-record/xtc_one_lane,signoff,34.6,0.0,9.8,,0,10285,54.2
+r19-record/xtc,signoff,43.1,0.0,10.2,,0,12698,54.1
+r19-record/xtc_one_lane,signoff,37.9,0.0,11.1,,0,10367,54.4
