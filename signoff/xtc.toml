@@ -1,6 +1,11 @@
 include = ["signoff/xtc.limits.toml", "signoff/xtc.power.toml"]
 design = "design.json"
 
+# The fetch run on the final netlist, with frames of 4,200 and 8,300 lines, takes about 1,000 to 1,100 s of CPU
+# against the 20 minutes that a simulation may take at patience 1; twice the time-outs leave it room on a busy
+# machine
+patience = 2
+
 # The layout to judge; a run can point at a frozen copy with -D layout=FOLDER
 [vars]
 layout = "build/xtc"
