@@ -36,30 +36,32 @@ Changes from release 1.5 besides these:
 - The flow repairs slew, capacitance and fanout with ``test_mode`` free of its case analysis, so that the nets to the
   scan-out gates meet the slew limit that the sign-off holds them to. Repair may now put inverter pairs on a scan
   output, which the floorplan check follows.
-- Synthesis builds under its area goal. Release 1.6's one-lane layout fills 54.19% of the core and the two-lane
-  layout 53.99%.
+- Synthesis builds under its area goal. Release 1.6's one-lane layout fills 54.42% of the core and the two-lane
+  layout 54.08%.
 - ``make test`` runs the two builds side by side, and in each the bench beside the flow.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Nothing yet of the RTL of ``b18b976``: its layout, sign-off and own checks are run ``r19-record``, which had not ended
-when this was written. On the RTL before it, run ``r18-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``e8e0aa5``) gave SIGNOFF PASS for
-both builds, 29 checks each. Setup at SS and hold at FF in function mode read +34.6 and +9.8 ps at one lane and
-+40.2 and +10.5 ps at two lanes, and scan-shift hold at FF the same as in function mode. Two further DRC draws
-(seeds 2 and 3) on each final database passed. The project's own checks of scan, reset, BIST, revision, clock, cells
-and floorplan passed on databases equal to the run's. The own power and IR checks of this layout had not finished
-when it landed; in run ``r17-record``, on the layout before the last RTL change, they gave sustained standard-cell
-power of 22.81 mW at one lane (29.73 mW at two) and static drop at 1.25 times the power virus of at most 1.45%
-(1.57% at two lanes) against 3%.
+Nothing yet. Run ``r19-record`` (``make signoff SIGNOFF_OPTIONS=--record`` in a clean clone of ``5ef81a4``) laid out
+the RTL of ``b18b976`` and gave SIGNOFF FAIL for both builds: 27 of 34 checks passed, five had nothing to judge, and
+the mutant and gate-level checks failed. Setup at SS reads +37.9 ps at one lane and +43.1 ps at two, hold at FF
++11.1 and +10.2 ps in function and shift mode, and utilization 54.42% and 54.08%. The project's nine own checks passed
+in both builds on databases equal to the run's, with sustained standard-cell power of 22.97 mW at one lane (29.84 mW
+at two) and static drop at 1.25 times the power virus of at most 1.49% (1.70% at two lanes) against 3%. Two further
+DRC draws (seeds 2 and 3) on each final database passed.
 
 What is open
 ~~~~~~~~~~~~
 
-- The release run and tag v1.6 are not made, and the own power and IR checks of the last layout had not finished.
+- The mutant check caught 25 of 30 mutants of the whole design against 85% in both builds. The new survivor lies in a
+  branch of stage 2's line control that no stream reaches since ``b18b976``, so no test can catch it.
+- The gate-level check's ``fetch`` run on the final netlist gave no verdict within 20 minutes on an oversubscribed
+  machine, and the runs after it were not started. The sign-off configurations now allow twice the time-outs (``patience = 2``).
+- The release run and tag v1.6 are not made.
 - The sign-off's frozen check counts the moved revision via against M1 and M2, and the GDS layer comparison stands in.
-- One-lane setup at SS (+34.6 ps, on stage 1's tap adder tree) is 6.5 ps under release 1.4's +41.1 ps, and one-lane
-  utilization is 0.3 point under its 54.5% bound. The README lists the rest.
+- One-lane setup at SS (+37.9 ps, on stage 1's tap adder tree) is 3.2 ps under release 1.4's +41.1 ps, and one-lane
+  utilization is 0.08 point under its 54.5% bound. The README lists the rest.
 
 Release 1.5
 -----------

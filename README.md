@@ -7,7 +7,7 @@ level, `xtc`, in ASAP7 at 1.06 GHz at the SS corner, with nine SRAM macros, full
 behind an IEEE 1149.1 TAP, and a register-ring client. It comes in two builds from the same RTL: the one-lane build
 at one pixel a cycle, which is the product build, and the two-lane build at two pixels a cycle.
 
-![Routed layout of the one-lane build, run r18-record](doc/layout_one_lane.png)
+![Routed layout of the one-lane build, run r19-record](doc/layout_one_lane.png)
 
 **Release 1.6 (not signed off).** Both builds now clear `commit_refused` and `grid_refused` on every write
 to `ERROR_CLEAR` in the RTL, `ID` reads 0x58544360 at one lane and 0x585443A0 at two, `ring_clk` and `tck` have
@@ -17,13 +17,16 @@ period, the frame that follows back to back after a short such frame (every stag
 beats stop early), the frame after a frame in error whose last line stops early (every emitted line carries its
 frame's line period to the next stage, `b18b976`), a grid read met by a core reset, and a BIST result captured across
 a core reset. Hold repair uses the kit's hold buffers, the flow repairs the slew of the `test_mode` nets that its
-constraints hold by case analysis, and synthesis builds under its area goal. The RTL of `b18b976` is laid out and
-signed off in run `r19-record` (`make signoff SIGNOFF_OPTIONS=--record` in a clean clone of `5ef81a4`), with the
-project's own checks on databases equal to the run's; neither had ended when this landed. The release is signed off
-only once the sign-off and every own check have passed on the same layout. The figures below are run
-`r18-record`'s, of the RTL before `b18b976` ([runs/r18-record.rst](runs/r18-record.rst)): SIGNOFF PASS for both
-builds, 29 checks each, and seven of the nine own checks, while its own power and IR checks never finished
-(`signoff/pending`). The release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision
+constraints hold by case analysis, and synthesis builds under its area goal. Run `r19-record` (`make signoff
+SIGNOFF_OPTIONS=--record` in a clean clone of `5ef81a4`, see [runs/r19-record.rst](runs/r19-record.rst)) laid out
+the RTL of `b18b976` and gave SIGNOFF FAIL for both builds: 27 of 34 checks passed, five had nothing to judge, and
+two failed. The mutant check caught 25 of 30 against 85%, because one survivor lies in logic that the mend left
+unreachable in stages 2 and 3, where no test can catch it (a row in `signoff/pending`). The gate-level check's
+`fetch` run on the final netlist gave no verdict within the sign-off's 20 minutes while the machine was
+oversubscribed, so the runs after it were not started. Alone on a quieter machine the one-lane check timed out again on two starts of that run, so the configurations now allow twice the time-outs (`patience = 2`, `05691bc`); the gate-level check with it on the run's databases is recorded in the run record. Setup at SS reads +37.9 ps at one lane and +43.1 ps at two, hold
+at FF +11.1 and +10.2 ps in function and shift mode, and utilization 54.42% and 54.08%. The project's nine own
+checks passed in both builds on databases whose DEF equals the run's, power and IR included. Release 1.6 is therefore
+not signed off, and the release run and tag v1.6 are not made. The sign-off's frozen check counts a moved revision
 via against M1 and M2 (`tool:` rows in `signoff/pending`), and the GDS layer comparison of `make revision-flip`
 stands in.
 
@@ -48,54 +51,55 @@ each release's content and sign-off.
 
 ## Targets and results
 
-The two release 1.6 columns come from run `r18-record`, of the RTL before `b18b976`: in a clean clone of commit `e8e0aa5`, both builds from
-synthesis to GDS, the whole sign-off with `--record`, and the project's own checks on each final database. The last
-release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 database (runs `eco2-record` and
-`release-1.5`). The last column names the check or target. Records of each run are in `runs/`.
+The two release 1.6 columns come from run `r19-record`: in a clean clone of commit `5ef81a4`, both builds from
+synthesis to GDS, the whole sign-off with `--record`, and the project's own checks on final databases equal to the
+run's. The last release column gives release 1.5's one-lane product, ECO 2 on the release 1.4 database (runs
+`eco2-record` and `release-1.5`). The last column names the check or target. Records of each run are in `runs/`.
 
 | Target | Limit | One lane, release 1.6 (product build) | Two lanes, release 1.6 | Release 1.5, one lane (ECO 2) | Source |
 |---|---|---|---|---|---|
-| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +34.6 ps, hold +29.8 ps at SS; hold +9.8 ps at FF | setup +40.2 ps, hold +31.7 ps at SS; hold +10.5 ps at FF | setup +41.1 ps; hold +10.3 ps at FF | slack |
-| Register ring, scan shift | 10 ns each | shift setup +576 ps at SS, hold +9.8 ps at FF | shift setup +576 ps at SS, hold +10.5 ps at FF | shift hold +6.6 ps at FF | slack |
-| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew of `clk` 18.7 ps | met at every corner; port skew 13.1 ps | met; port skew 10.5 ps | slack, clocks |
-| Clock insertion, spare flops counted | at most 350 ps | 248 ps at SS, 190 at TT, 160 at FF | 246 ps at SS, 186 at TT, 156 at FF | 248 ps at SS | `make check-clock` |
-| Clock skew over the core registers | at most 80 ps | 31, 29 and 28 ps at SS, TT and FF | 30, 23 and 22 ps | 26, 23 and 24 ps | `make check-clock` |
+| Core clock, function mode | 943 ps (1.06 GHz) at SS, 28 ps setup and 8 ps hold uncertainty, 5% OCV | setup +37.9 ps, hold +32.2 ps at SS; hold +11.1 ps at FF | setup +43.1 ps, hold +28.9 ps at SS; hold +10.2 ps at FF | setup +41.1 ps; hold +10.3 ps at FF | slack |
+| Register ring, scan shift | 10 ns each | shift setup +562 ps at SS, hold +11.1 ps at FF | shift setup +559 ps at SS, hold +10.2 ps at FF | shift hold +6.6 ps at FF | slack |
+| Port budgets | pixel input 380 ps, output 420 ps, ring 5 ns, test 4 ns | met at every corner; port skew of `clk` 3.8 ps | met at every corner; port skew 12.7 ps | met; port skew 10.5 ps | slack, clocks |
+| Clock insertion, spare flops counted | at most 350 ps | 251 ps at SS, 190 at TT, 159 at FF | 244 ps at SS, 184 at TT, 154 at FF | 248 ps at SS | `make check-clock` |
+| Clock skew over the core registers | at most 80 ps | 29, 26 and 26 ps at SS, TT and FF | 26, 20 and 22 ps | 26, 23 and 24 ps | `make check-clock` |
 | Metal-only change, trial of revision bit 0 | V1 alone changes; ID reads the new revision | V1 alone changed; ID 0x58544361 | V1 alone changed; ID 0x585443A1 | ECO 2: M1 to M4, V1 to V3, 10 nets | `make revision-flip`, frozen (tool rows) |
-| Utilization, spares included | 54% as reported, below 54.5% | 54.19% | 53.99% | 54.25% | `make check-cells`, `make check-spares` |
-| Spare cells | a free spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 754 cells with the domain spare flops, 1.21% of 62,307 logic cells; worst 21.65 um | 88 clusters, 904 cells, 1.17% of 77,149; worst 20.01 um | 73 clusters; worst 22.84 um | `make check-spares` |
-| Spare flops of `ring_clk` and `tck` | a free one within 35 um of every register of the clock | 4 and 8; worst 27.76 and 12.64 um | 8 and 4; worst 19.22 and 20.79 um | none | `make check-spares` |
+| Utilization, spares included | 54% as reported, below 54.5% | 54.42% | 54.08% | 54.25% | `make check-cells`, `make check-spares` |
+| Spare cells | a free spare of each kind within 25 um (x plus y) of every logic cell, about 1% of the logic cells | 73 clusters, 750 cells with the domain spare flops, 1.18% of 63,452 logic cells; worst 21.65 um | 88 clusters, 904 cells, 1.17% of 77,467; worst 20.01 um | 73 clusters; worst 22.84 um | `make check-spares` |
+| Spare flops of `ring_clk` and `tck` | a free one within 35 um of every register of the clock | 4 and 6; worst 28.30 and 13.72 um | 4 and 8; worst 26.24 and 9.72 um | none | `make check-spares` |
 | `ID` | lane count, all-layer and metal revision | 0x58544360 | 0x585443A0 | 0x58544351 | bench, `make check-revision` |
 | `ERROR_CLEAR` and the refused flags | a write clears both flags | cleared, in every case of `+test=error_clear` | cleared | cleared | bench |
 | Outline, pins, bumps, power grid | those of release 1.2 | die 36,462.4 um2 (267.9 x 136.1 um), core 263.6 x 131.8 um; every pin at its pin-table place | die 41,114.1 um2 (284.1 x 144.7 um), core 279.8 x 140.4 um; the same | the same as release 1.6 | size, `make check-spares` |
 | Signal layers | M1 to M7, supply to M9 | held | held | held | routing |
-| Slew and capacitance | Liberty's limits, 0.32 ns slew and 23.04 fF at SS | worst slew 0.2175 ns, worst load 7.61 fF | worst slew 0.1938 ns, worst load 10.21 fF | none over | electrical |
-| SLVT share | at most 25% of cells | 11.1% | 10.1% | 10.1% | `make check-cells` |
-| Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.45% | 1.43% | ir |
-| Own IR and power checks (run `r17-record`; not finished for run `r18-record`) | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | VDD 1.42%, VSS 1.45%; sustained 22.81 mW, power virus 25.40 mW | VDD 1.57%, VSS 1.51%; sustained 29.73 mW, power virus 38.17 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
+| Slew and capacitance | Liberty's limits, 0.32 ns slew and 23.04 fF at SS | worst slew 0.2634 ns, worst load 10.47 fF | worst slew 0.1956 ns, worst load 10.48 fF | none over | electrical |
+| SLVT share | at most 25% of cells | 7.3% | 9.8% | 10.1% | `make check-cells` |
+| Static IR at power-virus power (sign-off) | 2.4% | 1.43% | 1.46% | 1.43% | ir |
+| Own IR and power checks | 3% at 1.25 times power-virus power; one lane at most 29.9 mW sustained | VDD 1.39%, VSS 1.49%; sustained 22.97 mW, power virus 25.66 mW | VDD 1.70%, VSS 1.52%; sustained 29.84 mW, power virus 38.26 mW, no target | VDD 1.40%, VSS 1.35%; 23.00 mW | `make check-ir`, `make check-power` |
 | Latency beyond three line times | at most 34 cycles | 33, in every run and every line | 32, in every run and every line | 33 | bench |
 | Sustained throughput | one lane at least 0.995, two lanes at least 1.99 pixels a cycle | 1.00 | 2.00 | 1.00 | bench (`+test=sustained`) |
 | Memory BIST on the final netlist | all nine RAMs pass | pass; a stuck bit in RAM 6 fails RAM 6 alone | the same | pass | `make check-bist` |
-| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,551 or 1,552 on clk, 455 on ring_clk, 67 on tck | eight of 1,850 or 1,851, 459, 63 | eight of 1,550 or 1,551, 451, 59 | `make check-scan`, floorplan check |
-| Placed cells | release 1.2 target for one lane at most 66,000 | 63,073 (57,432 at synthesis) | 78,096 (71,479 at synthesis), no target | 63,511 | size |
+| Scan | ten chains, no mixed clocks, spare flops on the core chains | eight of 1,554 or 1,555 on clk, 455 on ring_clk, 65 on tck | eight of 1,853 or 1,854, 455, 67 | eight of 1,550 or 1,551, 451, 59 | `make check-scan`, floorplan check |
+| Placed cells | release 1.2 target for one lane at most 66,000 | 64,214 (58,368 at synthesis) | 78,414 (71,957 at synthesis), no target | 63,511 | size |
 | DRC and LVS | kit deck, no class of error beyond a stock block's | pass (76 of 378 windows drawn, and two more draws) | pass (87 of 435 windows drawn, and two more draws) | pass | drc, lvs |
-| Mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 15 of 20 | 26 of 30, 15 of 20 | 27 of 30, 15 of 20 | mutants |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 25 of 30 (missed, `signoff/pending`), 14 of 20 | 25 of 30 (missed), 14 of 20 | 27 of 30, 15 of 20 | mutants |
 
 ## What is closed and what is open
 
-Closed on the final layout of each build of run `r18-record`, of the RTL before `b18b976` (its layout is not the present RTL's):
+Closed on the final layout of each build of run `r19-record`, the layout of the present RTL:
 
-- Every target in the table above, in both modes at the slow and fast corners, with
-  extracted parasitics and 5% OCV: the whole sign-off gave SIGNOFF PASS for both builds.
-- Seven of the project's nine own checks on each final database, run by `make checks` and `make check-spares` in a
-  clone of `e8e0aa5` whose final DEF equals the run's byte for byte: scan shift through all ten chains, the
-  four-state reset check (at one lane on the stimulus of `67d7a8a`, see the open list), BIST on the final netlist,
-  the metal revision read through `ID` on netlist copies with revision nets moved, clock insertion and skew at SS, TT
-  and FF, SLVT share and utilization, and the floorplan check with the spare cells, the spare flops of each clock,
-  the scan outputs, the revision bits and the pin table. The power of the two workloads and static IR at 1.25 times
-  the power virus had not finished for this layout when it landed (open list). The IR maps in `doc/` are those of
-  earlier runs: `doc/ir_r17_*.png` (two lanes) and `doc/ir_r17_one_lane_*.png` of run `r17-record`, `doc/ir_r14_*.png` of
-  release 1.4, `doc/ir_one_lane_*.png` and `doc/ir_after_*.png` of release 1.2, and `doc/ir_before_*.png` from
-  before the hot-spot work on the release 1.0 grid.
+- Every target in the table above but the mutant bar, in both modes at the slow and fast corners, with extracted
+  parasitics and 5% OCV: 27 of the sign-off's 34 checks passed in both builds, five had nothing to judge, and the
+  mutant and gate-level checks failed (open list).
+- All nine of the project's own checks on each final database, run by `make checks` in a working tree at `5ef81a4`
+  whose final DEF equals the run's byte for byte: scan shift through all ten chains, the four-state reset check, BIST
+  on the final netlist, the metal revision read through `ID` on netlist copies with revision nets moved, clock
+  insertion and skew at SS, TT and FF, SLVT share and utilization, the power of the sustained and power-virus
+  workloads on the final netlist, static IR at 1.25 times the power virus, and the floorplan check with the spare
+  cells, the spare flops of each clock, the scan outputs, the revision bits and the pin table. The IR maps of this
+  layout are `doc/ir_r19_*.png` (two lanes) and `doc/ir_r19_one_lane_*.png`; the older maps in `doc/` are those of run
+  `r17-record` (`ir_r17_*`), release 1.4 (`ir_r14_*`), release 1.2 (`ir_one_lane_*`, `ir_after_*`) and the release
+  1.0 grid before its hot-spot work (`ir_before_*`).
+- Two further DRC draws (seeds 2 and 3) on each final database of that tree passed.
 - The metal-only path: `make revision-flip` moved bit 0's V1 on copies of both final databases, the GDS comparison
   found V1 alone changed, the floorplan check passed on the copies, and the bench read the new `ID` and failed on the
   `ID` reads alone against the old one. The sign-off's frozen check counts the moved via against M1 and M2 as well
@@ -103,12 +107,11 @@ Closed on the final layout of each build of run `r18-record`, of the RTL before 
 - The release 1.2 targets carry on: at most 66,000 placed cells and 29.9 mW of sustained standard-cell power at one
   lane, and both builds within the release 1.2 outlines that the locked die-area limits hold.
 - The sign-off configurations need no entry for the spare cells, the spare flops of `ring_clk` and `tck` and the
-  revision ties: structure, equivalence, the RTL comparison, gate-level simulation, power and crossings passed with
-  them in place.
+  revision ties: structure, equivalence, the RTL comparison, power and crossings passed with them in place.
 
 Open, or done only in part:
 
-- Both builds are still larger than the plan's 50,000 placed cells: 63,073 at one lane and 78,096 at two. The
+- Both builds are still larger than the plan's 50,000 placed cells: 64,214 at one lane and 78,414 at two. The
   interpolators keep four node column slots of both column phases, with their reads and the step shifter, and the
   tap arrays are unchanged. The specification's size section gives the count of each unit and kind.
 - All timing through the RAMs rests on the kit's typical-only views with a 10% derate, and RAM power is the
@@ -116,13 +119,19 @@ Open, or done only in part:
 - DRC ran on a sample of each die's windows (76 of 378 at one lane, 87 of 435 at two lanes), as the sign-off
   command draws them.
 - The sign-off's RTL comparison proves most registers' next states and rests the rest on random runs (3,542 of
-  39,691 compare points at one lane, 3,538 on the ECO 2 database, and 4,446 of 46,904 at two lanes rest on 20,000
-  random cycles).
-- Four mutants of the whole design and five of its control logic survive the bench in each build in run `r18-record`
-  (the bars hold: 26 of 30 and 15 of 20), the same nine in both builds and in runs `r17-record` and `r16-fix-record`. Seven are
-  survivors of earlier releases: a gain-zero delay flop, the interpolator's epoch reset value, a busy term and a
-  blend-slot condition of the interpolator, the BIST write enable of the grid RAM and of a raw RAM, and the stage 1
-  clock gate's test enable stuck at 1. Two are of release 1.6. Revision bit 0 stuck at 0 holds the value that the
+  39,807 compare points at one lane and 15,416 of 47,018 at two lanes rest on 20,000 random cycles in run
+  `r19-record`, among them the address inputs of a line RAM at two lanes, where run `r18-record` left 4,446 of 46,904
+  there; 3,538 on the ECO 2 database).
+- The mutant check misses its bar in both builds in run `r19-record`: 25 of 30 mutants of the whole design caught
+  against 85% (26 of 30 in run `r18-record`), and 14 of 20 of the control logic against 70%. The new survivor of each
+  draw lies in the branch of stage 2's `accept_line` for a frame with no period known (`since_sol >= input_beats`
+  stuck at 0, and the same term stuck at 1). Since `b18b976` stages 2 and 3 set `period_known` with `in_frame` at
+  every frame start, so no stream reaches that branch there and no test can catch the two mutants; the sign-off's
+  equivalence proof did not class them as equivalent. The design is not changed to remove them (`signoff/pending`).
+  The branch is logic that stages 2 and 3 carry and never use. The other survivors are those of earlier runs: a
+  gain-zero delay flop, the interpolator's epoch reset value, a busy term and a blend-slot condition of the
+  interpolator, the BIST write enable of the grid RAM and of a raw RAM, and the stage 1 clock gate's test enable stuck
+  at 1, of earlier releases, and two of release 1.6. Revision bit 0 stuck at 0 holds the value that the
   bit has at metal revision 0, so no run of the RTL can see it. The interpolator's slot clear stuck at 0 in its
   issue term lets one node read go out in the cycle of a frame start or resync, whose word is then dropped, and no
   test was found that sees it at the ports. On the two-lane design before the DR-22 fix, a trace of every output
@@ -136,24 +145,27 @@ Open, or done only in part:
   rule of the specification rather than something the design absorbs. A frame that breaks it sets `fetch_error`,
   and its first pixels may be wrong. The one-lane build has no such rule. In a frame with `fetch_error` set, the
   pixels that are wrong may differ from release 1.1's, because the slots now hold their blends at another scale.
-- The own power and IR checks (`make check-power`, `make check-ir`) of the layout of run `r18-record` had not finished
-  when it landed: the gate-level runs of the sustained workload take over an hour at one lane. The table's own power
-  and IR figures are run `r17-record`'s, on the layout before the stage rule; the sign-off's own power and IR of run
-  `r18-record` (two lanes, then one lane: 52.8 and 54.5 mW with RAMs, drop 1.45% and 1.43% against 2.4%) passed. In run `r17-record` the power
-  virus led the sustained workload by only 11% at one lane (28% at two lanes).
+- The gate-level check of run `r19-record` failed in both builds on a time-out: one run of the `fetch` workload on
+  the final netlist (seed 1 at two lanes, all four starts at one lane) gave no verdict within the sign-off's 20
+  minutes, and the final-netlist runs after it were not started. The other `fetch` runs took 1,048 to 1,153 s of wall
+  time at two lanes, close to that limit, and the machine was oversubscribed by the own checks, DRC draws and
+  revision flips run beside the sign-off. Alone on a quieter machine the one-lane check timed out again on seeds 2 and 3 of `fetch` (the other starts took 1,034 and 1,122 s), so `05691bc` sets `patience = 2` in both sign-off configurations, which doubles every time-out of the sign-off.
+- In the own checks of run `r19-record` the power virus leads the sustained workload by 12% at one lane and 28% at
+  two lanes.
 - The bench sees the kernel fetch's grant order at the narrowest widths only through exact pixels and a clear
   `fetch_error`, since a testbench may not reach inside the design, and it runs no `sx = 4` frame past the last
   node row.
-- One-lane utilization is 54.19% against the bound of 54.5%, about 109 um2 of cells below it. The synthesizer's draw
+- One-lane utilization is 54.42% against the bound of 54.5%, about 28 um2 of cells below it. The synthesizer's draw
   moved the one-lane cell area by about 1% with a one-flop change of the RTL, which had put the layout at 54.58%;
-  synthesis builds under its area goal since run `r17-record`, and the RTL change of run `r18-record` drew 41 um2
-  less, but each change of the RTL draws again.
-- The sign-off allows at most 12 bench runs, so the five tests of the faults mended in release 1.6 are parts of
-  existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame and
-  then with the frames after a short broken frame, `resets` with the grid commands across core resets, and `ring`,
-  which sets a stuck bit 63 in RAM 6 (a bit that holds no pixel), with the BIST captures across core resets. Each
-  also runs alone by its own name (`+test=tall_frame`, `stale_frame`, `short_broken`, `grid_reset_read`,
-  `bist_reset`), and `+skip=` leaves them out of `make clear-negative`. At one lane the issue's own case of the stale frame passes on the unmended RTL, because the frame
+  synthesis builds under its area goal since run `r17-record`. The 24 flops of `b18b976` and the draw with them added
+  82 um2 in run `r19-record`, and each change of the RTL draws again.
+- The sign-off allows at most 12 bench runs, so the six tests of the faults mended in release 1.6 are parts of
+  existing runs: `fetch` ends with the tall frames, `errors` with the frames after a broken back-to-back frame, then
+  with the frames after a short broken frame and then with the frames after a frame whose last line stops early,
+  `resets` with the grid commands across core resets, and `ring`, which sets a stuck bit 63 in RAM 6 (a bit that
+  holds no pixel), with the BIST captures across core resets. Each also runs alone by its own name
+  (`+test=tall_frame`, `stale_frame`, `short_broken`, `broken_tail`, `grid_reset_read`, `bist_reset`), and `+skip=`
+  leaves them out of `make clear-negative`. At one lane the issue's own case of the stale frame passes on the unmended RTL, because the frame
   in error is too short to clear the flags before the next one, and the test fails there through its other cases.
 - A core reset that ends while the core's synchronized grid request is still falling can repeat a grid access after
   the ring has finished it. The repeat uses the same held address and data, and the ring sees `grid_busy` rise for
@@ -168,16 +180,17 @@ Open, or done only in part:
   the LEF's spacing, not to their non-default rule's.
 - The four mutants of the clear term (DR-50, DR-62) were run in scratch copies of the patched RTL and are not kept in
   the repository.
-- One-lane setup at SS is +34.6 ps in run `r18-record`, on stage 1's tap adder tree
-  (`u_stage1.u_taps.partial_high[0][2][0]` to `sum_left[0][22]`), 6.5 ps under the +41.1 ps of release 1.4 that the
-  release's targets took as their mark; the RTL change does not touch that path, and the synthesizer's draw built it
-  anew. The limit holds. Scan-shift hold at FF, +4.7 ps at one lane in run `r17-record`, is +9.8 ps in run `r18-record` and
-  over release 1.3's +9 ps (DR-70), but the clock tree stage pads scan inputs to 20 ps of hold on the placement
-  estimate only, so a later layout can lose it again on the routed wires.
-- The rule that a line whose beats stop early ends its frame is tested on the two shapes of part `short_broken` and
-  on the earlier error parts of the `errors` run. A throwaway randomized probe of the simulator (not kept) ran 44
-  two-lane and 34 one-lane cases of short frames in error after wider ones, each followed by a frame that came out
-  exact; no proof covers every stream in error. The project's own four-state reset check sent a beat every cycle at
+- One-lane setup at SS is +37.9 ps in run `r19-record`, on stage 1's tap adder tree
+  (`u_stage1.u_taps.partial_low[0][0][1]` to `sum_left[0][22]`), 3.2 ps under the +41.1 ps of release 1.4 that the
+  release's targets took as their mark (+34.6 ps in run `r18-record`); the synthesizer's draw builds that path anew
+  with each RTL change. The limit holds. Scan-shift hold at FF, +4.7 ps at one lane in run `r17-record`, is +11.1 ps
+  in run `r19-record` and over release 1.3's +9 ps (DR-70), but the clock tree stage pads scan inputs to 20 ps of
+  hold on the placement estimate only, so a later layout can lose it again on the routed wires.
+- The rules that keep a frame in error from holding a stage are tested on the two shapes of part `short_broken`,
+  the cases of part `broken_tail` (five at two lanes, seven at one lane) and the earlier error parts of the `errors` run. Throwaway randomized probes
+  of the simulator (not kept) ran 44 two-lane and 34 one-lane cases of short frames in error after wider ones, and
+  216 cases of frames in error whose lines stop early (108 at each lane count), each followed by a frame that came
+  out exact; no proof covers every stream in error. The project's own four-state reset check sent a beat every cycle at
   one lane, which breaks the stream rules there, so after the mend its one-lane runs saw no output; run `r18-record`
   failed that check at one lane, and since `67d7a8a` it sends a beat every second cycle at one lane.
 - The review of release 1.4 (DR-39 to DR-48) read the changes after they were written, not before: an earlier review
