@@ -195,7 +195,7 @@ Gate-level simulation again
 ---------------------------
 
 ``signoff run signoff/xtc_one_lane.toml --only gatesim`` with its own ``--out`` on the run's databases, alone on the
-machine apart from the run's own checks, passed 23 of 24 items in 1,988 s: the final-netlist ``fetch`` run timed out
+machine, passed 23 of 24 items in 1,988 s: the final-netlist ``fetch`` run timed out
 again on seeds 2 and 3, while its other two starts took 1,034 and 1,122 s of wall time for 1,032 and 1,091 s of CPU.
 The run is close to the sign-off's 20 minutes whatever the load, so ``05691bc`` sets ``patience = 2`` in both
 configurations, which doubles every time-out of the sign-off and changes no bar.
