@@ -185,8 +185,8 @@ stream that keeps the rules:
   a frame. A line cut short reaches the next stage as such a line.
 - Every emitted line carries the line period of its frame to the next stage: ``L`` as the stage has measured it, or
   ``N`` for a frame of one line. Stages 2 and 3 take it with a frame's first line, so they know the period from the
-  start. Stage 1 measures ``L`` between lines 0 and 1, and holds a frame of one line for 4,095 cycles, or for ``N``
-  after its EOF.
+  start. Stage 1 measures ``L`` between lines 0 and 1, and holds a frame of one line until 4,095 cycles after its SOL,
+  or ``N`` cycles after it where that line carried EOF.
 - A stage that knows the period takes a line as its frame's next only at exactly the period after the line before,
   and closes the frame at that period when none comes. It then emits the last line it holds with EOF, in a virtual
   line as at the end of any frame, unless a line of the frame is still being emitted, which only an error causes.
