@@ -56,8 +56,9 @@ What is open
 
 - The mutant check caught 25 of 30 mutants of the whole design against 85% in both builds. The new survivor lies in a
   branch of stage 2's line control that no stream reaches since ``b18b976``, so no test can catch it.
-- The gate-level check's ``fetch`` run on the final netlist gave no verdict within 20 minutes on an oversubscribed
-  machine, and the runs after it were not started. The sign-off configurations now allow twice the time-outs (``patience = 2``).
+- In the recorded run the gate-level check's ``fetch`` run on the final netlist gave no verdict within 20 minutes on
+  an oversubscribed machine, and the runs after it were not started. The sign-off configurations now allow twice the
+  time-outs (``patience = 2``), and with them the gate-level check passed in both builds on the run's databases.
 - The release run and tag v1.6 are not made.
 - The sign-off's frozen check counts the moved revision via against M1 and M2, and the GDS layer comparison stands in.
 - One-lane setup at SS (+37.9 ps, on stage 1's tap adder tree) is 3.2 ps under release 1.4's +41.1 ps, and one-lane

@@ -200,6 +200,11 @@ again on seeds 2 and 3, while its other two starts took 1,034 and 1,122 s of wal
 The run is close to the sign-off's 20 minutes whatever the load, so ``05691bc`` sets ``patience = 2`` in both
 configurations, which doubles every time-out of the sign-off and changes no bar.
 
+With ``05691bc``, ``signoff run --only gatesim`` with its own ``--out`` on the run's databases of a clone at that
+commit passed 24 of 24 items in both builds, one build after the other (1,721 s at one lane and 1,315 s at two). The
+final-netlist ``fetch`` runs took 892 to 952 s at one lane and 533 to 640 s at two. So of the whole sign-off, with
+the present configurations, only the mutant check fails on this layout.
+
 Not run or not finished
 -----------------------
 
