@@ -211,8 +211,9 @@ that it must fail (a spare cluster removed, the ring's spare flops removed near 
 moved off its pair, a second via on a revision bit's free site, a pin moved, an inverter before a scan output),
 equivalence of that netlist with the RTL, and the early sign-off of the placed design. Each step writes
 `build/test-NAME-STEP.log` and prints its result and time, with the end of its log when it fails. From a clean clone
-of commit `e8e0aa5` with an empty home folder, `.ci/run` passed 8 of 8 steps in 1,021 s (17 minutes 1 second) on 15
-cores, while the sign-off of run `r18-record` shared the machine; from a clean clone of `662966c` it took 787 s.
+of commit `76e5eb7` with an empty home folder and no variables set but `PATH` and `HOME`, `.ci/run` passed 8 of 8
+steps in 725 s (12 minutes 5 seconds) on 15 cores, alone on the machine; from a clean clone of `e8e0aa5` it took
+1,021 s beside a sign-off.
 
 Every target takes `BUILD_NAME=xtc_one_lane` for the one-lane build, whose files then go to `build/xtc_one_lane/` in
 place of `build/xtc/`. The two-lane build is the default. The ECO databases are built from their tags: for release
